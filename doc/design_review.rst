@@ -1,0 +1,169 @@
+==================================
+Warwickite-RCA design review
+==================================
+
+1. Plan review
+==============
+
+The plan was reviewed before design work from the requirements and the
+plan alone. Each finding below was shown with a failing case, and the
+specification carries its fix. The last column names the testbench run
+(``+test=NAME``) or the layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rank-one pair (h1 = (-6, 0), h2 = (-12, 0), factor near 1.56)
+       rounds to A B - C^2 - D^2 below zero, and log2 of a negative
+       determinant caps both two-stream rates
+     - Serious
+     - det = 1 + A + B + max(0, A B - C^2 - D^2)
+     - ``extremes``; model assertion det >= 1 + A + B
+   * - R2
+     - A core reset during pass 2 with a unit's clock gate closed; the
+       synchronous resets see no edge, so estimates, counter and the
+       first-decision flag survive
+     - Serious
+     - Every clock gate is held open while its domain's reset is asserted;
+       the shortest reset pulse is 4 cycles
+     - ``core_reset``; gate-level runs from random starts
+   * - R3
+     - ``pkt_start`` in the first cycle after ``rst_n`` rises is decided on
+       defaults, or on a configuration that depends on the clock phase
+     - Serious
+     - The core is ready only out of reset and with a configuration;
+       ``fft_tready`` and ``store_ready`` stay low until then
+     - ``core_reset``, ``fabric_reset``
+   * - R4
+     - The first packet after a reset compares against zero estimates and
+       saturates its factor; a 10 dB recovery is cut to 6 dB
+     - Moderate
+     - Baseline valid bits; factor 1.0 without a valid baseline; factor
+       range 1/16 to 16
+     - ``gating``
+   * - R5
+     - A refresh 6 dB weaker during pass 2 rates pairs and triples on
+       different channels
+     - Moderate
+     - A store write during the passes forces a full wake and is counted
+     - ``contention``
+   * - R6
+     - A status toggle at the clk edge just after ``rst_n`` falls; the
+       held word was cleared while the hclk side captured it
+     - Moderate
+     - Held data registers have no reset and load only with their toggle
+     - ``core_reset``, ``fabric_reset``
+   * - R7
+     - A 20 MHz frame drives the factors of seven empty subchannels to
+       zero and a pair is chosen
+     - Serious
+     - A subchannel counts as measured only when P >= a programmable
+       multiple of N; L(0) = 0; unmeasured records are kept
+     - ``subband``
+   * - R8
+     - A foreign frame between two access-point packets becomes the
+       baseline and the next factor saturates
+     - Serious
+     - Baselines change only at a refresh start, from the estimates saved
+       at the last decision
+     - ``gating``
+   * - R9
+     - One stream at MCS 8 and two at MCS 4 give equal rates; no winner
+     - Moderate
+     - Ties go to the higher rate, then fewer streams, then the lower
+       subset index
+     - ``extremes``
+   * - R10
+     - Log2, SNR change and factor of the last subchannel take about 15
+       cycles against 12
+     - Moderate
+     - That stage has 16 cycles and the reserve 26
+     - ``workload`` (latency figure)
+   * - R11
+     - At 4 lanes the south-east arm alone would hold the front end,
+       lanes and decision at 58 to 71%, with the west half near 19%
+     - Serious
+     - Lanes in one row along the whole south band, front end at the
+       inner corner
+     - First placement run record (local utilization, density map)
+   * - R12
+     - The outline sized from the synthesized area starts near 55.7%
+       after the scan swap
+     - Moderate
+     - Utilization counts cells after the scan swap
+     - CI floorplan check
+   * - R13
+     - The store's eastern macro backs onto the notch, with no room for
+       the write port registers
+     - Moderate
+     - An 8 to 10 um strip between the store and the notch edge
+     - First placement; port skew of the first sign-off run
+   * - R14
+     - Three 42 um L-LTF macros need 126 um of a west half about 136 um
+       high, leaving no room for halos
+     - Moderate
+     - Gaps of at most 4 um; one macro beside the column below 136 um
+     - CI floorplan check
+   * - R15
+     - Five lanes need three passes like four and add area only
+     - Moderate
+     - ``LANES`` is 4 or 6, whichever brings the cell count nearer 50,000
+     - First synthesis record
+
+2. Second review
+================
+
+A second reading of the plan found the cases below. The specification
+settles each of them, and the model follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Chains 0 and 1 fade from 20 dB to -3 dB; both fail the measured
+       test, keep factor 1.0, are still predicted at 20 dB, and the pair
+       wins
+     - Serious
+     - Occupancy is decided from all awake chains; an awake chain that
+       fails in an occupied subchannel is faded and gets factor 0
+     - ``gating``
+   * - S2
+     - After power-up the store holds random data; from the second
+       decision the mask comes from it
+     - Serious
+     - Every decision is a forced wake until a fill count shows all
+       1,024 tone groups written in order since the core reset
+     - ``core_reset``, ``gating``
+   * - S3
+     - A gated chain returns to factor 1.0 and is predicted at its old
+       level, so it is woken and gated in turn
+     - Moderate
+     - A gated chain keeps its current record, and so its factor, and its
+       baseline; the channel estimator repeats its last rows
+     - ``gating``
+   * - S4
+     - A refresh that spans the next packet's decision takes that
+       packet's estimate as its baseline
+     - Moderate
+     - Estimates are saved at each decision, and a baseline is taken from
+       the saved record only at a refresh start
+     - ``gating``
+   * - S5
+     - Saturating Re g12 alone makes a rank-one channel (h1 = h2 = 50+50j,
+       factor 8) look like two 14.7-bit streams
+     - Serious
+     - One shift for all four terms of a chain, the smallest that fits
+     - ``extremes``
