@@ -167,3 +167,73 @@ settles each of them, and the model follows it.
      - Serious
      - One shift for all four terms of a chain, the smallest that fits
      - ``extremes``
+
+3. Specification review
+=======================
+
+The specification was reviewed in the same way once it was written,
+because it changed the plan's factor code, Gram narrowing, baseline rules
+and register map. The cases below were shown with worked numbers, and the
+specification now carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Chains (127, 0, 127, 0) and (100, 0, 90, 0) at factor 16 each
+       need a shift of 3 when each chain is shifted alone, so the pair's
+       two-stream rate reads 7.0 bits a stream against 10.0
+     - Serious
+     - One exponent for all terms of a tone group, carried with the
+       broadcast word and applied in the lanes
+     - ``extremes``
+   * - V2
+     - A zero-wait AHB-Lite read cannot come from a register if the
+       address is registered before it is decoded
+     - Moderate
+     - The address phase is decoded into the data-phase registers within
+       the first cycle; no path from input to output lacks a register
+     - ``ahb``; ``func`` timing of the AHB ports
+   * - V3
+     - A one-cycle ``pkt_start`` in the decide window is dropped while
+       its beats are held, and the packet is lost as stray beats
+     - Moderate
+     - Strobes are held by the source like beats; beat 0 is the first
+       accepted beat from the strobe's cycle on
+     - ``abort``
+   * - V4
+     - A 1,025th beat after ``fft_tlast`` had no stated outcome
+     - Moderate
+     - Beats outside a packet's symbols are stray and the packet is kept
+     - ``abort``
+   * - V5
+     - Writes completing the store after the last read of the passes made
+       a decision on power-up data look complete
+     - Moderate
+     - Completeness is sampled at the packet's first store read
+     - ``core_reset``
+   * - V6
+     - After a short core reset the status source reloaded its held word
+       while the hclk side was still capturing it
+     - Moderate
+     - The source loads only while its acknowledge equals its request,
+       and the synchronizer stages have no reset
+     - ``core_reset``
+   * - V7
+     - A rewrite of one address inside a slow refresh started a new
+       refresh and moved the baselines
+     - Minor
+     - Only a lower address starts a refresh
+     - ``gating``
+   * - V8
+     - Counters, unused register bits, ``CFG_BUSY`` timing, the status
+       delay and the third cycle after ``hresetn`` were unstated
+     - Minor
+     - Stated in the interface specification
+     - ``ahb``, ``fabric_reset``

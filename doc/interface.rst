@@ -210,7 +210,8 @@ The table below states what is accepted in each cycle.
      - Not taken; the source holds it
    * - ``pkt_start``, ``pkt_abort``
      - Asserted while ``fft_tready`` is high
-     - Ignored
+     - Not taken; the source holds the strobe, with ``pkt_chains``, like
+       a beat
    * - Store write
      - ``store_wr_valid`` and ``store_ready``
      - Ignored, since the estimator cannot wait
@@ -224,7 +225,10 @@ needs a configuration transfer after a core reset, so no beat, strobe or
 store write is accepted in the first cycle after the core reset ends.
 The register file ignores transfers whose address phase falls while its
 reset is asserted, which lasts 2 to 3 ``hclk`` cycles after ``hresetn``
-rises; ``hreadyout`` is high and ``hresp`` OKAY meanwhile.
+rises; ``hreadyout`` is high and ``hresp`` OKAY meanwhile. A transfer
+whose address phase is in the first or second ``hclk`` cycle after
+``hresetn`` rises is ignored, one in the third may be ignored or taken,
+and later ones are taken.
 
 3. Packets
 ==========
@@ -248,12 +252,15 @@ state. Both strobes in one cycle act as ``pkt_start`` alone.
      - Abandons the packet, counts it, starts a new one
      - Abandons the packet, counts it, returns to idle
    * - Decide
-     - Cannot occur (``fft_tready`` low)
-     - Cannot occur
+     - Held by the source until ``fft_tready`` rises
+     - Held likewise
 
 ``pkt_chains`` is sampled with ``pkt_start``. The beat accepted in the
-cycle of ``pkt_start`` is beat 0 of the packet; a beat accepted in the
-cycle of ``pkt_abort`` is dropped.
+cycle of ``pkt_start`` is beat 0 of the packet, and if none is, the next
+accepted beat is. A beat accepted in the cycle of ``pkt_abort`` is dropped
+and not counted. Beats accepted after the ``fft_tlast`` beat and before
+the next ``pkt_start``, or in idle, are stray: they are counted in
+``CNT_C.STRAY`` and the packet in progress is kept.
 
 3.2 Estimate commit
 -------------------
@@ -305,6 +312,9 @@ write.
 
 A write accepted during the passes of a packet changes the data of tone
 groups read later in those passes, and the decision is then a forced wake.
+The cycle in which each tone group is read is not specified, so a test
+that writes during the passes and checks the sums writes the data that
+the store already holds.
 Writes accepted from 32 cycles after the ``fft_tlast`` beat up to 64
 cycles before ``dec_valid`` always count as during the passes; writes
 accepted before the ``fft_tlast`` beat or after ``dec_valid`` never do.
@@ -314,17 +324,19 @@ Each counted write adds one to ``CNT_B.PASS_WRITES``.
 ---------------------------
 
 An accepted write starts a refresh when it is the first accepted write
-since the core reset, or its address is not greater than the previous
-accepted write's. A refresh start takes the baselines from the estimates
-saved at the last decision (the specification, section 4.4). A refresh
-start accepted 2 or more cycles after ``dec_valid`` uses that decision's
-estimates; one accepted in the cycle of ``dec_valid`` or earlier uses
-the previous decision's. A refresh start between the ``fft_tlast`` beat
+since the core reset, or its address is lower than the previous accepted
+write's. A refresh start takes the baselines from the estimates saved at
+the last decision (the specification, section 4.4). A refresh start
+accepted 1 or more cycles after the cycle of ``dec_valid`` uses that
+decision's estimates, and one accepted 2 or more cycles before it uses the
+previous decision's; in the two cycles between, either can occur. A refresh start between the ``fft_tlast`` beat
 and 32 cycles after it may or may not change the factors of that packet;
 at any other time it changes only later packets' factors.
 
 The channel estimator is expected to write each refresh from address 0 to
-1,023 in rising order, and to repeat the last valid rows of a gated chain.
+1,023 in rising order. For every chain and subchannel whose saved kind is
+none (a gated chain, or a subchannel that the decided packet did not
+occupy), it rewrites the rows that the store already holds.
 
 5. Registers
 ============
@@ -336,7 +348,8 @@ The register file is a 32-bit AHB-Lite slave with zero wait states. Only
 word accesses (``hsize`` = 2) to word-aligned addresses are legal. Any
 other size or alignment gets a two-cycle ERROR response and has no
 effect. Reads of unmapped addresses return zero and writes to them, or to
-read-only registers, are ignored, with an OKAY response. A read in the
+read-only registers, are ignored, with an OKAY response. Bits that no
+field uses read as zero, and writes to them are ignored. A read in the
 data phase of a write to the same register returns the new value.
 
 5.2 Register map
@@ -368,8 +381,10 @@ The table below lists the registers. Addresses are byte addresses on
      - ``STATUS``
      - RO
      - [0] ``CORE_READY``, [1] ``CFG_BUSY`` (a transfer is pending or in
-       flight), [2] ``STAT_VALID`` (a status transfer has arrived since
-       the fabric reset)
+       flight; it reads 1 from the cycle after the data phase of a
+       ``COMMIT`` write until the transfer is acknowledged), [2]
+       ``STAT_VALID`` (a status transfer has arrived since the fabric
+       reset)
      - 0
    * - 0x010
      - ``MEAS``
@@ -487,9 +502,28 @@ The status registers from ``LAST`` on are copies of the core's status
 word. They read zero after a fabric reset until the first status transfer
 arrives, and they keep their values through a core reset until the next
 transfer, which then shows the cleared counters. The counters wrap at
-2^16. ``DECISIONS``, ``FORCED``, ``ABANDONED``, ``PASS_WRITES``, ``STRAY``
-and ``FRAMING`` count since the core reset. ``STALLS`` counts the bubble
-cycles of the last decided packet.
+2^16 and count since the core reset, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Adds one for each
+   * - ``DECISIONS``
+     - ``dec_valid``
+   * - ``FORCED``
+     - ``dec_valid`` with ``dec_wake`` high
+   * - ``ABANDONED``
+     - Packet abandoned by ``pkt_start``, ``pkt_abort`` or a framing error
+   * - ``FRAMING``
+     - Framing error
+   * - ``PASS_WRITES``
+     - Store write counted as during the passes (section 4.2)
+   * - ``STRAY``
+     - Stray beat (section 3.1)
+   * - ``STALLS``
+     - Bubble cycle of the packet; cleared at each packet's first read and
+       shown for the last decided packet
 
 5.3 Configuration transfer
 --------------------------
@@ -500,4 +534,6 @@ The configuration registers (``MEAS``, ``CAP``, ``DECIDE``, ``THR1_i``,
 transfer ends, with the register values of that time. A fabric reset
 sends the defaults. A core that holds no configuration, after its own
 reset, gets the current register values. ``STATUS.CORE_READY`` follows
-the core's readiness within 3 ``hclk`` cycles.
+the core's readiness within 3 ``hclk`` cycles. The status registers show a
+change of the core's status at most 8 ``clk`` plus 12 ``hclk`` cycles
+after it.

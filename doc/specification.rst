@@ -212,14 +212,16 @@ current est and the packet's result as its kind.
 
 A refresh of the channel store is a run of store writes with rising
 addresses. An accepted write starts a refresh when it is the first
-accepted write since the core reset, or when its address is not greater
-than the address of the previous accepted write. At the start of each
+accepted write since the core reset, or when its address is lower than
+the address of the previous accepted write. A repeated address does not
+start a refresh. At the start of each
 refresh every baseline is updated from its saved record:
 
 - Saved kind measured: baseline est = saved est, valid = 1.
 - Saved kind faded: valid = 0.
 - Saved kind none: unchanged. The chain was gated or the subchannel was
-  empty, and the channel estimator repeats the chain's last valid rows.
+  empty in the decided packet, and the channel estimator rewrites the
+  rows of that chain and subchannel unchanged from the store.
 
 The saved kind then returns to none, so that a second refresh without a
 new decision leaves the baselines alone. This rule attaches the baseline
@@ -255,20 +257,28 @@ For each chain the front end forms the raw terms:
 - tim = h1I h2Q - h1Q h2I (signed), the imaginary part
 
 With F the chain's factor code for the tone group's subchannel, F = 0
-makes all four Gram terms zero. Otherwise let d = F - 65, q = floor(d/16)
-(-4 to 4), r = d - 16q (0 to 15) and b = 7 - q (3 to 11). The mantissa
-table M[r] = floor(128 * 2^(r/16) + 1/2) holds::
+makes all four products of the chain zero. Otherwise let d = F - 65,
+q = floor(d/16) (-4 to 4), r = d - 16q (0 to 15) and b = 7 - q (3 to 11).
+The mantissa table M[r] = floor(128 * 2^(r/16) + 1/2) holds::
 
    128 134 140 146 152 159 166 173 181 189 197 206 215 225 235 245
 
-The Gram terms are g = rshr(t M[r], b + sh) for each of the four raw
-terms, where the shift sh is the smallest value from 0 to 5 for which
-g11 and g22 fit unsigned 16 bits and gre and gim fit signed 16 bits. All
-four terms of a chain share the shift, so saturation never changes their
-ratio and a rank-one channel stays rank one. A shift of 5 always fits.
+Each raw term t of the chain gives the product p = t M[r], which stands for
+the corrected term p / 2^b.
+
+The Gram terms of one tone group share one exponent E, from 0 to 5, which
+is the smallest value for which every term g = rshr(p, b + E) of all four
+chains fits its format: g11 and g22 unsigned 16 bits, gre and gim signed
+16 bits. An exponent of 5 always fits. The corrected term is then g 2^E.
+Because the four chains share E, the lanes' sums keep one scale, so a
+strong chain never loses its absolute power against a weak one, and a
+rank-one channel stays rank one. The terms are never saturated. The
+exponent replaces saturation here because a 16-bit term saturated alone,
+or shifted per chain, changes the ratios that the lanes rely on.
 
 The broadcast word holds, for chain c, g11, g22, gre and gim at bits
-64c+63 to 64c, from the top down (256 bits for four chains).
+64c+63 to 64c, from the top down (256 bits for four chains), and the
+3-bit exponent E travels beside it.
 
 4.6 Hypothesis lanes
 --------------------
@@ -315,16 +325,22 @@ is clock-gated.
 
 For each tone group a lane sums the Gram terms of its subset's chains:
 A = sum of g11 and B = sum of g22 (unsigned 18 bits), C = sum of gre and
-D = sum of gim (signed 18 bits). It then forms:
+D = sum of gim (signed 18 bits). With the tone group's exponent E it then
+forms:
 
-- det = 1 + A + B + max(0, A B - C^2 - D^2) (unsigned, 37 bits). The
-  clamp is needed because the Gram terms are rounded one by one, so a
-  rank-one channel can give a slightly negative A B - C^2 - D^2.
-- la = L(1 + A), lb = L(1 + B), ld = L(det).
+- det = 1 + 2^E (A + B) + 2^(2E) max(0, A B - C^2 - D^2) (unsigned,
+  47 bits). The clamp is needed because the Gram terms are rounded one by
+  one, so a rank-one channel can give a slightly negative A B - C^2 - D^2.
+- la = L(1 + 2^E A), lb = L(1 + 2^E B), ld = L(det).
 - r1 = min(la, ``rate_cap``), the one-stream rate.
 - r2a = min(max(0, ld - lb), ``rate_cap``) and
   r2b = min(max(0, ld - la), ``rate_cap``), the rates of the two MMSE
   streams.
+
+L saturates at 2,047 for inputs of 2^32 - 2^25 and more, so the input to
+each log2 may be limited to 2^32 - 1 first without changing a result.
+With ``rate_cap`` at or below 895 (14.0 bits) no capped rate depends on
+that saturation; larger caps are allowed and follow the same arithmetic.
 
 Over the 1,024 tone groups of the pass the lane accumulates
 sum1 = sum of r1 and sum2 = sum of (r2a + r2b), each 22 bits unsigned.
@@ -406,7 +422,9 @@ every decision that drives all four chains and otherwise counts up,
 saturating at 255. A core reset clears it.
 
 The store is complete once all 1,024 tone groups have been written in
-ascending order since the core reset. The store keeps a fill count that a
+ascending order since the core reset. Completeness is sampled at the
+packet's first store read, so a store completed later in the passes
+still forces the wake (a write during the passes forces it anyway). The store keeps a fill count that a
 core reset clears; an accepted write whose address equals the fill count
 raises it by one, and the store is complete when it reaches 1,024. A
 refresh that starts at address 0 and runs to 1,023 completes it. Until
@@ -442,7 +460,8 @@ and decide. An accepted ``pkt_start`` begins symbol 1 from any state but
 decide; in every state but idle and decide it first abandons the packet
 in progress. ``pkt_abort`` abandons the packet in progress and returns to
 idle. An abandoned packet makes no decision and is counted. A framing
-error (section 6.2) also abandons the packet.
+error (section 6.2) also abandons the packet and is counted both as a
+framing error and as abandoned.
 
 The estimates are committed at the end of the estimate state, all at
 once. A packet abandoned before that leaves every record unchanged; one
@@ -455,18 +474,21 @@ Beats 0 to 511 of a packet are the tones of symbol 1 and beats 512 to
 1,023 those of symbol 2, in tone order. The beat accepted in the cycle of
 ``pkt_start`` is beat 0. ``fft_tlast`` must be high on beat 1,023 and low
 on every other beat; otherwise the packet is abandoned as a framing
-error. Beats accepted while no packet is in progress are counted as stray
-and otherwise ignored.
+error. Beats accepted while no packet is receiving its symbols, that is in
+idle, estimate, passes or decide, are counted as stray and otherwise
+ignored; the packet in progress is kept. If ``fft_tvalid`` is low in the
+cycle of ``pkt_start``, beat 0 is the next accepted beat.
 
 6.3 Latency budget
 ------------------
 
 The decision must follow the last training tone within
 ceil(11 / ``LANES``) x 1,024 + 96 cycles without write contention, which
-is 3,168 cycles (2.84 us) at ``LANES`` = 4 and 2,144 at 6. The first pass
+is 3,168 cycles (2.83 us) at ``LANES`` = 4 and 2,144 at 6. The first pass
 starts when the factors of subchannel 7 are ready, and the hypotheses of
-earlier passes are mapped during later passes. The table below shares out
-the 96 cycles.
+earlier passes are mapped during later passes. The testbench fails any
+decision later than the bound of the ``LANES`` that is built. The table
+below shares out the 96 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +529,11 @@ The core clock ``clk`` runs at 893 ps and the fabric clock ``hclk`` at
 and the two readiness synchronizers cross between them. The two modes are
 ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0, which also
 times broadside capture. In ``shift``, both clocks run at 10 ns and
-``scan_en`` is timed. Every input is registered at the edge of the block
-and every output comes from a register.
+``scan_en`` is timed. Every input reaches a register in its first cycle,
+every output comes from a register, and no path runs from an input to an
+output without a register. The AHB-Lite slave decodes the address phase
+into its data-phase registers within that first cycle, so it needs no
+wait state.
 
 7.2 Resets
 ----------
@@ -546,14 +571,19 @@ toggle arrives, and toggles its acknowledge back. The held data registers
 of both handshakes have no reset and load only with their request
 toggle, so a reset on one side never tears the word that the other side
 captures. Each handshake resets each half with its own domain and
-recovers by at most one extra transfer.
+recovers by at most one extra transfer. The source loads its held data
+only while its synchronized acknowledge equals its request. The
+synchronizer stages have no reset, so after a reset of the source alone
+they still show the destination's true acknowledge, and the source waits
+for the answer to its changed request before it loads new data.
 
 The configuration handshake carries the configuration registers from
 hclk to clk. A transfer is sent after a write of ``CTRL.COMMIT``, after
 a fabric reset, and whenever the synchronized core readiness shows that
 the core holds no configuration. The status handshake sends the status
-word from clk to hclk whenever it is idle, so status registers follow the
-core within about 20 ns.
+word from clk to hclk whenever it is idle, so the status registers show a
+change of the core's status at most 8 ``clk`` plus 12 ``hclk`` cycles
+after it.
 
 8. Floorplan
 ============
