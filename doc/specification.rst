@@ -526,7 +526,7 @@ subtracts them.
 
 The core clock ``clk`` runs at 893 ps and the fabric clock ``hclk`` at
 2.5 ns. They are asynchronous to each other, and only the two handshakes
-and the two readiness synchronizers cross between them. The two modes are
+and the readiness synchronizer cross between them. The two modes are
 ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0, which also
 times broadside capture. In ``shift``, both clocks run at 10 ns and
 ``scan_en`` is timed. Every input reaches a register in its first cycle,
