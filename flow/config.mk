@@ -1,0 +1,79 @@
+# ==============================================================================
+#  config.mk  Layout settings of rca
+# ==============================================================================
+
+export DESIGN_NAME     = rca
+export DESIGN_NICKNAME = rca
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+#  Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export MACRO_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export DONT_USE_LIST   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+
+# ------------------------------------------------------------------------------
+#  Constraints
+# ------------------------------------------------------------------------------
+export SDC_FILE        = constraints/rca_func.sdc
+export FLOW_SDC_FILE   = constraints/rca_func.sdc
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+export L_UTILIZATION     = 53
+export CORE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL     = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export STORE_NOTCH_STRIP   = 9
+export STORE_CHANNEL       = 10
+export STORE_BACK_GAP      = 1.08
+export LTF_WEST_STRIP      = 12
+export LTF_GAP             = 2.16
+export LTF_CHANNEL         = 10
+export POST_MACRO_PLACE_TCL = flow/regions.tcl
+export REGION_DENSITY      = 0.6
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+export PDN_TCL      = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/sram_clocks.tcl
+export POST_CTS_TCL           = flow/clock_tree.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,101 @@
+# ==============================================================================
+#  regions.tcl  Placement regions for the south band
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set notch_x [expr {[[$block getDieArea] xMax] / 2}]
+set notch_y [expr {[[$block getDieArea] yMax] / 2}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo [expr {round($halo_y * $dbu)}]
+set density $::env(REGION_DENSITY)
+
+# ------------------------------------------------------------------------------
+#  Units by instance name
+# ------------------------------------------------------------------------------
+set members {}
+set areas {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^(?:u_lane_|g_lane\\\[)([0-9]+)} $name -> lane]} {
+        set unit u_lane_$lane
+    } elseif {![regexp {^(u_gram|u_decision|u_ahb)[./]} $name -> unit]} {
+        continue
+    }
+    dict lappend members $unit $inst
+    dict incr areas $unit [expr {[$master getWidth] * [$master getHeight]}]
+}
+set lanes [lsort -dictionary [lsearch -all -inline [dict keys $members] u_lane_*]]
+foreach unit [concat u_gram u_decision u_ahb] {
+    if {![dict exists $members $unit]} { utl::error FLW 930 "no instance of $unit found" }
+}
+
+# ------------------------------------------------------------------------------
+#  Band geometry
+# ------------------------------------------------------------------------------
+# The band runs under the store and through the south-east arm. The register
+# file takes its west end beside the L-LTF macros, the decision the south edge
+# under the inner corner, and the front end the rest of the band there.
+set band_top $notch_y
+set west_x   $core_x0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { set band_top [expr {min($band_top, [$box yMin] - $halo)}] }
+        fakeram_256x64  { if {[$box yMin] < $band_top} { set west_x [expr {max($west_x, [$box xMax] + $halo)}] } }
+    }
+}
+set band_height [expr {double($band_top - $core_y0)}]
+set arm_height  [expr {double($notch_y - $core_y0)}]
+
+set decision_height [expr {round(sqrt([dict get $areas u_decision] / $density))}]
+set gram_width [expr {round(([dict get $areas u_gram] + [dict get $areas u_decision]) / $density / $band_height)}]
+set ahb_width  [expr {round([dict get $areas u_ahb] / $density / $band_height)}]
+set gram_x0 [expr {$notch_x - $gram_width / 2}]
+set gram_x1 [expr {$gram_x0 + $gram_width}]
+set ahb_x1  [expr {$west_x + $ahb_width}]
+
+# Lanes go west of the front end until the two sides are about equally full.
+set lane_area [expr {[tcl::mathop::+ {*}[lmap unit $lanes { dict get $areas $unit }]] / [llength $lanes]}]
+set west_capacity [expr {($gram_x0 - $ahb_x1) * $band_height}]
+set east_capacity [expr {($core_x1 - $gram_x1) * $arm_height}]
+set west_count [expr {round([llength $lanes] * $west_capacity / ($west_capacity + $east_capacity))}]
+
+# ------------------------------------------------------------------------------
+#  Regions
+# ------------------------------------------------------------------------------
+proc make_region {unit insts x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
+    set group [odb::dbGroup_create $region $unit]
+    foreach inst $insts { $group addInst $inst }
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 931 [format "region %-10s %7.1f %7.1f %7.1f %7.1f um, %d cells" $unit \
+        [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [llength $insts]]
+}
+
+make_region u_ahb [dict get $members u_ahb] $west_x $core_y0 $ahb_x1 $band_top
+make_region u_decision [dict get $members u_decision] $gram_x0 $core_y0 $gram_x1 [expr {$core_y0 + $decision_height}]
+make_region u_gram [dict get $members u_gram] $gram_x0 [expr {$core_y0 + $decision_height}] $gram_x1 $band_top
+
+set west_step [expr {$west_count ? double($gram_x0 - $ahb_x1) / $west_count : 0}]
+set east_step [expr {double($core_x1 - $gram_x1) / max(1, [llength $lanes] - $west_count)}]
+set index 0
+foreach unit $lanes {
+    if {$index < $west_count} {
+        set x0 [expr {$ahb_x1 + $index * $west_step}]
+        make_region $unit [dict get $members $unit] $x0 $core_y0 [expr {$x0 + $west_step}] $band_top
+    } else {
+        set x0 [expr {$gram_x1 + ($index - $west_count) * $east_step}]
+        make_region $unit [dict get $members $unit] $x0 $core_y0 [expr {$x0 + $east_step}] $notch_y
+    }
+    incr index
+}

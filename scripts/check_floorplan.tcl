@@ -1,0 +1,251 @@
+# ==============================================================================
+#  check_floorplan.tcl  Floorplan and scan targets of a DEF
+# ==============================================================================
+# CHECK_DEF names the DEF, CHECK_STAGE is floorplan or place.
+
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$lef.lef
+}
+read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] .. flow scan_domains.tcl]
+
+set stage $::env(CHECK_STAGE)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set halo    [expr {round(2.0 * $dbu)}]
+set failures {}
+
+proc um {value} { format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+set width  [expr {[$die xMax] - [$die xMin]}]
+set height [expr {[$die yMax] - [$die yMin]}]
+if {$width != 2 * $height} { lappend failures "die [um $width] x [um $height] um is not twice as wide as high" }
+
+# ------------------------------------------------------------------------------
+#  Utilization in the L
+# ------------------------------------------------------------------------------
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_box  [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin])}]
+set core_cut  [expr {double(max(0, [$core xMax] - $notch_x)) * max(0, [$core yMax] - $notch_y)}]
+set utilization [expr {100.0 * $used / ($core_box - $core_cut)}]
+puts [format "utilization of the L: %.1f %%" $utilization]
+if {$stage eq "floorplan" && abs($utilization - 53.0) > 2.0} {
+    lappend failures [format "utilization %.1f %% is not 53 %%" $utilization]
+}
+if {$stage eq "place" && $utilization > 62.0} {
+    lappend failures [format "utilization %.1f %% after placement is over 62 %%" $utilization]
+}
+
+# ------------------------------------------------------------------------------
+#  North-east quarter
+# ------------------------------------------------------------------------------
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $notch_x $notch_y [$die xMax] [$die yMax]]} {
+        lappend failures "row [$row getName] reaches into the north-east quarter"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] $notch_x $notch_y [$die xMax] [$die yMax]]} {
+        lappend failures "[$inst getName] lies in the north-east quarter"
+    }
+}
+set covered 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $notch_x && [$box yMin] <= $notch_y &&
+        [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} { set covered 1 }
+}
+if {!$covered} { lappend failures "no hard placement blockage covers the north-east quarter" }
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $notch_x && [$box yMin] <= $notch_y + round(0.2 * $dbu) &&
+        [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+        lappend blocked_layers [[$box getTechLayer] getName]
+    }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $blocked_layers} { lappend failures "no routing blockage on $layer over the north-east quarter" }
+}
+
+# ------------------------------------------------------------------------------
+#  Macros and keep-outs
+# ------------------------------------------------------------------------------
+set banks {}
+set buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} { lappend banks $inst }
+    if {$master eq "fakeram_256x64"}  { lappend buffers $inst }
+}
+if {[llength $banks] != 4 || [llength $buffers] != 3} {
+    lappend failures "expected 4 store and 3 L-LTF macros, found [llength $banks] and [llength $buffers]"
+}
+set banks [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $banks]
+foreach bank $banks wanted {MY R0 MY R0} {
+    if {$bank ne "" && [$bank getOrient] ne $wanted} {
+        lappend failures "[$bank getName] is [$bank getOrient], not $wanted"
+    }
+}
+if {[llength $banks]} {
+    set strip [expr {$notch_x - [[[lindex $banks end] getBBox] xMax]}]
+    if {$strip < 8 * $dbu || $strip > 10 * $dbu} { lappend failures "store to notch strip is [um $strip] um, not 8 to 10" }
+}
+foreach buffer $buffers {
+    if {[$buffer getOrient] ne "R0"} { lappend failures "[$buffer getName] is [$buffer getOrient], pins not facing west" }
+}
+set column [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} \
+    [lmap buffer $buffers { expr {[[$buffer getBBox] xMin] == [[[lindex $buffers 0] getBBox] xMin] ? $buffer : [continue]} }]]
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+    set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    if {$gap > 4 * $dbu} { lappend failures "L-LTF column gap of [um $gap] um is over 4 um" }
+}
+foreach macro [concat $banks $buffers] {
+    set box [$macro getBBox]
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]} {
+            lappend failures "row [$row getName] lies in the keep-out of [$macro getName]"
+            break
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Pin sides
+# ------------------------------------------------------------------------------
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin $pins {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M7"} { lappend failures "supply pin $name is on [[$box getTechLayer] getName], not M7" }
+            }
+        }
+        continue
+    }
+    if {![llength $pins]} { lappend failures "port $name has no pin"; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[regexp {^(fft_|pkt_)} $name]} {
+        set side [expr {[$box xMin] == [$die xMin] ? "ok" : "west"}]
+    } elseif {[regexp {^store_wr_data\[([0-9]+)\]$} $name -> bit] && $bit >= 64} {
+        set side [expr {[$box yMax] == $notch_y && [$box xMin] >= $notch_x ? "ok" : "the notch's south edge"}]
+    } elseif {[regexp {^store_} $name]} {
+        set side [expr {[$box xMax] == $notch_x && [$box yMin] >= $notch_y ? "ok" : "the notch's west edge"}]
+    } elseif {$name eq "clk"} {
+        set side [expr {[$box yMin] == [$die yMin] && abs(([$box xMin] + [$box xMax]) / 2 - $notch_x) <= 2 * $dbu ? "ok" : "the south edge below the inner corner"}]
+    } else {
+        set side [expr {[$box yMin] == [$die yMin] ? "ok" : "south"}]
+    }
+    if {$side ne "ok"} { lappend failures "port $name is not on $side" }
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {M2 M3 M4 M5 M6 M7}} { lappend failures "port $name is on $layer" }
+}
+
+# ------------------------------------------------------------------------------
+#  Layers
+# ------------------------------------------------------------------------------
+set config [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $config]
+close $config
+if {![regexp -line {^export MIN_ROUTING_LAYER\s*=\s*M2\s*$} $settings] ||
+    ![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M7\s*$} $settings]} {
+    lappend failures "the flow does not route signals on M2 to M7"
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {[$wire isVia]} continue
+            if {[$layer getRoutingLevel] > 7} { lappend failures "[$net getName] has a wire on [$layer getName]"; break }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+# The next scan input along a net, seen through port buffers and inverters,
+# or the port itself.
+proc next_in_chain {net port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return [list port $bterm] } }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                }
+            }
+        }
+        set nets $further
+    }
+    return {none {}}
+}
+
+if {$stage eq "place"} {
+    set seen {}
+    for {set index 0} {$index < 16} {incr index} {
+        set net  [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set port "scan_out\[$index\]"
+        set clocks {}
+        set last ""
+        set length 0
+        while {1} {
+            lassign [next_in_chain $net $port] kind object
+            if {$kind ne "flop" || [dict exists $seen [$object getName]]} break
+            dict set seen [$object getName] 1
+            lappend clocks [scan_domains::clock_of $object]
+            set last $object
+            set net [[$object findITerm QN] getNet]
+            incr length
+        }
+        if {$kind ne "port" || $last eq ""} {
+            lappend failures "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+            continue
+        }
+        if {[llength [lsort -unique $clocks]] != 1} { lappend failures "chain $index mixes the clocks [lsort -unique $clocks]" }
+        if {[scan_domains::is_first_stage $last]} { lappend failures "chain $index ends on the synchronizer stage [$last getName]" }
+        puts [format "chain %2d: %5d flops on %s" $index $length [lindex $clocks 0]]
+    }
+    foreach inst [$block getInsts] {
+        if {[scan_domains::is_flop $inst] && ![dict exists $seen [$inst getName]]} {
+            lappend failures "[$inst getName] is in no chain"
+            break
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Verdict
+# ------------------------------------------------------------------------------
+foreach failure [lrange $failures 0 49] { puts "FAIL: $failure" }
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] violations in $::env(CHECK_DEF)"
+    exit 1
+}
+puts "check_floorplan: $stage targets met in $::env(CHECK_DEF)"
