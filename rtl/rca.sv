@@ -86,6 +86,7 @@ module rca #(
   logic [3:0]   packet_chains;
   logic         estimates_ready;
   logic         commit;
+  logic         decided;
   logic         refresh_start;
   logic [255:0] factors;
   config_t      config_held;
@@ -114,7 +115,7 @@ module rca #(
     .meas_thr        (config_active.meas_thr),
     .estimates_ready (estimates_ready),
     .commit          (commit),
-    .decided         (dec_valid),
+    .decided         (decided),
     .refresh_start   (refresh_start),
     .factors         (factors)
   );
@@ -131,6 +132,7 @@ module rca #(
   logic         write_accepted;
   logic         stall;
   logic         store_complete;
+  logic         passes_start;
 
   rca_store u_store (
     .clk            (clk),
@@ -140,6 +142,7 @@ module rca #(
     .store_wr_addr  (store_wr_addr),
     .store_wr_data  (store_wr_data),
     .store_ready    (store_ready),
+    .passes_start   (passes_start),
     .read_request   (read_request),
     .read_group     (read_group),
     .read_issued    (read_issued),
@@ -154,30 +157,31 @@ module rca #(
   // Gram front end
   // ---------------------------------------------------------------------------
 
-  logic         passes_start;
   logic         abandon;
   logic         bcast_valid;
   logic         bcast_first;
   logic         bcast_last;
   logic [3:0]   bcast_pass;
   logic [255:0] bcast_data;
+  logic [2:0]   bcast_exponent;
 
   rca_gram #(.LANES(LANES)) u_gram (
-    .clk          (clk),
-    .reset_n      (core_reset_n),
-    .scan_en      (scan_en),
-    .passes_start (passes_start),
-    .passes_stop  (abandon),
-    .factors      (factors),
-    .read_request (read_request),
-    .read_group   (read_group),
-    .read_issued  (read_issued),
-    .read_data    (read_data),
-    .bcast_valid  (bcast_valid),
-    .bcast_first  (bcast_first),
-    .bcast_last   (bcast_last),
-    .bcast_pass   (bcast_pass),
-    .bcast_data   (bcast_data)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
+    .passes_start   (passes_start),
+    .passes_stop    (abandon),
+    .factors        (factors),
+    .read_request   (read_request),
+    .read_group     (read_group),
+    .read_issued    (read_issued),
+    .read_data      (read_data),
+    .bcast_valid    (bcast_valid),
+    .bcast_first    (bcast_first),
+    .bcast_last     (bcast_last),
+    .bcast_pass     (bcast_pass),
+    .bcast_data     (bcast_data),
+    .bcast_exponent (bcast_exponent)
   );
 
   // ---------------------------------------------------------------------------
@@ -190,18 +194,19 @@ module rca #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rca_lane #(.LANE(lane), .LANES(LANES)) u_lane (
-      .clk         (clk),
-      .reset_n     (core_reset_n),
-      .scan_en     (scan_en),
-      .bcast_valid (bcast_valid),
-      .bcast_first (bcast_first),
-      .bcast_last  (bcast_last),
-      .bcast_pass  (bcast_pass),
-      .bcast_data  (bcast_data),
-      .rate_cap    (config_active.rate_cap),
-      .sum_done    (lane_done[lane]),
-      .sum1        (lane_sum1[lane]),
-      .sum2        (lane_sum2[lane])
+      .clk            (clk),
+      .reset_n        (core_reset_n),
+      .scan_en        (scan_en),
+      .bcast_valid    (bcast_valid),
+      .bcast_first    (bcast_first),
+      .bcast_last     (bcast_last),
+      .bcast_pass     (bcast_pass),
+      .bcast_data     (bcast_data),
+      .bcast_exponent (bcast_exponent),
+      .rate_cap       (config_active.rate_cap),
+      .sum_done       (lane_done[lane]),
+      .sum1           (lane_sum1[lane]),
+      .sum2           (lane_sum2[lane])
     );
   end
 
@@ -213,6 +218,10 @@ module rca #(
   logic                     pass_write;
   logic                     last_pass_done;
   logic                     deciding;
+  logic [3:0]               last_chains;
+  logic [3:0]               last_mcs;
+  logic                     last_streams;
+  logic                     last_wake;
   logic [15:0]              decisions;
   logic [15:0]              forced;
   logic [SUBSETS-1:0][21:0] hyp1;
@@ -242,6 +251,11 @@ module rca #(
     .dec_mcs        (dec_mcs),
     .dec_streams    (dec_streams),
     .dec_wake       (dec_wake),
+    .decided        (decided),
+    .last_chains    (last_chains),
+    .last_mcs       (last_mcs),
+    .last_streams   (last_streams),
+    .last_wake      (last_wake),
     .decisions      (decisions),
     .forced         (forced),
     .hyp1           (hyp1),
@@ -315,12 +329,12 @@ module rca #(
   assign status_core.forced       = forced;
   assign status_core.abandoned    = abandoned;
   assign status_core.decisions    = decisions;
-  assign status_core.last_wake    = dec_wake;
-  assign status_core.last_streams = dec_streams;
-  assign status_core.last_mcs     = dec_mcs;
-  assign status_core.last_chains  = dec_chains;
+  assign status_core.last_wake    = last_wake;
+  assign status_core.last_streams = last_streams;
+  assign status_core.last_mcs     = last_mcs;
+  assign status_core.last_chains  = last_chains;
 
-  rca_handshake #(.WIDTH(CONFIG_WIDTH), .CLEAR(1'b0)) u_cfg_xfer (
+  rca_handshake #(.WIDTH(CONFIG_WIDTH), .CLEAR(1'b0), .SETTLE(6)) u_cfg_xfer (
     .src_clk     (hclk),
     .src_reset_n (fabric_reset_n),
     .src_send    (config_send),
@@ -334,7 +348,7 @@ module rca #(
     .dst_data    (config_held)
   );
 
-  rca_handshake #(.WIDTH(STATUS_WIDTH), .CLEAR(1'b1)) u_stat_xfer (
+  rca_handshake #(.WIDTH(STATUS_WIDTH), .CLEAR(1'b1), .SETTLE(16)) u_stat_xfer (
     .src_clk     (clk),
     .src_reset_n (core_reset_n),
     .src_send    (1'b1),

@@ -244,27 +244,26 @@ module rca_ahb (
   // Responses
   // ---------------------------------------------------------------------------
 
-  // An illegal size or alignment gets the two-cycle ERROR response.
+  // An illegal size or alignment gets the two-cycle ERROR response. The
+  // port flops drive only the ports, and error_second stands in for
+  // hreadyout inside the block.
+  logic error_second;
+
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-      hrdata    <= 32'd0;
+      hreadyout    <= 1'b1;
+      hresp        <= 1'b0;
+      hrdata       <= 32'd0;
+      error_second <= 1'b0;
     end else begin
       if (accept & legal & !hwrite) begin
         hrdata <= forward ? (hwdata & field_mask) : stored_value;
       end else begin
         hrdata <= 32'd0;
       end
-      if (accept & !legal) begin
-        hreadyout <= 1'b0;
-        hresp     <= 1'b1;
-      end else if (!hreadyout) begin
-        hreadyout <= 1'b1;
-        hresp     <= 1'b1;
-      end else begin
-        hresp     <= 1'b0;
-      end
+      hreadyout    <= !(accept & !legal);
+      hresp        <= (accept & !legal) | error_second;
+      error_second <= accept & !legal;
     end
   end
 

@@ -27,6 +27,11 @@ module rca_decision #(
   output logic [3:0]                          dec_mcs,
   output logic                                dec_streams,
   output logic                                dec_wake,
+  output logic                                decided,
+  output logic [3:0]                          last_chains,
+  output logic [3:0]                          last_mcs,
+  output logic                                last_streams,
+  output logic                                last_wake,
   output logic [15:0]                         decisions,
   output logic [15:0]                         forced,
   output logic [rca_pkg::SUBSETS-1:0][21:0]   hyp1,
@@ -49,7 +54,7 @@ module rca_decision #(
   logic enable;
 
   assign capture = lane_done & passes_active & !cancel;
-  assign enable  = capture | map_busy | map_valid | scan_busy | deciding | dec_valid
+  assign enable  = capture | map_busy | map_valid | scan_busy | deciding | decided
                  | last_pass_done | cancel | !reset_n;
 
   rca_clock_gate u_cg_decision (
@@ -304,29 +309,53 @@ module rca_decision #(
   assign wake    = first | expired | pass_write | !store_complete | (best_rate_all == 8'd0);
   assign chains  = wake ? 4'b1111 : subset_mask(best_index);
 
+  logic [3:0] decided_mcs;
+  logic       decided_streams;
+
+  assign decided_mcs     = wake ? subset_mcs[SUBSETS-1] : best_mcs;
+  assign decided_streams = wake ? subset_streams[SUBSETS-1] : best_streams;
+
   always_ff @(posedge decision_clk) begin
     if (!reset_n) begin
       first        <= 1'b1;
       packet_count <= '0;
       decisions    <= '0;
       forced       <= '0;
-      dec_valid    <= 1'b0;
-      dec_chains   <= '0;
-      dec_mcs      <= '0;
-      dec_streams  <= 1'b0;
-      dec_wake     <= 1'b0;
+    end else if (deciding) begin
+      first        <= 1'b0;
+      packet_count <= (chains == 4'b1111) ? 8'd0
+                    : (packet_count == 8'd255) ? 8'd255 : packet_count + 8'd1;
+      decisions    <= decisions + 16'd1;
+      forced       <= forced + 16'(wake);
+    end
+  end
+
+  // The port flops drive only the ports. Their twins feed the records, the
+  // clock gate and the status word, so no other load slows the outputs.
+  always_ff @(posedge decision_clk) begin
+    if (!reset_n) begin
+      dec_valid     <= 1'b0;
+      dec_chains    <= '0;
+      dec_mcs       <= '0;
+      dec_streams   <= 1'b0;
+      dec_wake      <= 1'b0;
+      decided       <= 1'b0;
+      last_chains   <= '0;
+      last_mcs      <= '0;
+      last_streams  <= 1'b0;
+      last_wake     <= 1'b0;
     end else begin
       dec_valid <= deciding;
+      decided   <= deciding;
       if (deciding) begin
-        first        <= 1'b0;
-        packet_count <= (chains == 4'b1111) ? 8'd0
-                      : (packet_count == 8'd255) ? 8'd255 : packet_count + 8'd1;
-        decisions    <= decisions + 16'd1;
-        forced       <= forced + 16'(wake);
-        dec_chains   <= chains;
-        dec_mcs      <= wake ? subset_mcs[SUBSETS-1] : best_mcs;
-        dec_streams  <= wake ? subset_streams[SUBSETS-1] : best_streams;
-        dec_wake     <= wake;
+        dec_chains    <= chains;
+        dec_mcs       <= decided_mcs;
+        dec_streams   <= decided_streams;
+        dec_wake      <= wake;
+        last_chains   <= chains;
+        last_mcs      <= decided_mcs;
+        last_streams  <= decided_streams;
+        last_wake     <= wake;
       end
     end
   end

@@ -42,6 +42,7 @@ module rca_estimator (
   logic        tlast_q;
   logic        start_q;
   logic        abort_q;
+  logic        tready_copy;
   logic        tready_seen;
 
   always_ff @(posedge clk) begin
@@ -53,13 +54,17 @@ module rca_estimator (
     abort_q      <= pkt_abort;
   end
 
+  // The port flop of fft_tready drives only the port, and a twin feeds the
+  // core, to keep the output path short.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fft_tready  <= 1'b0;
+      tready_copy <= 1'b0;
       tready_seen <= 1'b0;
     end else begin
       fft_tready  <= tready_next;
-      tready_seen <= fft_tready;
+      tready_copy <= tready_next;
+      tready_seen <= tready_copy;
     end
   end
 
@@ -364,11 +369,12 @@ module rca_estimator (
   // Records
   // ---------------------------------------------------------------------------
 
-  // A refresh start takes the saved records of the decision before the one
-  // that saves in the same cycle, so the save is applied last.
-  logic                     save_delay;
+  // The records are saved at the edge that ends the cycle of dec_valid. A
+  // refresh start applied at that same edge still takes the previous
+  // decision's saved records, so the save is applied last.
   logic                     save;
-  logic                     factor_load;
+  logic                     factor_busy;
+  logic [2:0]               factor_subchannel;
   logic                     record_clk;
   logic [RECORDS-1:0][1:0]  packet_kind;
   logic [RECORDS-1:0][11:0] packet_estimate;
@@ -379,21 +385,11 @@ module rca_estimator (
   logic [RECORDS-1:0]       baseline_valid;
   logic [RECORDS-1:0][11:0] baseline_estimate;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      save_delay  <= 1'b0;
-      save        <= 1'b0;
-      factor_load <= 1'b0;
-    end else begin
-      save_delay  <= decided;
-      save        <= save_delay;
-      factor_load <= commit;
-    end
-  end
+  assign save = decided;
 
   rca_clock_gate u_cg_records (
     .clk       (clk),
-    .enable    (results_step | commit | factor_load | save | refresh_start | !reset_n),
+    .enable    (results_step | commit | factor_busy | save | refresh_start | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
@@ -451,8 +447,9 @@ module rca_estimator (
   // Correction factors
   // ---------------------------------------------------------------------------
 
-  // The table is loaded once per packet, so a later refresh start does not
-  // change the factors of the passes in progress.
+  // The codes are formed one subchannel a cycle after the commit, in the
+  // order that the first pass reads them, and are then held for the packet,
+  // so a later refresh start does not change the passes in progress.
   function automatic logic [7:0] factor_code(input logic [1:0]  kind,
                                              input logic [11:0] value,
                                              input logic        valid,
@@ -477,9 +474,27 @@ module rca_estimator (
     end
   endfunction
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      factor_busy       <= 1'b0;
+      factor_subchannel <= '0;
+    end else if (commit) begin
+      factor_busy       <= 1'b1;
+      factor_subchannel <= '0;
+    end else if (factor_busy) begin
+      factor_subchannel <= factor_subchannel + 3'd1;
+      if (factor_subchannel == 3'(SUBCHANNELS - 1)) begin
+        factor_busy <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge record_clk) begin
-    if (factor_load) begin
-      for (int record = 0; record < RECORDS; record++) begin
+    if (factor_busy) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        logic [$clog2(RECORDS)-1:0] record;
+
+        record = {2'(chain), factor_subchannel};
         factors[8*record +: 8] <= factor_code(current_kind[record], current_estimate[record],
                                               baseline_valid[record], baseline_estimate[record]);
       end

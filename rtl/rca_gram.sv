@@ -20,7 +20,8 @@ module rca_gram #(
   output logic         bcast_first,
   output logic         bcast_last,
   output logic [3:0]   bcast_pass,
-  output logic [255:0] bcast_data
+  output logic [255:0] bcast_data,
+  output logic [2:0]   bcast_exponent
 );
 
   import rca_pkg::*;
@@ -172,10 +173,10 @@ module rca_gram #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: shift by b - 1 and choose the common shift
+  // Stage 4: shift by b - 1 and choose the tone group's exponent
   // ---------------------------------------------------------------------------
 
-  // A term q = p >> (b - 1 + sh) rounds to g = (q + 1) >> 1, so the fit of
+  // A term q = p >> (b - 1 + E) rounds to g = (q + 1) >> 1, so the fit of
   // g in 16 bits is a test on q alone.
   function automatic logic fits_unsigned(input logic signed [22:0] value, input int shift);
     logic signed [22:0] shifted;
@@ -189,37 +190,42 @@ module rca_gram #(
     fits_signed = (shifted <= 23'sd65534) && (shifted >= -23'sd65537);
   endfunction
 
+  logic signed [CHAINS-1:0][3:0][22:0] coarse;
+  logic [4:0]                          fit;
   logic signed [CHAINS-1:0][3:0][22:0] coarse_q;
-  logic [CHAINS-1:0][2:0]              shift_q;
+  logic [2:0]                          exponent_q;
 
-  always_ff @(posedge gram_clk) begin
+  // Fit is monotone in the shift, so the smallest exponent at which every
+  // chain fits is the largest of the chains' own smallest shifts.
+  always_comb begin
+    fit = '1;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      logic signed [3:0][22:0] coarse;
-      logic [4:0]              fit;
-
       for (int term = 0; term < 4; term++) begin
-        coarse[term] = 23'(signed'(product_q[chain][term]) >>> shift_base_q3[chain]);
+        coarse[chain][term] = 23'(signed'(product_q[chain][term]) >>> shift_base_q3[chain]);
       end
-      // A shift of 5 always fits
       for (int shift = 0; shift < 5; shift++) begin
-        fit[shift] = fits_unsigned(coarse[0], shift) & fits_unsigned(coarse[1], shift)
-                   & fits_signed(coarse[2], shift) & fits_signed(coarse[3], shift);
+        fit[shift] = fit[shift]
+                   & fits_unsigned(coarse[chain][0], shift) & fits_unsigned(coarse[chain][1], shift)
+                   & fits_signed(coarse[chain][2], shift) & fits_signed(coarse[chain][3], shift);
       end
+    end
+  end
 
-      coarse_q[chain] <= coarse;
-      if (fit[0]) begin
-        shift_q[chain] <= 3'd0;
-      end else if (fit[1]) begin
-        shift_q[chain] <= 3'd1;
-      end else if (fit[2]) begin
-        shift_q[chain] <= 3'd2;
-      end else if (fit[3]) begin
-        shift_q[chain] <= 3'd3;
-      end else if (fit[4]) begin
-        shift_q[chain] <= 3'd4;
-      end else begin
-        shift_q[chain] <= 3'd5;
-      end
+  // An exponent of 5 always fits
+  always_ff @(posedge gram_clk) begin
+    coarse_q <= coarse;
+    if (fit[0]) begin
+      exponent_q <= 3'd0;
+    end else if (fit[1]) begin
+      exponent_q <= 3'd1;
+    end else if (fit[2]) begin
+      exponent_q <= 3'd2;
+    end else if (fit[3]) begin
+      exponent_q <= 3'd3;
+    end else if (fit[4]) begin
+      exponent_q <= 3'd4;
+    end else begin
+      exponent_q <= 3'd5;
     end
   end
 
@@ -232,10 +238,11 @@ module rca_gram #(
       for (int term = 0; term < 4; term++) begin
         logic signed [17:0] fine;
 
-        fine = 18'(signed'(coarse_q[chain][term]) >>> shift_q[chain]);
+        fine = 18'(signed'(coarse_q[chain][term]) >>> exponent_q);
         bcast_data[64*chain+48-16*term +: 16] <= 16'((fine + 18'sd1) >>> 1);
       end
     end
+    bcast_exponent <= exponent_q;
   end
 
   always_ff @(posedge gram_clk) begin

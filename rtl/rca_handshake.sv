@@ -4,8 +4,9 @@
 // =============================================================================
 
 module rca_handshake #(
-  parameter int WIDTH = 8,
-  parameter bit CLEAR = 1'b0
+  parameter int WIDTH  = 8,
+  parameter bit CLEAR  = 1'b0,
+  parameter int SETTLE = 4
 ) (
   input  logic             src_clk,
   input  logic             src_reset_n,
@@ -28,6 +29,7 @@ module rca_handshake #(
   logic             acknowledge;
   logic             acknowledge_sync;
   logic             src_live;
+  logic [4:0]       settle_count;
   logic [WIDTH-1:0] held;
 
   rca_sync u_ack_sync (
@@ -39,12 +41,20 @@ module rca_handshake #(
   assign src_busy  = request != acknowledge_sync;
   assign src_ready = src_reset_n & src_live & !src_busy;
 
+  // A source reset can take back a request that is still on its way. The
+  // source then waits SETTLE cycles, longer than the destination needs to
+  // capture and answer it, and loads only once the acknowledge matches.
   always_ff @(posedge src_clk) begin
     if (!src_reset_n) begin
-      request  <= 1'b0;
-      src_live <= 1'b0;
+      request      <= 1'b0;
+      src_live     <= 1'b0;
+      settle_count <= '0;
     end else begin
-      src_live <= 1'b1;
+      if (settle_count == 5'(SETTLE)) begin
+        src_live <= 1'b1;
+      end else begin
+        settle_count <= settle_count + 5'd1;
+      end
       if (src_ready & src_send) begin
         request <= !request;
       end

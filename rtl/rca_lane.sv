@@ -15,6 +15,7 @@ module rca_lane #(
   input  logic         bcast_last,
   input  logic [3:0]   bcast_pass,
   input  logic [255:0] bcast_data,
+  input  logic [2:0]   bcast_exponent,
   input  logic [10:0]  rate_cap,
   output logic         sum_done,
   output logic [21:0]  sum1,
@@ -79,9 +80,11 @@ module rca_lane #(
   // ---------------------------------------------------------------------------
 
   logic [255:0] gram_q;
+  logic [2:0]   exponent_q0;
 
   always_ff @(posedge lane_clk) begin
-    gram_q <= bcast_data;
+    gram_q      <= bcast_data;
+    exponent_q0 <= bcast_exponent;
   end
 
   // ---------------------------------------------------------------------------
@@ -97,6 +100,7 @@ module rca_lane #(
   logic [17:0]        b_q;
   logic signed [17:0] c_q;
   logic signed [17:0] d_q;
+  logic [2:0]         exponent_q1;
 
   assign mask = has_subset(pass_q) ? subset_mask(4'(lane_subset(pass_q))) : 4'b0000;
 
@@ -120,6 +124,7 @@ module rca_lane #(
     b_q <= b_sum;
     c_q <= c_sum;
     d_q <= d_sum;
+    exponent_q1 <= exponent_q0;
   end
 
   // ---------------------------------------------------------------------------
@@ -134,6 +139,7 @@ module rca_lane #(
   logic signed [27:0] dd_low;
   logic signed [26:0] dd_high;
   logic [18:0]        ab_sum_q2;
+  logic [2:0]         exponent_q2;
 
   always_ff @(posedge lane_clk) begin
     ab_low    <= a_q[8:0] * b_q;
@@ -142,7 +148,8 @@ module rca_lane #(
     cc_high   <= c_q * signed'(c_q[17:9]);
     dd_low    <= d_q * signed'({1'b0, d_q[8:0]});
     dd_high   <= d_q * signed'(d_q[17:9]);
-    ab_sum_q2 <= 19'd1 + 19'(a_q) + 19'(b_q);
+    ab_sum_q2   <= 19'(a_q) + 19'(b_q);
+    exponent_q2 <= exponent_q1;
   end
 
   // ---------------------------------------------------------------------------
@@ -151,12 +158,14 @@ module rca_lane #(
 
   logic signed [37:0] cross_q;
   logic [18:0]        ab_sum_q3;
+  logic [2:0]         exponent_q3;
 
   always_ff @(posedge lane_clk) begin
     cross_q   <= (38'(ab_high) << 9) + 38'(ab_low)
                - (38'(cc_high) << 9) - 38'(cc_low)
                - (38'(dd_high) << 9) - 38'(dd_low);
-    ab_sum_q3 <= ab_sum_q2;
+    ab_sum_q3   <= ab_sum_q2;
+    exponent_q3 <= exponent_q2;
   end
 
   // ---------------------------------------------------------------------------
@@ -164,36 +173,48 @@ module rca_lane #(
   // ---------------------------------------------------------------------------
 
   // Rounded Gram terms can leave a rank-one channel slightly negative, so
-  // the cross term is clamped at zero.
-  logic [36:0] det_q;
+  // the cross term is clamped at zero. L saturates for every input from
+  // 2^32 - 2^25 on, so the determinant is limited to 32 bits.
+  logic [36:0] cross_clamped;
+  logic [47:0] det_full;
+  logic [31:0] det_q;
+
+  assign cross_clamped = cross_q[37] ? 37'd0 : cross_q[36:0];
+  assign det_full      = 48'd1 + (48'(ab_sum_q3) << exponent_q3)
+                       + (48'(cross_clamped) << {exponent_q3, 1'b0});
 
   always_ff @(posedge lane_clk) begin
-    det_q <= 37'(ab_sum_q3) + (cross_q[37] ? 37'd0 : cross_q[36:0]);
+    det_q <= (|det_full[47:32]) ? 32'hffff_ffff : det_full[31:0];
   end
 
   // ---------------------------------------------------------------------------
   // Stages 2 to 7: log2 lookups
   // ---------------------------------------------------------------------------
 
+  logic [22:0]      scaled_a;
+  logic [22:0]      scaled_b;
   logic [10:0]      log_a;
   logic [10:0]      log_b;
   logic [10:0]      log_det;
   logic [2:0][10:0] log_a_pipe;
   logic [2:0][10:0] log_b_pipe;
 
-  rca_log2 #(.WIDTH(18)) u_log_a (
+  assign scaled_a = 23'd1 + (23'(a_q) << exponent_q1);
+  assign scaled_b = 23'd1 + (23'(b_q) << exponent_q1);
+
+  rca_log2 #(.WIDTH(23)) u_log_a (
     .clk    (lane_clk),
-    .value  (a_q + 18'd1),
+    .value  (scaled_a),
     .result (log_a)
   );
 
-  rca_log2 #(.WIDTH(18)) u_log_b (
+  rca_log2 #(.WIDTH(23)) u_log_b (
     .clk    (lane_clk),
-    .value  (b_q + 18'd1),
+    .value  (scaled_b),
     .result (log_b)
   );
 
-  rca_log2 #(.WIDTH(37)) u_log_det (
+  rca_log2 #(.WIDTH(32)) u_log_det (
     .clk    (lane_clk),
     .value  (det_q),
     .result (log_det)

@@ -11,6 +11,7 @@ module rca_store (
   input  logic [9:0]   store_wr_addr,
   input  logic [127:0] store_wr_data,
   output logic         store_ready,
+  input  logic         passes_start,
   input  logic         read_request,
   input  logic [9:0]   read_group,
   output logic         read_issued,
@@ -28,6 +29,7 @@ module rca_store (
   logic         valid_q;
   logic [9:0]   addr_q;
   logic [127:0] data_q;
+  logic         ready_copy;
   logic         ready_seen;
 
   always_ff @(posedge clk) begin
@@ -36,13 +38,17 @@ module rca_store (
     data_q  <= store_wr_data;
   end
 
+  // The port flop of store_ready drives only the port, and a twin feeds the
+  // core, to keep the output path short.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       store_ready <= 1'b0;
+      ready_copy  <= 1'b0;
       ready_seen  <= 1'b0;
     end else begin
       store_ready <= core_ready;
-      ready_seen  <= store_ready;
+      ready_copy  <= core_ready;
+      ready_seen  <= ready_copy;
     end
   end
 
@@ -52,22 +58,35 @@ module rca_store (
   // Refresh and fill tracking
   // ---------------------------------------------------------------------------
 
-  logic       written;
-  logic [9:0] last_addr;
+  logic        written;
+  logic [9:0]  last_addr;
   logic [10:0] fill;
+  logic        sample_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      written       <= 1'b0;
-      refresh_start <= 1'b0;
-      fill          <= '0;
+      written        <= 1'b0;
+      refresh_start  <= 1'b0;
+      fill           <= '0;
+      sample_pending <= 1'b0;
+      complete       <= 1'b0;
     end else begin
-      refresh_start <= write_accepted & (!written | (addr_q <= last_addr));
+      refresh_start  <= write_accepted & (!written | (addr_q < last_addr));
       if (write_accepted) begin
         written <= 1'b1;
       end
       if (write_accepted & !fill[10] & (addr_q == fill[9:0])) begin
         fill <= fill + 11'd1;
+      end
+
+      // Completeness is taken at the packet's first store read
+      if (passes_start) begin
+        sample_pending <= 1'b1;
+      end else if (read_issued) begin
+        sample_pending <= 1'b0;
+      end
+      if (sample_pending & read_issued) begin
+        complete <= fill[10];
       end
     end
   end
@@ -77,8 +96,6 @@ module rca_store (
       last_addr <= addr_q;
     end
   end
-
-  assign complete = fill[10];
 
   // ---------------------------------------------------------------------------
   // Bank write (W1)
