@@ -575,7 +575,12 @@ recovers by at most one extra transfer. The source loads its held data
 only while its synchronized acknowledge equals its request. The
 synchronizer stages have no reset, so after a reset of the source alone
 they still show the destination's true acknowledge, and the source waits
-for the answer to its changed request before it loads new data.
+for the answer to its changed request before it loads new data. A source
+reset can also take back a request that is still on its way, so after
+its own reset the source waits a settling time before its first load:
+16 ``clk`` cycles on the status side and 6 ``hclk`` cycles on the
+configuration side. At the clock ratios of both modes that is longer
+than the destination needs to capture and answer a request.
 
 The configuration handshake carries the configuration registers from
 hclk to clk. A transfer is sent after a write of ``CTRL.COMMIT``, after
