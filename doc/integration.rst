@@ -60,7 +60,8 @@ The block uses no layer above M7 for signals or supply.
 2.5 ns. They are asynchronous, and the block synchronizes every crossing
 between them. Both resets are asynchronous inputs, synchronized inside
 the block, and must stay low for at least 4 cycles of their clock with
-the clock running. The core needs a configuration transfer after each
+the clock running. At power-up both must be low together for at least
+8 ``hclk`` cycles (20 ns) with both clocks running. The core needs a configuration transfer after each
 core reset, so ``fft_tready`` and ``store_ready`` stay low for about 20
 core cycles after ``rst_n`` rises.
 

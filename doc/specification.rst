@@ -549,6 +549,13 @@ The shortest reset pulse is 4 cycles of the domain's clock, with the
 clock running. The domain's reset then lasts at least 2 cycles, and it
 ends 2 to 3 cycles after the raw reset rises.
 
+At power-up the state of both domains is unknown, so both resets must be
+low together, with both clocks running, for at least 8 ``hclk`` cycles
+(20 ns). The handshake
+registers of each domain are then known before the other side leaves
+its reset. The 4-cycle pulse of a single domain applies once the other
+domain is running out of reset.
+
 A core reset alone returns the clk domain to idle, clears the estimates,
 valid bits, packet counter, fill count and status counters, marks the
 next decision as the first, and asks for a fresh configuration transfer

@@ -361,7 +361,10 @@ module rca_decision #(
   end
 
   always_ff @(posedge decision_clk) begin
-    if (deciding) begin
+    if (!reset_n) begin
+      hyp1 <= '0;
+      hyp2 <= '0;
+    end else if (deciding) begin
       hyp1 <= pending1;
       hyp2 <= pending2;
     end
