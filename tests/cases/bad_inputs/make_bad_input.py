@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  make_bad_input.py  Faulty copies of the design for the checks
+# ==============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def read(path):
+    if not path or not os.path.isfile(path):
+        fail(f"no file at {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def instance_span(text, name):
+    escaped = "\\" + name + " "
+    start = text.find(" " + escaped)
+    if start < 0:
+        fail(f"no instance {name}")
+    end = text.find(");", start)
+    return start, end
+
+
+# ------------------------------------------------------------------------------
+#  Cases
+# ------------------------------------------------------------------------------
+# dec_mcs loses its reset and stays unknown until the first decision
+def lost_reset_rtl(arguments):
+    source = os.path.join(ROOT, "rtl", "rca_decision.sv")
+    text = read(source)
+    line = re.compile(r"^\s*dec_mcs\s*<=\s*'0;\n", re.M)
+    if not line.search(text):
+        fail("the reset of dec_mcs is not in rca_decision.sv")
+    copy = os.path.join(arguments.out, "rca_decision.sv")
+    write(copy, line.sub("", text, count=1))
+    files = []
+    for entry in read(os.path.join(ROOT, "rtl", "files.f")).split():
+        files.append(copy if entry.endswith("rca_decision.sv") else os.path.join(ROOT, entry))
+    write(os.path.join(arguments.out, "files.f"), "\n".join(files) + "\n")
+
+
+# The flop of dec_mcs[0] gets no clock, so its reset never acts
+def lost_reset_netlist(arguments):
+    text = read(arguments.netlist)
+    match = re.search(r"\\(u_decision\.dec_mcs\[0\]\S*) ", text)
+    if not match:
+        fail("no flop of dec_mcs[0] in the netlist")
+    start, end = instance_span(text, match.group(1))
+    statement, count = re.subn(r"\.CLK\([^)]*\)", ".CLK(1'b0)", text[start:end], count=1)
+    if count != 1:
+        fail(f"{match.group(1)} has no CLK pin")
+    write(os.path.join(arguments.out, "rca_lost_reset.v"), text[:start] + statement + text[end:])
+    print(f"clock removed from {match.group(1)}")
+
+
+# The last flop of one chain takes its SI from a constant
+def broken_link(arguments):
+    last = None
+    for line in read(arguments.chains).splitlines():
+        found = re.match(r"\s*(\d+)\s+\S+\s+\d+ flops, first \S+, last (\S+)", line)
+        if found and int(found.group(1)) == arguments.chain:
+            last = found.group(2).replace("\\[", "[").replace("\\]", "]")
+    if last is None:
+        fail(f"chain {arguments.chain} is not in {arguments.chains}")
+    text = read(arguments.netlist)
+    start, end = instance_span(text, last)
+    statement, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end], count=1)
+    if count != 1:
+        fail(f"{last} has no SI pin")
+    write(os.path.join(arguments.out, "rca_broken_chain.v"), text[:start] + statement + text[end:])
+    print(f"chain {arguments.chain} cut before {last}")
+
+
+# Every RVT cell renamed to SLVT
+def slvt_over(arguments):
+    text, count = re.subn(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", read(arguments.netlist))
+    if count == 0:
+        fail("no RVT cell in the netlist")
+    write(os.path.join(arguments.out, "rca_slvt.v"), text)
+    print(f"{count} RVT cells renamed to SLVT")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Faulty copies of the design")
+    parser.add_argument("case", choices=["lost-reset-rtl", "lost-reset-netlist", "broken-link", "slvt-over"])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
+    parser.add_argument("--chain", type=int, default=3)
+    arguments = parser.parse_args()
+    arguments.out = os.path.abspath(arguments.out)
+    if arguments.case != "lost-reset-rtl" and not (arguments.netlist and os.path.isfile(arguments.netlist)):
+        fail(f"no netlist at {arguments.netlist}")
+    {"lost-reset-rtl": lost_reset_rtl, "lost-reset-netlist": lost_reset_netlist,
+     "broken-link": broken_link, "slvt-over": slvt_over}[arguments.case](arguments)
+
+
+if __name__ == "__main__":
+    main()
