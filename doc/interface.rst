@@ -329,9 +329,13 @@ write's. A refresh start takes the baselines from the estimates saved at
 the last decision (the specification, section 4.4). A refresh start
 accepted 1 or more cycles after the cycle of ``dec_valid`` uses that
 decision's estimates, and one accepted 2 or more cycles before it uses the
-previous decision's; in the two cycles between, either can occur. A refresh start between the ``fft_tlast`` beat
-and 32 cycles after it may or may not change the factors of that packet;
-at any other time it changes only later packets' factors.
+previous decision's; in the two cycles between, either can occur.
+
+The factors of a packet are formed after its ``fft_tlast`` beat from the
+baselines of that time. A refresh start accepted before the ``fft_tlast``
+beat changes that packet's factors, one accepted 32 or more cycles after
+it changes only later packets' factors, and one in between may do
+either.
 
 The channel estimator is expected to write each refresh from address 0 to
 1,023 in rising order. For every chain and subchannel whose saved kind is
