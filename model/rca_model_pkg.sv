@@ -181,60 +181,81 @@ package rca_model_pkg;
     int g22;
     int gre;
     int gim;
-    int shift;
   } gram_t;
 
-  // Gram terms of one chain of a store word
-  function automatic gram_t gram_terms(logic [31:0] row, int code);
-    gram_t   g;
-    longint  t11, t22, tre, tim;
-    longint  r11, r22, rre, rim;
-    int      h1i, h1q, h2i, h2q;
-    int      d, q, r, b;
-    bit      fits;
-    h1i = int'($signed(row[31:24]));
-    h1q = int'($signed(row[23:16]));
-    h2i = int'($signed(row[15:8]));
-    h2q = int'($signed(row[7:0]));
-    t11 = h1i * h1i + h1q * h1q;
-    t22 = h2i * h2i + h2q * h2q;
-    tre = h1i * h2i + h1q * h2q;
-    tim = h1i * h2q - h1q * h2i;
-    g = '{0, 0, 0, 0, 0};
-    assert (code >= 0 && code <= 129) else $error("model: factor code %0d", code);
-    if (code == 0) return g;
-    d = code - 65;
-    q = d >>> 4;
-    r = d - 16 * q;
-    b = 7 - q;
-    fits = 0;
-    for (int sh = 0; sh <= 5 && !fits; sh++) begin
-      r11 = rshr(t11 * MANTISSA[r], b + sh);
-      r22 = rshr(t22 * MANTISSA[r], b + sh);
-      rre = rshr(tre * MANTISSA[r], b + sh);
-      rim = rshr(tim * MANTISSA[r], b + sh);
-      fits = r11 <= 65535 && r22 <= 65535 &&
-             rre >= -32768 && rre <= 32767 && rim >= -32768 && rim <= 32767;
-      g = '{int'(r11), int'(r22), int'(rre), int'(rim), sh};
+  typedef struct {
+    gram_t  chain [CHAINS];
+    int     exponent;
+  } group_terms_t;
+
+  // Gram terms of all chains of one store word, with their shared exponent
+  function automatic group_terms_t gram_terms(logic [127:0] word, int codes [CHAINS]);
+    group_terms_t  result;
+    longint        p11 [CHAINS];
+    longint        p22 [CHAINS];
+    longint        pre [CHAINS];
+    longint        pim [CHAINS];
+    int            b   [CHAINS];
+    int            h1i, h1q, h2i, h2q;
+    int            d, q, r;
+    longint        r11, r22, rre, rim;
+    bit            fits;
+
+    // Products of each chain
+    for (int c = 0; c < CHAINS; c++) begin
+      h1i = int'($signed(word[32*c+24 +: 8]));
+      h1q = int'($signed(word[32*c+16 +: 8]));
+      h2i = int'($signed(word[32*c+8 +: 8]));
+      h2q = int'($signed(word[32*c +: 8]));
+      assert (codes[c] >= 0 && codes[c] <= 129) else $error("model: factor code %0d", codes[c]);
+      d = codes[c] - 65;
+      q = d >>> 4;
+      r = d - 16 * q;
+      b[c] = 7 - q;
+      if (codes[c] == 0) begin
+        p11[c] = 0;
+        p22[c] = 0;
+        pre[c] = 0;
+        pim[c] = 0;
+      end else begin
+        p11[c] = longint'(h1i * h1i + h1q * h1q) * MANTISSA[r];
+        p22[c] = longint'(h2i * h2i + h2q * h2q) * MANTISSA[r];
+        pre[c] = longint'(h1i * h2i + h1q * h2q) * MANTISSA[r];
+        pim[c] = longint'(h1i * h2q - h1q * h2i) * MANTISSA[r];
+      end
     end
-    assert (fits) else $error("model: Gram terms of row %h at code %0d do not fit at shift 5", row, code);
-    return g;
+
+    // Smallest exponent at which every term fits
+    fits = 0;
+    for (int e = 0; e <= 5 && !fits; e++) begin
+      fits = 1;
+      for (int c = 0; c < CHAINS; c++) begin
+        r11 = rshr(p11[c], b[c] + e);
+        r22 = rshr(p22[c], b[c] + e);
+        rre = rshr(pre[c], b[c] + e);
+        rim = rshr(pim[c], b[c] + e);
+        if (r11 > 65535 || r22 > 65535 || rre < -32768 || rre > 32767 || rim < -32768 || rim > 32767) fits = 0;
+        result.chain[c] = '{int'(r11), int'(r22), int'(rre), int'(rim)};
+      end
+      result.exponent = e;
+    end
+    assert (fits) else $error("model: Gram terms of word %h do not fit at exponent 5", word);
+    return result;
   endfunction
 
   // One-stream and two-stream rates of one tone group
-  function automatic void lane_rates(longint a, longint b, longint c, longint d, int cap,
+  function automatic void lane_rates(longint a, longint b, longint c, longint d, int exponent, int cap,
                                      output int r1, output int r2, output bit clamped);
     longint  cross_term;
     longint  det;
     int      la, lb, ld;
     int      r2a, r2b;
-    cross_term   = a * b - c * c - d * d;
-    clamped = cross_term < 0;
-    det     = 1 + a + b + (clamped ? 0 : cross_term);
-    assert (det >= 1 + a + b) else $error("model: det %0d below 1 + A + B", det);
-    assert (det < (longint'(1) << 37)) else $error("model: det %0d exceeds 37 bits", det);
-    la  = log2q(1 + a);
-    lb  = log2q(1 + b);
+    cross_term = a * b - c * c - d * d;
+    clamped    = cross_term < 0;
+    det        = 1 + ((a + b) <<< exponent) + ((clamped ? 0 : cross_term) <<< (2 * exponent));
+    assert (det < (longint'(1) << 47)) else $error("model: det %0d exceeds 47 bits", det);
+    la  = log2q(1 + (a <<< exponent));
+    lb  = log2q(1 + (b <<< exponent));
     ld  = log2q(det);
     r1  = (la < cap) ? la : cap;
     r2a = (ld - lb > 0) ? ld - lb : 0;
@@ -308,6 +329,7 @@ package rca_model_pkg;
     int           sum2     [SUBSETS];
     bit           pass_write;
     bit           mixed;
+    bit           complete_at_read;
 
     // Status counters
     int           decisions;
@@ -318,9 +340,9 @@ package rca_model_pkg;
     int           framing;
     decision_t    last;
 
-    // Scenario observations for directed runs
+    // Observations for directed runs
     int           clamp_hits;
-    int           max_shift;
+    int           max_exponent;
     int           refresh_starts;
 
     function new();
@@ -353,6 +375,7 @@ package rca_model_pkg;
       beat_index     = 0;
       pass_write     = 0;
       mixed          = 0;
+      complete_at_read = 0;
       decisions      = 0;
       forced         = 0;
       abandoned      = 0;
@@ -388,7 +411,7 @@ package rca_model_pkg;
 
     // in_passes marks a write inside the window that always counts as during the passes
     function void store_write(int addr, logic [127:0] data, bit in_passes);
-      if (!written || addr <= last_addr) refresh_start();
+      if (!written || addr < last_addr) refresh_start();
       written   = 1;
       last_addr = addr;
       if (addr == fill) fill++;
@@ -434,11 +457,10 @@ package rca_model_pkg;
 
     // Returns 1 when the beat was the fft_tlast beat of a good packet
     function bit beat(logic [95:0] data, logic last_flag);
-      if (state == STATE_IDLE) begin
+      if (state != STATE_SYMBOLS) begin
         stray++;
         return 0;
       end
-      assert (state == STATE_SYMBOLS) else $error("model: beat while the packet is in its passes");
       if (last_flag != (beat_index == 2 * TONES - 1)) begin
         framing++;
         abandoned++;
@@ -507,23 +529,24 @@ package rca_model_pkg;
         end
       end
       foreach (factor[c, s]) factor[c][s] = factor_code(cur_kind[c][s], cur_est[c][s], base_valid[c][s], base_est[c][s]);
+      complete_at_read = store_complete();
       hypotheses();
     endfunction
 
     function void hypotheses();
-      gram_t   g [CHAINS];
-      longint  a, b, c, d;
-      int      r1, r2;
-      bit      clamped;
+      group_terms_t  terms;
+      int            codes [CHAINS];
+      longint        a, b, c, d;
+      int            r1, r2;
+      bit            clamped;
       foreach (sum1[k]) begin
         sum1[k] = 0;
         sum2[k] = 0;
       end
       for (int group = 0; group < GROUPS; group++) begin
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          g[chain] = gram_terms(store[group][32*chain +: 32], factor[chain][group/128]);
-          if (g[chain].shift > max_shift) max_shift = g[chain].shift;
-        end
+        for (int chain = 0; chain < CHAINS; chain++) codes[chain] = factor[chain][group/128];
+        terms = gram_terms(store[group], codes);
+        if (terms.exponent > max_exponent) max_exponent = terms.exponent;
         for (int k = 0; k < SUBSETS; k++) begin
           a = 0;
           b = 0;
@@ -531,13 +554,13 @@ package rca_model_pkg;
           d = 0;
           for (int chain = 0; chain < CHAINS; chain++) begin
             if (SUBSET_CHAINS[k][chain]) begin
-              a += g[chain].g11;
-              b += g[chain].g22;
-              c += g[chain].gre;
-              d += g[chain].gim;
+              a += terms.chain[chain].g11;
+              b += terms.chain[chain].g22;
+              c += terms.chain[chain].gre;
+              d += terms.chain[chain].gim;
             end
           end
-          lane_rates(a, b, c, d, int'(pkt_cfg.rate_cap), r1, r2, clamped);
+          lane_rates(a, b, c, d, terms.exponent, int'(pkt_cfg.rate_cap), r1, r2, clamped);
           if (clamped) clamp_hits++;
           sum1[k] += r1;
           sum2[k] += r2;
@@ -610,7 +633,7 @@ package rca_model_pkg;
       end
 
       expired    = pkt_cfg.wake_period != 0 && pkt_count + 1 >= int'(pkt_cfg.wake_period);
-      force_wake = first_decision || expired || pass_write || !store_complete() || rate_best == 0;
+      force_wake = first_decision || expired || pass_write || !complete_at_read || rate_best == 0;
       if (force_wake) begin
         dec.chains  = 4'b1111;
         dec.mcs     = 4'(mcs[SUBSETS-1]);

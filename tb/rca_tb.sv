@@ -173,6 +173,10 @@ module rca_tb;
     if (actual != expected) fail($sformatf("%s: expected %0d (0x%0h), got %0d (0x%0h)", what, expected, expected, actual, actual));
   endfunction
 
+  function automatic void expect_between(string what, longint actual, longint low, longint high);
+    if (actual < low || actual > high) fail($sformatf("%s: expected %0d to %0d, got %0d", what, low, high, actual));
+  endfunction
+
   // Stimulus inside a free window
   function automatic void bench_fault(string message);
     fail({"bench stimulus: ", message});
@@ -226,6 +230,8 @@ module rca_tb;
   longint        tlast_cycle;
   longint        dec_cycle;
   longint        last_pass_write_cycle;
+  longint        refresh_start_cycle;
+  realtime       core_release_time;
   longint        core_rise_cycle;
   bit            core_in_reset;
   bit            tready_seen;
@@ -263,6 +269,10 @@ module rca_tb;
     int          stalls;
     bit          stalls_known;
     longint      latency;
+    int          abandoned;
+    int          stray;
+    int          framing;
+    realtime     time_valid;
   } expect_t;
 
   expect_t       check_queue [$];
@@ -293,10 +303,10 @@ module rca_tb;
     bit      starts;
     longint  offset;
     passes = model.state == STATE_PASSES;
-    starts = !model.written || addr <= model.last_addr;
+    starts = !model.written || addr < model.last_addr;
     offset = cycle - tlast_cycle;
     if (passes && offset < 32) bench_fault($sformatf("store write %0d cycles after the fft_tlast beat", offset));
-    if (starts && cycle == dec_cycle + 1) bench_fault("refresh start in the cycle after dec_valid");
+    if (starts) refresh_start_cycle = cycle;
     if (passes) begin
       last_pass_write_cycle = cycle;
       predict_stall(addr, offset);
@@ -335,6 +345,8 @@ module rca_tb;
     end
     if (last_pass_write_cycle > cycle - 64 && last_pass_write_cycle > tlast_cycle)
       bench_fault("store write within 64 cycles before dec_valid");
+    if (refresh_start_cycle >= cycle - 1)
+      bench_fault("refresh start in the cycle of dec_valid or the one before");
     latency = cycle - tlast_cycle;
     dec = model.decide();
     if (dec_chains !== dec.chains || dec_wake !== dec.wake ||
@@ -360,6 +372,10 @@ module rca_tb;
     e.stalls       = stalls_expected;
     e.stalls_known = stalls_known;
     e.latency      = latency;
+    e.abandoned    = model.abandoned;
+    e.stray        = model.stray;
+    e.framing      = model.framing;
+    e.time_valid   = $realtime;
     check_queue.push_back(e);
     packet_decisions++;
     $display("%0.3f ns: decision %0d chains %b mcs %0d streams %0d wake %0d latency %0d",
@@ -449,14 +465,12 @@ module rca_tb;
       if (delayed_pkt_start) begin
         note_pkt_start(delayed_pkt_chains);
       end else if (delayed_pkt_abort) begin
-        if (delayed_fft_tvalid) bench_fault("beat in the cycle of pkt_abort");
         model.pkt_abort();
         abort_taken = 1;
       end
     end
     if (delayed_fft_tvalid && fft_tready && !abort_taken) begin
-      if (model.state == STATE_PASSES) bench_fault("beat while the packet is in its passes");
-      else if (model.beat(delayed_fft_tdata, delayed_fft_tlast)) begin
+      if (model.beat(delayed_fft_tdata, delayed_fft_tlast)) begin
         tlast_cycle = cycle;
         tlast_pause = beat_pause;
         tlast_count++;
@@ -511,6 +525,27 @@ module rca_tb;
     data_phase_ours = 0;
     other_hold      = 0;
     mirror_writes   = 1;
+  end
+
+  // Response in every hclk cycle: OKAY with hreadyout high, except for the
+  // two ERROR cycles after an illegal address phase
+  initial begin
+    int error_stage;
+    error_stage = 0;
+    forever begin
+      @(posedge hclk);
+      if (fabric_up && hresetn) begin
+        case (error_stage)
+          1:       if (hreadyout !== 1'b0 || hresp !== 1'b1) fail("AHB first ERROR cycle missing");
+          2:       if (hreadyout !== 1'b1 || hresp !== 1'b1) fail("AHB second ERROR cycle missing");
+          default: if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB response other than OKAY without an illegal transfer");
+        endcase
+      end
+      error_stage = (error_stage == 1) ? 2 : 0;
+      if (fabric_up && delayed_hsel && delayed_htrans[1] && delayed_hready &&
+          (delayed_hsize != 3'd2 || delayed_haddr[1:0] != 2'b00))
+        error_stage = 1;
+    end
   end
 
   task automatic ahb_lock();
@@ -766,13 +801,24 @@ module rca_tb;
     while (check_queue.size() > 0 || checks_active) @(posedge hclk);
   endtask
 
-  task automatic poll_decisions(int decisions);
+  // The status registers follow the core within 8 clk plus 12 hclk cycles.
+  // A read is taken as sampled one hclk cycle before it returns.
+  task automatic poll_decisions(int decisions, realtime changed);
     logic [31:0] value;
     int          tries;
-    tries = 0;
+    realtime     deadline;
+    bit          late;
+    deadline = changed + 8.0 * clk_period + 12.0 * HCLK_PERIOD;
+    tries    = 0;
+    late     = 0;
     do begin
       ahb_read(ADDR_LAST, value);
       tries++;
+      if (value[31:16] !== 16'(decisions) && $realtime - 2.0 * HCLK_PERIOD > deadline && !late) begin
+        late = 1;
+        fail($sformatf("LAST.DECISIONS reads %0d more than 8 clk plus 12 hclk cycles after dec_valid, expected %0d",
+                       value[31:16], decisions));
+      end
     end while (value[31:16] !== 16'(decisions) && tries < 60);
     if (value[31:16] !== 16'(decisions))
       fail($sformatf("LAST.DECISIONS stays at %0d, expected %0d", value[31:16], decisions));
@@ -782,13 +828,14 @@ module rca_tb;
     logic [9:0]  addrs [$];
     logic [31:0] values [$];
     int          stalls;
-    poll_decisions(e.decisions);
+    poll_decisions(e.decisions, e.time_valid);
     addrs.push_back(ADDR_LAST);
     for (int k = 0; k < SUBSETS; k++) addrs.push_back(ADDR_HYP1 + 10'(4 * k));
     for (int k = 0; k < SUBSETS; k++) addrs.push_back(ADDR_HYP2 + 10'(4 * k));
     addrs.push_back(ADDR_CNT_A);
     addrs.push_back(ADDR_CNT_B);
     addrs.push_back(ADDR_LAST);
+    addrs.push_back(ADDR_CNT_C);
     ahb_read_burst(addrs, values);
     expect_equal("LAST.chains", values[0][3:0], e.dec.chains);
     expect_equal("LAST.wake", values[0][9], e.dec.wake);
@@ -805,6 +852,12 @@ module rca_tb;
     stalls = int'(values[2 * SUBSETS + 2][31:16]);
     if (e.stalls_known) expect_equal("CNT_B.STALLS", stalls, e.stalls);
     expect_equal("LAST.DECISIONS after the burst", values[2 * SUBSETS + 3][31:16], 16'(e.decisions));
+    expect_equal("LAST unused bits", values[0][15:10], 0);
+
+    // Strobe and beat counters move only between the decision and the read
+    expect_between("CNT_A.ABANDONED", values[2 * SUBSETS + 1][15:0], e.abandoned, model.abandoned);
+    expect_between("CNT_C.STRAY", values[2 * SUBSETS + 4][15:0], e.stray, model.stray);
+    expect_between("CNT_C.FRAMING", values[2 * SUBSETS + 4][31:16], e.framing, model.framing);
     if (e.latency - stalls > LATENCY_BOUND)
       fail($sformatf("decision latency %0d less %0d stalls exceeds %0d", e.latency, stalls, LATENCY_BOUND));
     if (latency_figure && e.latency - stalls > latency_worst) latency_worst = int'(e.latency - stalls);
@@ -943,9 +996,11 @@ module rca_tb;
   int          send_beats;
   bit          send_wait;
   int          send_pause;
+  bit          send_strobe;
 
   task automatic send_packet(logic [3:0] chains, int gap_percent = 0, int tlast_beat = 1023,
-                             int beats = 1024, bit wait_writer = 1, int last_pause = 0);
+                             int beats = 1024, bit wait_writer = 1, int last_pause = 0, bit with_start = 1);
+    send_strobe = with_start;
     send_pause  = last_pause;
     send_chains = chains;
     send_gap    = gap_percent;
@@ -972,7 +1027,7 @@ module rca_tb;
     bit  started;
     index   = 0;
     started = 0;
-    pkt_start  <= 1;
+    pkt_start  <= send_strobe;
     pkt_chains <= chains;
     while (index < beats) begin
       if (started && gap_percent > 0 && rng.chance(gap_percent)) begin
@@ -1063,6 +1118,17 @@ module rca_tb;
     idle_stream();
   endtask
 
+  // Abort strobe with a beat in its cycle
+  task automatic abort_with_beat();
+    clk_align();
+    pkt_abort  <= 1;
+    fft_tvalid <= 1;
+    fft_tdata  <= 96'({rng.next(), rng.next()});
+    fft_tlast  <= 0;
+    do @(posedge clk); while (!fft_tready);
+    idle_stream();
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1105,7 +1171,8 @@ module rca_tb;
     fabric_up = 0;
     reg_cfg = config_defaults();
     model.core_cfg = reg_cfg;
-    repeat (8) @(posedge hclk);
+    // power-up: both resets low for more than 8 hclk cycles
+    repeat (10) @(posedge hclk);
     #(0.41);
     hresetn = 1;
     repeat (4) @(posedge hclk);
@@ -1125,6 +1192,7 @@ module rca_tb;
     repeat (cycles) @(posedge clk);
     #(phase);
     rst_n = 1;
+    core_release_time = $realtime;
   endtask
 
   // Fabric reset from now
@@ -1308,30 +1376,38 @@ module rca_tb;
     scenario(status_old[0][31:16] != 0 && status_old[1][31:16] != 0, "status counters set before the reset");
   endtask
 
+  // Each status register shows its value from before the reset or zero,
+  // whole, and never returns to the old value once cleared
   task automatic status_old_or_clear();
     logic [9:0]  addrs [$];
     logic [31:0] values [$];
-    bit          is_old;
-    bit          is_clear;
     addrs = '{ADDR_LAST, ADDR_CNT_A, ADDR_CNT_B, ADDR_HYP1, ADDR_HYP2 + 10'd40};
     ahb_read_burst(addrs, values);
-    // LAST, whole or cleared
-    is_old   = values[0] == status_old[0];
-    is_clear = values[0][31:16] == 0 && (values[0][15:0] == 0 || values[0][15:0] == status_old[0][15:0]);
-    if (!is_old && !is_clear) fail($sformatf("LAST torn across a core reset: 0x%08h, before 0x%08h", values[0], status_old[0]));
-    if (status_cleared && is_old) fail("LAST returned to its value before the core reset");
-    if (is_clear && !is_old) status_cleared = 1;
-    for (int i = 1; i < 5; i++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (values[i][16*half +: 16] != 0 && values[i][16*half +: 16] != status_old[i][16*half +: 16])
-          fail($sformatf("status 0x%03h torn across a core reset: 0x%08h, before 0x%08h", addrs[i], values[i], status_old[i]));
-      end
+    foreach (values[i]) begin
+      if (values[i] != status_old[i] && values[i] != 0)
+        fail($sformatf("status 0x%03h torn across a core reset: 0x%08h, before 0x%08h", addrs[i], values[i], status_old[i]));
+      if (status_cleared && values[i] == status_old[i] && values[i] != 0)
+        fail($sformatf("status 0x%03h returned to its value before the core reset", addrs[i]));
     end
-    if (values[1] != 0 && values[1] != status_old[1])
-      fail($sformatf("CNT_A torn across a core reset: 0x%08h, before 0x%08h", values[1], status_old[1]));
+    if (values[0] == 0) status_cleared = 1;
+  endtask
+
+  // The first status transfer after the settling time shows the cleared
+  // counters, with LAST and the sums at zero
+  task automatic status_after_core_reset(realtime after);
+    logic [9:0]  addrs [$];
+    logic [31:0] values [$];
+    realtime     ready;
+    wait (core_release_time > after);
+    ready = core_release_time + 24.0 * clk_period + 14.0 * HCLK_PERIOD;
+    if ($realtime < ready) #(ready - $realtime);
+    addrs = '{ADDR_LAST, ADDR_CNT_A, ADDR_CNT_B, ADDR_CNT_C, ADDR_HYP1, ADDR_HYP1 + 10'd40, ADDR_HYP2, ADDR_HYP2 + 10'd40};
+    ahb_read_burst(addrs, values);
+    foreach (values[i]) expect_equal($sformatf("status 0x%03h after a core reset", addrs[i]), values[i], 0);
   endtask
 
   task automatic run_core_reset();
+    realtime      start_time;
     real          delay;
     real          phase;
     int           edges;
@@ -1386,6 +1462,7 @@ module rca_tb;
       delay = 1.7 + 3.3 * trial;
       edges = 4 + trial % 3;
       phase = 0.05 + 0.11 * trial;
+      start_time = $realtime;
       fork
         commit();
         begin
@@ -1393,7 +1470,10 @@ module rca_tb;
           core_reset_pulse(edges, phase);
           first_cycle_access(4'b1111);
         end
-        repeat (8) status_old_or_clear();
+        begin
+          repeat (8) status_old_or_clear();
+          status_after_core_reset(start_time);
+        end
       join
       scenario(model.pkt_cfg == cfg, "packet after the core reset uses the programmed configuration");
     end
@@ -1524,6 +1604,7 @@ module rca_tb;
     // R6: fabric reset at many phases of a configuration transfer; the core
     // ends with the defaults, whole
     for (int trial = 0; trial < 6; trial++) begin
+      wait_checks();
       cfg = stim.random_config();
       write_config(cfg);
       delay = 1.1 + 2.7 * trial;
@@ -1627,6 +1708,50 @@ module rca_tb;
       wait_decision();
     end
     check_status("pauses before the fft_tlast beat");
+
+    // Stray beats in the estimate state and in the passes keep the packet
+    stim.ltf_from_channel(channel, 8'hFF);
+    fork
+      send_packet(4'b1111, 0);
+      begin
+        wait_tlast();
+        wait_cycles(2);
+        stray_beats(3);
+        wait_after_tlast(700);
+        stray_beats(4);
+        wait_after_tlast(PASSES * 1024 - 300);
+        stray_beats(2);
+      end
+    join
+    wait_decision();
+    check_status("stray beats in the estimate state and the passes");
+
+    // Beats in the cycle of pkt_abort are dropped, in the symbols, in the
+    // passes and in idle
+    stim.ltf_from_channel(channel, 8'hFF);
+    send_packet(4'b1111, 0, 1023, 300);
+    abort_with_beat();
+    check_status("beat in the cycle of pkt_abort during the symbols");
+    stim.ltf_from_channel(channel, 8'hFF);
+    fork
+      send_packet(4'b1111, 0);
+      begin
+        wait_tlast();
+        wait_after_tlast(900);
+        abort_with_beat();
+      end
+    join
+    check_status("beat in the cycle of pkt_abort during the passes");
+    abort_with_beat();
+    check_status("beat in the cycle of pkt_abort in idle");
+
+    // pkt_start with fft_tvalid low
+    stim.ltf_from_channel(channel, 8'hFF);
+    strobe(1, 0, 4'b1011);
+    wait_cycles(3);
+    send_packet(4'b1011, 0, 1023, 1024, 1, 0, 0);
+    wait_decision();
+    check_status("pkt_start without a beat");
 
     // Early, missing and late fft_tlast
     stim.ltf_from_channel(channel, 8'hFF);
@@ -1843,6 +1968,22 @@ module rca_tb;
     stim.ltf_from_channel(channel, 8'hFF);
     packet(4'b1111);
 
+    // Refresh start in the cycle after dec_valid takes that decision's estimates
+    set_snr(23.0);
+    stim.ltf_from_channel(channel, 8'hFF);
+    fork
+      packet(4'b1111);
+      begin
+        do @(posedge clk); while (dec_valid !== 1'b1);
+        refresh();
+      end
+    join
+    scenario(refresh_start_cycle == dec_cycle + 1, "refresh start in the cycle after dec_valid");
+    scenario(model.base_est == model.sav_est, "refresh after dec_valid takes that decision's estimates");
+    set_snr(17.0);
+    stim.ltf_from_channel(channel, 8'hFF);
+    packet(4'b1111);
+
     // Faded chain
     stim.ltf_from_channel(channel, 8'hFF);
     for (int t = 0; t < 2 * TONES; t++) stim.ltf[t][48 +: 24] = sample(rng.range(-3, 3), rng.range(-3, 3));
@@ -1970,11 +2111,11 @@ module rca_tb;
     rows[1] = store_row(50, 50, 50, 50);
     rows[2] = 32'h0;
     rows[3] = 32'h0;
-    model.max_shift = 0;
+    model.max_exponent = 0;
     factor_case(rows, 4'b0011, 113);
-    scenario(model.max_shift >= 1, "factor 8 saturates with a common shift");
+    scenario(model.max_exponent >= 1, "factor 8 takes an exponent above 0");
 
-    // Full-scale rows at factor 1.0 shift by 1, since tre = 32768 does not
+    // Full-scale rows at factor 1.0 take exponent 1, since tre = 32768 does not
     // fit signed 16 bits. The rate cap is raised so that the rates show it.
     rows[0] = store_row(-128, -128, -128, -128);
     rows[1] = 32'h0;
@@ -1982,9 +2123,9 @@ module rca_tb;
     rows[3] = 32'h0;
     cfg.rate_cap = 11'h7FF;
     program_config(cfg);
-    model.max_shift = 0;
+    model.max_exponent = 0;
     factor_case(rows, 4'b1111, 65, 3);
-    scenario(model.max_shift == 1, "full-scale rows at factor 1.0 take a shift of 1");
+    scenario(model.max_exponent == 1, "full-scale rows at factor 1.0 take exponent 1");
     cfg.rate_cap = config_defaults().rate_cap;
     program_config(cfg);
 
@@ -1993,9 +2134,18 @@ module rca_tb;
     rows[1] = store_row(-128, -128, -128, -128);
     rows[2] = store_row(127, -128, -128, 127);
     rows[3] = store_row(-128, 127, 127, 127);
-    model.max_shift = 0;
+    model.max_exponent = 0;
     factor_case(rows, 4'b1111, 129, 3);
-    scenario(model.max_shift == 5, "full-scale rows at factor 16 take a shift of 5");
+    scenario(model.max_exponent == 5, "full-scale rows at factor 16 take exponent 5");
+
+    // One strong chain sets the exponent of the weak ones
+    rows[0] = store_row(-128, -128, -128, -128);
+    rows[1] = store_row(20, -15, 9, 30);
+    rows[2] = store_row(-7, 3, 2, -5);
+    rows[3] = store_row(60, 44, -35, 17);
+    model.max_exponent = 0;
+    factor_case(rows, 4'b0001, 129, 3);
+    scenario(model.max_exponent == 5, "a strong chain at factor 16 sets exponent 5 for all chains");
 
     // Factor 1/16
     rows[0] = store_row(100, -90, 80, 70);
@@ -2140,7 +2290,7 @@ module rca_tb;
     // Identity and defaults
     expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_CTRL, 0);
-    foreach (config_addrs[i]) expect_read(config_addrs[i], config_register(config_defaults(), config_addrs[i]), field_mask(config_addrs[i]));
+    foreach (config_addrs[i]) expect_read(config_addrs[i], config_register(config_defaults(), config_addrs[i]));
     wait_cycles(40);
     expect_read(ADDR_STATUS, 32'h5);
 
@@ -2149,7 +2299,8 @@ module rca_tb;
       foreach (config_addrs[i]) begin
         data = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'h0 : 32'(rng.next());
         ahb_write(config_addrs[i], data);
-        expect_read(config_addrs[i], data, field_mask(config_addrs[i]));
+        // unused bits read as zero
+        expect_read(config_addrs[i], data & field_mask(config_addrs[i]));
       end
     end
 
@@ -2167,6 +2318,29 @@ module rca_tb;
     expect_read(ADDR_CNT_A, 0);
     expect_read(ADDR_HYP1, 0);
     ahb_write(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_STATUS, 32'h5);
+    ahb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_read(ADDR_STATUS, 32'h5);
+
+    // CFG_BUSY from the cycle after the data phase of a COMMIT write
+    list = {};
+    list.push_back(xfer(1, ADDR_CTRL, 32'h1));
+    list.push_back(xfer(0, ADDR_STATUS));
+    list.push_back(xfer(0, ADDR_CTRL));
+    ahb_run(list, list);
+    expect_equal("STATUS right after a COMMIT write", list[1].rdata, 32'h7);
+    expect_equal("CTRL read after a COMMIT write", list[2].rdata, 0);
+    wait_config();
+    repeat (20) @(posedge hclk);
+    expect_read(ADDR_STATUS, 32'h5);
+    list = {};
+    list.push_back(xfer(1, ADDR_CTRL, 32'h1));
+    list.push_back(xfer(0, ADDR_ID, 0, 3'd2, HTRANS_IDLE));
+    list.push_back(xfer(0, ADDR_STATUS));
+    ahb_run(list, list);
+    expect_equal("STATUS in the second cycle after a COMMIT write", list[2].rdata, 32'h7);
+    wait_config();
+    repeat (20) @(posedge hclk);
     expect_read(ADDR_STATUS, 32'h5);
 
     // Illegal sizes and alignments
@@ -2266,6 +2440,7 @@ module rca_tb;
     dec_cycle             = -10;
     tlast_cycle           = -10;
     last_pass_write_cycle = -100000;
+    refresh_start_cycle   = -100000;
     core_in_reset         = 1;
     core_rise_cycle       = -10;
     run_clocks();
