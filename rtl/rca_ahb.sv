@@ -195,7 +195,7 @@ module rca_ahb (
     field_mask   = 32'd0;
     case (read_index)
       ADDR_ID:     stored_value = ID_VALUE;
-      ADDR_STATUS: stored_value = {29'd0, status_valid, pending | config_busy, core_ready};
+      ADDR_STATUS: stored_value = {29'd0, status_valid, commit_write | pending | config_busy, core_ready};
       ADDR_MEAS: begin
         stored_value = {20'd0, meas};
         field_mask   = 32'h0000_0fff;

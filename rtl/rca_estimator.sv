@@ -136,6 +136,7 @@ module rca_estimator (
   // ---------------------------------------------------------------------------
 
   logic       data_clk;
+  logic       beat2_valid;
   logic       sum_valid;
   logic       square_valid;
   logic       energy_last;
@@ -144,7 +145,9 @@ module rca_estimator (
   logic       results_step;
   logic       data_enable;
 
-  assign data_enable = beat_in_packet | sum_valid | square_valid | energy_last
+  // Every valid stage holds the gate open, so that a stream pause before the
+  // last beat cannot leave that beat frozen in the first stage.
+  assign data_enable = beat_in_packet | beat2_valid | sum_valid | square_valid | energy_last
                      | sequence_busy | (|issue_pipe) | results_step | !reset_n;
 
   rca_clock_gate u_cg_datapath (
@@ -158,7 +161,6 @@ module rca_estimator (
   // Symbol 2 beat register
   // ---------------------------------------------------------------------------
 
-  logic        beat2_valid;
   logic [8:0]  beat2_tone;
   logic [95:0] symbol2_q;
 

@@ -89,7 +89,7 @@ module rca_sequencer (
   assign beat_in_packet = beat_valid & (start_valid | (receiving & !abort_valid));
   assign beat_index     = start_valid ? 10'd0 : count;
   assign framing_error  = beat_in_packet & (beat_last != (beat_index == 10'd1023));
-  assign stray_beat     = beat_valid & !start_valid & !receiving;
+  assign stray_beat     = beat_valid & !start_valid & !abort_valid & !receiving;
 
   assign old_abandoned  = (start_valid | abort_valid) & (state != IDLE);
   assign abandon        = old_abandoned | framing_error;
