@@ -47,7 +47,7 @@ specification carries its fix. The last column names the testbench run
      - Moderate
      - Baseline valid bits; factor 1.0 without a valid baseline; factor
        range 1/16 to 16
-     - ``gating``
+     - ``baseline``
    * - R5
      - A refresh 6 dB weaker during pass 2 rates pairs and triples on
        different channels
@@ -73,7 +73,7 @@ specification carries its fix. The last column names the testbench run
      - Serious
      - Baselines change only at a refresh start, from the estimates saved
        at the last decision
-     - ``gating``
+     - ``baseline``
    * - R9
      - One stream at MCS 8 and two at MCS 4 give equal rates; no winner
      - Moderate
@@ -139,28 +139,28 @@ settles each of them, and the model follows it.
      - Serious
      - Occupancy is decided from all awake chains; an awake chain that
        fails in an occupied subchannel is faded and gets factor 0
-     - ``gating``
+     - ``baseline`` (faded chain)
    * - S2
      - After power-up the store holds random data; from the second
        decision the mask comes from it
      - Serious
      - Every decision is a forced wake until a fill count shows all
        1,024 tone groups written in order since the core reset
-     - ``core_reset``, ``gating``
+     - ``baseline`` (half refresh after a reset), ``core_reset``
    * - S3
      - A gated chain returns to factor 1.0 and is predicted at its old
        level, so it is woken and gated in turn
      - Moderate
      - A gated chain keeps its current record, and so its factor, and its
        baseline; the channel estimator repeats its last rows
-     - ``gating``
+     - ``baseline`` (gated chain), ``gating``
    * - S4
      - A refresh that spans the next packet's decision takes that
        packet's estimate as its baseline
      - Moderate
      - Estimates are saved at each decision, and a baseline is taken from
        the saved record only at a refresh start
-     - ``gating``
+     - ``baseline`` (refresh across a decision)
    * - S5
      - Saturating Re g12 alone makes a rank-one channel (h1 = h2 = 50+50j,
        factor 8) look like two 14.7-bit streams
@@ -217,7 +217,7 @@ specification now carries the fix.
        a decision on power-up data look complete
      - Moderate
      - Completeness is sampled at the packet's first store read
-     - ``core_reset``
+     - Not yet covered: no run completes the store during the passes
    * - V6
      - After a short core reset the status source reloaded its held word
        while the hclk side was still capturing it
@@ -230,10 +230,10 @@ specification now carries the fix.
        refresh and moved the baselines
      - Minor
      - Only a lower address starts a refresh
-     - ``gating``
+     - Not yet covered: no run repeats an address inside a refresh
    * - V8
      - Counters, unused register bits, ``CFG_BUSY`` timing, the status
        delay and the third cycle after ``hresetn`` were unstated
      - Minor
      - Stated in the interface specification
-     - ``ahb``, ``fabric_reset``
+     - ``ahb``, ``fabric_reset``, ``abort``

@@ -1,0 +1,54 @@
+# ==============================================================================
+#  rca.toml  Sign-off configuration of the rca hard macro
+# ==============================================================================
+include = "signoff/rca.limits.toml"
+design = "design.json"
+patience = 3
+
+# ------------------------------------------------------------------------------
+#  Built files
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/flow/synth/rca.v"
+def = "build/flow/final/rca_final.def"
+gds = "build/flow/final/rca_final.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/rca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rca_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+# The kit's fakeram model ORs writes into the array, so the bench and the gate
+# simulations use the project's models of the same pins.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+[power]
+mode = "func"
+workload = "test=workload"
