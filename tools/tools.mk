@@ -24,7 +24,7 @@ LAYOUT_FAIL_PATTERN = \[WARNING STA-03(4[0-9]|5[0-9]|6[0-9])\]|not found
 # ------------------------------------------------------------------------------
 #  Equivalence
 # ------------------------------------------------------------------------------
-EQUIV_LIBS = $(sort $(wildcard $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+EQUIV_LIBS = $(sort $(wildcard $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Reference of the RTL, without the scan outputs that the netlist drives.
