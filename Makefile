@@ -4,19 +4,22 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD    := build/flow
 RTL_LIST ?= rtl/files.f
 RTL      := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null)
 RESULTS  := $(BUILD)/orfs/results/asap7/rca/base
 LOGS     := $(BUILD)/orfs/logs/asap7/rca/base
+REPORTS  := $(BUILD)/orfs/reports/asap7/rca/base
 STAMPS   := $(BUILD)/stamps
+LAYOUT_VT_LIST := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: all synth floorplan place check-floorplan eqcheck early route gds signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan equiv early picture check-flow-defects ci-flow cts route gds signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -33,7 +36,8 @@ endef
 CONSTRAINTS := constraints/rca_func.sdc constraints/rca_shift.sdc constraints/rca_common.tcl
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/regions.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_SCRIPTS := flow/floorplan_def.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/export.tcl flow/timing.tcl
+PLACE_SCRIPTS := flow/stage_def.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_checks.tcl \
+                 flow/export.tcl flow/timing.tcl
 
 $(eval $(call stamp,synth,$(RTL_LIST) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
@@ -62,7 +66,8 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/synth/rca.v $(STAMPS)/floorplan.sum
 	cp constraints/rca_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	mkdir -p $(BUILD)/floorplan
-	$(ORFS) run RUN_SCRIPT=flow/floorplan_def.tcl RUN_LOG_NAME_STEM=2_def EXPORT_DIR=$(abspath $(BUILD)/floorplan)
+	$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=2_def STAGE=2_floorplan \
+	    DEF_NAME=rca_floorplan.def EXPORT_DIR=$(abspath $(BUILD)/floorplan)
 
 # ------------------------------------------------------------------------------
 #  Placement
@@ -72,11 +77,12 @@ place: $(BUILD)/place/rca_placed.def
 $(BUILD)/place/rca_placed.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	rm -rf $(BUILD)/place $(RESULTS)/3_*
 	mkdir -p $(BUILD)/place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	    do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	$(ORFS) run RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=3_export EXPORT_DIR=$(abspath $(BUILD)/place)
 	! grep -E "$(LAYOUT_FAIL_PATTERN)" $(LOGS)/3_export.log
 	test -f $(BUILD)/place/checks.passed
-	for stage in 3_3_place_gp 3_5_place_dp; do \
+	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
 	    $(ORFS) run RUN_SCRIPT=flow/timing.tcl RUN_LOG_NAME_STEM=timing_$$stage TIMING_STAGE=$$stage \
 	        EXPORT_DIR=$(abspath $(BUILD)/place) > /dev/null && cat $(BUILD)/place/timing_$$stage.txt || exit 1; \
 	done
@@ -94,32 +100,98 @@ check-floorplan: $(BUILD)/place/rca_placed.def
 	    > $(BUILD)/place/check_bad_case.log 2>&1
 	grep "FAIL: stray lies in the north-east quarter" $(BUILD)/place/check_bad_case.log
 
-eqcheck: $(BUILD)/place/rca_placed.def
-	rm -rf $(BUILD)/eqcheck
-	mkdir -p $(BUILD)/eqcheck/inputs
-	$(call equiv_reference,$(BUILD)/eqcheck/inputs/reference.v,$(RTL))
-	cp $(BUILD)/place/rca_equiv.v $(BUILD)/eqcheck/inputs/netlist.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/inputs/stages
-	$(call equiv_job,$(BUILD)/eqcheck/job.yaml)
-	cd $$(realpath $(BUILD)/eqcheck) && $(EQUIVALENCE) job.yaml
+# The placement checks must stop the flow on a placed design with an
+# unconstrained endpoint, an SDC name that matches nothing, a macro in the
+# north-east quarter and a supply pin off its net.
+check-flow-defects: $(BUILD)/place/rca_placed.def
+	$(ORFS) run RUN_SCRIPT=tests/cases/place_defects/defects.tcl RUN_LOG_NAME_STEM=3_defects \
+	    > $(BUILD)/place/defects.log 2>&1 || (tail -20 $(BUILD)/place/defects.log; exit 1)
+	grep -E "$(LAYOUT_FAIL_PATTERN)" $(BUILD)/place/defects.log
+	grep "FAIL: .* unconstrained endpoints" $(BUILD)/place/defects.log
+	grep "FAIL: .* reaches into the north-east quarter" $(BUILD)/place/defects.log
+	grep "FAIL: 1 unconnected supply pins" $(BUILD)/place/defects.log
+
+equiv: $(BUILD)/place/rca_placed.def
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/inputs
+	$(call equiv_reference,$(BUILD)/equiv/inputs/reference.v,$(RTL))
+	cp $(BUILD)/place/rca_equiv.v $(BUILD)/equiv/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/inputs/stages
+	$(call equiv_job,$(BUILD)/equiv/job.yaml)
+	cd $$(realpath $(BUILD)/equiv) && $(EQUIVALENCE) job.yaml
 
 early: $(BUILD)/place/rca_placed.def
 	signoff run signoff/rca.toml --early $(BUILD)/place/rca_placed.def --out build/signoff-early
 
 # ------------------------------------------------------------------------------
+#  Layout picture
+# ------------------------------------------------------------------------------
+# The picture is generated and committed with this rule and flow/picture.tcl.
+picture: doc/figures/rca_placed.png
+
+doc/figures/rca_placed.png: $(BUILD)/place/rca_placed.def flow/picture.tcl
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/place/rca_placed.def \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=600 timeout 300 openroad -gui -no_splash flow/picture.tcl \
+	    > $(BUILD)/place/picture.log 2>&1 || (tail -20 $(BUILD)/place/picture.log; exit 1)
+	test -s $@
+
+# ------------------------------------------------------------------------------
+#  Continuous integration
+# ------------------------------------------------------------------------------
+# Placement with its checks, the floorplan check and its bad case,
+# equivalence and the early sign-off, stopping at the first failure.
+ci:
+	bash scripts/ci.sh
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-flow-defects
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+
+# ------------------------------------------------------------------------------
 #  Clock tree, routing and sign-off
 # ------------------------------------------------------------------------------
-$(eval $(call stamp,route,flow/sram_clocks.tcl flow/clock_tree.tcl))
+# Global routing must leave no overflow and come within ROUTE_WNS_LIMIT (ps)
+# of the period at the slow corner before detailed routing starts.
+ROUTE_WNS_LIMIT ?= 45
+ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl flow/route_gate.tcl
+$(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
-route: $(RESULTS)/5_route.odb
+define stage_views
+$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=$(1)_def STAGE=$(1) DEF_NAME=rca_$(1).def \
+    EXPORT_DIR=$(abspath $(BUILD)/route) > /dev/null
+$(ORFS) run RUN_SCRIPT=flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(1) TIMING_STAGE=$(1) \
+    EXPORT_DIR=$(abspath $(BUILD)/route) > /dev/null
+cat $(BUILD)/route/timing_$(1).txt
+endef
 
-$(RESULTS)/5_route.odb: $(BUILD)/place/rca_placed.def $(STAMPS)/route.sum
-	$(ORFS) do-3_place do-3_place.sdc do-cts do-grt do-route
+cts: $(BUILD)/route/rca_4_cts.def
+
+$(BUILD)/route/rca_4_cts.def: $(BUILD)/place/rca_placed.def $(STAMPS)/route.sum
+	rm -rf $(BUILD)/route $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	mkdir -p $(BUILD)/route
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call stage_views,4_cts)
+
+route: $(BUILD)/route/rca_5_route.def
+
+$(BUILD)/route/rca_5_route.def: $(BUILD)/route/rca_4_cts.def
+	$(ORFS) do-grt
+	$(call stage_views,5_1_grt)
+	tclsh flow/route_gate.tcl $(LOGS)/5_1_grt.json $$(ls -t $(REPORTS)/congestion*.rpt | head -1) $(ROUTE_WNS_LIMIT)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_views,5_route)
 
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(BUILD)/route/rca_5_route.def
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call stage_views,6_final)
 
 signoff: gds
 	signoff run signoff/rca.toml

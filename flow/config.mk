@@ -9,7 +9,7 @@ export PLATFORM        = asap7
 # ------------------------------------------------------------------------------
 #  Libraries and corners
 # ------------------------------------------------------------------------------
-export ASAP7_USE_VT    = RVT LVT
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export MACRO_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -47,7 +47,7 @@ export STORE_NOTCH_STRIP   = 9
 export STORE_CHANNEL       = 10
 export STORE_BACK_GAP      = 1.08
 export LTF_WEST_STRIP      = 12
-export LTF_GAP             = 2.16
+export LTF_GAP             = 3.78
 export LTF_CHANNEL         = 10
 export POST_MACRO_PLACE_TCL = flow/regions.tcl
 export REGION_DENSITY      = 0.6
@@ -61,14 +61,17 @@ export POST_PDN_TCL = flow/pdn_check.tcl
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY                 = 0.62
+export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = flow/sram_clocks.tcl
+export PRE_CTS_TCL            = flow/pre_clock_tree.tcl
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 40
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export POST_CTS_TCL           = flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN      = 20
 

@@ -30,10 +30,13 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
 
 # The routing blockages start 0.1 um above the cut, so that the supply rail on
-# the top edge of the arm's last row stays whole.
-set blocked_y [expr {$notch_y + round(0.1 * [$block getDbUnitsPerMicron])}]
+# the top edge of the arm's last row stays whole. On M4 they also start 0.1 um
+# east of the notch's west edge, where the store write pins end.
+set clearance [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set blocked_y [expr {$notch_y + $clearance}]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $name] $notch_x $blocked_y [$die xMax] [$die yMax]
+    set blocked_x [expr {$name eq "M4" ? $notch_x + $clearance : $notch_x}]
+    odb::dbObstruction_create $block [$tech findLayer $name] $blocked_x $blocked_y [$die xMax] [$die yMax]
 }
 
 # ------------------------------------------------------------------------------

@@ -86,10 +86,23 @@ if {$store_x0 < $column_x + $buffer_width + 2 * $halo_x} {
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set tracks [lrange [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0 1]
+set track_origin [lindex $tracks 0]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 foreach place [concat $store_places $buffer_places] {
     lassign $place inst x y orient
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
     set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+    # The macro moves by under half a track so that its M4 pins lie on M4
+    # tracks, or the router finds no access to them.
+    set pin [$inst findITerm addr_in\[0\]]
+    set box [$pin getBBox]
+    set offset [expr {(($track_origin - ([$box yMin] + [$box yMax]) / 2) % $track_step + $track_step) % $track_step}]
+    if {$offset > $track_step / 2} { set offset [expr {$offset - $track_step}] }
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $location_x [expr {$location_y + $offset}]
     $inst setPlacementStatus FIRM
 }

@@ -38,7 +38,7 @@ set l_area      [expr {$placed_area / ($::env(L_UTILIZATION) / 100.0)}]
 #  Box of twice its height
 # ------------------------------------------------------------------------------
 # The core keeps a margin inside the die; the L is the core box less the part
-# of the north-east quarter that lies in it. H is snapped to 8 rows, so that
+# of the north-east quarter that lies in it. H is snapped to two rows, so that
 # the cut at half height falls on a row edge and the half width on a site.
 set margin [expr {$::env(CORE_MARGIN)}]
 proc core_l_area {height margin} {
@@ -51,7 +51,7 @@ while {$high - $low > 0.001} {
     set middle [expr {($low + $high) / 2}]
     if {[core_l_area $middle $margin] < $l_area} { set low $middle } else { set high $middle }
 }
-set step   [expr {8 * 0.27}]
+set step   [expr {2 * 0.27}]
 set height [expr {ceil($high / $step) * $step}]
 set width  [expr {2 * $height}]
 

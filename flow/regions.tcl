@@ -54,18 +54,17 @@ foreach inst [$block getInsts] {
 set band_height [expr {double($band_top - $core_y0)}]
 set arm_height  [expr {double($notch_y - $core_y0)}]
 
-set decision_height [expr {round(sqrt([dict get $areas u_decision] / $density))}]
-set gram_width [expr {round(([dict get $areas u_gram] + [dict get $areas u_decision]) / $density / $band_height)}]
+set front_area [expr {[dict get $areas u_gram] + [dict get $areas u_decision]}]
+set gram_width [expr {round($front_area / $density / $band_height)}]
+set decision_height [expr {round($band_height * [dict get $areas u_decision] / $front_area)}]
 set ahb_width  [expr {round([dict get $areas u_ahb] / $density / $band_height)}]
 set gram_x0 [expr {$notch_x - $gram_width / 2}]
 set gram_x1 [expr {$gram_x0 + $gram_width}]
 set ahb_x1  [expr {$west_x + $ahb_width}]
 
-# Lanes go west of the front end until the two sides are about equally full.
-set lane_area [expr {[tcl::mathop::+ {*}[lmap unit $lanes { dict get $areas $unit }]] / [llength $lanes]}]
-set west_capacity [expr {($gram_x0 - $ahb_x1) * $band_height}]
-set east_capacity [expr {($core_x1 - $gram_x1) * $arm_height}]
-set west_count [expr {round([llength $lanes] * $west_capacity / ($west_capacity + $east_capacity))}]
+# Half the lanes stand on each side of the front end, which keeps the
+# broadcast word's longest run short.
+set west_count [expr {[llength $lanes] / 2}]
 
 # ------------------------------------------------------------------------------
 #  Regions

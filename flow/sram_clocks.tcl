@@ -2,9 +2,9 @@
 #  sram_clocks.tcl  SRAM clock pins off the tree builder's macro tree
 # ==============================================================================
 # The tree builder would give the SRAMs a macro tree of their own, which
-# clocks them well before the flops. Their clock pins leave their net here,
-# with the flops that shared it, and join the leaf of the nearest such flop
-# after the tree is built (clock_tree.tcl).
+# clocks them well before the flops. Clock pins that share a net with flops
+# leave it here and join the leaf of the nearest such flop after the tree is
+# built (clock_tree.tcl).
 
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -18,7 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
             lappend flops [$iterm getInst]
         }
     }
-    if {![llength $flops]} { utl::error FLW 940 "[$inst getName]: no flop shares the clock net [$net getName]" }
+    # The L-LTF macros have a clock gate of their own, whose net reaches no
+    # flop. The gate is a sink of the register tree, so that net stays.
+    if {![llength $flops]} continue
     lappend ::sram_clock_pins [list $pin $flops]
     $pin disconnect
 }

@@ -1,22 +1,76 @@
 # ==============================================================================
-#  timing.tcl  Setup slack of a placed stage
+#  timing.tcl  Slack of a saved stage
 # ==============================================================================
-# TIMING_STAGE names the result, such as 3_3_place_gp.
+# TIMING_STAGE names the result, such as 3_3_place_gp or 4_cts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
+set stage $::env(TIMING_STAGE)
+
+# Port budgets count from the mean arrival once the tree is built.
+set tree_built [expr {![string match 3_* $stage]}]
+if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
-set out $::env(EXPORT_DIR)/timing_$::env(TIMING_STAGE)
-with_output_to_variable wns { report_wns -digits 1 }
-with_output_to_variable tns { report_tns -digits 1 }
+# ------------------------------------------------------------------------------
+#  Summary
+# ------------------------------------------------------------------------------
+set out $::env(EXPORT_DIR)/timing_$stage
+with_output_to_variable wns  { report_wns -digits 1 }
+with_output_to_variable tns  { report_tns -digits 1 }
+with_output_to_variable hold { report_worst_slack -min -digits 1 }
 set report [open $out.txt w]
-puts $report "$::env(TIMING_STAGE), slow corner, estimated parasitics"
+puts $report "$stage, slow and fast corners, placement parasitics[expr {$tree_built ? ", propagated clocks" : ", ideal clocks"}]"
 puts $report [string trim $wns]
 puts $report [string trim $tns]
+puts $report "hold [string trim $hold]"
+if {$tree_built} {
+    set slew 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts $report [format "clock pin slew max %.1f (slow corner bound)" $slew]
+
+    # Port registers against the mean late arrival of all flops of their clock
+    set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set sums {}
+    set counts {}
+    foreach cell $flops {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        dict set arrival [get_full_name $cell] [list $clock [get_property $pin arrival_max_rise]]
+        if {![dict exists $sums $clock]} { dict set sums $clock 0.0 }
+        dict incr counts $clock
+        dict set sums $clock [expr {[dict get $sums $clock] + [get_property $pin arrival_max_rise]}]
+    }
+    set inputs  [get_ports {fft_tvalid fft_tdata[*] fft_tlast pkt_* store_wr_* hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+    set outputs [get_ports {fft_tready store_ready dec_* hreadyout hresp hrdata[*]}]
+    set port_cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                           [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+    set worst {}
+    foreach cell [lsort -unique [lmap cell $port_cells { get_full_name $cell }]] {
+        if {![dict exists $arrival $cell]} continue
+        lassign [dict get $arrival $cell] clock time
+        set gap [expr {$time - [dict get $sums $clock] / [dict get $counts $clock]}]
+        if {![dict exists $worst $clock] || abs($gap) > abs([lindex [dict get $worst $clock] 0])} {
+            dict set worst $clock [list $gap $cell]
+        }
+    }
+    dict for {clock entry} $worst {
+        puts $report [format "port registers of %s: mean arrival %.1f, farthest %+.1f at %s" $clock \
+            [expr {[dict get $sums $clock] / [dict get $counts $clock]}] {*}$entry]
+    }
+}
 close $report
+
+# ------------------------------------------------------------------------------
+#  Paths
+# ------------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 20 -format end > ${out}_endpoints.txt
 report_checks -path_delay max -fields {slew cap fanout} > ${out}_path.txt
+report_checks -path_delay min -fields {slew cap fanout} > ${out}_hold.txt
+if {$tree_built} { report_clock_skew > ${out}_skew.txt }

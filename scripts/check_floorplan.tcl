@@ -5,7 +5,8 @@
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a fakeram_256x64 fakeram_256x128} {
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$lef.lef
 }
 read_def $::env(CHECK_DEF)
@@ -55,6 +56,78 @@ if {$stage eq "place" && $utilization > 62.0} {
 }
 
 # ------------------------------------------------------------------------------
+#  Local utilization
+# ------------------------------------------------------------------------------
+# Cells by their centre, over the row area of each placement region and of the
+# two arms of the L.
+proc local_utilization {name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width  [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$width > 0 && $height > 0} { set rows [expr {$rows + double($width) * $height}] }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    if {$rows > 0} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        puts [format "local utilization %-14s %6.1f %6.1f %6.1f %6.1f um  %5.1f %%" $name \
+            [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+            [expr {100.0 * $used / $rows}]]
+    }
+}
+
+if {$stage eq "place"} {
+    set unit_cells {}
+    set unit_area {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+        if {![regexp {^(u_|g_lane)} $unit] || $unit eq [$inst getName]} { set unit top }
+        dict incr unit_cells $unit
+        dict incr unit_area $unit [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    foreach unit [lsort [dict keys $unit_cells]] {
+        puts [format "unit %-16s %7d cells %9.1f um2" $unit [dict get $unit_cells $unit] \
+            [expr {double([dict get $unit_area $unit]) / $dbu / $dbu}]]
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            local_utilization [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    local_utilization "west half" [$die xMin] [$die yMin] $notch_x [$die yMax]
+    local_utilization "south-east arm" $notch_x [$die yMin] [$die xMax] $notch_y
+}
+
+# ------------------------------------------------------------------------------
+#  Threshold voltage mix
+# ------------------------------------------------------------------------------
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt_count }
+}
+set slvt_share [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0.0}]
+puts [format "SLVT cells: %d of %d, %.1f %%" $slvt_count $cell_count $slvt_share]
+if {$slvt_share > 28.0} { lappend failures [format "SLVT share %.1f %% is over 28 %%" $slvt_share] }
+
+# ------------------------------------------------------------------------------
 #  North-east quarter
 # ------------------------------------------------------------------------------
 foreach row [$block getRows] {
@@ -77,7 +150,7 @@ if {!$covered} { lappend failures "no hard placement blockage covers the north-e
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $notch_x && [$box yMin] <= $notch_y + round(0.2 * $dbu) &&
+    if {[$box xMin] <= $notch_x + round(0.2 * $dbu) && [$box yMin] <= $notch_y + round(0.2 * $dbu) &&
         [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
         lappend blocked_layers [[$box getTechLayer] getName]
     }
@@ -196,7 +269,7 @@ proc next_in_chain {net port} {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
                 }
@@ -238,6 +311,33 @@ if {$stage eq "place"} {
             break
         }
     }
+
+    # scan_en reaches every scan flop through buffers of at most 32 loads each
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set enabled 0
+    set depth 0
+    while {[llength $nets] && $depth < 16} {
+        set further {}
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] > 32} { lappend failures "scan_en net [$net getName] drives [llength $loads] pins" }
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                    }
+                } elseif {[scan_domains::is_flop $inst] && [[$iterm getMTerm] getName] eq "SE"} {
+                    incr enabled
+                }
+            }
+        }
+        set nets $further
+        incr depth
+    }
+    set flops [llength [lmap inst [$block getInsts] { expr {[scan_domains::is_flop $inst] ? 1 : [continue]} }]]
+    puts "scan_en: $enabled of $flops scan flops, $depth levels"
+    if {$enabled != $flops} { lappend failures "scan_en reaches $enabled of $flops scan flops through buffers" }
 }
 
 # ------------------------------------------------------------------------------

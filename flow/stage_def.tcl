@@ -1,6 +1,6 @@
 # ==============================================================================
-#  floorplan_def.tcl  Floorplan as DEF for the checks
+#  stage_def.tcl  DEF of a saved stage
 # ==============================================================================
 
-read_db $::env(RESULTS_DIR)/2_floorplan.odb
-write_def $::env(EXPORT_DIR)/rca_floorplan.def
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+write_def $::env(EXPORT_DIR)/$::env(DEF_NAME)
