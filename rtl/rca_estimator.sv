@@ -491,14 +491,28 @@ module rca_estimator (
     end
   end
 
+  logic [CHAINS-1:0][7:0] chain_code;
+
+  always_comb begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      chain_code[chain] = factor_code(current_kind[{2'(chain), factor_subchannel}],
+                                      current_estimate[{2'(chain), factor_subchannel}],
+                                      baseline_valid[{2'(chain), factor_subchannel}],
+                                      baseline_estimate[{2'(chain), factor_subchannel}]);
+    end
+  end
+
+  // Each code is written at a constant position. Yosys turns a write at a
+  // variable position into a select that starts below bit 0, and Verilator
+  // reads such a select as zero.
   always_ff @(posedge record_clk) begin
     if (factor_busy) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        logic [$clog2(RECORDS)-1:0] record;
-
-        record = {2'(chain), factor_subchannel};
-        factors[8*record +: 8] <= factor_code(current_kind[record], current_estimate[record],
-                                              baseline_valid[record], baseline_estimate[record]);
+        for (int subchannel = 0; subchannel < SUBCHANNELS; subchannel++) begin
+          if (factor_subchannel == 3'(subchannel)) begin
+            factors[8*(SUBCHANNELS*chain+subchannel) +: 8] <= chain_code[chain];
+          end
+        end
       end
     end
   end
