@@ -39,7 +39,7 @@ step() {
 mkdir -p build/ci
 
 # Sign-off of the sources: lock, design, bench and mutants
-step signoff-function bash -c "signoff run signoff/rca.toml --only lock,design,bench,mutants -j $THREADS --out build/ci/signoff-function | tee build/ci/signoff-function.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\|OPEN\\)' build/ci/signoff-function.out"
+step signoff-function bash -c "signoff run signoff/rca.toml --only lock,design,bench,coverage,mutants -j $THREADS --out build/ci/signoff-function | tee build/ci/signoff-function.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\|OPEN\\)' build/ci/signoff-function.out"
 
 # Layout through placement, floorplan check, equivalence and early sign-off
 step flow make ci-flow THREADS="$THREADS"
