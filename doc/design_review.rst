@@ -217,7 +217,7 @@ specification now carries the fix.
        a decision on power-up data look complete
      - Moderate
      - Completeness is sampled at the packet's first store read
-     - Not yet covered: no run completes the store during the passes
+     - ``core_reset`` (the last address written after the passes)
    * - V6
      - After a short core reset the status source reloaded its held word
        while the hclk side was still capturing it
@@ -230,7 +230,7 @@ specification now carries the fix.
        refresh and moved the baselines
      - Minor
      - Only a lower address starts a refresh
-     - Not yet covered: no run repeats an address inside a refresh
+     - ``baseline`` (a repeated address inside a refresh)
    * - V8
      - Counters, unused register bits, ``CFG_BUSY`` timing, the status
        delay and the third cycle after ``hresetn`` were unstated

@@ -255,6 +255,10 @@ module rca_tb;
   int            stalls_expected;
   bit            stalls_known;
 
+  // Store write in the decide window, whose pass-write count is free
+  bit            decide_write;
+  int            pass_writes_free;
+
   // Register file and pending transfer
   rca_config_t   reg_cfg;
   rca_config_t   pend_cfg;
@@ -266,6 +270,7 @@ module rca_tb;
     int          decisions;
     int          forced;
     int          pass_writes;
+    int          pass_writes_free;
     int          stalls;
     bit          stalls_known;
     longint      latency;
@@ -305,6 +310,13 @@ module rca_tb;
     passes = model.state == STATE_PASSES;
     starts = !model.written || addr < model.last_addr;
     offset = cycle - tlast_cycle;
+    if (decide_write) begin
+      decide_write = 0;
+      if (!passes || fft_tready || starts) bench_fault("store write outside the decide window or starting a refresh");
+      pass_writes_free++;
+      model.store_write(addr, data, 0);
+      return;
+    end
     if (passes && offset < 32) bench_fault($sformatf("store write %0d cycles after the fft_tlast beat", offset));
     if (starts) refresh_start_cycle = cycle;
     if (passes) begin
@@ -365,17 +377,19 @@ module rca_tb;
     held.wake     = dec_wake;
     last_decision = dec;
     dec_cycle     = cycle;
-    e.dec          = dec;
-    e.decisions    = model.decisions;
-    e.forced       = model.forced;
-    e.pass_writes  = model.pass_writes;
-    e.stalls       = stalls_expected;
-    e.stalls_known = stalls_known;
-    e.latency      = latency;
-    e.abandoned    = model.abandoned;
-    e.stray        = model.stray;
-    e.framing      = model.framing;
-    e.time_valid   = $realtime;
+    e.dec              = dec;
+    e.decisions        = model.decisions;
+    e.forced           = model.forced;
+    e.pass_writes      = model.pass_writes;
+    e.pass_writes_free = pass_writes_free;
+    e.stalls           = stalls_expected;
+    e.stalls_known     = stalls_known;
+    e.latency          = latency;
+    e.abandoned        = model.abandoned;
+    e.stray            = model.stray;
+    e.framing          = model.framing;
+    e.time_valid       = $realtime;
+    pass_writes_free   = 0;
     check_queue.push_back(e);
     packet_decisions++;
     $display("%0.3f ns: decision %0d chains %b mcs %0d streams %0d wake %0d latency %0d",
@@ -828,6 +842,7 @@ module rca_tb;
     logic [9:0]  addrs [$];
     logic [31:0] values [$];
     int          stalls;
+    int          pass_writes;
     poll_decisions(e.decisions, e.time_valid);
     addrs.push_back(ADDR_LAST);
     for (int k = 0; k < SUBSETS; k++) addrs.push_back(ADDR_HYP1 + 10'(4 * k));
@@ -848,7 +863,14 @@ module rca_tb;
       end
     end
     expect_equal("CNT_A.FORCED", values[2 * SUBSETS + 1][31:16], 16'(e.forced));
-    expect_equal("CNT_B.PASS_WRITES", values[2 * SUBSETS + 2][15:0], 16'(e.pass_writes));
+    pass_writes = int'(values[2 * SUBSETS + 2][15:0]);
+    if (e.pass_writes_free > 0) begin
+      // Either count is allowed, so the model follows the design
+      expect_between("CNT_B.PASS_WRITES", pass_writes, e.pass_writes, e.pass_writes + e.pass_writes_free);
+      model.pass_writes += pass_writes - e.pass_writes;
+    end else begin
+      expect_equal("CNT_B.PASS_WRITES", pass_writes, 16'(e.pass_writes));
+    end
     stalls = int'(values[2 * SUBSETS + 2][31:16]);
     if (e.stalls_known) expect_equal("CNT_B.STALLS", stalls, e.stalls);
     expect_equal("LAST.DECISIONS after the burst", values[2 * SUBSETS + 3][31:16], 16'(e.decisions));
@@ -975,6 +997,18 @@ module rca_tb;
       wait_after_tlast(offsets[i]);
       store_write(addrs[i], model.store[addrs[i]]);
     end
+  endtask
+
+  // Write in the decide window of the next packet, where the stream is held
+  // after the passes. It lies within 64 cycles of dec_valid, so its count as
+  // a pass write is free.
+  task automatic decide_window_write(int addr, logic [127:0] data);
+    wait_tlast();
+    wait_after_tlast(100);
+    clk_align();
+    while (fft_tready) @(posedge clk);
+    decide_write = 1;
+    store_write(addr, data);
   endtask
 
   // ==========================================================================
@@ -1347,7 +1381,7 @@ module rca_tb;
   endtask
 
   // ==========================================================================
-  // Run: core reset (review R2, R3, R6)
+  // Run: core reset (review R2, R3, R6, V5)
   // ==========================================================================
 
   // A store write and a strobe with beat 0 from the first cycle after the
@@ -1411,6 +1445,7 @@ module rca_tb;
     real          delay;
     real          phase;
     int           edges;
+    int           decisions;
     rca_config_t  cfg;
     logic [31:0]  value;
     start_up();
@@ -1496,7 +1531,24 @@ module rca_tb;
     stim.ltf_from_channel(channel, 8'hFF);
     packet(4'b1111);
     scenario(!model.store_complete() && last_decision.wake, "incomplete store forces a wake");
-    refresh(512, 1023);
+
+    // V5: the last tone group is written in the decide window, after the
+    // first store read, and the decision is still forced. The next packet
+    // finds the store complete.
+    cfg = config_defaults();
+    cfg.wake_period = 0;
+    program_config(cfg);
+    refresh(512, 1022);
+    stim.ltf_from_channel(channel, 8'hFF);
+    decisions = packet_decisions;
+    fork
+      send_packet(4'b1111);
+      decide_window_write(1023, stim.rows[1023]);
+    join
+    if (packet_decisions == decisions) wait_decision();
+    scenario(model.store_complete() && !model.complete_at_read && !model.pass_write,
+             "store completed after the first store read by a write outside the passes");
+    scenario(last_decision.wake == 1, "store completed after the first store read forces a wake");
     stim.ltf_from_channel(channel, 8'hFF);
     packet(4'b1111);
     scenario(last_decision.wake == 0, "complete store ends the forced wake");
@@ -1915,7 +1967,7 @@ module rca_tb;
   endtask
 
   // ==========================================================================
-  // Run: baselines and the forced wake (review R4, R8)
+  // Run: baselines and the forced wake (review R4, R8, V7)
   // ==========================================================================
 
   function automatic void set_snr(real db);
@@ -1928,6 +1980,11 @@ module rca_tb;
     int           factor_before [CHAINS][SUBCHANNELS];
     int           base_before [CHAINS][SUBCHANNELS];
     int           saved_est [CHAINS][SUBCHANNELS];
+    int           starts;
+    logic [3:0]   fade_chains [2];
+    real          fade_snr [2];
+    fade_chains = '{4'b0111, 4'b1000};
+    fade_snr    = '{17.0, 25.0};
     start_up(25.0, 32.0);
     cfg = config_defaults();
     cfg.wake_period = 0;
@@ -1963,7 +2020,14 @@ module rca_tb;
     join
     wait_decision();
     wait_cycles(3);
-    refresh(512, 1023);
+
+    // V7: the rest of the refresh repeats address 511 after the decision,
+    // which starts no refresh, so the baselines stay those of the packet
+    // before
+    starts = model.refresh_starts;
+    refresh(511, 1023);
+    scenario(model.refresh_starts == starts && model.sav_est != saved_est,
+             "repeated address after a decision with new estimates");
     scenario(model.base_est == saved_est, "refresh across a decision keeps the earlier baseline");
     stim.ltf_from_channel(channel, 8'hFF);
     packet(4'b1111);
@@ -1984,13 +2048,30 @@ module rca_tb;
     stim.ltf_from_channel(channel, 8'hFF);
     packet(4'b1111);
 
-    // Faded chain
-    stim.ltf_from_channel(channel, 8'hFF);
-    for (int t = 0; t < 2 * TONES; t++) stim.ltf[t][48 +: 24] = sample(rng.range(-3, 3), rng.range(-3, 3));
-    packet(4'b1111);
-    scenario(factors_all(4'b0100, 0), "faded chain gets factor 0");
-    stim.ltf_from_channel(channel, 8'hFF);
-    packet_with_refresh(4'b1111);
+    // Faded chains, three and then one, so that every record fades once. The
+    // next refresh start clears their baselines, and the next packet, at
+    // another level, gets factor 1.0 where the old baseline gives another.
+    foreach (fade_chains[i]) begin
+      stim.ltf_from_channel(channel, 8'hFF);
+      for (int t = 0; t < 2 * TONES; t++) begin
+        for (int c = 0; c < CHAINS; c++) begin
+          if (fade_chains[i][c]) stim.ltf[t][24*c +: 24] = sample(rng.range(-3, 3), rng.range(-3, 3));
+        end
+      end
+      packet(4'b1111);
+      scenario(factors_all(fade_chains[i], 0), "faded chains get factor 0");
+      set_snr(fade_snr[i]);
+      stim.ltf_from_channel(channel, 8'hFF);
+      packet_with_refresh(4'b1111);
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int s = 0; s < SUBCHANNELS; s++) begin
+          if (fade_chains[i][c])
+            scenario(!model.base_valid[c][s] && model.factor[c][s] == 65 &&
+                     factor_code(KIND_MEASURED, model.cur_est[c][s], 1, model.base_est[c][s]) != 65,
+                     $sformatf("refresh after a fade clears the baseline of chain %0d subchannel %0d", c, s));
+        end
+      end
+    end
 
     // Gated chain
     set_snr(20.0);
