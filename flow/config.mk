@@ -39,18 +39,20 @@ export REMOVE_ABC_BUFFERS = 1
 # ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
-export MACRO_PLACEMENT_TCL = flow/macros.tcl
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
-export STORE_NOTCH_STRIP   = 9
-export STORE_CHANNEL       = 10
-export STORE_BACK_GAP      = 1.08
-export LTF_WEST_STRIP      = 12
-export LTF_GAP             = 3.78
-export LTF_CHANNEL         = 10
-export POST_MACRO_PLACE_TCL = flow/regions.tcl
-export REGION_DENSITY      = 0.6
+export MACRO_PLACEMENT_TCL   = flow/macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export STORE_NOTCH_STRIP     = 9
+export STORE_CHANNEL         = 10
+export STORE_BACK_GAP        = 1.08
+export STORE_WIRE_STRIP      = 8
+export LTF_WEST_STRIP        = 12
+export LTF_GAP               = 3.78
+export LTF_CHANNEL           = 10
+export POST_MACRO_PLACE_TCL  = flow/regions.tcl
+export REGION_DENSITY        = 0.6
+export REGISTER_FILE_DENSITY = 0.5
 
 # ------------------------------------------------------------------------------
 #  Power grid
@@ -78,5 +80,7 @@ export HOLD_SLACK_MARGIN      = 20
 # ------------------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl

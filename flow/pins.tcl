@@ -75,10 +75,15 @@ place_edge $store_south notch_south [expr {$notch_x + 1.0}] [expr {$notch_x + 1.
 # ------------------------------------------------------------------------------
 #  South edge
 # ------------------------------------------------------------------------------
-# AHB-Lite and its clock and reset in the south-west corner
+# AHB-Lite and its clock and reset in the south-west corner. They start east
+# of the L-LTF column, under the register file, so that their wires need not
+# pass below the column's lowest macro.
 set ahb [concat hsel [bus htrans 1 0] hwrite [bus hsize 2 0] hready [bus haddr 9 0] [bus hwdata 31 0] \
              hreadyout hresp [bus hrdata 31 0] hclk hresetn]
-place_edge $ahb south [expr {0.04 * $width}] [expr {0.04 * $width + $pitch * ([llength $ahb] - 1)}]
+set ltf_master [[ord::get_db] findMaster fakeram_256x64]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set ahb_x0 [expr {$::env(CORE_MARGIN) + $::env(LTF_WEST_STRIP) + double([$ltf_master getWidth]) / $dbu + $halo_x}]
+place_edge $ahb south $ahb_x0 [expr {$ahb_x0 + $pitch * ([llength $ahb] - 1)}]
 
 # clk right below the inner corner, its reset beside it
 place_edge {rst_n clk} south [expr {$notch_x - 1.0}] $notch_x

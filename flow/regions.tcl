@@ -13,10 +13,13 @@ set notch_y [expr {[[$block getDieArea] yMax] / 2}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [expr {round($halo_y * $dbu)}]
 set density $::env(REGION_DENSITY)
+set ahb_density $::env(REGISTER_FILE_DENSITY)
 
 # ------------------------------------------------------------------------------
 #  Units by instance name
 # ------------------------------------------------------------------------------
+# The configuration crossing joins the register file, whose configuration
+# registers feed it bit for bit.
 set members {}
 set areas {}
 foreach inst [$block getInsts] {
@@ -25,6 +28,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(?:u_lane_|g_lane\\\[)([0-9]+)} $name -> lane]} {
         set unit u_lane_$lane
+    } elseif {[regexp {^u_cfg_xfer[./]} $name]} {
+        set unit u_ahb
     } elseif {![regexp {^(u_gram|u_decision|u_ahb)[./]} $name -> unit]} {
         continue
     }
@@ -42,25 +47,53 @@ foreach unit [concat u_gram u_decision u_ahb] {
 # The band runs under the store and through the south-east arm. The register
 # file takes its west end beside the L-LTF macros, the decision the south edge
 # under the inner corner, and the front end the rest of the band there.
-set band_top $notch_y
+set store_y  $notch_y
+set store_x0 $core_x1
+set store_x1 $core_x0
 set west_x   $core_x0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] {
-        fakeram_256x128 { set band_top [expr {min($band_top, [$box yMin] - $halo)}] }
-        fakeram_256x64  { if {[$box yMin] < $band_top} { set west_x [expr {max($west_x, [$box xMax] + $halo)}] } }
+        fakeram_256x128 {
+            set store_y  [expr {min($store_y, [$box yMin])}]
+            set store_x0 [expr {min($store_x0, [$box xMin])}]
+            set store_x1 [expr {max($store_x1, [$box xMax])}]
+        }
+        fakeram_256x64 {
+            if {[$box yMin] < $notch_y} { set west_x [expr {max($west_x, [$box xMax] + $halo)}] }
+            if {![info exists column_bottom] || [$box yMin] < [$column_bottom yMin]} { set column_bottom $box }
+        }
     }
 }
+
+# Wires from the register file to the west strip pass under the L-LTF column,
+# so the rows there stay free of cells too.
+set pocket [odb::dbBlockage_create $block [expr {[$column_bottom xMin] - $halo}] $core_y0 \
+    [expr {[$column_bottom xMax] + $halo}] [expr {[$column_bottom yMin] - $halo}]]
+$pocket setSoft
+
+# The store's read bus, the broadcast to the western lanes and the status word
+# all run east and west under the store. A strip there is kept free of cells,
+# so that its lower layers carry them instead of M6 over the banks.
+set strip [expr {round($::env(STORE_WIRE_STRIP) * $dbu)}]
+set band_top [expr {$store_y - $halo - $strip}]
+set strip_box [odb::dbBlockage_create $block [expr {$store_x0 - $halo}] $band_top [expr {$store_x1 + $halo}] [expr {$store_y - $halo}]]
+$strip_box setSoft
+utl::info FLW 932 [format "cell-free strip %.1f %.1f %.1f %.1f um" [expr {double($store_x0 - $halo) / $dbu}] \
+    [expr {double($band_top) / $dbu}] [expr {double($store_x1 + $halo) / $dbu}] [expr {double($store_y - $halo) / $dbu}]]
 set band_height [expr {double($band_top - $core_y0)}]
 set arm_height  [expr {double($notch_y - $core_y0)}]
 
 set front_area [expr {[dict get $areas u_gram] + [dict get $areas u_decision]}]
 set gram_width [expr {round($front_area / $density / $band_height)}]
 set decision_height [expr {round($band_height * [dict get $areas u_decision] / $front_area)}]
-set ahb_width  [expr {round([dict get $areas u_ahb] / $density / $band_height)}]
 set gram_x0 [expr {$notch_x - $gram_width / 2}]
 set gram_x1 [expr {$gram_x0 + $gram_width}]
-set ahb_x1  [expr {$west_x + $ahb_width}]
+
+# The register file is filled less than the rest, because the west strip
+# reaches it only round the L-LTF column.
+set ahb_width [expr {round([dict get $areas u_ahb] / $ahb_density / $band_height)}]
+set ahb_x1    [expr {$west_x + $ahb_width}]
 
 # Half the lanes stand on each side of the front end, which keeps the
 # broadcast word's longest run short.

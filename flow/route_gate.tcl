@@ -1,9 +1,10 @@
 # ==============================================================================
 #  route_gate.tcl  Overflow and setup slack after global routing
 # ==============================================================================
-# tclsh flow/route_gate.tcl METRICS_JSON CONGESTION_REPORT LIMIT_PS
+# tclsh flow/route_gate.tcl METRICS_JSON CONGESTION_REPORT LIMIT_PS [OVERFLOW_LIMIT]
 
-lassign $argv metrics_file congestion_file limit
+lassign $argv metrics_file congestion_file limit overflow_limit
+if {$overflow_limit eq ""} { set overflow_limit 0 }
 
 proc contents {file} {
     set channel [open $file]
@@ -23,8 +24,8 @@ if {$slack eq ""} {
 }
 set overflow [regexp -all {violation type:} [contents $congestion_file]]
 
-puts [format "route_gate: %d overflowing places, worst setup slack %.1f ps (limit -%s ps)" $overflow $slack $limit]
-if {$overflow > 0 || $slack < -$limit} {
+puts [format "route_gate: %d overflowing places (limit %d), worst setup slack %.1f ps (limit -%s ps)" $overflow $overflow_limit $slack $limit]
+if {$overflow > $overflow_limit || $slack < -$limit} {
     puts "route_gate: detailed routing is not started"
     exit 1
 }

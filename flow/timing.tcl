@@ -14,20 +14,39 @@ if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree_built} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+
+# Parasitics of the stage: placement estimate, global routes, or extraction of
+# the detailed routes
+if {$stage eq "5_1_grt"} {
+    set parasitics "global routing parasitics"
+    estimate_parasitics -global_routing
+} elseif {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
+    # Timing sees the extraction only once it is read back as SPEF.
+    set parasitics "extracted parasitics"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(EXPORT_DIR)/timing_$stage.spef
+    read_spef $::env(EXPORT_DIR)/timing_$stage.spef
+} else {
+    set parasitics "placement parasitics"
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 #  Summary
 # ------------------------------------------------------------------------------
 set out $::env(EXPORT_DIR)/timing_$stage
+set report [open $out.txt w]
+puts $report "$stage, $parasitics[expr {$tree_built ? ", propagated clocks" : ", ideal clocks"}]"
 with_output_to_variable wns  { report_wns -digits 1 }
 with_output_to_variable tns  { report_tns -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
-set report [open $out.txt w]
-puts $report "$stage, slow and fast corners, placement parasitics[expr {$tree_built ? ", propagated clocks" : ", ideal clocks"}]"
-puts $report [string trim $wns]
-puts $report [string trim $tns]
-puts $report "hold [string trim $hold]"
+puts $report "both corners: [string trim $wns], [string trim $tns], hold [string trim $hold]"
+foreach corner {slow fast} {
+    puts $report [format "%-4s corner: setup worst %.1f, total %.1f, hold worst %.1f, total %.1f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
 if {$tree_built} {
     set slew 0.0
     foreach pin [get_pins -hierarchical */CLK] {

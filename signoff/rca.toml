@@ -1,7 +1,7 @@
 # ==============================================================================
 #  rca.toml  Sign-off configuration of the rca hard macro
 # ==============================================================================
-include = "signoff/rca.limits.toml"
+include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -49,6 +49,8 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # ------------------------------------------------------------------------------
 #  Power
 # ------------------------------------------------------------------------------
+# The feed points of both rails stand in signoff/rca.sources.toml, which
+# make power-sources writes from the final DEF.
 [power]
 mode = "func"
 workload = "test=workload"
