@@ -1,0 +1,216 @@
+=====================================
+Run index
+=====================================
+
+The table lists every layout run with the stage that it reached. The
+commit is that of the RTL. WNS, TNS and hold are at the last stage
+reached, in ps. Setup is at SS and hold the worst of SS and FF, with
+placement parasitics up to the tree, global-routing parasitics at global
+routing and extracted parasitics after detailed routing. Overflow counts
+the overflowing places of the last congestion report, and the DRC count
+the router's violations. Area is the cell and macro area that the flow
+reports, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - ``ci_run4``
+     - ``b9f0d37``
+     - placement
+     - 0.0
+     - 0.0
+     - +2.3
+     - not routed
+     - not routed
+     - 18,973
+     - R02
+   * - ``cts_run1``
+     - ``7390351``
+     - clock tree, stopped
+     - not recorded
+     - not recorded
+     - 7,363 ends failing
+     - not routed
+     - not routed
+     - not recorded
+     - R03
+   * - ``cts_run2``
+     - ``7390351``
+     - clock tree, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - R03
+   * - ``cts_run3``
+     - ``b073d02``
+     - clock tree
+     - 0.0
+     - 0.0
+     - +19.4
+     - not routed
+     - not routed
+     - not recorded
+     - R03
+   * - ``cts_run4``
+     - ``b073d02``
+     - clock tree
+     - 0.0
+     - 0.0
+     - +20.0
+     - not routed
+     - not routed
+     - not recorded
+     - R03
+   * - ``route_run1``
+     - ``b073d02``
+     - pin access, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - 1,485 pins without access
+     - not recorded
+     - R04-1
+   * - ``route_run2``
+     - ``1cd6e18``
+     - detailed routing
+     - +11.2 (global routing)
+     - not recorded
+     - +11.5 (tree)
+     - 957 edges
+     - 152
+     - 19,354
+     - R04-2
+   * - ``route_run3``
+     - ``830053a``
+     - global routing, gate
+     - -0.5
+     - not recorded
+     - +16.0 (tree)
+     - 1,378
+     - not routed
+     - 19,573
+     - R04-3
+   * - ``route_run4``
+     - ``b9f0d37``
+     - global routing, gate
+     - +11.3
+     - 0.0
+     - +17.5
+     - 760
+     - not routed
+     - 19,434
+     - R04-4
+   * - ``route_run5``
+     - ``901ff43``
+     - global routing, gate
+     - +20.2
+     - 0.0
+     - +18.4
+     - 77
+     - not routed
+     - 19,451
+     - R04-5
+   * - ``route_run6``
+     - ``901ff43``
+     - global routing, gate
+     - +16.3
+     - 0.0
+     - +19.7
+     - 26
+     - not routed
+     - 19,463
+     - R04-6
+   * - ``route_run7``
+     - ``901ff43``
+     - global routing, gate
+     - +16.0
+     - 0.0
+     - +19.7
+     - 20
+     - not routed
+     - 19,480
+     - R04-7
+   * - ``route_run8``
+     - ``901ff43``
+     - global routing, gate
+     - +6.4
+     - 0.0
+     - +19.9
+     - 1
+     - 0 (by hand)
+     - 19,501
+     - R04-8
+   * - ``route_run9``
+     - ``901ff43``
+     - global routing, gate
+     - +9.6
+     - 0.0
+     - +19.3
+     - 1
+     - not routed
+     - 19,501
+     - R04-9
+   * - ``route_run10``
+     - ``901ff43``
+     - global routing, gate
+     - +11.6
+     - 0.0
+     - +18.9
+     - 106
+     - not routed
+     - 19,560
+     - R04-10
+   * - ``route_run11``
+     - ``901ff43``
+     - global routing, gate
+     - +9.6
+     - 0.0
+     - +19.3
+     - 1
+     - not routed
+     - 19,501
+     - R04-11
+   * - ``route_run12``
+     - ``901ff43``
+     - global routing, gate
+     - +9.6
+     - 0.0
+     - +7.8
+     - 224
+     - not routed
+     - 19,611
+     - R04-12
+   * - ``route_run13``
+     - ``901ff43``
+     - GDS
+     - +22.5
+     - 0.0
+     - +14.2
+     - 1
+     - 0
+     - 19,501
+     - R04-13
+   * - ``route_run14``
+     - ``901ff43``
+     - GDS
+     - +22.5
+     - 0.0
+     - +14.2
+     - 1
+     - 0
+     - 19,501
+     - R04-14
