@@ -9,7 +9,7 @@ CHECKS         := build/checks
 CHECK_THREADS  ?= 4
 CHECK_SEED     ?= 1
 CHECK_TIMEOUT  ?= 900
-PLACED_NETLIST ?= build/flow/place/rca_placed.v
+CHECK_NETLIST ?= build/flow/place/rca_placed.v
 CHAIN_REPORT   ?= build/flow/orfs/reports/asap7/rca/base/scan_chains.txt
 SIM_CHECK      := python3 scripts/sim_check.py
 BAD_INPUT      := python3 tests/cases/bad_inputs/make_bad_input.py
@@ -38,7 +38,7 @@ xcheck-rtl:
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/xcheck_rtl/sim.log --rc $(CHECKS)/xcheck_rtl/sim.rc
 
 xcheck-netlist:
-	$(SIM_CHECK) prepare xcheck-netlist --out $(CHECKS)/xcheck_netlist --netlist $(PLACED_NETLIST)
+	$(SIM_CHECK) prepare xcheck-netlist --out $(CHECKS)/xcheck_netlist --netlist $(CHECK_NETLIST)
 	$(call simulate,$(CHECKS)/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS))
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/xcheck_netlist/sim.log --rc $(CHECKS)/xcheck_netlist/sim.rc
 
@@ -46,7 +46,7 @@ xcheck-netlist:
 #  Scan shift
 # ------------------------------------------------------------------------------
 scan-shift:
-	$(SIM_CHECK) prepare scan --out $(CHECKS)/scan --netlist $(PLACED_NETLIST) --chains $(CHAIN_REPORT)
+	$(SIM_CHECK) prepare scan --out $(CHECKS)/scan --netlist $(CHECK_NETLIST) --chains $(CHAIN_REPORT)
 	$(call simulate,$(CHECKS)/scan,rca_scan_tb,$(GATE_OPTIONS))
 	$(SIM_CHECK) judge --tag SCAN --log $(CHECKS)/scan/sim.log --rc $(CHECKS)/scan/sim.rc
 
@@ -54,7 +54,7 @@ scan-shift:
 #  SLVT share
 # ------------------------------------------------------------------------------
 vt-share:
-	python3 scripts/vt_share.py $(PLACED_NETLIST)
+	python3 scripts/vt_share.py $(CHECK_NETLIST)
 
 # ------------------------------------------------------------------------------
 #  Clock tree figures
@@ -81,7 +81,7 @@ case-xcheck-rtl:
 	    --expect-fail "dec_mcs is"
 
 case-xcheck-netlist:
-	$(BAD_INPUT) lost-reset-netlist --out $(CHECKS)/cases/lost_reset_netlist --netlist $(PLACED_NETLIST)
+	$(BAD_INPUT) lost-reset-netlist --out $(CHECKS)/cases/lost_reset_netlist --netlist $(CHECK_NETLIST)
 	$(SIM_CHECK) prepare xcheck-netlist --out $(CHECKS)/cases/xcheck_netlist \
 	    --netlist $(CHECKS)/cases/lost_reset_netlist/rca_lost_reset.v
 	$(call simulate,$(CHECKS)/cases/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS))
@@ -89,7 +89,7 @@ case-xcheck-netlist:
 	    --expect-fail "dec_mcs is"
 
 case-scan-shift:
-	$(BAD_INPUT) broken-link --out $(CHECKS)/cases/broken_link --netlist $(PLACED_NETLIST) --chains $(CHAIN_REPORT) --chain 3
+	$(BAD_INPUT) broken-link --out $(CHECKS)/cases/broken_link --netlist $(CHECK_NETLIST) --chains $(CHAIN_REPORT) --chain 3
 	$(SIM_CHECK) prepare scan --out $(CHECKS)/cases/scan --netlist $(CHECKS)/cases/broken_link/rca_broken_chain.v \
 	    --chains $(CHAIN_REPORT)
 	$(call simulate,$(CHECKS)/cases/scan,rca_scan_tb,$(GATE_OPTIONS))
@@ -97,7 +97,7 @@ case-scan-shift:
 	    --expect-fail "SCAN ERROR chain 3 "
 
 case-vt-share:
-	$(BAD_INPUT) slvt-over --out $(CHECKS)/cases/slvt_over --netlist $(PLACED_NETLIST)
+	$(BAD_INPUT) slvt-over --out $(CHECKS)/cases/slvt_over --netlist $(CHECK_NETLIST)
 	! python3 scripts/vt_share.py $(CHECKS)/cases/slvt_over/rca_slvt.v > $(CHECKS)/cases/slvt_over/vt_share.log
 	cat $(CHECKS)/cases/slvt_over/vt_share.log
 	grep -q "VT SHARE FAIL" $(CHECKS)/cases/slvt_over/vt_share.log

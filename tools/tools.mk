@@ -12,6 +12,9 @@ VT_LIST       ?= RVT LVT
 SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) RCA_VT_LIST="$(VT_LIST)" RCA_THREADS=$(THREADS) \
              gatesyn tools/synth.tcl
 
+# Lines of the synthesis log that give the estimated layout figures
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # ------------------------------------------------------------------------------
 #  Layout
 # ------------------------------------------------------------------------------
