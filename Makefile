@@ -52,7 +52,7 @@ $(BUILD)/synth/rca.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(RTL_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
 # ------------------------------------------------------------------------------
 #  Floorplan
@@ -227,8 +227,16 @@ $(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
 power-sources: $(FINAL)/rca_final.gds
 	python3 scripts/power_sources.py $(FINAL)/rca_final.def signoff/rca.sources.toml
 
+# The whole sign-off, then the project's own checks on the final netlist. Every
+# step runs, and the target fails if any of them failed.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
 signoff: gds
-	signoff run signoff/rca.toml
+	status=0; \
+	signoff run signoff/rca.toml 2>&1 | tee $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k checks clock-figures CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

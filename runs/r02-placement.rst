@@ -51,7 +51,7 @@ regions, 34 to 35% in lanes 0 and 1 and about 20% in lanes 2 and 3.
 3. Faults and fixes
 ===================
 
-The first placement stopped with DPL-0036 (1,310 sites short). The
+The first detailed placement stopped 1,310 sites short. The
 decision region had been sized as a square but given the front end's
 width, which left ``u_gram`` full. The front-end column is now split in
 height by area, and the lanes are split two and two around the front end.

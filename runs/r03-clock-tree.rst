@@ -29,7 +29,7 @@ placement parasitics with propagated clocks.
      - 362 to 660
      - 298
      - 460
-     - 7,363 hold violations, CTS-0915 on 13 nets, stopped
+     - 7,363 hold violations, 13 nets left without a tree, stopped
    * - ``cts_run2``
      - clusters of 24 in 40 um, BUFx4, BUFx8 and BUFx12f, M5 clock wires,
        50 ps slew aim

@@ -7,7 +7,7 @@ R04-1: pin access to the SRAMs
 
 Run ``route_run1`` took the clock tree of ``cts_run4`` (RTL of commit
 ``b073d02``) into ``make route``. It stopped in pin access, before global
-routing, with DRT-0073 on 1,485 macro pins.
+routing, because 1,485 macro pins had no access point.
 
 2. Cause and fix
 ================

@@ -15,10 +15,8 @@ R04-12 through.
 
 Detailed routing went from 6,423 violations through 1,358, 563, 202 and
 93 to 0 in 17 s, with 769,918 um of wire and 773,050 vias. The antenna
-checks after global and detailed routing found nothing::
-
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO ANT-0001] Found 0 pin violations.
+checks after global and detailed routing found no net and no pin
+violation.
 
 Fill, the final report with extraction and the GDS merge completed.
 
@@ -28,9 +26,7 @@ Fill, the final report with extraction and the GDS merge completed.
 ``flow/timing.tcl`` then gave +82.7 ps of setup and -22.4 ps of hold on
 the routed stages, with a ``clk`` latency of 316 ps against 480 ps at
 global routing. The layout tool's extraction reaches timing only through
-a SPEF, so those figures had no wires at all::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+a SPEF, which its log states, so those figures had no wires at all.
 
 The flow's final report, which writes and reads the SPEF, gave +22.5 ps
 of setup and +14.2 ps of hold. ``flow/timing.tcl`` now writes the

@@ -30,9 +30,8 @@ The changes follow the two hot spots and the M6 overflow of R04-4.
 - The register file is sized at 45% density (12 um wide, was 8 um).
 
 A first attempt also gave both crossings a region beside the register
-file. Placement stopped on it, because lane 0 was left too small::
-
-    [ERROR GPL-0301] Utilization 100.637 % exceeds 100% in region u_lane_0.
+file. Placement stopped on it, because lane 0 was left too small: the
+cells of ``u_lane_0`` filled 100.6% of their region.
 
 That region was dropped before the run.
 
