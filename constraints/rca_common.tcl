@@ -100,23 +100,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # ------------------------------------------------------------------------------
 #  Scan ports
 # ------------------------------------------------------------------------------
-# Each chain holds flops of one clock domain, so each scan port is timed
-# against the clock of the flop at its end of the chain. Before the chains are
-# stitched the ports reach no flop and take clk.
+# The stitch gives the chains to the clocks in proportion to their flops, the
+# first 14 to clk and the last two to hclk, so each scan port is timed against
+# the clock of its own chain.
 proc scan_port_clock {port} {
-    if {[info commands all_fanout] eq ""} { return clk }
-    if {[get_property $port direction] eq "input"} {
-        set cells [all_fanout -from $port -endpoints_only -only_cells -flat]
-    } else {
-        set cells [all_fanin -to $port -startpoints_only -only_cells -flat]
-    }
-    foreach cell $cells {
-        foreach pin [get_pins -of_objects $cell] {
-            if {![get_property $pin is_register_clock]} continue
-            foreach clock [get_property $pin clocks] { return [get_name $clock] }
-        }
-    }
-    return clk
+    regexp {\[([0-9]+)\]} [get_full_name $port] match index
+    expr {$index < 14 ? "clk" : "hclk"}
 }
 
 if {$rca_scan_budget ne ""} {
@@ -132,9 +121,22 @@ if {$rca_scan_budget ne ""} {
     }
 } else {
     # Outside shift the scan ports carry nothing and have no budget. A bound
-    # keeps their paths timed and short, without a hold check.
+    # keeps their paths timed and short.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
-    set_false_path -hold -from [get_ports {scan_in[*]}]
-    set_false_path -hold -to [get_ports {scan_out[*]}]
+    if {$rca_scan_hold} {
+        # The layout repairs hold on the paths of shift mode at the
+        # functional clocks, from the same port edges.
+        foreach port [get_ports {scan_in[*] scan_out[*]}] {
+            set edge [at_mean_arrival [scan_port_clock $port]]
+            if {[get_property $port direction] eq "input"} {
+                set_input_delay  {*}$edge -min 0 $port
+            } else {
+                set_output_delay {*}$edge -min 0 $port
+            }
+        }
+    } else {
+        set_false_path -hold -from [get_ports {scan_in[*]}]
+        set_false_path -hold -to [get_ports {scan_out[*]}]
+    }
 }

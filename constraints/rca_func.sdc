@@ -6,6 +6,7 @@ set rca_core_period   893
 set rca_fabric_period 2500
 
 set rca_scan_budget   ""
+set rca_scan_hold     0
 
 # Scan enable is held low in functional mode. Broadside capture also happens
 # with scan_en low, so this mode times it too.

@@ -5,6 +5,7 @@
 set rca_core_period   10000
 set rca_fabric_period 10000
 set rca_scan_budget   4000
+set rca_scan_hold     1
 
 source constraints/rca_common.tcl
 
