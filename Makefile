@@ -33,7 +33,7 @@ $(STAMPS)/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-CONSTRAINTS := constraints/rca_func.sdc constraints/rca_shift.sdc constraints/rca_common.tcl
+CONSTRAINTS := constraints/rca_func.sdc constraints/rca_shift.sdc constraints/rca_flow.sdc constraints/rca_common.tcl
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/regions.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS := flow/stage_def.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_checks.tcl \
@@ -63,7 +63,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/synth/rca.v $(STAMPS)/floorplan.sum
 	rm -rf $(RESULTS) $(LOGS) $(BUILD)/orfs/reports
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/rca.v $(RESULTS)/1_2_yosys.v
-	cp constraints/rca_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/rca_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	mkdir -p $(BUILD)/floorplan
 	$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=2_def STAGE=2_floorplan \

@@ -59,6 +59,7 @@ set_propagated_clock [all_clocks]
 #  Repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -23,8 +23,8 @@ export DONT_USE_LIST   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DL
 # ------------------------------------------------------------------------------
 #  Constraints
 # ------------------------------------------------------------------------------
-export SDC_FILE        = constraints/rca_func.sdc
-export FLOW_SDC_FILE   = constraints/rca_func.sdc
+export SDC_FILE        = constraints/rca_flow.sdc
+export FLOW_SDC_FILE   = constraints/rca_flow.sdc
 
 # ------------------------------------------------------------------------------
 #  Floorplan

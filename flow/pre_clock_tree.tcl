@@ -19,3 +19,12 @@ set_wire_rc -clock -layer M5
 set_max_transition -clock_path 50 [all_clocks]
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# The scan_en tree was held whole through placement. Repair may now size and
+# buffer it like any other net.
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} { $net setDoNotTouch 0 }
+}

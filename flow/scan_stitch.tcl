@@ -100,6 +100,10 @@ foreach clock {clk hclk} {
             if {![llength $loads]} {
                 foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
                 odb::dbNet_destroy $tied
+            } elseif {[$tied getName] eq [$scan_out getName]} {
+                # Other constants share the tie. The net gives up the port's
+                # name, or a written netlist shows the port with two drivers.
+                $tied rename "scan_tie_$index"
             }
         }
         puts $report [format "%2d %-4s %6d flops, first %s, last %s" $index $clock [llength $flops] \
@@ -113,10 +117,10 @@ utl::info FLW 921 "$index scan chains stitched"
 # ------------------------------------------------------------------------------
 #  scan_en buffer tree
 # ------------------------------------------------------------------------------
-# The functional SDC holds scan_en at 0, so repair leaves the net alone. It
-# gets its own tree: clusters of at most 32 loads by place, then levels of at
-# most 16 buffers, up to the port. The tree is marked dont_touch, or the
-# placer's buffer removal takes it apart again.
+# scan_en gets its own tree: clusters of at most 32 loads by place, then
+# levels of at most 16 buffers, up to the port. The tree is marked dont_touch
+# through placement, or the placer's buffer removal takes it apart again, and
+# is released for repair at the clock tree.
 set loads {}
 foreach iterm [[$block findNet scan_en] getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[centre [$iterm getInst]]] }
