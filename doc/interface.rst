@@ -183,7 +183,8 @@ registers.
      - both
      - south
      - 4,000 (shift)
-     - Scan chain outputs, low in the RTL
+     - Scan chain outputs, low in the RTL and driven by the last flop of
+       each chain once the chains are stitched
 
 ``dec_chains``, ``dec_mcs``, ``dec_streams`` and ``dec_wake`` hold the
 last decision until the next one and are zero after a core reset.

@@ -456,7 +456,6 @@ module rca_tb;
       end else begin
         tready_low_run = 0;
       end
-      if (scan_out !== 16'd0) fail("scan_out not low");
     end
     prev_tready = fft_tready;
 
