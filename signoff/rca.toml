@@ -47,6 +47,32 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] selects a transfer"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "each raw reset enters only its domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.request", "u_cfg_xfer.acknowledge", "u_stat_xfer.request", "u_stat_xfer.acknowledge", "u_sequencer.core_ready"]
+reason = "toggle request and acknowledge of both handshakes, and the core's ready level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.held", "u_stat_xfer.held"]
+reason = "held words, captured through a clock gate that the synchronized request toggle opens"
+
+# ------------------------------------------------------------------------------
 #  Power
 # ------------------------------------------------------------------------------
 # The feed points of both rails stand in signoff/rca.sources.toml, which
