@@ -100,10 +100,10 @@ foreach clock {clk hclk} {
             if {![llength $loads]} {
                 foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
                 odb::dbNet_destroy $tied
-            } elseif {[$tied getName] eq [$scan_out getName]} {
+            } elseif {[string match scan_out* [$tied getName]]} {
                 # Other constants share the tie. The net gives up the port's
-                # name, or a written netlist shows the port with two drivers.
-                $tied rename "scan_tie_$index"
+                # name, or a written netlist shows that port with two drivers.
+                $tied rename "scan_tie"
             }
         }
         puts $report [format "%2d %-4s %6d flops, first %s, last %s" $index $clock [llength $flops] \
