@@ -234,6 +234,7 @@ module rca_tb;
   realtime       core_release_time;
   longint        core_rise_cycle;
   bit            core_in_reset;
+  bit            core_reset_seen;
   bit            tready_seen;
   bit            store_ready_seen;
   bit            prev_tready;
@@ -427,6 +428,7 @@ module rca_tb;
       guard            = 5;
     end else if (core_in_reset) begin
       core_in_reset   = 0;
+      core_reset_seen = 1;
       core_rise_cycle = cycle;
       model.core_reset();
       model.core_cfg  = reg_cfg;
@@ -462,8 +464,9 @@ module rca_tb;
     // Store writes
     if (delayed_store_wr_valid && store_ready) note_store_write(int'(delayed_store_wr_addr), delayed_store_wr_data);
 
-    // Decisions and held outputs
-    if (dec_valid === 1'b1) begin
+    // Decisions and held outputs. Nothing is judged before the first core
+    // reset has acted, since a netlist starts from a random state.
+    if (core_reset_seen && dec_valid === 1'b1) begin
       note_decision();
     end else if (rst_n && guard == 0) begin
       if (dec_valid !== 1'b0) fail("dec_valid unknown");
