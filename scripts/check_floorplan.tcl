@@ -312,23 +312,28 @@ if {$stage eq "place"} {
         }
     }
 
-    # scan_en reaches every scan flop through buffers of at most 32 loads each
-    set nets [list [[$block findBTerm scan_en] getNet]]
+    # scan_en reaches every scan flop through buffers and inverter pairs of at
+    # most 32 loads each, at the port's polarity
+    set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
     set enabled 0
+    set inverted 0
     set depth 0
     while {[llength $nets] && $depth < 16} {
         set further {}
-        foreach net $nets {
+        foreach entry $nets {
+            lassign $entry net parity
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
             if {[llength $loads] > 32} { lappend failures "scan_en net [$net getName] drives [llength $loads] pins" }
             foreach iterm $loads {
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                    set next [expr {[regexp {^(INV|CKINV)} $master] ? !$parity : $parity}]
                     foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [list [$output getNet] $next] }
                     }
                 } elseif {[scan_domains::is_flop $inst] && [[$iterm getMTerm] getName] eq "SE"} {
-                    incr enabled
+                    if {$parity} { incr inverted } else { incr enabled }
                 }
             }
         }
@@ -337,6 +342,7 @@ if {$stage eq "place"} {
     }
     set flops [llength [lmap inst [$block getInsts] { expr {[scan_domains::is_flop $inst] ? 1 : [continue]} }]]
     puts "scan_en: $enabled of $flops scan flops, $depth levels"
+    if {$inverted} { lappend failures "scan_en reaches $inverted scan flops inverted" }
     if {$enabled != $flops} { lappend failures "scan_en reaches $enabled of $flops scan flops through buffers" }
 }
 
