@@ -26,6 +26,8 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+set out [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$::env(REPORTS_DIR)/clock_figures.txt"}]
+
 # A database without wires gets placement estimates, and says so.
 set routed 0
 foreach net [$block getNets] {
@@ -34,6 +36,10 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # The extraction reaches timing only through a SPEF.
+    set spef [file rootname $out].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
@@ -50,7 +56,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set out [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$::env(REPORTS_DIR)/clock_figures.txt"}]
 set report [open $out w]
 puts $report "Design      [$block getName]"
 puts $report "Parasitics  $parasitics"
