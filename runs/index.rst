@@ -214,3 +214,59 @@ reports, in um2.
      - 0
      - 19,501
      - R04-14
+   * - ``route_run15``
+     - ``901ff43``
+     - GDS
+     - +13.4
+     - 0.0
+     - +16.5
+     - 1
+     - 0
+     - 19,556
+     - R05-1
+   * - ``route_run16``
+     - ``901ff43``
+     - GDS
+     - +13.4
+     - 0.0
+     - +16.5
+     - 1
+     - 0
+     - 19,556
+     - R05-2
+
+The runs of the sign-off command are listed below with the layout that
+each one judged and its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Verdict
+     - Record
+   * - ``whole1``
+     - ``route_run14``
+     - whole, stopped in the function checks
+     - failures in structure, equiv, power, IR, electrical, slack, crossings
+     - R05-1
+   * - ``whole2``
+     - ``route_run15``
+     - whole
+     - ``SIGNOFF FAIL``: gatesim, equiv, rtl, structure, record
+     - R05-2
+   * - ``gs1``
+     - ``route_run15``
+     - bench, gatesim
+     - ``SIGNOFF PARTIAL``, both passed
+     - R05-2
+   * - ``whole3``
+     - ``route_run16``
+     - whole, with ``--record``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - R05-3
+
+``runs/signoff.csv`` holds the main figures of the last whole run. The
+sign-off command writes it with ``--record`` and compares later whole runs
+with it.
