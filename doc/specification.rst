@@ -655,6 +655,29 @@ first synthesis gives the real figure, recorded in the run table. The hold
 buffers that the SRAM inputs and scan shift need come out of the free
 area.
 
+8.2 Frozen outline
+------------------
+
+The synthesized netlist of the frozen RTL (9,744.1 um2 of cells, 1,016.8
+um2 more after the scan swap, and the macros) gives the outline below,
+which stays fixed from the RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die, the bounding box
+     - 308.88 x 154.44 um (47,703.4 um2)
+   * - North-east quarter, cut out
+     - 154.44 x 77.22 um
+   * - L of the die
+     - 35,777.5 um2
+   * - Core box, 1.08 um inside the die
+     - 306.72 x 152.28 um (46,707.3 um2)
+   * - L of the core, with rows
+     - 35,030.5 um2
+
 9. Clock tree, scan, power and layers
 =====================================
 
