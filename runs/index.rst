@@ -266,6 +266,11 @@ each one judged and its verdict.
      - whole, with ``--record``
      - ``SIGNOFF PASS``, 28 checks passed
      - R05-3
+   * - ``clean1``
+     - rebuilt by ``make signoff``
+     - whole, and the own checks
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed
+     - R05-3
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

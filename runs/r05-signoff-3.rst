@@ -59,7 +59,27 @@ output on the RTL or the netlist, all 16 chains shifted their patterns
 (879 or 878 flops on ``clk``, 822 or 821 on ``hclk``), and SLVT cells were
 8.63% of 79,447.
 
-3. Not checked
+3. Clean rebuild
+================
+
+Run ``clean1`` was ``make signoff THREADS=8`` in a fresh clone of commit
+``05a64ea`` with an empty build folder. It rebuilt the layout to GDS, ran
+the whole sign-off and then the own checks on the final netlist, in
+22 min 17 s, and exited 0::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rca: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS: XCHECK (build/checks/xcheck_rtl/sim.log)
+    PASS: XCHECK (build/checks/xcheck_netlist/sim.log)
+    PASS: SCAN (build/checks/scan/sim.log)
+    VT SHARE PASS: SLVT 8.63% of 79447 cells, limit 28%
+
+The record check found every main figure within 2% of ``whole3``, so the
+rebuilt layout matches the judged one. That clone had no locked copy
+beside it, so the lock check was not applicable there. It passed in
+``whole3``.
+
+4. Not checked
 ==============
 
 The SRAM timing views are typical only, so the paths that touch them, their

@@ -26,7 +26,12 @@ run `route_run16` with the sources of commit `0511f56`, passed 28 checks
 in both modes (`func` and `shift`) and at the SS, TT and FF corners, with
 frozen, antenna, rebuilt, levels and faults not applicable and the record
 written to `runs/signoff.csv`. The project's own checks passed on the
-final netlist of the same layout.
+final netlist of the same layout. `make signoff` from a clean checkout of
+commit `05a64ea` (run `clean1`, 22 min at 8 threads) rebuilt the layout,
+gave `SIGNOFF PASS` with the record check within its 2%, and passed the
+own checks, so the design is signed off at that commit. The lock check
+had no locked copy beside that checkout and was not applicable there.
+It passed in `whole3`.
 
 The table gives each target against its measured figure and the run that
 gave it. The runs are described in `runs/index.rst`.
