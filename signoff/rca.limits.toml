@@ -89,3 +89,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 3168
+
+# Frozen outline: the 2:1 bounding box of the L from 53% starting
+# utilization, 308.88 x 154.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 47703.3
+max = 47703.5
