@@ -80,3 +80,40 @@ reason = "held words, captured through a clock gate that the synchronized reques
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+#  Faults
+# ------------------------------------------------------------------------------
+[[fault]]
+name = "det_clamp_removed"
+patch = "tests/faults/det_clamp_removed.patch"
+fails = "bench:run/test=extremes"
+
+[[fault]]
+name = "lane_ignores_stall"
+patch = "tests/faults/lane_ignores_stall.patch"
+fails = "bench:run/test=contention"
+
+[[fault]]
+name = "fill_wake_removed"
+patch = "tests/faults/fill_wake_removed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "first_wake_removed"
+patch = "tests/faults/first_wake_removed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "per_term_saturation"
+patch = "tests/faults/per_term_saturation.patch"
+fails = "bench:run/test=extremes"
+
+# The scan shift check runs on the final netlist, in which one clock gate's
+# SE pin is tied low.
+[[fault]]
+name = "gate_test_enable_cut"
+needs = ["build/flow/orfs/results/asap7/rca/base/6_final.v"]
+build = "python3 tests/faults/cut_test_enable.py build/flow/orfs/results/asap7/rca/base/6_final.v build/flow/orfs/results/asap7/rca/base/6_final.v"
+command = "make scan-shift CHECK_NETLIST=build/flow/orfs/results/asap7/rca/base/6_final.v"
+says = "SCAN FAIL"
