@@ -105,6 +105,11 @@ patch = "tests/faults/first_wake_removed.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+name = "decision_gate_in_reset"
+patch = "tests/faults/decision_gate_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "per_term_saturation"
 patch = "tests/faults/per_term_saturation.patch"
 fails = "bench:run/test=extremes"
