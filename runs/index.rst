@@ -271,6 +271,11 @@ each one judged and its verdict.
      - whole, and the own checks
      - ``SIGNOFF PASS``, 28 checks passed, own checks passed
      - R05-3
+   * - ``faults3``
+     - ``route_run16``
+     - faults
+     - ``SIGNOFF PARTIAL``, 7 of 7 faults caught
+     - S03
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
