@@ -62,10 +62,11 @@ vt-share:
 # Runs in the layout flow on its routed database.
 clock-figures:
 	mkdir -p $(CHECKS)
-	$(ORFS) run RUN_SCRIPT=scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
-	    CLOCK_REPORT=$(abspath $(CHECKS))/clock_figures.txt > $(CHECKS)/clock_figures.log 2>&1 \
-	    || (tail -20 $(CHECKS)/clock_figures.log; exit 1)
-	cat $(CHECKS)/clock_figures.txt
+	for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_CORNER=$$corner \
+	        CLOCK_REPORT=$(abspath $(CHECKS))/clock_figures_$$corner.txt > $(CHECKS)/clock_figures_$$corner.log 2>&1 \
+	        || { tail -20 $(CHECKS)/clock_figures_$$corner.log; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 #  Bad inputs
