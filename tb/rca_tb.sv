@@ -497,6 +497,40 @@ module rca_tb;
     end
   end
 
+  // Decision port across a core reset. While rst_n is low the outputs keep
+  // the last decision or read zero, and from its release they read zero
+  // until the monitor's holding check takes over. The internal reset is
+  // synchronous and two edges late, so only a reset of 3 or more edges is
+  // judged after its release.
+  localparam int RESET_ZERO_CYCLES = 6;
+
+  int  reset_low_edges;
+  int  release_edges;
+
+  initial forever begin
+    logic [9:0] port;
+    logic [9:0] last;
+    @(posedge clk);
+    port = {dec_chains, dec_mcs, dec_streams, dec_wake};
+    last = {held.chains, held.mcs, held.streams, held.wake};
+    if (!rst_n) begin
+      reset_low_edges++;
+      release_edges = 0;
+      if (core_reset_seen && dec_valid !== 1'b1 && port !== last && port !== '0)
+        fail($sformatf("decision outputs neither held nor zero during a core reset: chains %b mcs %0d streams %0d wake %0d",
+                       dec_chains, dec_mcs, dec_streams, dec_wake));
+    end else begin
+      if (reset_low_edges >= 3 && release_edges < RESET_ZERO_CYCLES) begin
+        if (port !== '0 || dec_valid !== 1'b0)
+          fail($sformatf("decision port not zero %0d cycles after a core reset: valid %b chains %b mcs %0d streams %0d wake %0d",
+                         release_edges, dec_valid, dec_chains, dec_mcs, dec_streams, dec_wake));
+        release_edges++;
+      end else begin
+        reset_low_edges = 0;
+      end
+    end
+  end
+
   // ==========================================================================
   // AHB-Lite master
   // ==========================================================================
@@ -1885,7 +1919,85 @@ module rca_tb;
         packet_with_refresh(dec_chains | 4'b0001);
       end
     end
+    config_edges();
     check_status("config end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration transfer edges
+  // --------------------------------------------------------------------------
+
+  // Every decision is a forced wake under wake_period 1 and none is under 0,
+  // so dec_wake tells which configuration a packet used.
+  function automatic rca_config_t wake_config(bit forced);
+    rca_config_t cfg;
+    cfg             = config_defaults();
+    cfg.wake_period = forced ? 8'd1 : 8'd0;
+    return cfg;
+  endfunction
+
+  task automatic expect_wake(bit forced, string where);
+    wait_decision();
+    expect_equal({"dec_wake of the packet ", where}, held.wake, forced);
+  endtask
+
+  // The packet's pkt_start is taken in the last clk cycle that ends before
+  // the data phase of the COMMIT write begins.
+  task automatic commit_after_start();
+    realtime data_start;
+    fork
+      commit();
+      begin
+        wait (hsel && htrans[1] && hwrite && haddr == ADDR_CTRL);
+        data_start = $realtime + HCLK_PERIOD;
+        @(posedge clk);
+        while ($realtime + 2.0 * clk_period < data_start) @(posedge clk);
+        send_packet(4'b1111);
+      end
+    join
+  endtask
+
+  // The bound is counted from the end of the data phase, the later reading,
+  // and replaces the bench's wider window for this commit. The packet's
+  // pkt_start is taken in the first clk cycle that ends at or after it.
+  task automatic commit_then_start();
+    commit();
+    pend_until = $realtime + 16.0 * clk_period + 8.0 * HCLK_PERIOD;
+    clk_align();
+    while ($realtime + clk_period < pend_until) @(posedge clk);
+    send_packet(4'b1111);
+  endtask
+
+  // Interface, section 3.3: the old configuration holds for register writes
+  // without a commit and for a pkt_start before the commit's data phase, and
+  // the new one holds from the arrival bound on.
+  task automatic config_edges();
+    bit old_forced;
+    for (int round = 0; round < 2; round++) begin
+      old_forced = (round == 0);
+      program_config(wake_config(old_forced));
+
+      // Writes without a commit
+      write_config(wake_config(!old_forced));
+      stim.ltf_from_channel(channel, 8'hFF);
+      send_packet(4'b1111);
+      expect_wake(old_forced, "after register writes without a commit");
+
+      // Start just before the data phase
+      stim.ltf_from_channel(channel, 8'hFF);
+      commit_after_start();
+      expect_wake(old_forced, "started just before the COMMIT data phase");
+      wait_config();
+      stim.ltf_from_channel(channel, 8'hFF);
+      send_packet(4'b1111);
+      expect_wake(!old_forced, "after the transfer");
+
+      // Start at the arrival bound
+      write_config(wake_config(old_forced));
+      stim.ltf_from_channel(channel, 8'hFF);
+      commit_then_start();
+      expect_wake(old_forced, "started at the arrival bound of its transfer");
+    end
   endtask
 
   // ==========================================================================
