@@ -58,3 +58,5 @@ endef
 comma := ,
 
 EQUIVALENCE = eqcheck --config
+
+include tools/mutants.mk

@@ -1,0 +1,118 @@
+# ==============================================================================
+#  mutants.mk  Equivalence proofs and bench runs of RTL mutants
+# ==============================================================================
+
+# The include comes ahead of the Makefile's own targets, which keep the default.
+MUTANTS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# A mutant is a patch in tests/mutants, applied to a copy of rtl/ in the build
+# folder. MUTANT names the patch without its suffix.
+MUTANTS       := build/mutants
+MUTANT        ?= m110
+MUTANT_TEST   ?= config
+MUTANT_UNIT   ?= rca_decision
+MUTANT_WALL   ?= 1800
+
+.PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-proof mutant-proof-case
+
+# ------------------------------------------------------------------------------
+#  Patched copy
+# ------------------------------------------------------------------------------
+# $(1) patch name
+define mutant_copy
+rm -rf $(MUTANTS)/$(1)
+mkdir -p $(MUTANTS)/$(1)
+cp -r rtl $(MUTANTS)/$(1)/rtl
+patch -s -d $(MUTANTS)/$(1) -p1 < tests/mutants/$(1).patch
+sed 's|^rtl/|$(MUTANTS)/$(1)/rtl/|' rtl/files.f > $(MUTANTS)/$(1)/rtl.f
+sed 's|^-f rtl/files.f|-f $(MUTANTS)/$(1)/rtl.f|' tb/files.f > $(MUTANTS)/$(1)/bench.f
+echo tests/xcheck/icg_model.sv >> $(MUTANTS)/$(1)/bench.f
+endef
+
+mutant-copy:
+	$(call mutant_copy,$(MUTANT))
+
+# ------------------------------------------------------------------------------
+#  Bench on a mutant
+# ------------------------------------------------------------------------------
+# $(1) patch name, $(2) run of the bench. The log ends with BENCH PASS or
+# BENCH FAIL.
+define mutant_bench
+$(SIMULATE) -f $(MUTANTS)/$(1)/bench.f --top rca_tb +test=$(2) > $(MUTANTS)/$(1)/$(2).log 2>&1; \
+    echo "$(1) test=$(2): exit $$?, $$(grep -c '^MISMATCH' $(MUTANTS)/$(1)/$(2).log) mismatches, $$(grep -h '^BENCH' $(MUTANTS)/$(1)/$(2).log)"
+endef
+
+mutant-bench:
+	$(call mutant_copy,$(MUTANT))
+	$(call mutant_bench,$(MUTANT),$(MUTANT_TEST))
+
+# Each new check of the bench on its bad input: the run must fail with the
+# check's own message.
+# $(1) patch name, $(2) run of the bench, $(3) message
+define mutant_case
+$(call mutant_copy,$(1))
+$(call mutant_bench,$(1),$(2))
+grep -q '^BENCH FAIL' $(MUTANTS)/$(1)/$(2).log
+grep -m 1 '^MISMATCH.*$(3)' $(MUTANTS)/$(1)/$(2).log
+endef
+
+mutant-bench-cases:
+	$(call mutant_case,bad_config_uncommitted,config,after register writes without a commit)
+	$(call mutant_case,bad_config_follows,config,started just before the COMMIT data phase)
+	$(call mutant_case,bad_config_slow,config,started at the arrival bound)
+	$(call mutant_case,bad_port_reset,config,decision port not zero)
+	$(call mutant_case,bad_port_reset,core_reset,neither held nor zero during a core reset)
+
+# ------------------------------------------------------------------------------
+#  Equivalence of a mutant
+# ------------------------------------------------------------------------------
+# The mutated unit is synthesized alone and proved against the reference of
+# the unit's own RTL, from a reset of the unit. Only exit 0 is a proof.
+MUTANT_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MUTANT_FILES = rtl/rca_pkg.sv rtl/rca_clock_gate.sv rtl/$(MUTANT_UNIT).sv
+
+# $(1) patch name
+define mutant_proof
+$(call mutant_copy,$(1))
+mkdir -p $(MUTANTS)/$(1)/equiv/inputs
+gatesyn --top $(MUTANT_UNIT) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --same-polarity --registers keep \
+    --dont-use 'ICG*' --threads $(CHECK_THREADS) --stages $(MUTANTS)/$(1)/equiv/inputs/stages \
+    -o $(MUTANTS)/$(1)/equiv/inputs/netlist.v $(addprefix $(MUTANTS)/$(1)/,$(MUTANT_FILES)) \
+    > $(MUTANTS)/$(1)/equiv/synth.log 2>&1 || (tail -20 $(MUTANTS)/$(1)/equiv/synth.log; exit 1)
+gatesyn ref --top $(MUTANT_UNIT) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+    -o $(MUTANTS)/$(1)/equiv/inputs/reference.v $(MUTANT_FILES) > $(MUTANTS)/$(1)/equiv/ref.log 2>&1
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+  "verilog_design1_top: '$(MUTANT_UNIT)'" \
+  "verilog_design2_top: '$(MUTANT_UNIT)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(MUTANT_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "reset: {reset_n: 0}" \
+  "reset_cycles: 2" \
+  "unset_registers: chosen_after_reset" \
+  "hints: ['inputs/stages']" \
+  "threads: $(CHECK_THREADS)" \
+  "budget_wall_s: $(MUTANT_WALL)" \
+  "report_json: 'report.json'" \
+  "log_file: 'eqcheck.log'" > $(MUTANTS)/$(1)/equiv/job.yaml
+endef
+
+mutant-proof:
+	$(call mutant_proof,$(MUTANT))
+	cd $$(realpath $(MUTANTS)/$(MUTANT)/equiv) && /usr/bin/time -f "%e s" eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict\|PASS\|s$$" run.log | tail -3; exit $$status
+
+# The proof must fail on a mutant that a port shows.
+mutant-proof-case:
+	$(call mutant_proof,gate_short)
+	cd $$(realpath $(MUTANTS)/gate_short/equiv) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 1
+
+.DEFAULT_GOAL := $(MUTANTS_DEFAULT_GOAL)
