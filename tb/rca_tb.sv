@@ -1927,8 +1927,9 @@ module rca_tb;
   // Configuration transfer edges
   // --------------------------------------------------------------------------
 
-  // Every decision is a forced wake under wake_period 1 and none is under 0,
-  // so dec_wake tells which configuration a packet used.
+  // Every decision is a forced wake under wake_period 1, and none is under 0
+  // while the store is complete and no write falls in the passes, so
+  // dec_wake tells which configuration a packet used.
   function automatic rca_config_t wake_config(bit forced);
     rca_config_t cfg;
     cfg             = config_defaults();
