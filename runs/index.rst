@@ -271,6 +271,16 @@ each one judged and its verdict.
      - whole, and the own checks
      - ``SIGNOFF PASS``, 28 checks passed, own checks passed
      - R05-3
+   * - ``mutants1``
+     - none, sources only
+     - bench, coverage, mutants
+     - ``SIGNOFF PARTIAL``, all three passed, survivors 92 and 110
+     - S02
+   * - ``gatesim1``
+     - ``route_run16``
+     - gatesim
+     - ``SIGNOFF PARTIAL``, passed
+     - S02
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
