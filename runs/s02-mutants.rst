@@ -174,15 +174,11 @@ unit's RTL, clock ``clk``, from 2 cycles of ``reset_n`` low.
      - exit 1, ``dec_valid`` differs
      - 3 s
 
-The committed target ended with::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-    used up its share at 734 s; no-proof no relation between the registers was found
-
-and its control, a decision gate that closes one cycle early, with::
-
-    Found difference for PO: dec_valid (index 0)
-    Verdict: NOT-EQUIVALENT (exit 1)
+The committed target stopped undecided when its search for a relation
+between the registers used up its share of the budget, and its control, a
+decision gate that closes one cycle early, ended non-equivalent on
+``dec_valid``. The tool's own lines of both runs are kept with the tool
+files in ``tools/``.
 
 No counterexample was found either, so there is no bench test to add.
 
