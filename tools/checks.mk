@@ -102,4 +102,6 @@ case-vt-share:
 	cat $(CHECKS)/cases/slvt_over/vt_share.log
 	grep -q "VT SHARE FAIL" $(CHECKS)/cases/slvt_over/vt_share.log
 
+include tools/mutants.mk
+
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

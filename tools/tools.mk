@@ -58,5 +58,3 @@ endef
 comma := ,
 
 EQUIVALENCE = eqcheck --config
-
-include tools/mutants.mk
