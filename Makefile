@@ -5,6 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 BUILD    := build/flow
 RTL_LIST ?= rtl/files.f

@@ -1,0 +1,120 @@
+# ==============================================================================
+#  handoff.mk  Hand-off views of the routed design
+# ==============================================================================
+
+# The include comes ahead of the Makefile's own targets, which keep the default.
+HANDOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# The Makefile sets FINAL and RESULTS after its includes, so prerequisites that
+# name them are expanded a second time.
+.SECONDEXPANSION:
+
+HANDOFF        := build/handoff
+HANDOFF_ROUTED := $$(FINAL)/rca_final.gds
+HANDOFF_SPEF   := $(HANDOFF)/rca_max.spef
+HANDOFF_LIBS   := $(foreach corner,ss tt ff,$(HANDOFF)/rca_$(corner).lib)
+HANDOFF_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/timing/$(mode)_$(corner).txt))
+HANDOFF_VIEWS  := $(HANDOFF)/rca.gds $(HANDOFF)/rca.lef $(HANDOFF_LIBS) $(HANDOFF)/rca.v \
+                  $(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef $(HANDOFF)/sdc/rca_func.sdc $(HANDOFF)/sdc/rca_shift.sdc \
+                  $(HANDOFF_TIMING)
+
+# $(1) step name, $(2) script, $(3) variables of the script
+define handoff_run
+@mkdir -p $(HANDOFF)/logs
+@start=$$(date +%s); \
+$(ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=handoff_$(1) HANDOFF_DIR=$(abspath $(HANDOFF)) $(3) \
+    > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1).log; exit 1; }; \
+echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF)/logs/$(1).time
+endef
+
+.PHONY: handoff handoff-check handoff-case handoff-update
+
+handoff: $(HANDOFF)/manifest.txt
+
+# ------------------------------------------------------------------------------
+#  GDS, parasitics and netlist
+# ------------------------------------------------------------------------------
+$(HANDOFF)/rca.gds: $(HANDOFF_ROUTED)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef $(HANDOFF)/rca.v &: $(HANDOFF_ROUTED) flow/handoff_extract.tcl
+	$(call handoff_run,extract,flow/handoff_extract.tcl,)
+
+# ------------------------------------------------------------------------------
+#  LEF abstract
+# ------------------------------------------------------------------------------
+$(HANDOFF)/rca.lef: $(HANDOFF_ROUTED) flow/handoff_lef.tcl
+	$(call handoff_run,lef,flow/handoff_lef.tcl,)
+
+# ------------------------------------------------------------------------------
+#  Liberty
+# ------------------------------------------------------------------------------
+# The model describes the functional mode. write_timing_model would add the
+# driving cell of the clock port to every arc, so it reads a copy of the
+# constraints without set_driving_cell.
+HANDOFF_MODEL_SDC := $(HANDOFF)/work/rca_func.sdc
+
+$(HANDOFF_MODEL_SDC): constraints/rca_func.sdc constraints/rca_common.tcl
+	mkdir -p $(HANDOFF)/work
+	test $$(grep -c '^set_driving_cell' constraints/rca_common.tcl) -eq 1
+	! grep -q set_driving_cell constraints/rca_func.sdc
+	sed '/^set_driving_cell/d' constraints/rca_common.tcl > $(HANDOFF)/work/rca_common.tcl
+	sed 's|^source constraints/rca_common.tcl$$|source $(HANDOFF)/work/rca_common.tcl|' constraints/rca_func.sdc > $@
+	grep -q '^source $(HANDOFF)/work/rca_common.tcl$$' $@
+
+# One session for each corner, since a session with several corners gives the
+# fast view the slow delays.
+$(HANDOFF)/rca_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_liberty.tcl
+	$(call handoff_run,liberty_$*,flow/handoff_liberty.tcl,HANDOFF_CORNER=$* \
+	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)))
+
+# ------------------------------------------------------------------------------
+#  Timing reports and constraints
+# ------------------------------------------------------------------------------
+$(HANDOFF)/timing/%.txt: $(HANDOFF_SPEF) constraints/rca_func.sdc constraints/rca_shift.sdc \
+                         constraints/rca_common.tcl flow/handoff_timing.tcl
+	mkdir -p $(HANDOFF)/timing $(HANDOFF)/sdc
+	$(call handoff_run,timing_$*,flow/handoff_timing.tcl,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)))
+
+# The slow session of each mode writes its constraints.
+$(HANDOFF)/sdc/rca_%.sdc: $(HANDOFF)/timing/%_ss.txt
+	test -s $@ && touch $@
+
+# ------------------------------------------------------------------------------
+#  Read-back check
+# ------------------------------------------------------------------------------
+# Netlist, LEF and Liberty are read into OpenROAD, and their pins, directions
+# and bus widths must agree.
+CHECK_HANDOFF = openroad -exit -no_splash scripts/check_handoff.tcl
+
+$(HANDOFF)/check.txt: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_LIBS) scripts/check_handoff.tcl
+	HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/rca.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	    $(CHECK_HANDOFF) > $(HANDOFF)/logs/check.log 2>&1 || { grep -E "^FAIL|rror" $(HANDOFF)/logs/check.log; exit 1; }
+	grep -E "signal pins|supply pins|^PASS" $(HANDOFF)/logs/check.log | tee $@
+
+handoff-check: $(HANDOFF)/check.txt
+
+# The check must reject a LEF whose fft_tdata bus is one bit short.
+handoff-case: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_LIBS)
+	mkdir -p $(HANDOFF)/cases
+	tclsh tests/cases/handoff_narrow_bus/narrow_bus.tcl $(HANDOFF)/rca.lef $(HANDOFF)/cases/narrow_bus.lef
+	! HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/cases/narrow_bus.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	    $(CHECK_HANDOFF) > $(HANDOFF)/cases/narrow_bus.log 2>&1
+	grep "FAIL: fft_tdata has 95 bits in the LEF, 96 in the netlist" $(HANDOFF)/cases/narrow_bus.log
+
+# ------------------------------------------------------------------------------
+#  Manifest
+# ------------------------------------------------------------------------------
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF)/check.txt
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(filter-out $(HANDOFF_TIMING),$(HANDOFF_VIEWS))) \
+	    timing/*.txt rca_*.summary check.txt > manifest.txt
+	cat $(HANDOFF)/rca_*.summary
+
+# The LEF and Liberty views are committed under handoff/, and sign-off compares
+# them with the ones just built.
+handoff-update: $(HANDOFF)/manifest.txt
+	cp $(HANDOFF)/rca.lef $(HANDOFF_LIBS) handoff/
+
+.DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)

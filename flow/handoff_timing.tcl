@@ -1,0 +1,103 @@
+# ==============================================================================
+#  handoff_timing.tcl  Extracted timing of one mode at one corner
+# ==============================================================================
+# HANDOFF_MODE is func or shift, HANDOFF_CORNER SS or FF. HANDOFF_SPEF names
+# the extracted parasitics.
+
+set mode   $::env(HANDOFF_MODE)
+set corner [string toupper $::env(HANDOFF_CORNER)]
+set out    $::env(HANDOFF_DIR)/timing/${mode}_[string tolower $corner]
+set libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/rca_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+# The chip reads the constraints as resolved here, without the sourced
+# arrival procedures. Port budgets then name the register at the mean clock
+# arrival.
+# The banner replaces the writer's own header lines.
+if {$corner eq "SS"} {
+    set sdc $::env(HANDOFF_DIR)/sdc/rca_$mode.sdc
+    write_sdc $sdc.raw
+    set input  [open $sdc.raw]
+    set output [open $sdc w]
+    puts $output "# =============================================================================="
+    puts $output "#  rca_$mode.sdc  Resolved $mode-mode constraints of rca, by make handoff"
+    puts $output "# =============================================================================="
+    set header 1
+    while {[gets $input line] >= 0} {
+        if {$header && [string match #* $line]} continue
+        set header 0
+        puts $output $line
+    }
+    close $input
+    close $output
+    file delete $sdc.raw
+}
+
+# ------------------------------------------------------------------------------
+#  Summary
+# ------------------------------------------------------------------------------
+set report [open $out.txt w]
+puts $report "Mode $mode at $corner, extracted parasitics, propagated clocks (ps)"
+puts $report ""
+puts $report [format "%-12s %10s %12s %10s %12s" "Paths" "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
+puts $report [format "%-12s %10.1f %12.1f %10.1f %12.1f" "all" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# ------------------------------------------------------------------------------
+#  Port budgets
+# ------------------------------------------------------------------------------
+# Worst slack of the paths that start or end at each group of ports. The
+# budgets themselves stand in the path reports, as the external delay.
+set groups {
+    "FFT stream in"    {fft_tvalid fft_tdata[*] fft_tlast}
+    "FFT stream out"   {fft_tready}
+    "Packet strobes"   {pkt_start pkt_chains[*] pkt_abort}
+    "Store write in"   {store_wr_valid store_wr_addr[*] store_wr_data[*]}
+    "Store write out"  {store_ready}
+    "Decision"         {dec_valid dec_chains[*] dec_mcs[*] dec_streams dec_wake}
+    "AHB-Lite in"      {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+    "AHB-Lite out"     {hreadyout hresp hrdata[*]}
+    "Resets"           {rst_n hresetn}
+    "Scan in"          {scan_in[*] scan_en}
+    "Scan out"         {scan_out[*]}
+}
+proc slack_text {value} {
+    expr {$value eq "INF" || $value > 1e29 ? "unchecked" : [format %.1f $value]}
+}
+
+puts $report ""
+puts $report [format "%-16s %5s %10s %10s" "Ports" "Count" "Setup" "Hold"]
+foreach {label pattern} $groups {
+    set ports [get_ports $pattern]
+    set setup INF
+    set hold  INF
+    foreach port $ports {
+        set setup [expr {min($setup, [get_property $port slack_max])}]
+        set hold  [expr {min($hold, [get_property $port slack_min])}]
+    }
+    puts $report [format "%-16s %5d %10s %10s" $label [llength $ports] [slack_text $setup] [slack_text $hold]]
+}
+close $report
+
+# ------------------------------------------------------------------------------
+#  Paths
+# ------------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > ${out}_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > ${out}_hold.txt
+close [open ${out}_ports.txt w]
+foreach {label pattern} $groups {
+    set ports [get_ports $pattern]
+    set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+    report_checks $side $ports -path_delay min_max -group_path_count 1 >> ${out}_ports.txt
+}
