@@ -80,3 +80,16 @@ reason = "held words, captured through a clock gate that the synchronized reques
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff writes the LEF abstract and the Liberty models, and the copies
+# committed under handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/rca.lef"
+built = "build/handoff/rca.lef"
+
+[[rebuilt]]
+committed = "handoff/rca_*.lib"
+built = "build/handoff/rca_*.lib"
