@@ -122,3 +122,15 @@ needs = ["build/flow/orfs/results/asap7/rca/base/6_final.v"]
 build = "python3 tests/faults/cut_test_enable.py build/flow/orfs/results/asap7/rca/base/6_final.v build/flow/orfs/results/asap7/rca/base/6_final.v"
 command = "make scan-shift CHECK_NETLIST=build/flow/orfs/results/asap7/rca/base/6_final.v"
 says = "SCAN FAIL"
+
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff writes the LEF abstract and the Liberty models, and the copies
+# committed under handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/rca.lef"
+built = "build/handoff/rca.lef"
+
+[[rebuilt]]
+committed = "handoff/rca_*.lib"
+built = "build/handoff/rca_*.lib"
