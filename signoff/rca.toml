@@ -123,6 +123,7 @@ build = "python3 tests/faults/cut_test_enable.py build/flow/orfs/results/asap7/r
 command = "make scan-shift CHECK_NETLIST=build/flow/orfs/results/asap7/rca/base/6_final.v"
 says = "SCAN FAIL"
 
+# ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
 # make handoff writes the LEF abstract and the Liberty models, and the copies
