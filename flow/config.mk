@@ -65,6 +65,8 @@ export POST_PDN_TCL = flow/pdn_check.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/port_buffers.tcl
+export DONT_BUFFER_PORTS             = 1
 
 # ------------------------------------------------------------------------------
 #  Clock tree

@@ -20,7 +20,9 @@ write_def $out/rca_placed.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/rca_placed.v
 
 # The equivalence copy has no scan outputs, which only the netlist drives.
+# Their nets are held for the port buffers, and are let go first.
 foreach bit [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getName }] scan_out*] {
+    [[$block findBTerm $bit] getNet] setDoNotTouch 0
     odb::dbBTerm_destroy [$block findBTerm $bit]
 }
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/rca_equiv.v

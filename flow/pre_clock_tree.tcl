@@ -20,11 +20,11 @@ set_max_transition -clock_path 50 [all_clocks]
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
-# The scan_en tree was held whole through placement. Repair may now size and
-# buffer it like any other net.
-foreach inst [$block getInsts] {
-    if {[string match scan_en_buffer_* [$inst getName]]} { $inst setDoNotTouch 0 }
-}
+# The scan_en tree is built again on the placed flops. Its nets were held
+# through placement, and hold repair may now add buffers to them, while the
+# tree's own buffers stay as built.
+source [file join [file dirname [info script]] scan_en_tree.tcl]
+detailed_placement
 foreach net [$block getNets] {
-    if {[string match scan_en* [$net getName]]} { $net setDoNotTouch 0 }
+    if {[string match scan_en_* [$net getName]]} { $net setDoNotTouch 0 }
 }

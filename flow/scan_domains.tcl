@@ -63,3 +63,24 @@ namespace eval scan_domains {
         return 0
     }
 }
+
+# ------------------------------------------------------------------------------
+#  Places
+# ------------------------------------------------------------------------------
+# Splits {item x y} points into parts of equal size by cuts across the longer side.
+proc split_by_place {points parts} {
+    if {$parts <= 1} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+    set west_parts [expr {$parts / 2}]
+    set cut [expr {round(double([llength $points]) * $west_parts / $parts)}]
+    concat [split_by_place [lrange $sorted 0 $cut-1] $west_parts] \
+           [split_by_place [lrange $sorted $cut end] [expr {$parts - $west_parts}]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}

@@ -13,24 +13,6 @@ if {![all_pins_placed] || [[lindex [[ord::get_db_block] getInsts] 0] getPlacemen
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Splits {item x y} points into parts of equal size by cuts across the longer side.
-proc split_by_place {points parts} {
-    if {$parts <= 1} { return [list $points] }
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $points]
-    set west_parts [expr {$parts / 2}]
-    set cut [expr {round(double([llength $points]) * $west_parts / $parts)}]
-    concat [split_by_place [lrange $sorted 0 $cut-1] $west_parts] \
-           [split_by_place [lrange $sorted $cut end] [expr {$parts - $west_parts}]]
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # ------------------------------------------------------------------------------
 #  Flops by clock domain
 # ------------------------------------------------------------------------------
@@ -117,44 +99,4 @@ utl::info FLW 921 "$index scan chains stitched"
 # ------------------------------------------------------------------------------
 #  scan_en buffer tree
 # ------------------------------------------------------------------------------
-# scan_en gets its own tree: clusters of at most 32 loads by place, then
-# levels of at most 16 buffers, up to the port. The tree is marked dont_touch
-# through placement, or the placer's buffer removal takes it apart again, and
-# is released for repair at the clock tree.
-set loads {}
-foreach iterm [[$block findNet scan_en] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[centre [$iterm getInst]]] }
-}
-set master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set root    [$block findNet scan_en]
-set fanout  32
-set level   0
-set tree    {}
-while {[llength $loads] > 16} {
-    set next {}
-    set count 0
-    foreach part [split_by_place $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
-        set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$count]
-        set net    [odb::dbNet_create $block scan_en_${level}_$count]
-        foreach point $part {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $root
-        lappend tree $buffer $net
-        set x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 2 }]] / [llength $part]}]
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr count
-    }
-    set loads  $next
-    set fanout 16
-    incr level
-}
-foreach object $tree { $object setDoNotTouch 1 }
-global_connect
-utl::info FLW 922 "scan_en tree of $level levels"
+source [file join [file dirname [info script]] scan_en_tree.tcl]
