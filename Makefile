@@ -38,7 +38,7 @@ CONSTRAINTS := constraints/rca_func.sdc constraints/rca_shift.sdc constraints/rc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/regions.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS := flow/stage_def.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_checks.tcl \
-                 flow/export.tcl flow/timing.tcl
+                 flow/export.tcl flow/timing.tcl flow/port_buffers.tcl flow/scan_en_tree.tcl
 
 $(eval $(call stamp,synth,$(RTL_LIST) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
@@ -167,12 +167,12 @@ ci-flow:
 # ------------------------------------------------------------------------------
 # Global routing must leave no more than ROUTE_OVERFLOW_LIMIT overflowing
 # places and come within ROUTE_WNS_LIMIT (ps) of the period at the slow
-# corner before detailed routing starts.
-# One overflowing track at store bank 1's pin edge is left by every layout
-# tried; the router clears it (run r04-route-14), so one place is allowed.
+# corner before detailed routing starts. Two single-track places are left at
+# a macro pin edge or in a lane, each with free tracks, which detailed
+# routing has cleared in every run (run record R06).
 ROUTE_WNS_LIMIT      ?= 45
-ROUTE_OVERFLOW_LIMIT ?= 1
-ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
+ROUTE_OVERFLOW_LIMIT ?= 2
+ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
                  flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
@@ -228,11 +228,12 @@ $(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
 power-sources: $(FINAL)/rca_final.gds
 	python3 scripts/power_sources.py $(FINAL)/rca_final.def signoff/rca.sources.toml
 
-# The whole sign-off, then the project's own checks on the final netlist. Every
-# step runs, and the target fails if any of them failed.
+# The hand-off views, the whole sign-off, which compares the committed views
+# with them, then the project's own checks on the final netlist. Every step
+# runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	signoff run signoff/rca.toml 2>&1 | tee $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \

@@ -2,40 +2,35 @@
 #  post_global_route.tcl  Global routing of the repaired netlist
 # ==============================================================================
 
-# The repairs after global routing add hold buffers and route only their
-# nets, without the congestion iterations. Every net is routed again here, so
-# that the guides of detailed routing and the last congestion report belong
-# to the repaired netlist.
 # ------------------------------------------------------------------------------
-#  Input buffers
+#  Port buffers
 # ------------------------------------------------------------------------------
-# Timing repair may take away the buffer of an input port. Each input that
-# reaches anything but a buffer or an inverter gets one back.
 set block [ord::get_db_block]
-set mended 0
+set bare {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} { set bare 1 }
-    }
-    if {$bare} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R
-        incr mended
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {![llength $iterms]} continue
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
     }
 }
-if {$mended} {
-    global_connect
-    detailed_placement
+if {[llength $bare]} {
+    utl::error FLW 951 "[llength $bare] ports reach more than their port buffer: [lrange $bare 0 9]"
 }
-utl::info FLW 951 "$mended input ports given a buffer"
 
 # ------------------------------------------------------------------------------
 #  Global routing
 # ------------------------------------------------------------------------------
+# The repairs after global routing add hold buffers and route only their
+# nets, without the congestion iterations. Every net is routed again here, so
+# that the guides of detailed routing and the last congestion report belong
+# to the repaired netlist.
+
+# The first route's markers stay in the database and would be written into
+# this route's report, so they go first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete $report
 global_route -congestion_report_file $report -congestion_iterations 30 -verbose

@@ -51,10 +51,12 @@ set store_y  $notch_y
 set store_x0 $core_x1
 set store_x1 $core_x0
 set west_x   $core_x0
+set bank_boxes {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] {
         fakeram_256x128 {
+            lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             set store_y  [expr {min($store_y, [$box yMin])}]
             set store_x0 [expr {min($store_x0, [$box xMin])}]
             set store_x1 [expr {max($store_x1, [$box xMax])}]
@@ -71,6 +73,16 @@ foreach inst [$block getInsts] {
 set pocket [odb::dbBlockage_create $block [expr {[$column_bottom xMin] - $halo}] $core_y0 \
     [expr {[$column_bottom xMax] + $halo}] [expr {[$column_bottom yMin] - $halo}]]
 $pocket setSoft
+
+# Both banks of a facing pair bring their pins into one channel. The placer
+# filled the channels with status-crossing logic whose wires ran east over the
+# banks on M6 and overflowed at bank 1's pin edge, so they hold no cells in
+# global placement.
+foreach west [lrange [lsort -integer -index 0 $bank_boxes] 0 end-1] east [lrange [lsort -integer -index 0 $bank_boxes] 1 end] {
+    if {[lindex $east 0] - [lindex $west 2] <= 2 * $halo} continue
+    set channel [odb::dbBlockage_create $block [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+    $channel setSoft
+}
 
 # The store's read bus, the broadcast to the western lanes and the status word
 # all run east and west under the store. A strip there is kept free of cells,
