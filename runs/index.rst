@@ -286,6 +286,26 @@ each one judged and its verdict.
      - faults
      - ``SIGNOFF PARTIAL``, 7 of 7 faults caught
      - S03
+   * - ``exc_before``
+     - ``route_run16``
+     - timing, crossings
+     - ``SIGNOFF PARTIAL``, 9 passed
+     - R06
+   * - ``exc_after1``
+     - ``route_run16``
+     - timing, crossings
+     - ``SIGNOFF FAIL``: constrained, exceptions
+     - R06
+   * - ``exc_after2``
+     - ``route_run16``
+     - timing, crossings
+     - ``SIGNOFF FAIL``: exceptions
+     - R06
+   * - ``exc_after3``
+     - ``route_run16``
+     - timing, crossings
+     - ``SIGNOFF PARTIAL``, 9 passed
+     - R06
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
