@@ -183,9 +183,10 @@ whole run. The table gives both.
 The excepted endpoints did not fall. Every path that the clock-to-clock
 exceptions covered is a crossing, in the sense of sign-off, and is still
 bounded. The exceptions now name where each one starts or ends. The
-timing checks took 2,014 s against 1,026 s, because the timer spends
-about two minutes in each ``shift`` session applying the bounds with
-their 13,977 scan enable pins.
+timing checks took 2,014 s against 1,026 s. The ``shift`` sessions of
+``exc_after3`` ran about 15 minutes longer than those of ``exc_after2``,
+which differed only in naming the scan enables, so the long pin lists of
+those bounds cost that time.
 
 5. Not checked
 ==============
