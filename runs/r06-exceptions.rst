@@ -9,14 +9,12 @@ The clocks ``clk`` and ``hclk`` are asynchronous, and only the two
 handshakes and the readiness synchronizer cross between them. Each path
 that crosses takes one period of the faster clock of the mode as its
 bound (893 ps in ``func``, 10 ns in ``shift``), with
-``-ignore_clock_latency``, and no hold check. The exceptions now name the
-launching and capturing registers of these crossings instead of the two
-clocks, so that a new path between the clocks is timed as synchronous and
-fails.
+``-ignore_clock_latency``, and no hold check.
 
 The table lists every exception of the sign-off modes with the endpoints
-that it covered at SS in run ``exc_after3``. The bound and its hold
-exception of one line pair cover the same endpoints.
+that it covered at SS in run ``exc_before``, on the constraints that the
+layout and the sign-off runs use. The bound and its hold exception of one
+line pair cover the same endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -34,39 +32,29 @@ exception of one line pair cover the same endpoints.
      - both
      - each raw reset enters only its two-stage reset synchronizer
      - 2 and 2
-   * - Bound and hold exception from the ``hclk`` launch registers to
-       the ``clk`` capture registers
-     - both
-     - ``u_cfg_xfer`` request into its synchronizer and held word into
-       ``dst_data``, and the ``u_stat_xfer`` acknowledge into its
-       synchronizer
-     - 489 and 489
-   * - Bound and hold exception from the ``clk`` launch registers to the
-       ``hclk`` capture registers
+   * - Bound and hold exception from ``clk`` to ``hclk``
      - both
      - ``u_stat_xfer`` request and held word, the ``u_cfg_xfer``
-       acknowledge, and ``u_sequencer.core_ready`` into ``u_ready_sync``
-     - 609 and 609
+       acknowledge and ``u_sequencer.core_ready`` into their
+       synchronizers or capture registers, and in ``shift`` the ``clk``
+       arrival of ``scan_en`` at the ``hclk`` registers
+     - 609 and 2,270
+   * - Bound and hold exception from ``hclk`` to ``clk``
+     - both
+     - ``u_cfg_xfer`` request and held word and the ``u_stat_xfer``
+       acknowledge into their synchronizers or capture registers, and in
+       ``shift`` the ``hclk`` arrival of ``scan_en`` at the ``clk``
+       registers
+     - 489 and 12,805
    * - Bound and hold exception from ``scan_in[*]`` and to
        ``scan_out[*]``
      - ``func``
      - the scan ports have no clock in this mode
      - 16 each, none
-   * - Bound and hold exception from ``clk`` to the scan enables of the
-       ``hclk`` registers and clock gates
-     - ``shift``
-     - the ``clk`` arrival of ``scan_en`` seen by the other clock
-     - none and 1,661
-   * - Bound and hold exception from ``hclk`` to the scan enables of the
-       ``clk`` registers and clock gates
-     - ``shift``
-     - the ``hclk`` arrival of ``scan_en`` seen by the other clock
-     - none and 12,316
 
-The layout SDC carries the same exceptions as ``shift`` at the functional
-clocks, without the case analysis. It no longer carries the bounds on the
-scan ports, which matched no path there because the layout gives those
-ports a minimum delay only.
+None of them matches more than its crossing or port: section 2 shows that
+every endpoint of the two clock pairs is a crossing in the sense of
+sign-off.
 
 2. Paths between the clocks
 ===========================
@@ -112,16 +100,16 @@ exceptions taken out, every one of the 1,098 crossing endpoints of
 ``hclk`` and -181 ps the other way), so a crossing that the lists miss
 fails the slack check.
 
-3. Changes
-==========
+3. Narrowed form
+================
 
-The crossing exceptions name the registers by pattern. Synthesis keeps
-the handshakes and the sequencer as modules, with a slash before their
-register names, so the patterns take a slash or a dot at that level.
-Synthesis with the new constraints wrote a netlist equal, byte for byte,
-to that of ``route_run16``, and found all 489 and 609 registers of each
-side. The router read the layout SDC on that netlist without a warning
-and found the same registers.
+A narrowed form was tried, which names the launching and capturing
+registers of each crossing instead of the two clocks, so that a new path
+between the clocks would be timed as synchronous and fail. Synthesis
+keeps the handshakes and the sequencer as modules, with a slash before
+their register names, so its patterns took a slash or a dot at that
+level. Synthesis with those constraints wrote a netlist equal, byte for
+byte, to that of ``route_run16``.
 
 The crossed pairings of ``scan_en`` were first declared false paths. Run
 ``exc_after1`` failed, because sign-off takes them as crossings::
@@ -139,11 +127,9 @@ them::
             fail paths: 4 of 15 exceptions match no path in any mode: set_max_delay at
             constraints/rca_shift.sdc:25, ...
 
-The bounds now end at the SE pins of the other clock's flops and clock
-gates, which only ``scan_en`` drives. A procedure in the common file
-sorts the SE pins by the clock at the cell's clock pin. Before the scan
-swap only the clock gates have SE pins (11 on ``clk`` and 18 on
-``hclk``).
+Run ``exc_after3`` ended the bounds at the SE pins of the other clock's
+flops and clock gates, listed by a procedure that sorts them by the clock
+at each cell's clock pin, and passed every check.
 
 4. Results
 ==========
@@ -182,17 +168,26 @@ whole run. The table gives both.
 
 The excepted endpoints did not fall. Every path that the clock-to-clock
 exceptions covered is a crossing, in the sense of sign-off, and is still
-bounded. The exceptions now name where each one starts or ends. The
-timing checks took 2,014 s against 1,026 s. The ``shift`` sessions of
+bounded in the narrowed form. The timing checks took 2,014 s against
+1,026 s. The ``shift`` sessions of
 ``exc_after3`` ran about 15 minutes longer than those of ``exc_after2``,
 which differed only in naming the scan enables, so the long pin lists of
 those bounds cost that time.
 
-5. Not checked
+5. Decision
+===========
+
+The narrowed form covers the same 32,418 endpoints, doubles the time of
+the timing checks, and puts the long lists of SE pins into the layout's
+constraints, which every stage after the scan swap reads. The
+clock-to-clock exceptions stay, since they match exactly the crossings of
+section 2. The narrowed form would catch a new crossing as a setup
+failure, which the crossing check of sign-off also reports as an
+unlisted crossing.
+
+6. Not checked
 ==============
 
-The layout was not rebuilt with these constraints, and no whole sign-off
-run judged them. The figures of ``runs/signoff.csv`` hold 11 exceptions,
-so the record check of the next whole run fails until that run writes
-the figures again. The timer session of section 2 had no parasitics, so
-its slacks only show the sign of the result.
+The narrowed form was judged only on the layout of ``route_run16`` and
+with ``--only timing,crossings``. The timer session of section 2 had no
+parasitics, so its slacks only show the sign of the result.
