@@ -2,74 +2,334 @@
 Warwickite-RCA integration notes
 =====================================
 
-1. Hand-off
-===========
+1. Design
+=========
 
-The block is delivered as the hard macro ``rca`` with the views in the
-table below. All of them are built by ``make handoff`` from the
-repository.
+Warwickite-RCA is delivered as ``rca``, a flat ASAP7 hard macro with seven
+SRAM macros. Its outline is an L. The die is a box of 308.88 x 154.44 um,
+and the north-east quarter of the box (154.44 x 77.22 um) is cut out and
+left for the channel estimator. The block uses M1 to M7 for signals and
+supply, so M8 and M9 are free for the chip over the whole box. The outline
+is the frozen one of the Warwickite-RCA specification, section 8.2.
 
-.. list-table::
-   :header-rows: 1
+The block has two clocks, ``clk`` (893 ps) and ``hclk`` (2.5 ns), which are
+asynchronous to each other, and two modes, ``func`` and ``shift``. Each
+input is registered at the edge of the block and each output comes from
+a register, so each interface meets the chip through one port register
+stage. The function at the ports is specified in the Warwickite-RCA
+interface specification.
 
-   * - View
-     - Content
-   * - GDS
-     - Full layout with the kit's cells merged
-   * - LEF
-     - Abstract with the L outline, pins and obstructions up to M7
-   * - Liberty
-     - Timing views at the SS and FF corners
-   * - Netlist
-     - The scan-inserted, routed netlist
-   * - SPEF
-     - Extracted parasitics at both corners
-   * - SDC
-     - One file for each mode, ``func`` and ``shift``
+The block signed off in run ``whole3`` on the layout of run
+``route_run16``, and the figures below name the run that produced them.
 
-2. Outline and pins
-===================
-
-The macro is an L in a 2:1 bounding box. The north-east quarter of the
-box is left free for the channel estimator. The LEF states the L with an
-obstruction of the quarter on M1 to M7, so the chip may route above it on
-M8 and M9 only. The FFT stream and packet strobes are on the west edge.
-The store write port is split over the two notch edges next to the inner
-corner, so that the channel estimator reaches it directly. The decision
-port, AHB-Lite, clocks, resets and scan are on the south edge, with
-``clk`` below the inner corner.
-
-3. Power
+2. Views
 ========
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The
-chip's M8 straps must cross them at most 50 um apart for each rail, with
-one crossing within 25 um of each edge of the L, and each crossing needs
-a via stack from M8 to M7. The block's static IR drop is at most 2% of the
-supply at each rail, counted from those crossings. The chip's grid above
-M8 adds its own drop, so the chip's budget for its grid must leave the
-block's 2% free. The macro power used for the drop analysis is 6 mW for
-each 256x128 SRAM and 3 mW for each 256x64 SRAM.
+``make handoff`` builds the views in the table below into
+``build/handoff/``. The LEF and the Liberty files are also committed under
+``handoff/``.
 
-The block uses no layer above M7 for signals or supply.
+==============  ==============================================================
+View            Content
+==============  ==============================================================
+GDS             The routed layout, merged with the kit's standard cells
+LEF             Abstract with the L outline, the north-east quarter as an
+                obstruction on M1 to M7, the signal pins of section 3,
+                obstructions over the block on M1 to M7, and ``VDD`` and
+                ``VSS`` as their M7 straps
+Liberty         Timing views at SS, TT and FF in ``func`` mode, from the
+                routed design with extracted parasitics, written one corner
+                a session from an SDC without ``set_driving_cell``
+Netlist         The scan-inserted final netlist
+SPEF            Extracted parasitics, the slow corner with max RC and the
+                fast corner with min RC
+SDC             One file for each mode, ``func`` and ``shift``
+Timing reports  Setup and hold at SS and FF in both modes
+==============  ==============================================================
+
+The Liberty views are written without a driving cell so that the chip's
+drivers set the input transitions. A view written with the block's
+driving cell would count that cell's delay into every arc.
+
+3. Pins and port budgets
+========================
+
+3.1 Pins
+--------
+
+The FFT stream and the packet strobes are on the west edge. The store
+write port is split over the two notch edges next to the inner corner,
+which are the inner edges of the L and face the channel estimator. The
+decision port, AHB-Lite, clocks, resets and scan are on the south edge,
+with ``clk`` below the inner corner.
+
+The table below gives each signal pin by interface, at the centre of the
+pin shape, from the final DEF of run ``route_run16``. A bus takes one row
+for each group of pins on one edge, with the positions of the first and
+last bit named. A pin on M4 is 0.084 um deep and 0.024 um wide, and one on
+M5 the same turned by 90 degrees, so each pin centre lies 0.042 um inside
+its edge. ``scripts/pin_table.py`` writes this table and the one of
+section 5.1 from the final DEF.
+
+.. include:: generated/pins.rst
+
+3.2 Port budgets
+----------------
+
+Each budget counts from a reference edge, which is the mean arrival of
+the clock at the port registers of the interface. The reference edge
+comes one insertion delay after the edge at the clock pin, and section 4
+gives that delay at each corner. A chip register that launches into an
+input, or captures from an output, must therefore be clocked at the
+reference edge for the budget to hold as it stands.
+
+The table below gives the maximum external delay of each interface as the
+constraints set it. For an input it is the latest arrival at the pin
+after the reference edge. For an output it is the chip's share of the
+cycle from the pin to its capturing register, and the output is required
+at the pin by the period less that share. All minimum delays are 0 ps.
+An input must not change before the reference edge, and an output does
+not change before it.
+
+======================  ===  ==================================================  =====  ===========  ==============  =============
+Interface               Dir  Ports                                               Clock  Period (ps)  Max delay (ps)  Required (ps)
+======================  ===  ==================================================  =====  ===========  ==============  =============
+FFT stream              in   ``fft_tvalid``, ``fft_tdata``, ``fft_tlast``        clk    893          490
+FFT stream              out  ``fft_tready``                                      clk    893          490             403
+Packet strobes          in   ``pkt_start``, ``pkt_chains``, ``pkt_abort``        clk    893          445
+Store write             in   ``store_wr_valid``, ``store_wr_addr``,              clk    893          315
+                             ``store_wr_data``
+Store write             out  ``store_ready``                                     clk    893          315             578
+Decision                out  ``dec_valid``, ``dec_chains``, ``dec_mcs``,         clk    893          490             403
+                             ``dec_streams``, ``dec_wake``
+AHB-Lite                in   ``hsel``, ``haddr``, ``htrans``, ``hwrite``,        hclk   2,500        1,125
+                             ``hsize``, ``hwdata``, ``hready``
+AHB-Lite                out  ``hreadyout``, ``hresp``, ``hrdata``                hclk   2,500        1,125           1,375
+Scan, ``shift`` only    in   ``scan_en``                                         both   10,000       4,000
+Scan, ``shift`` only    in   ``scan_in[0:13]``                                   clk    10,000       4,000
+Scan, ``shift`` only    in   ``scan_in[14:15]``                                  hclk   10,000       4,000
+Scan, ``shift`` only    out  ``scan_out[0:13]``                                  clk    10,000       4,000           6,000
+Scan, ``shift`` only    out  ``scan_out[14:15]``                                 hclk   10,000       4,000           6,000
+======================  ===  ==================================================  =====  ===========  ==============  =============
+
+In ``shift`` mode the functional ports keep the same delays against the
+10 ns clocks, and outside it the scan ports carry nothing and have no
+budget. ``scan_en`` is timed against both clocks because it reaches the
+flops and clock gates of both domains.
+
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and
+10 fF on each port, with 5% on-chip variation, 27 ps of setup
+uncertainty on ``clk``, 75 ps on ``hclk`` and 8 ps of hold uncertainty on
+both. The chip applies its margins on its side of the pin.
+
+``rst_n`` and ``hresetn`` have no budget. Each enters only its domain's
+two-stage reset synchronizer, and the block bounds the path from the pin
+to that synchronizer by one period of the faster clock of the mode, with
+no hold check.
 
 4. Clocks and resets
 ====================
 
-``clk`` is the core clock at 893 ps and ``hclk`` the AHB-Lite clock at
-2.5 ns. They are asynchronous, and the block synchronizes every crossing
-between them. Both resets are asynchronous inputs, synchronized inside
-the block, and must stay low for at least 4 cycles of their clock with
-the clock running. At power-up both must be low together for at least
-8 ``hclk`` cycles (20 ns) with both clocks running. The core needs a configuration transfer after each
-core reset, so ``fft_tready`` and ``store_ready`` stay low for about 20
-core cycles after ``rst_n`` rises.
+4.1 Clocks
+----------
 
-5. Test
+``clk`` is the core clock at 893 ps and ``hclk`` the AHB-Lite clock at
+2.5 ns. Each clock has a tree of its registers, and the SRAM clock pins
+hang on the ``clk`` register tree. The two clocks are asynchronous. Only
+the two toggle handshakes and the readiness synchronizer cross between
+them, so the chip needs no phase relation and no balance between
+``clk`` and ``hclk``. The settling times of the handshakes suffice at the
+clock ratios of the two modes (893 ps against 2.5 ns, and 10 ns against
+10 ns). Other ratios were not analysed.
+
+The sign-off run ``whole3`` reports the clock figures in the table below,
+with extracted parasitics and 5% on-chip variation. The insertion delay
+is the mean arrival at the port registers, counted from the clock pin,
+and it places the reference edge of section 3.2. Port skew is the largest
+difference between a port register and that mean.
+
+.. rubric:: Clock figures of run whole3 (sign-off report)
+
+===============================================  ======  ======  ======
+Figure                                           SS      TT      FF
+===============================================  ======  ======  ======
+``clk`` insertion delay (ps)                     403.5   283.0   215.3
+``hclk`` insertion delay (ps)                    283.3   197.5   149.3
+``clk`` port skew, ``func`` (ps)                 16.1    11.2    9.9
+``hclk`` port skew, ``func`` (ps)                5.2     3.5     2.7
+===============================================  ======  ======  ======
+
+The same run reports 39.8 ps of clock skew, 20.3 ps of port skew as the
+worst of both modes (``clk`` at SS in ``shift``, where every register
+counts as a port register), and 26.4 ps of clock slew at TT.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Both are active low and asynchronous, and each is synchronized inside the
+block, which releases the domain's reset 2 to 3 cycles of its clock after
+the pin rises. The Warwickite-RCA specification, section 7.2, gives what
+each reset does. The table below gives the widths that the chip must
+meet, always with the clocks running.
+
+=====================================  =================================
+Case                                   Minimum low time
+=====================================  =================================
+Power-up, both resets together         8 ``hclk`` cycles (20 ns)
+``rst_n`` alone                        4 ``clk`` cycles
+``hresetn`` alone                      4 ``hclk`` cycles
+=====================================  =================================
+
+At power-up both resets must be low together, because the handshake
+registers of each domain must be known before the other side leaves its
+reset. A reset of one domain alone may be applied once the other domain
+runs out of reset. After ``rst_n`` rises, the core takes a configuration
+transfer before it is ready, so ``fft_tready`` and ``store_ready`` stay
+low and no beat, strobe or store write is accepted until then. After
+``hresetn`` rises, a transfer whose address phase falls in the first or
+second ``hclk`` cycle is ignored, one in the third may be taken, and later
+ones are taken (Warwickite-RCA interface specification, section 2).
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
+domain. Their pins are the block's M7 straps, which run north to south
+and are given in the table below from the final DEF of run
+``route_run16``. The 15 eastern straps of each rail end at the notch's
+south edge.
+
+.. include:: generated/supply_pins.rst
+
+5.2 Chip straps on M8
+---------------------
+
+The chip must cross the M7 straps with horizontal M8 straps at the y
+positions in the table below, with a via stack from M8 to M7 at each
+crossing with a strap of the same net. This is the arrangement for which
+the static IR drop of section 5.3 was analysed. It is the fewest lines a
+rail that keep the straps of a rail at most 50 um apart with one within
+25 um of each edge of the L, which gives four lines a rail, 35.48 um
+apart, with ``VDD`` and ``VSS`` in pairs 2 um apart from centre to centre.
+A wider arrangement was not analysed.
+
+=====  ========================================  ============  ===========
+Rail   M8 strap centres, y (um)                  Spacing (um)  Feed points
+=====  ========================================  ============  ===========
+VDD    23.00, 58.48, 93.96, 129.44               35.48         86
+VSS    25.00, 60.48, 95.96, 131.44               35.48         86
+=====  ========================================  ============  ===========
+
+The two lower lines of each rail cross all 29 straps of the rail, and the
+two upper lines cross the 14 straps of the west half, which gives 86 feed
+points a rail. ``make power-sources`` writes these feed points from the
+final DEF.
+
+5.3 Power and IR drop
+---------------------
+
+The sign-off run ``whole3`` took the power of the sustained workload run
+of the testbench in ``func`` mode at TT, with extracted parasitics. The
+table below gives its split. The SRAM figures are estimates, because the
+SRAM views are typical only. The analysis adds the specification's
+estimate of 6 mW for each 256x128 macro and 3 mW for each 256x64 macro to
+the power that the SRAM views themselves give for the workload.
+
+=================================================  ==========
+Group                                              Power (mW)
+=================================================  ==========
+SRAM macros, the specification's estimate          33.0
+SRAM macros, their typical views on the workload   14.6
+Sequential cells                                   8.1
+Clock network                                      4.3
+Combinational cells                                2.4
+Total                                              62.4
+=================================================  ==========
+
+Leakage is 1.0 mW of the total, of which 0.9 mW comes from the SRAM views.
+The activity came from a simulation without cell delays, so glitch power
+is not included.
+
+The static IR drop of the same run took each feed point of section 5.2 as
+an ideal supply at 0.70 V. The table below gives the worst drop of each
+rail, which is the block's share of the chip's IR-drop budget. The chip's
+grid from its bumps to the feed points, the M8 straps and the via stacks
+included, adds its drop to these figures.
+
+=====  ===============  =========  ================  =====================================
+Rail   Worst drop (mV)  Share (%)  Mean drop (mV)    Worst place (x, y in um)
+=====  ===============  =========  ================  =====================================
+VDD    12.4             1.77       1.97              ``clkbuf_5_1_0_clk`` (81.54, 101.25)
+VSS    10.4             1.48       1.92              ``sram_clock_buffer_2`` (121.18, 151.20)
+=====  ===============  =========  ================  =====================================
+
+6. Test
 =======
 
-The block has 16 scan chains, each in one clock domain, on ``scan_in``
-and ``scan_out``, with ``scan_en`` as the shift enable. Shift runs at
-100 MHz on both clocks, and transition test is broadside, so ``scan_en``
-must be held low during launch and capture. ``scan_en`` is timed in the
-``shift`` mode only.
+Full scan uses 16 chains, each in one clock domain, with chain i between
+``scan_in[i]`` and ``scan_out[i]``. The table below gives their lengths in
+the final layout of run ``route_run16``.
+
+==========  =====  ===============  ===========
+Chains      Clock  Flops a chain    Flops in all
+==========  =====  ===============  ===========
+0 to 12     clk    879              11,427
+13          clk    878              878
+14          hclk   822              822
+15          hclk   821              821
+==========  =====  ===============  ===========
+
+The chains hold 12,305 flops on ``clk`` and 1,643 on ``hclk``, which
+together are the 13,948 registers that run ``whole3`` counts.
+
+Shift runs at 100 MHz, with both clocks at 10 ns. ``scan_en`` is high
+during shift and also drives the test enable of the clock gates, so the
+gates stay open while the chains shift. ``scan_en`` is timed in ``shift``
+mode only, as an input with the budget of section 3.2. It must reach its
+pin at most 4 ns after a reference edge, and the next edge of either
+clock, a shift edge or a launch pulse alike, must come at least 10 ns
+after that reference edge.
+
+Transition test is broadside. ``scan_en`` must be low during launch and
+capture, which run on functional clock pulses. The ``func`` mode holds
+``scan_en`` at 0, and its timing therefore covers both pulses. In
+functional use the chip must hold ``scan_en`` low, and the ``scan_in``
+pins can be tied low.
+
+The scan shift simulation of the final netlist of run ``route_run16``
+shifted patterns through all 16 chains. No ATPG patterns were generated.
+
+7. Known limits and open items
+==============================
+
+The SRAM views are typical only. Paths through the SRAMs are timed with
+10% on-chip variation instead of 5%, and their timing, their power and
+the IR drop that follows from it are estimates.
+
+The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+the cells' pins and extracted no device. The kit has no antenna rules
+either, so the antenna check had nothing to judge. The SRAMs have no
+layout in the kit, so the GDS of run ``route_run16`` holds the seven
+SRAMs as empty cells (``fakeram_256x64`` and ``fakeram_256x128``), and
+DRC and LVS took them as their LEF pins. The DRC deck of run ``whole3``
+ran on 100 of the die's 496 windows, and left out 42,739 markers in 13
+rules that stock blocks break too.
+
+The kit has one set of extraction rules, so the slow and fast SPEF carry
+the same wire values (129.4 pF of wire capacitance at both corners in run
+``whole3``).
+
+The following items are open.
+
+- The insertion delay at each group of clock sinks has not been
+  measured at SS and FF one corner a session. Section 4.1 gives the
+  sign-off figures.
+- The pin tables come from the final DEF and have not been compared with
+  the LEF of ``make handoff``.
+- The views have not been read back into a chip-level run, and no flat
+  timing of the block inside the chip was run. The worst hold slack of the
+  block alone is +14.8 ps at FF (run ``whole3``).
