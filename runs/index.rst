@@ -234,6 +234,26 @@ reports, in um2.
      - 0
      - 19,556
      - R05-2
+   * - ``route_run17``
+     - ``901ff43``
+     - GDS
+     - +32.1
+     - 0.0
+     - +14.9
+     - 2
+     - 0
+     - not recorded
+     - R07
+   * - ``route_run18``
+     - ``901ff43``
+     - GDS
+     - +14.5
+     - 0.0
+     - +8.3
+     - 3
+     - 0
+     - 19,562
+     - R07
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
@@ -306,6 +326,16 @@ each one judged and its verdict.
      - timing, crossings
      - ``SIGNOFF PARTIAL``, 9 passed
      - R06
+   * - ``whole4``
+     - ``route_run17``
+     - whole, stopped after LVS when the layout was replaced
+     - not reached
+     - R07
+   * - ``whole5``
+     - ``route_run18``
+     - whole, with ``--record``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - R07
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
