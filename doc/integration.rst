@@ -19,8 +19,8 @@ a register, so each interface meets the chip through one port register
 stage. The function at the ports is specified in the Warwickite-RCA
 interface specification.
 
-The block signed off in run ``whole3`` on the layout of run
-``route_run16``, and the figures below name the run that produced them.
+The block signed off in run ``whole5`` on the layout of run
+``route_run18``, and the figures below name the run that produced them.
 
 2. Views
 ========
@@ -49,7 +49,18 @@ Timing reports  Setup and hold at SS and FF in both modes
 
 The Liberty views are written without a driving cell so that the chip's
 drivers set the input transitions. A view written with the block's
-driving cell would count that cell's delay into every arc.
+driving cell would count that cell's delay into every arc. The Liberty
+views hold the block's 5% derates (10% on the SRAMs) but no clock
+uncertainty, so the chip must add its uncertainty and must not derate
+the views again. They give no arc for ``scan_en``, and ``scan_in`` and
+``scan_out`` have only the functional mode's bound of one period. Shift
+timing must be taken from the netlist, the SPEF and the ``shift`` SDC.
+``handoff/README.rst`` lists the arcs and what the views leave out.
+
+The LEF states the north-east quarter as an obstruction on M1 to M7, as
+the hand-off asks. Where the channel estimator is placed in the quarter,
+the chip must treat that obstruction as the block's keep-out for its own
+routing only, since the block has no cell there.
 
 3. Pins and port budgets
 ========================
@@ -64,7 +75,7 @@ decision port, AHB-Lite, clocks, resets and scan are on the south edge,
 with ``clk`` below the inner corner.
 
 The table below gives each signal pin by interface, at the centre of the
-pin shape, from the final DEF of run ``route_run16``. A bus takes one row
+pin shape, from the final DEF of run ``route_run18``. A bus takes one row
 for each group of pins on one edge, with the positions of the first and
 last bit named. A pin on M4 is 0.084 um deep and 0.024 um wide, and one on
 M5 the same turned by 90 degrees, so each pin centre lies 0.042 um inside
@@ -142,26 +153,42 @@ them, so the chip needs no phase relation and no balance between
 clock ratios of the two modes (893 ps against 2.5 ns, and 10 ns against
 10 ns). Other ratios were not analysed.
 
-The sign-off run ``whole3`` reports the clock figures in the table below,
+The sign-off run ``whole5`` reports the clock figures in the table below,
 with extracted parasitics and 5% on-chip variation. The insertion delay
 is the mean arrival at the port registers, counted from the clock pin,
-and it places the reference edge of section 3.2. Port skew is the largest
-difference between a port register and that mean.
+and it places the reference edge of section 3.2.
 
-.. rubric:: Clock figures of run whole3 (sign-off report)
+.. rubric:: Clock figures of run whole5 (sign-off report)
 
 ===============================================  ======  ======  ======
 Figure                                           SS      TT      FF
 ===============================================  ======  ======  ======
-``clk`` insertion delay (ps)                     403.5   283.0   215.3
-``hclk`` insertion delay (ps)                    283.3   197.5   149.3
-``clk`` port skew, ``func`` (ps)                 16.1    11.2    9.9
-``hclk`` port skew, ``func`` (ps)                5.2     3.5     2.7
+``clk`` insertion delay (ps)                     407.2   285.5   217.0
+``hclk`` insertion delay (ps)                    303.4   212.9   162.0
 ===============================================  ======  ======  ======
 
-The same run reports 39.8 ps of clock skew, 20.3 ps of port skew as the
-worst of both modes (``clk`` at SS in ``shift``, where every register
-counts as a port register), and 26.4 ps of clock slew at TT.
+The same run reports 33.0 ps of clock skew, 22.0 ps as the largest
+difference between a port register and the mean arrival, and 26.3 ps of
+clock slew at TT.
+
+The insertion delay from the clock pin to each kind of sink is given in
+the table below for run ``route_run18``, with extracted parasitics and
+the 5% derates, one corner a session (``make clock-figures``). The
+earliest figure takes the early derate and the mean and latest the late
+one. The chip balances its tree against the mean of the registers.
+
+=====  ===========  =====  ==========================  ==========================
+Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
+=====  ===========  =====  ==========================  ==========================
+clk    registers    12305  363.4, 436.5, 457.1         193.9, 230.6, 240.5
+clk    clock gates  11     172.6, 258.6, 311.9         90.6, 138.1, 170.0
+clk    SRAMs        7      378.8, 449.6, 458.5         201.9, 241.2, 246.1
+hclk   registers    1643   274.1, 325.9, 330.9         141.5, 172.2, 178.5
+hclk   clock gates  18     89.9, 213.7, 249.4          46.2, 115.3, 132.6
+=====  ===========  =====  ==========================  ==========================
+
+All figures are in ps. The clock gates sit one subtree ahead of their
+registers by design.
 
 4.2 Resets
 ----------
@@ -200,7 +227,7 @@ ones are taken (Warwickite-RCA interface specification, section 2).
 The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
 domain. Their pins are the block's M7 straps, which run north to south
 and are given in the table below from the final DEF of run
-``route_run16``. The 15 eastern straps of each rail end at the notch's
+``route_run18``. The 15 eastern straps of each rail end at the notch's
 south edge.
 
 .. include:: generated/supply_pins.rst
@@ -232,7 +259,7 @@ final DEF.
 5.3 Power and IR drop
 ---------------------
 
-The sign-off run ``whole3`` took the power of the sustained workload run
+The sign-off run ``whole5`` took the power of the sustained workload run
 of the testbench in ``func`` mode at TT, with extracted parasitics. The
 table below gives its split. The SRAM figures are estimates, because the
 SRAM views are typical only. The analysis adds the specification's
@@ -245,12 +272,12 @@ Group                                              Power (mW)
 SRAM macros, the specification's estimate          33.0
 SRAM macros, their typical views on the workload   14.6
 Sequential cells                                   8.1
-Clock network                                      4.3
+Clock network                                      4.4
 Combinational cells                                2.4
-Total                                              62.4
+Total                                              62.5
 =================================================  ==========
 
-Leakage is 1.0 mW of the total, of which 0.9 mW comes from the SRAM views.
+Leakage is 1.0 mW of the total.
 The activity came from a simulation without cell delays, so glitch power
 is not included.
 
@@ -263,8 +290,8 @@ included, adds its drop to these figures.
 =====  ===============  =========  ================  =====================================
 Rail   Worst drop (mV)  Share (%)  Mean drop (mV)    Worst place (x, y in um)
 =====  ===============  =========  ================  =====================================
-VDD    12.4             1.77       1.97              ``clkbuf_5_1_0_clk`` (81.54, 101.25)
-VSS    10.4             1.48       1.92              ``sram_clock_buffer_2`` (121.18, 151.20)
+VDD    12.5             1.78       2.00              ``sram_clock_buffer_2`` (121.50, 151.47)
+VSS    9.9              1.42       1.95              ``sram_clock_buffer_2`` (121.50, 151.74)
 =====  ===============  =========  ================  =====================================
 
 6. Test
@@ -272,7 +299,7 @@ VSS    10.4             1.48       1.92              ``sram_clock_buffer_2`` (12
 
 Full scan uses 16 chains, each in one clock domain, with chain i between
 ``scan_in[i]`` and ``scan_out[i]``. The table below gives their lengths in
-the final layout of run ``route_run16``.
+the final layout of run ``route_run18``.
 
 ==========  =====  ===============  ===========
 Chains      Clock  Flops a chain    Flops in all
@@ -284,7 +311,7 @@ Chains      Clock  Flops a chain    Flops in all
 ==========  =====  ===============  ===========
 
 The chains hold 12,305 flops on ``clk`` and 1,643 on ``hclk``, which
-together are the 13,948 registers that run ``whole3`` counts.
+together are the 13,948 registers that run ``whole5`` counts.
 
 Shift runs at 100 MHz, with both clocks at 10 ns. ``scan_en`` is high
 during shift and also drives the test enable of the clock gates, so the
@@ -300,7 +327,7 @@ capture, which run on functional clock pulses. The ``func`` mode holds
 functional use the chip must hold ``scan_en`` low, and the ``scan_in``
 pins can be tied low.
 
-The scan shift simulation of the final netlist of run ``route_run16``
+The scan shift simulation of the final netlist of run ``route_run18``
 shifted patterns through all 16 chains. No ATPG patterns were generated.
 
 7. Known limits and open items
@@ -313,23 +340,22 @@ the IR drop that follows from it are estimates.
 The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
 the cells' pins and extracted no device. The kit has no antenna rules
 either, so the antenna check had nothing to judge. The SRAMs have no
-layout in the kit, so the GDS of run ``route_run16`` holds the seven
+layout in the kit, so the GDS of run ``route_run18`` holds the seven
 SRAMs as empty cells (``fakeram_256x64`` and ``fakeram_256x128``), and
-DRC and LVS took them as their LEF pins. The DRC deck of run ``whole3``
-ran on 100 of the die's 496 windows, and left out 42,739 markers in 13
+DRC and LVS took them as their LEF pins. The DRC deck of run ``whole5``
+ran on 100 of the die's 496 windows, and left out 46,564 markers in 14
 rules that stock blocks break too.
 
 The kit has one set of extraction rules, so the slow and fast SPEF carry
-the same wire values (129.4 pF of wire capacitance at both corners in run
-``whole3``).
+the same wire values (134.7 pF of wire capacitance at both corners in run
+``whole5``).
 
 The following items are open.
 
-- The insertion delay at each group of clock sinks has not been
-  measured at SS and FF one corner a session. Section 4.1 gives the
-  sign-off figures.
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The views have not been read back into a chip-level run, and no flat
   timing of the block inside the chip was run. The worst hold slack of the
-  block alone is +14.8 ps at FF (run ``whole3``).
+  block alone is +5.9 ps at FF (run ``whole5``), which leaves less than
+  the 4 to 6 ps by which hold inside a chip was seen to read worse than
+  in the block alone.

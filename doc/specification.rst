@@ -681,24 +681,71 @@ which stays fixed from the RTL freeze on.
 9. Clock tree, scan, power and layers
 =====================================
 
-Clock gates are ``rca_clock_gate`` (ICGx1 family, test enable tied to
-``scan_en``) for the estimator, the L-LTF buffer, the front end, each
-lane, the decision unit and each register group. The SRAM clock pins join
-the register tree, not a separate macro tree.
+9.1 Clock tree
+--------------
+
+Each clock has one tree from its pin on the south edge (``clk`` at
+x = 154.4 um below the inner corner, ``hclk`` at x = 80.2 um). The tree builder
+clusters at most 24 sinks within 40 um and uses BUFx4, BUFx8 and
+BUFx12f, with wires on M5 and above. The clock gates (``rca_clock_gate``,
+ICGx1 family, test enable tied to ``scan_en``) are sinks of the top tree,
+and each drives its own subtree. They gate the estimator, the L-LTF
+buffer, the front end, each lane, the decision unit and each register
+group. The SRAM clock pins leave the tree builder's macro tree. Each gets
+a copy of the leaf buffer of the nearest register that shared its net,
+beside the pin, on that buffer's input, so that it sees the registers'
+latency. Port budgets count from the mean arrival at the port registers.
+
+The table gives the insertion delay from the clock pin to each kind of
+sink in run ``route_run18``, with extracted parasitics and the 5%
+derates, one corner a session (``make clock-figures``). The earliest
+figure takes the early derate and the others the late one.
+
+=====  ===========  =====  ==========================  ==========================
+Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
+=====  ===========  =====  ==========================  ==========================
+clk    registers    12305  363.4, 436.5, 457.1         193.9, 230.6, 240.5
+clk    clock gates  11     172.6, 258.6, 311.9         90.6, 138.1, 170.0
+clk    SRAMs        7      378.8, 449.6, 458.5         201.9, 241.2, 246.1
+hclk   registers    1643   274.1, 325.9, 330.9         141.5, 172.2, 178.5
+hclk   clock gates  18     89.9, 213.7, 249.4          46.2, 115.3, 132.6
+=====  ===========  =====  ==========================  ==========================
+
+All figures are in ps. A clock gate sits one subtree ahead of its
+registers, so its enable path has that much less of the cycle (283 ps of
+setup skew at SS for ``u_estimator.u_cg_records``), and these paths are
+timed as clock-gating checks. The sign-off run's own clock figures are in
+the integration notes, section 4.1.
+
+9.2 Scan
+--------
 
 Full scan uses 16 chains, each in one clock domain. Flip-flops are swapped
 to SDFH cells after the floorplan and stitched by location after global
 placement. The scan ports stand in the RTL with the outputs tied low. No
 chain ends on a synchronizer's first stage.
 
+``scan_en`` has its own tree, built by place: a BUFx16f root beside the
+pin, BUFx12f levels of at most 12 loads and BUFx4 leaves of at most 24
+loads. It is built after the first placement and again on the placed
+flops before the clock tree, and repair keeps its buffers. From the pin to
+an SE pin there are 4 to 7 cells in run ``route_run18``. The layout times
+``scan_en`` for hold only after the clock tree. Sign-off times it in
+``shift`` at 10 ns and holds it low in ``func``.
+
+9.3 Power and layers
+--------------------
+
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the
 block's supply pins. Nothing of the block goes above M7, signals and
 supply alike, since M8 and M9 carry the chip's grid. Static IR drop is at
 most 2% per rail, with 6 mW for each 256x128 macro and 3 mW for each
 256x64 macro. The feed points are the M7 crossings with the chip's M8
-straps, which the integration notes require at most 50 um apart for each
-rail, with one within 25 um of each edge of the L. SLVT cells are at most
-28% of the cells, and LVT and RVT are free.
+straps. The analysis places each rail's M8 straps at the fewest lines that
+keep them at most 50 um apart with one within 25 um of each edge of the
+L, which gives four lines a rail 35.48 um apart, and the integration notes
+require exactly that arrangement, since no wider one was analysed. SLVT
+cells are at most 28% of the cells, and LVT and RVT are free.
 
 10. Verification
 ================
