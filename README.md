@@ -10,89 +10,115 @@ seven SRAM macros, clocked at 1.12 GHz (893 ps) at SS, 0.63 V, 100 C.
 
 ![Placed design](doc/figures/rca_placed.png)
 
-The picture shows the placed design of run `route_run16` (commit
-`94c1c28`), from the rule of `make picture`: the L outline with the
-channel estimator's quarter cut out (hatched), the L-LTF column and the
-store's four macros in the west half, the register file, lanes 0 and 1,
-the front end and the decision unit along the south band, and lanes 2
-and 3 in the east arm. `doc/figures/rca_routed.png` shows the same run
-after routing.
+The picture shows the placed design of run `route_run18`, from the rule
+of `make picture`: the L outline with the channel estimator's quarter cut
+out (hatched), the L-LTF column and the store's four banks in the west
+half with their two pin channels kept free of cells, the register file,
+lanes 0 and 1, the front end and the decision unit along the south band,
+and lanes 2 and 3 in the east arm. `doc/figures/rca_routed.png` shows the
+same run after routing.
 
-## Status
+## Release 1.0
 
-The whole sign-off command gives `SIGNOFF PASS` on the routed design.
-Run `whole3`, `signoff run signoff/rca.toml --record` on the layout of
-run `route_run16` with the sources of commit `0511f56`, passed 28 checks
-in both modes (`func` and `shift`) and at the SS, TT and FF corners, with
-frozen, antenna, rebuilt, levels and faults not applicable and the record
-written to `runs/signoff.csv`. The project's own checks passed on the
-final netlist of the same layout. `make signoff` from a clean checkout of
-commit `05a64ea` (run `clean1`, 22 min at 8 threads) rebuilt the layout,
-gave `SIGNOFF PASS` with the record check within its 2%, and passed the
-own checks, so the design is signed off at that commit. The lock check
-had no locked copy beside that checkout and was not applicable there.
-It passed in `whole3`.
+Release 1.0 is the commit that carries this README. Its layout of record
+is run `route_run18`, built from an empty layout folder at 8 threads with
+the RTL of commit `901ff43` and the flow of commit `98d9d4f`. The whole
+sign-off run `whole5`, `signoff run signoff/rca.toml --record` on that
+layout with the sources of commit `efe951b`, gave `SIGNOFF PASS` with 30
+checks passed (lock, goals, faults and rebuilt among them; frozen, antenna
+and levels not applicable, and record not compared because the run wrote
+it). The project's own checks passed on its final netlist. The runs are
+described in `runs/index.rst` and the closure in `runs/r07-closure.rst`.
 
 The table gives each target against its measured figure and the run that
-gave it. The runs are described in `runs/index.rst`.
+gave it. SRAM paths, power and IR drop rest on typical-only SRAM views
+and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +22.2 ps | `whole3` |
-| Hold at SS and FF, routed | met | +37.2 ps at SS, +14.8 ps at FF | `whole3` |
-| Fabric clock | 2.5 ns | met in the same slack figures | `whole3` |
-| Scan shift mode | 100 MHz | setup slack +5.23 ns, hold +14.8 ps at FF | `whole3` |
-| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | `whole3`, run `workload` |
-| Cells | about 50,000 (at most 100,000 in synthesis) | 66,792 synthesized, 79,447 routed | `whole3` |
-| Utilization of the L at the start | 53% | 52.7% at the floorplan, 53.5% placed | `route_run16` |
-| SLVT share | at most 28% of cells | 8.63% routed | `route_run16` |
-| Static IR drop | at most 2% per rail | 1.77% (12.4 mV), 86 feed points a rail | `whole3` |
-| Routing layers | signals on M1 to M7 | M2 to M7 | `whole3` |
-| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | `whole3` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | `whole3` |
+| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | `whole5` |
+| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | `whole5` |
+| Fabric clock | 2.5 ns | met in the same slack figures | `whole5` |
+| Scan shift mode | 100 MHz | setup slack +4.86 ns, hold +5.9 ps at FF | `whole5` |
+| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | `whole5`, run `workload` |
+| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | `whole5` |
+| Cells | about 50,000 (at most 100,000 in synthesis) | 66,792 synthesized, 79,314 routed | `whole5` |
+| SLVT share | at most 28% of cells | 7.60% routed | `route_run18` |
+| Static IR drop | at most 2% per rail | VDD 1.78% (12.5 mV), VSS 1.42% | `whole5` |
+| Routing layers | signals on M1 to M7 | M2 to M7 | `whole5` |
+| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | `whole5` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | `whole5` |
+| Mutants | 85% all, 70% control | 100% and 90% | `whole5` |
+| Planted faults | each caught | 7 of 7 | `whole5` |
 
-Placement at `LANES` = 4 met the timing bar of the trial netlist: after
-global placement the worst setup slack at SS was -149.3 ps (TNS
--27,250 ps), and after placement repair 0 ps (worst +48.5 ps) with hold at
-+0.2 ps (run `route_run16`). The design is flat, so flat timing across a
-hierarchy does not apply.
+The clock trees, measured one corner a session by `make clock-figures`
+on `route_run18`, put the registers of `clk` at 363 to 457 ps at SS (mean
+437 ps) and 194 to 241 ps at FF, and those of `hclk` at 274 to 331 ps at
+SS. The specification, section 9.1, gives the figures by kind of sink.
 
-The clock trees, measured by `make clock-figures` on the routed
-database with extracted wires at SS and 5% derates, give 190 to 480 ps of
-insertion delay on `clk` (12,312 registers and the SRAM clock pins) and
-132 to 315 ps on `hclk` (1,643 registers). The largest setup skew that the
-script reports, 271 ps on `clk`, is to a clock-gate cell, which sits ahead
-of its branch. Sign-off's own clock figures are 39.8 ps of skew, 20.3 ps
-between the port registers and their mean arrival, and 26.4 ps of clock
-slew.
+## Closed and open
 
-## Open items and limits
+Closed in this release:
 
-- The Makefile has no target yet for the hand-off views (LEF, Liberty at
-  each corner, SPEF and the SDC bundle). GDS, DEF, the final netlist and
-  the SDCs are built.
-- Two mutants survive, both clock-gate enables held open (the
-  configuration capture gate and the decision unit's gate). They are
-  judged undetectable at the ports in `runs/s01-source-checks.rst`,
-  without a formal proof. The mutant bars are met.
-- The SRAM views are typical only, so the paths through the SRAMs, their
-  power and the IR drop are estimates. The SRAM power is the 6 mW and
-  3 mW a macro of the specification.
-- The kit has no LVS deck. The sign-off command traced the GDS's metal and
-  vias to the cells' pins and extracted no device.
-- Global routing leaves one overflowing place at a store macro's pin edge,
-  which detailed routing clears, so the route gate allows one
-  (`ROUTE_OVERFLOW_LIMIT`).
-- The functional testbench no longer holds `scan_out` low, which is true
-  only of the RTL. The scan shift simulation checks the port on the final
-  netlist.
+- Global routing's last report no longer holds the first route's markers,
+  and the status crossing's logic is kept out of the store's pin channels,
+  so no overflow is left at a store pin edge.
+- Every signal port has one buffer from placement on, held to the end;
+  the late input-buffer pass is gone.
+- `scan_en` has a scripted tree of 4 levels from a root beside its pin,
+  with 4 to 7 cells to any SE pin (10 levels of inverter pairs before).
+- The clock figures load one corner a session. The former 190 to 480 ps
+  mixed the fast corner's earliest arrival with the slow corner's latest.
+- The integration notes state the analysed M8 strap positions as the
+  chip's requirement.
+- The timing exceptions are listed by mode, reason and endpoint count in
+  `runs/r06-exceptions.rst`. Each matches only its crossings.
+- Seven planted faults of the design review are caught: six by the
+  testbench and a cut clock-gate test enable by the scan shift check.
+- `make handoff` builds the hand-off views (below).
 
-The RTL is frozen as it stands since commit `901ff43`. The outline that
-the 53% utilization of the L produced is a die of 308.88 x 154.44 um
-(47,703.4 um2) with the north-east quarter of 154.44 x 77.22 um cut out,
-which leaves an L of 35,777.5 um2. The core box is 306.72 x 152.28 um
-(46,707.3 um2), and its L holds 35,030.5 um2 of rows. A later RTL change
-needs a reason from a report, a review or a failing test.
+Open:
+
+- Global routing leaves three single-track places with free tracks (an
+  L-LTF bank's pin edge, the inner corner and lane 1), which detailed
+  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`) after
+  three or more attempts that moved them but did not remove them
+  (`runs/r07-closure.rst`, section 2.1).
+- Hold at FF is +5.9 ps, which is about the 4 to 6 ps by which hold was
+  seen to read worse inside a chip than in a block alone. The worst hold
+  path was not analysed further.
+- Mutant 110 (the decision unit's clock-gate enable stuck at 1) has no
+  proof: every equivalence job ended undecided. Mutant 92 lies in a
+  window that the interface specification, section 3.3, leaves free
+  (`runs/s02-mutants.rst`).
+- The SRAM views are typical only. The kit has no LVS deck and no
+  antenna rules, and the GDS holds the SRAMs as empty cells.
+- The LEF states the north-east quarter as an obstruction on M1 to M7. A
+  chip that places the channel estimator there must treat it as a routing
+  keep-out only (integration notes, section 2).
+- `make signoff` from a clean checkout was not run on `route_run18`, and
+  `signoff run --release` is recorded in `runs/r07-closure.rst` only if
+  it finished before this release.
+
+## Hand-off views
+
+`make handoff` writes the views from the routed design into
+`build/handoff/`, with a list and checksums in `manifest.txt`, and reads
+the LEF, the Liberty files and the netlist back, failing when their pins,
+directions or bus widths disagree. `make handoff-update` copies the LEF
+and Liberty files to `handoff/`, where sign-off's rebuilt check compares
+them with the built ones. The integration notes (`doc/integration.rst`)
+and `handoff/README.rst` describe them.
+
+| File in `build/handoff/` | Content |
+|---|---|
+| `rca.gds` | Final GDS, merged with the kit's cells |
+| `rca.lef` | Abstract: L outline, pins, obstructions on M1 to M7, M7 supply straps |
+| `rca_ss.lib`, `rca_tt.lib`, `rca_ff.lib` | Timing models of the `func` mode, one corner a session |
+| `rca.v` | Scan-inserted netlist of the routed design |
+| `rca_max.spef`, `rca_min.spef` | Parasitics for the slow and fast corner (one rule set in the kit) |
+| `sdc/rca_func.sdc`, `sdc/rca_shift.sdc` | Constraints of each mode |
+| `timing/` | Setup, hold and port budgets at SS and FF in both modes |
 
 ## Building and testing
 
@@ -102,6 +128,8 @@ bench, coverage, mutants), then the flow through placement with the
 floorplan check, the equivalence of the placed netlist with the RTL and
 the early sign-off of the placed design, then the project's own checks
 with their bad inputs, and ends with a line of passed and failed steps.
+On a clean clone of commit `b0b85c7` it passed 4 of 4 steps in 9 min 7 s
+at 8 threads.
 
 Other targets:
 
@@ -112,10 +140,15 @@ Other targets:
 | `make check-floorplan` | The floorplan and scan targets on the placed design |
 | `make picture`, `make routed-picture` | The layout pictures |
 | `make checks` | Four-state reset check, scan shift through every chain, SLVT share |
-| `make clock-figures` | Skew and insertion delay of both clock trees |
+| `make clock-figures` | Insertion delay and skew of both clock trees, one corner a session |
 | `make route`, `make gds` | Clock tree, routing, fill and GDS |
+| `make handoff`, `make handoff-update` | The hand-off views, and the committed copies of LEF and Liberty |
+| `make handoff-case` | The read-back check of the views on a LEF with a narrowed bus |
 | `make power-sources` | The supply feed points of the IR-drop check |
-| `make signoff` | GDS from a clean checkout, the whole sign-off, and the own checks on the final netlist |
+| `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist |
+
+The layout depends on the thread count: `THREADS` defaults to 8, which
+made the layout of record.
 
 The tools that the project needs are the `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
@@ -132,9 +165,10 @@ off.
 | `rtl/` | The RTL, one module per file |
 | `model/` | The reference model |
 | `tb/` | The self-checking testbench and the SRAM simulation models |
-| `tests/` | The four-state and scan shift benches, and bad inputs for the project's checks |
+| `tests/` | The four-state and scan shift benches, planted faults, mutants and bad inputs for the project's checks |
 | `constraints/` | One SDC for each mode, and the layout's SDC |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree and routing scripts |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
+| `handoff/` | The committed LEF abstract and Liberty models |
 | `tools/` | Tool-specific scripts and commands |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
