@@ -23,10 +23,9 @@ are listed in section 2.1 without a run name of their own.
 In ``route_run16`` the gate counted one overflowing place at bank 1's pin
 edge and allowed it. The count was stale. The congestion report of the
 last global route held the markers of the flow's first route, whose
-repairs had left that place, while the last route had stored none::
-
-    [WARNING GRT-1279] This global route stored no congestion markers. The 1 markers in
-    category "Global route" are from an earlier global route
+repairs had left that place, while the last route had stored none, as
+the router's log of that stage says (an excerpt is in
+``tools/route_markers.txt``).
 
 The markers are now cleared before the last route, so its report holds
 only its own places. The held port buffers and the scripted ``scan_en``
