@@ -237,3 +237,40 @@ specification now carries the fix.
      - Minor
      - Stated in the interface specification
      - ``ahb``, ``fabric_reset``, ``abort``
+
+4. Planted faults
+=================
+
+The serious cases R1, R2, S2, S5 and V1 and the store stall of the
+specification, section 5, are planted again in copies of the design by
+the sign-off command's faults check, together with a clock gate whose
+test enable is cut in the final netlist. The table lists the check that
+must fail for each, and run ``whole5`` caught all seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - Caught by
+   * - ``det_clamp_removed``
+     - R1
+     - ``extremes``
+   * - ``lane_ignores_stall``
+     - Specification, section 5
+     - ``contention``
+   * - ``fill_wake_removed``
+     - S2
+     - ``core_reset``
+   * - ``first_wake_removed``
+     - R2, S2
+     - ``core_reset``
+   * - ``decision_gate_in_reset``
+     - R2
+     - ``core_reset``
+   * - ``per_term_saturation``
+     - S5, V1
+     - ``extremes``
+   * - ``gate_test_enable_cut``
+     - Scan, clock gates
+     - the scan shift simulation of the final netlist
