@@ -233,6 +233,12 @@ from +14.8 to +5.9 ps. The worst hold path was not read in this run.
 4. Not checked
 ==============
 
+The stage reports that ``make gds`` prints after the clock tree read the
+layout's constraints without the hold-only timing of ``scan_en``, so the
+report of ``6_final`` shows the ``scan_en`` setup paths under the crossing
+bound (-249.1 ps at SS in ``route_run18``). The flow's repair, sign-off
+and the hand-off timing reports do not time them.
+
 A clean checkout's ``make signoff`` was not run on this layout. The
 layout is rebuilt from committed files at 8 threads, and a different
 thread count gives a different placement. Continuous integration passed
