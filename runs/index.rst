@@ -336,6 +336,16 @@ each one judged and its verdict.
      - whole, with ``--record``
      - ``SIGNOFF PASS``, 30 checks passed
      - R07
+   * - ``clean2``
+     - rebuilt by ``make signoff`` from a clean clone, equal to ``route_run18``
+     - whole, and the own checks
+     - ``SIGNOFF PASS``, 31 checks passed, own checks passed
+     - R07
+   * - ``release1``
+     - ``route_run18``
+     - whole, with ``--release``
+     - ``SIGNOFF PASS``, 31 checks passed
+     - R07
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

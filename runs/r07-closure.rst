@@ -230,7 +230,36 @@ four-state reset check on the RTL and the netlist, the scan shift through
 all 16 chains, and an SLVT share of 7.60% of 79,314 cells. Hold at FF fell
 from +14.8 to +5.9 ps. The worst hold path was not read in this run.
 
-4. Not checked
+4. Clean checkout
+=================
+
+Run ``clean2`` was ``make gds handoff`` and then ``make signoff`` in a
+fresh clone of commit ``ec32dc4``, with the locked limits beside it and an
+empty build folder, at the default 8 threads. The layout took 6 min 45 s
+and came out equal to ``route_run18``, byte for byte in its final DEF, and
+the committed hand-off views equalled the built ones. The sign-off and the
+own checks took 20 min 23 s::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS rca: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks passed: four-state reset on the RTL and the netlist, scan
+shift through all 16 chains, and an SLVT share of 7.60%.
+
+5. Release
+==========
+
+Run ``release1`` was ``signoff run signoff/rca.toml --release -j 4`` on
+``route_run18`` with the sources of commit ``b0b85c7``. It took
+47 min 51 s::
+
+    SIGNOFF PASS rca: 31 passed; not applicable: frozen, antenna, levels
+
+6. Not checked
 ==============
 
 The stage reports that ``make gds`` prints after the clock tree read the
@@ -239,9 +268,8 @@ report of ``6_final`` shows the ``scan_en`` setup paths under the crossing
 bound (-249.1 ps at SS in ``route_run18``). The flow's repair, sign-off
 and the hand-off timing reports do not time them.
 
-A clean checkout's ``make signoff`` was not run on this layout. The
-layout is rebuilt from committed files at 8 threads, and a different
-thread count gives a different placement. Continuous integration passed
+The layout depends on the thread count: 6 threads gave another placement
+than 8. Continuous integration passed
 4 of 4 steps on a clean clone of commit ``b0b85c7`` in 9 min 7 s. Run
 ``whole4`` on ``route_run17`` was stopped before its end, once
 ``route_run18`` replaced that layout.

@@ -27,7 +27,14 @@ sign-off run `whole5`, `signoff run signoff/rca.toml --record` on that
 layout with the sources of commit `efe951b`, gave `SIGNOFF PASS` with 30
 checks passed (lock, goals, faults and rebuilt among them; frozen, antenna
 and levels not applicable, and record not compared because the run wrote
-it). The project's own checks passed on its final netlist. The runs are
+it). The project's own checks passed on its final netlist. `make signoff`
+in a clean clone of commit `ec32dc4` with the locked limits beside it
+(run `clean2`, 27 min at 8 threads with `make handoff`) rebuilt the same
+layout, byte for byte in its final DEF, and gave `SIGNOFF PASS` with 31
+checks passed, record included, and the own checks passed. The release
+run `release1`, `signoff run signoff/rca.toml --release` on `route_run18`
+with the sources of commit `b0b85c7`, gave `SIGNOFF PASS` with 31 checks
+passed and nothing open, so `signoff/pending` is not needed. The runs are
 described in `runs/index.rst` and the closure in `runs/r07-closure.rst`.
 
 The table gives each target against its measured figure and the run that
@@ -81,7 +88,7 @@ Open:
 
 - Global routing leaves three single-track places with free tracks (an
   L-LTF bank's pin edge, the inner corner and lane 1), which detailed
-  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`) after
+  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`, one before) after
   three or more attempts that moved them but did not remove them
   (`runs/r07-closure.rst`, section 2.1).
 - Hold at FF is +5.9 ps, which is about the 4 to 6 ps by which hold was
@@ -93,12 +100,12 @@ Open:
   (`runs/s02-mutants.rst`).
 - The SRAM views are typical only. The kit has no LVS deck and no
   antenna rules, and the GDS holds the SRAMs as empty cells.
+- The stage report of `6_final` that `make gds` prints still times
+  `scan_en` setup under the crossing bound (-249.1 ps), which the flow's
+  repair, sign-off and the hand-off reports do not.
 - The LEF states the north-east quarter as an obstruction on M1 to M7. A
   chip that places the channel estimator there must treat it as a routing
   keep-out only (integration notes, section 2).
-- `make signoff` from a clean checkout was not run on `route_run18`, and
-  `signoff run --release` is recorded in `runs/r07-closure.rst` only if
-  it finished before this release.
 
 ## Hand-off views
 
