@@ -270,6 +270,7 @@ and the hand-off timing reports do not time them.
 
 The layout depends on the thread count: 6 threads gave another placement
 than 8. Continuous integration passed
-4 of 4 steps on a clean clone of commit ``b0b85c7`` in 9 min 7 s. Run
+4 of 4 steps on a clean clone of commit ``b0b85c7`` in 9 min 7 s, and
+again on ``eea367d`` in 9 min 11 s. Run
 ``whole4`` on ``route_run17`` was stopped before its end, once
 ``route_run18`` replaced that layout.

@@ -135,7 +135,7 @@ bench, coverage, mutants), then the flow through placement with the
 floorplan check, the equivalence of the placed netlist with the RTL and
 the early sign-off of the placed design, then the project's own checks
 with their bad inputs, and ends with a line of passed and failed steps.
-On a clean clone of commit `b0b85c7` it passed 4 of 4 steps in 9 min 7 s
+On a clean clone of commit `eea367d` it passed 4 of 4 steps in 9 min 11 s
 at 8 threads.
 
 Other targets:
