@@ -8,10 +8,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
 set stage $::env(TIMING_STAGE)
 
-# Port budgets count from the mean arrival once the tree is built.
+# The constraints that the stage itself used: the SDC that the flow wrote
+# after it, or for the steps of placement and detailed routing the one that
+# they read. From the tree on, it carries the hold-only timing of scan_en.
+switch -glob $stage {
+    3_*       { set sdc 2_floorplan.sdc }
+    5_2_route { set sdc 5_1_grt.sdc }
+    default   { set sdc $stage.sdc }
+}
+if {![file exists $::env(RESULTS_DIR)/$sdc]} { error "no constraints $sdc for stage $stage" }
 set tree_built [expr {![string match 3_* $stage]}]
-if {$tree_built} { set ::clock_tree_built 1 }
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(RESULTS_DIR)/$sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
@@ -37,11 +44,13 @@ if {$stage eq "5_1_grt"} {
 # ------------------------------------------------------------------------------
 set out $::env(EXPORT_DIR)/timing_$stage
 set report [open $out.txt w]
-puts $report "$stage, $parasitics[expr {$tree_built ? ", propagated clocks" : ", ideal clocks"}]"
-with_output_to_variable wns  { report_wns -digits 1 }
-with_output_to_variable tns  { report_tns -digits 1 }
-with_output_to_variable hold { report_worst_slack -min -digits 1 }
-puts $report "both corners: [string trim $wns], [string trim $tns], hold [string trim $hold]"
+puts $report "$stage, $parasitics[expr {$tree_built ? ", propagated clocks" : ", ideal clocks"}], constraints $sdc"
+if {!$tree_built} {
+    puts $report "before the tree scan_en is timed for setup at the functional clocks, as placement repair sees it;"
+    puts $report "sign-off times it in shift only"
+}
+puts $report [format "both corners: setup worst %.1f, total %.1f, hold worst %.1f" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 foreach corner {slow fast} {
     puts $report [format "%-4s corner: setup worst %.1f, total %.1f, hold worst %.1f, total %.1f" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
