@@ -46,7 +46,7 @@ if {$corner eq "SS"} {
 #  Summary
 # ------------------------------------------------------------------------------
 set report [open $out.txt w]
-puts $report "Mode $mode at $corner, extracted parasitics, propagated clocks (ps)"
+puts $report "Mode $mode at $corner, extracted parasitics, propagated clocks, no derating (ps)"
 puts $report ""
 puts $report [format "%-12s %10s %12s %10s %12s" "Paths" "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
 puts $report [format "%-12s %10.1f %12.1f %10.1f %12.1f" "all" \
@@ -86,7 +86,28 @@ foreach {label pattern} $groups {
     }
     puts $report [format "%-16s %5d %10s %10s" $label [llength $ports] [slack_text $setup] [slack_text $hold]]
 }
+
+# ------------------------------------------------------------------------------
+#  Clock gates
+# ------------------------------------------------------------------------------
+# The enable of every integrated clock gate is checked against the clock at
+# the gate, setup and hold.
+set enables [get_pins */ENA]
+if {![llength $enables]} { error "no clock gate enable found" }
+set setup INF
+set hold  INF
+foreach pin $enables {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+}
+puts $report ""
+puts $report [format "%-16s %5s %10s %10s" "Clock gates" "Count" "Setup" "Hold"]
+puts $report [format "%-16s %5d %10s %10s" "enable" [llength $enables] [slack_text $setup] [slack_text $hold]]
 close $report
+report_checks -to $enables -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > ${out}_gating.txt
+report_checks -to $enables -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+    >> ${out}_gating.txt
 
 # ------------------------------------------------------------------------------
 #  Paths
