@@ -230,12 +230,14 @@ power-sources: $(FINAL)/rca_final.gds
 
 # The hand-off views, the whole sign-off, which compares the committed views
 # with them, then the project's own checks on the final netlist. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
+# applies the release bars.
 FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_FLAGS ?=
 
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/rca.toml 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/rca.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k checks clock-figures CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
