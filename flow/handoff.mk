@@ -47,6 +47,41 @@ $(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef $(HANDOFF)/rca.v &: $(HANDOFF_ROUTED) fl
 $(HANDOFF)/rca.lef: $(HANDOFF_ROUTED) flow/handoff_lef.tcl
 	$(call handoff_run,lef,flow/handoff_lef.tcl,)
 
+# The kit's technology LEF leaves the OVERLAP layer commented out, so every
+# reader of the abstract takes a copy with that layer defined.
+HANDOFF_TECH_LEF := $(HANDOFF)/work/asap7_tech_overlap.lef
+
+$(HANDOFF_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mkdir -p $(HANDOFF)/work
+	sed -e 's/^#LAYER OVERLAP$$/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;$$/  TYPE OVERLAP ;/' \
+	    -e 's/^#END OVERLAP$$/END OVERLAP/' $< > $@
+	test $$(grep -cE '^(LAYER OVERLAP|  TYPE OVERLAP ;|END OVERLAP)$$' $@) -eq 3
+
+# ------------------------------------------------------------------------------
+#  Shapes in the quarter
+# ------------------------------------------------------------------------------
+# Every shape of the final GDS that reaches into the north-east quarter must
+# lie under an obstruction of its layer or in a store pin's opening.
+PYTHON_EXE    ?= /opt/eda/bin/python
+CHECK_QUARTER  = $(PYTHON_EXE) scripts/check_quarter.py
+
+.PHONY: handoff-quarter handoff-quarter-case
+
+handoff-quarter: $(HANDOFF)/quarter.txt
+
+$(HANDOFF)/quarter.txt: $(HANDOFF)/rca.gds $(HANDOFF)/rca.lef scripts/check_quarter.py
+	mkdir -p $(HANDOFF)/logs
+	$(CHECK_QUARTER) $(HANDOFF)/rca.gds $(HANDOFF)/rca.lef > $(HANDOFF)/logs/quarter.log 2>&1 || { cat $(HANDOFF)/logs/quarter.log; exit 1; }
+	tee $@ < $(HANDOFF)/logs/quarter.log
+
+# The same check must fail on an abstract whose obstructions stop at the L.
+handoff-quarter-case: $(HANDOFF)/rca.gds $(HANDOFF)/rca.lef
+	mkdir -p $(HANDOFF)/cases
+	tclsh tests/cases/handoff_clipped_l/clip_to_l.tcl $(HANDOFF)/rca.lef $(HANDOFF)/cases/clipped_l.lef
+	! $(CHECK_QUARTER) $(HANDOFF)/rca.gds $(HANDOFF)/cases/clipped_l.lef > $(HANDOFF)/cases/clipped_l.log 2>&1
+	cat $(HANDOFF)/cases/clipped_l.log
+	grep -E "^FAIL: [0-9]+ shapes reach into the quarter outside" $(HANDOFF)/cases/clipped_l.log
+
 # ------------------------------------------------------------------------------
 #  Liberty
 # ------------------------------------------------------------------------------
@@ -89,27 +124,27 @@ $(HANDOFF)/sdc/rca_%.sdc: $(HANDOFF)/timing/%_ss.txt
 # and bus widths must agree.
 CHECK_HANDOFF = openroad -exit -no_splash scripts/check_handoff.tcl
 
-$(HANDOFF)/check.txt: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_LIBS) scripts/check_handoff.tcl
-	HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/rca.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+$(HANDOFF)/check.txt: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_TECH_LEF) $(HANDOFF_LIBS) scripts/check_handoff.tcl
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/rca.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
 	    $(CHECK_HANDOFF) > $(HANDOFF)/logs/check.log 2>&1 || { grep -E "^FAIL|rror" $(HANDOFF)/logs/check.log; exit 1; }
 	grep -E "signal pins|supply pins|^PASS" $(HANDOFF)/logs/check.log | tee $@
 
 handoff-check: $(HANDOFF)/check.txt
 
 # The check must reject a LEF whose fft_tdata bus is one bit short.
-handoff-case: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_LIBS)
+handoff-case: $(HANDOFF)/rca.v $(HANDOFF)/rca.lef $(HANDOFF_TECH_LEF) $(HANDOFF_LIBS)
 	mkdir -p $(HANDOFF)/cases
 	tclsh tests/cases/handoff_narrow_bus/narrow_bus.tcl $(HANDOFF)/rca.lef $(HANDOFF)/cases/narrow_bus.lef
-	! HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/cases/narrow_bus.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	! HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_NETLIST=$(HANDOFF)/rca.v HANDOFF_LEF=$(HANDOFF)/cases/narrow_bus.lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
 	    $(CHECK_HANDOFF) > $(HANDOFF)/cases/narrow_bus.log 2>&1
 	grep "FAIL: fft_tdata has 95 bits in the LEF, 96 in the netlist" $(HANDOFF)/cases/narrow_bus.log
 
 # ------------------------------------------------------------------------------
 #  Manifest
 # ------------------------------------------------------------------------------
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF)/check.txt
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF)/check.txt $(HANDOFF)/quarter.txt
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(filter-out $(HANDOFF_TIMING),$(HANDOFF_VIEWS))) \
-	    timing/*.txt rca_*.summary check.txt > manifest.txt
+	    timing/*.txt rca_*.summary check.txt quarter.txt > manifest.txt
 	cat $(HANDOFF)/rca_*.summary
 
 # The LEF and Liberty views are committed under handoff/, and sign-off compares

@@ -1,7 +1,8 @@
 # ==============================================================================
 #  check_handoff.tcl  Pins of the hand-off views against the netlist
 # ==============================================================================
-# HANDOFF_NETLIST, HANDOFF_LEF and HANDOFF_LIBS (a list) name the views.
+# HANDOFF_NETLIST, HANDOFF_LEF and HANDOFF_LIBS (a list) name the views, and
+# HANDOFF_TECH_LEF the technology LEF with the OVERLAP layer.
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set failures {}
@@ -11,7 +12,7 @@ set failures {}
 # ------------------------------------------------------------------------------
 # The block is linked first, so that the abstract read later stays a master
 # of its own and does not stand in for the netlist's top.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $::env(HANDOFF_TECH_LEF)
 foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
              fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$lef.lef
