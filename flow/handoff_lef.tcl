@@ -224,14 +224,25 @@ if {[lsort $edge_pins] ne [lsort $store_pins]} {
     error "the pins on the quarter's edges are not the store write pins"
 }
 
-# No shape of another net may lie in an opening.
+# The obstructions of a layer with openings are given that layer's minimum
+# width as their rule width, since a router would otherwise keep the wide-metal
+# spacing from them and find no legal access in an opening. No shape of
+# another net may therefore lie in an opening, nor a wider shape within its
+# own spacing of one.
 foreach opening $openings {
     lassign $opening layer pin x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
     foreach item $nearby {
         lassign $item shape_layer net sx0 sy0 sx1 sy1
         if {$shape_layer ne $layer || $net eq $pin} continue
         if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
             error "$net lies in the opening of $pin on $layer"
+        }
+        set width [expr {min($sx1 - $sx0, $sy1 - $sy0)}]
+        if {$width <= [$tech_layer getWidth]} continue
+        set spacing [$tech_layer getSpacing $width]
+        if {$sx0 < $x1 + $spacing && $sx1 > $x0 - $spacing && $sy0 < $y1 + $spacing && $sy1 > $y0 - $spacing} {
+            error "$net, [um $width] um wide, lies within [um $spacing] um of the opening of $pin on $layer"
         }
     }
 }
@@ -292,7 +303,11 @@ while {[gets $input line] >= 0} {
         puts $output "    LAYER OVERLAP ;"
         puts $output "     POLYGON  $outline ;"
         dict for {layer rects} $obstructions {
-            puts $output "    LAYER $layer ;"
+            if {[lsearch -index 0 $openings $layer] >= 0} {
+                puts $output "    LAYER $layer DESIGNRULEWIDTH [um [[$tech findLayer $layer] getWidth]] ;"
+            } else {
+                puts $output "    LAYER $layer ;"
+            }
             foreach rect $rects { puts $output [rect_line $rect] }
         }
         set written 1
