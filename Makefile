@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk
+include tools/trial.mk
+include flow/chip_trial.mk
 
 BUILD    := build/flow
 RTL_LIST ?= rtl/files.f

@@ -1,0 +1,203 @@
+# ==============================================================================
+#  merge_drc.py  Merged GDS of the trial and DRC at the quarter
+# ==============================================================================
+"""Usage: merge_drc.py TRIAL.def TECH.lef ABSTRACT.lef BLOCK.gds OUT_DIR"""
+
+import os
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+CELLS_LEF = f"{PLATFORM}/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+CELLS_GDS = f"{PLATFORM}/gds/asap7sc7p5t_28_R_220121a.gds"
+DECK = f"{PLATFORM}/drc/asap7.lydrc"
+DBU = 0.00025
+
+# The window is the quarter and a margin inside the L along its two edges.
+# The layout is clipped 1 um wider, and markers within 0.5 um of the clip,
+# which the cut itself makes, are not counted.
+MARGIN = 3.0
+CLIP = 1.0
+BORDER = 0.5
+
+LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70,
+          "V0": 18, "V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65}
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+#  Merge
+# ------------------------------------------------------------------------------
+def merge(trial_def, tech_lef, abstract, block_gds, out_gds):
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.dbu = DBU
+    # The reader takes LEF paths relative to the DEF's folder.
+    config.lef_files = [os.path.abspath(path) for path in (tech_lef, CELLS_LEF, abstract)]
+    config.read_all_layers = False
+    config.layer_map = db.LayerMap.from_string("\n".join(f"{name} : {number}/0" for name, number in LAYERS.items()))
+    config.produce_obstructions = False
+    config.produce_blockages = False
+    config.produce_cell_outlines = False
+
+    layout = db.Layout()
+    layout.dbu = DBU
+    layout.read(trial_def, options)
+    top = layout.top_cell()
+
+    # The cells and the block take their own GDS in place of their LEF shapes.
+    replace = db.LoadLayoutOptions()
+    replace.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for gds in (CELLS_GDS, block_gds):
+        layout.read(gds, replace)
+    for cell in layout.top_cells():
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top.name]:
+        fail(f"the merged layout has top cells {tops}")
+    if layout.cell("rca") is None or layout.cell("rca").bbox().empty():
+        fail("the block's GDS did not replace its abstract")
+    layout.write(out_gds)
+    return layout
+
+
+# ------------------------------------------------------------------------------
+#  Window and DRC
+# ------------------------------------------------------------------------------
+def window_of(abstract):
+    size, corner = None, None
+    with open(abstract) as lef:
+        text = lef.read()
+    for line in text.splitlines():
+        words = line.strip().rstrip(";").split()
+        if words[:1] == ["SIZE"]:
+            size = (float(words[1]), float(words[3]))
+    if size is None:
+        fail(f"{abstract} gives no SIZE")
+    # The quarter's corner is where the store pins on M4 and M5 end.
+    inner_x = inner_y = None
+    pin, layer = None, None
+    for line in text.splitlines():
+        words = line.strip().rstrip(";").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and pin and pin.startswith("store_"):
+            x0, y0, x1, y1 = map(float, words[1:5])
+            if layer == "M4":
+                inner_x = x1
+            elif layer == "M5":
+                inner_y = y1
+        elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+            pin = None
+    if inner_x is None or inner_y is None:
+        fail(f"no store pins on M4 and M5 in {abstract}")
+    corner = (inner_x, inner_y)
+    return size, corner
+
+
+def clipped(layout, box, out_gds):
+    clip = layout.clip(layout.top_cell().cell_index(), box)
+    options = db.SaveLayoutOptions()
+    options.select_cell(clip)
+    layout.write(out_gds, options)
+
+
+def start_deck(gds, report):
+    command = ["klayout", "-b", "-r", DECK, "-rd", f"in_gds={os.path.abspath(gds)}",
+               "-rd", f"report_file={os.path.abspath(report)}"]
+    log = open(report + ".log", "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+
+
+def finish_deck(process, gds, report):
+    try:
+        status = process.wait(timeout=3600)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        fail(f"the DRC deck ran out of time on {gds}")
+    if status != 0 or not os.path.exists(report):
+        fail(f"the DRC deck did not finish on {gds} (see {report}.log)")
+
+
+def count(report, window):
+    counts = {}
+    tree = ElementTree.parse(report)
+    for item in tree.getroot().iter("item"):
+        category = item.findtext("category").strip("'")
+        inside = False
+        for value in item.iter("value"):
+            text = value.text or ""
+            numbers = [float(word) for word in text.replace("(", " ").replace(")", " ").replace(";", " ")
+                       .replace(",", " ").replace("/", " ").split() if _number(word)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            if xs and ys and min(xs) < window.right and max(xs) > window.left \
+                    and min(ys) < window.top and max(ys) > window.bottom:
+                inside = True
+        if inside:
+            counts[category] = counts.get(category, 0) + 1
+    return counts
+
+
+def _number(word):
+    try:
+        float(word)
+        return True
+    except ValueError:
+        return False
+
+
+# ------------------------------------------------------------------------------
+#  Main
+# ------------------------------------------------------------------------------
+def main(trial_def, tech_lef, abstract, block_gds, out_dir):
+    os.makedirs(out_dir, exist_ok=True)
+    (width, height), (quarter_x, quarter_y) = window_of(abstract)
+    window = db.DBox(quarter_x - MARGIN, quarter_y - MARGIN, width, height)
+    clip = db.DBox(window.left - CLIP, window.bottom - CLIP, width, height)
+    inner = db.DBox(clip.left + BORDER, clip.bottom + BORDER, width, height)
+    print(f"window {window.left:.2f} {window.bottom:.2f} {window.right:.2f} {window.top:.2f} um")
+
+    merged = merge(trial_def, tech_lef, abstract, block_gds, f"{out_dir}/chip_trial.gds")
+    block = db.Layout()
+    block.read(block_gds)
+
+    # Both windows are checked at once, the block alone for its own markers.
+    runs = {}
+    for name, layout in (("block", block), ("merged", merged)):
+        gds = f"{out_dir}/{name}_window.gds"
+        clipped(layout, clip.to_itype(layout.dbu), gds)
+        report = f"{out_dir}/{name}_window.lyrdb"
+        runs[name] = (start_deck(gds, report), gds, report)
+    counts = {}
+    for name, (process, gds, report) in runs.items():
+        finish_deck(process, gds, report)
+        counts[name] = count(report, inner)
+
+    rules = sorted(set(counts["block"]) | set(counts["merged"]))
+    print(f"{'Rule':24s} {'Block':>7s} {'Merged':>7s}")
+    for rule in rules:
+        print(f"{rule:24s} {counts['block'].get(rule, 0):7d} {counts['merged'].get(rule, 0):7d}")
+    added = {rule: counts["merged"].get(rule, 0) - counts["block"].get(rule, 0) for rule in rules}
+    added = {rule: value for rule, value in added.items() if value}
+    total = sum(counts["merged"].values())
+    if added:
+        fail(f"the trial changes the DRC count in the window: {added}")
+    if total:
+        fail(f"{total} DRC markers in the window")
+    print("PASS: no DRC marker in the quarter and along its edges")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    main(*sys.argv[1:])

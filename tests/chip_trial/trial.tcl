@@ -1,0 +1,226 @@
+# ==============================================================================
+#  trial.tcl  rca with a stand-in estimator in the quarter
+# ==============================================================================
+# TRIAL_TECH_LEF, TRIAL_ABSTRACT, TRIAL_DIR, TRIAL_THREADS and PLATFORM_DIR are
+# given by the make include. TRIAL_WIRING names a script that defines
+# trial_wiring_faults, the layout tool's count of opens.
+
+set platform $::env(PLATFORM_DIR)
+set out      $::env(TRIAL_DIR)
+set_thread_count $::env(TRIAL_THREADS)
+set failures {}
+
+# ------------------------------------------------------------------------------
+#  Libraries and the empty top
+# ------------------------------------------------------------------------------
+read_lef $::env(TRIAL_TECH_LEF)
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $::env(TRIAL_ABSTRACT)
+read_verilog tests/chip_trial/chip_trial.v
+link_design chip_trial
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set rca   [$db findMaster rca]
+set site  asap7sc7p5t
+proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# The die is the block's box, and the quarter is what its OVERLAP outline
+# leaves of it.
+set width  [$rca getWidth]
+set height [$rca getHeight]
+initialize_floorplan -die_area [list 0 0 [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] \
+    -core_area [list 1.08 1.08 [expr {double($width) / $dbu - 1.08}] [expr {double($height) / $dbu - 1.08}]] \
+    -site $site
+source $platform/openRoad/make_tracks.tcl
+
+set macro [odb::dbInst_create $block $rca u_rca]
+$macro setOrigin 0 0
+$macro setPlacementStatus FIRM
+
+set overlap {}
+foreach box [$rca getObstructions] {
+    if {[[$box getTechLayer] getType] eq "OVERLAP"} { lappend overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+if {[llength $overlap] == 0} { lappend failures "the abstract states no OVERLAP outline" }
+set quarter_x 0
+set quarter_y 0
+foreach rect $overlap {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 < $width}  { set quarter_x [expr {max($quarter_x, $x1)}] }
+    if {$y1 < $height} { set quarter_y [expr {max($quarter_y, $y1)}] }
+}
+# Without an outline the quarter's corner is taken from the store pins.
+if {$quarter_x == 0 || $quarter_y == 0} {
+    foreach mterm [$rca getMTerms] {
+        if {![string match store_* [$mterm getName]]} continue
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        if {$layer eq "M4"} { set quarter_x [[$mterm getBBox] xMax] }
+        if {$layer eq "M5"} { set quarter_y [[$mterm getBBox] yMax] }
+    }
+}
+puts [format "quarter from %.3f %.3f um" [expr {double($quarter_x) / $dbu}] [expr {double($quarter_y) / $dbu}]]
+
+# ------------------------------------------------------------------------------
+#  Stand-in estimator
+# ------------------------------------------------------------------------------
+# A tie cell and a buffer drive each store input, and a buffer and an
+# inverter receive store_ready, each group seeded in front of its pin.
+set cells [dict create tie TIEHIx1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R inverter INVx1_ASAP7_75t_R]
+set standin {}
+set seeds [dict create]
+set index 0
+foreach mterm [$rca getMTerms] {
+    set pin [$mterm getName]
+    if {$pin ne "store_wr_valid" && $pin ne "store_ready" && ![string match {store_wr_*\[*\]} $pin]} continue
+    set box [$mterm getBBox]
+    if {[$box xMax] == $quarter_x} {
+        set seed [list [expr {$quarter_x + [dbu 2]}] [expr {[$box yMin] - [dbu 0.2]}]]
+    } else {
+        set seed [list [$box xMin] [expr {$quarter_y + [dbu 2]}]]
+    }
+    set net [odb::dbNet_create $block "n$index"]
+    [$macro findITerm $pin] connect $net
+    set buffer [odb::dbInst_create $block [$db findMaster [dict get $cells buffer]] "u_buffer_$index"]
+    lappend standin $buffer
+    if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm Y] connect $net
+        set tie [odb::dbInst_create $block [$db findMaster [dict get $cells tie]] "u_tie_$index"]
+        set tie_net [odb::dbNet_create $block "t$index"]
+        [$tie findITerm H] connect $tie_net
+        [$buffer findITerm A] connect $tie_net
+        lappend standin $tie
+    } else {
+        [$buffer findITerm A] connect $net
+        set inverter [odb::dbInst_create $block [$db findMaster [dict get $cells inverter]] "u_inverter_$index"]
+        set load_net [odb::dbNet_create $block "r$index"]
+        [$buffer findITerm Y] connect $load_net
+        [$inverter findITerm A] connect $load_net
+        lappend standin $inverter
+    }
+    dict set seeds $index $seed
+    incr index
+}
+puts "stand-in: [llength $standin] cells for $index store pins"
+
+proc seed_cells {} {
+    global standin seeds
+    foreach inst $standin {
+        regexp {_(\d+)$} [$inst getName] -> index
+        $inst setLocation {*}[dict get $seeds $index]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc in_quarter {} {
+    global standin quarter_x quarter_y
+    set outside 0
+    foreach inst $standin {
+        set box [$inst getBBox]
+        if {[$box xMin] < $quarter_x || [$box yMin] < $quarter_y} { incr outside }
+    }
+    return $outside
+}
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+# First the rows of the whole core, to see whether the placer keeps the
+# stand-in out of the OVERLAP outline alone.
+seed_cells
+set status [catch { detailed_placement } message]
+if {$status} {
+    puts "rows of the whole core: placement failed ($message)"
+} else {
+    puts "rows of the whole core: [in_quarter] of [llength $standin] cells left the quarter"
+}
+
+# Then the quarter's own rows on the block's grid. The row on the cut would
+# put its rail into the band that the abstract obstructs on M1, so the first
+# row starts one row pitch above it.
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+set row_height [dbu 0.27]
+set site_width [dbu 0.054]
+set row_x      [expr {$quarter_x}]
+set first_row  [expr {round(ceil(double($quarter_y - [dbu 1.08]) / $row_height)) + 1}]
+set row_y      [expr {[dbu 1.08] + $first_row * $row_height}]
+set sites      [expr {($width - [dbu 1.08] - $row_x) / $site_width}]
+set row_count  [expr {($height - [dbu 1.08] - $row_y) / $row_height}]
+for {set row 0} {$row < $row_count} {incr row} {
+    set orient [expr {($first_row + $row) % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block "QUARTER_ROW_$row" [[$db findMaster [dict get $cells buffer]] getSite] \
+        $row_x [expr {$row_y + $row * $row_height}] $orient HORIZONTAL $sites $site_width
+}
+puts [format "quarter rows: %d from %.3f %.3f um, %d sites each, first row %s" $row_count \
+    [expr {double($row_x) / $dbu}] [expr {double($row_y) / $dbu}] $sites [expr {$first_row % 2 ? "FS" : "N"}]]
+
+# The placer blocks a fixed block's whole box whatever its OVERLAP outline,
+# so the block stands aside while the stand-in is legalized and checked in
+# the quarter's rows, and returns to the origin for routing.
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {-2 * $width}] 0
+$macro setPlacementStatus FIRM
+seed_cells
+if {[catch { detailed_placement } message]} {
+    lappend failures "placement in the quarter's rows failed: $message"
+} elseif {[set outside [in_quarter]]} {
+    lappend failures "$outside stand-in cells lie outside the quarter"
+}
+$macro setPlacementStatus PLACED
+$macro setOrigin 0 0
+$macro setPlacementStatus FIRM
+foreach inst $standin { $inst setPlacementStatus FIRM }
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+# The chip's signals stay on M1 to M7.
+set_routing_layers -signal M2-M7
+# The global router counts no capacity at the gcells that straddle the west
+# edge, whose M4 pins are reached through openings narrower than a gcell, so
+# it may overflow there, and the detailed router must clear it.
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+if {[catch { detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 } message]} {
+    foreach failure [concat $failures [list "routing stopped: $message"]] { puts "FAIL: $failure" }
+    exit 1
+}
+
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+    set report [open $out/route_drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s*violation type:} $line]} { incr violations }
+    }
+    close $report
+} else {
+    lappend failures "the router wrote no violation report"
+}
+puts "routing violations: $violations"
+if {$violations} { lappend failures "$violations routing violations" }
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "unrouted nets: $unrouted"
+if {$unrouted} { lappend failures "$unrouted nets have no wire" }
+
+if {[info exists ::env(TRIAL_WIRING)] && [file exists $::env(TRIAL_WIRING)]} {
+    source $::env(TRIAL_WIRING)
+    set opens [trial_wiring_faults]
+    puts "wiring faults: $opens"
+    if {$opens} { lappend failures "$opens wiring faults" }
+} else {
+    lappend failures "no wiring check given"
+}
+
+write_def $out/chip_trial.def
+
+# ------------------------------------------------------------------------------
+#  Result
+# ------------------------------------------------------------------------------
+foreach failure $failures { puts "FAIL: $failure" }
+if {[llength $failures]} { exit 1 }
+puts "PASS: [llength $standin] stand-in cells in the quarter, $index store pins routed"
