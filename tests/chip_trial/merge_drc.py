@@ -17,11 +17,10 @@ DECK = f"{PLATFORM}/drc/asap7.lydrc"
 DBU = 0.00025
 
 # The window is the quarter and a margin inside the L along its two edges.
-# The layout is clipped 1 um wider, and markers within 0.5 um of the clip,
-# which the cut itself makes, are not counted.
+# The layout is clipped 1 um wider, so the markers that the cut itself makes
+# stay outside the window.
 MARGIN = 3.0
 CLIP = 1.0
-BORDER = 0.5
 
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70,
           "V0": 18, "V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65}
@@ -73,7 +72,7 @@ def merge(trial_def, tech_lef, abstract, block_gds, out_gds):
 #  Window and DRC
 # ------------------------------------------------------------------------------
 def window_of(abstract):
-    size, corner = None, None
+    size = None
     with open(abstract) as lef:
         text = lef.read()
     for line in text.splitlines():
@@ -92,7 +91,7 @@ def window_of(abstract):
         elif words[:1] == ["LAYER"]:
             layer = words[1]
         elif words[:1] == ["RECT"] and pin and pin.startswith("store_"):
-            x0, y0, x1, y1 = map(float, words[1:5])
+            x1, y1 = map(float, words[3:5])
             if layer == "M4":
                 inner_x = x1
             elif layer == "M5":
@@ -101,8 +100,7 @@ def window_of(abstract):
             pin = None
     if inner_x is None or inner_y is None:
         fail(f"no store pins on M4 and M5 in {abstract}")
-    corner = (inner_x, inner_y)
-    return size, corner
+    return size, (inner_x, inner_y)
 
 
 def clipped(layout, box, out_gds):
@@ -129,23 +127,24 @@ def finish_deck(process, gds, report):
         fail(f"the DRC deck did not finish on {gds} (see {report}.log)")
 
 
-def count(report, window):
-    counts = {}
+def markers(report, window):
+    """Markers of the report that touch the window, as (rule, box) pairs."""
+    found = set()
     tree = ElementTree.parse(report)
     for item in tree.getroot().iter("item"):
-        category = item.findtext("category").strip("'")
-        inside = False
+        # One rule of the deck has a blank name.
+        rule = (item.findtext("category").strip("'").split() or ["(blank)"])[0]
         for value in item.iter("value"):
             text = value.text or ""
             numbers = [float(word) for word in text.replace("(", " ").replace(")", " ").replace(";", " ")
                        .replace(",", " ").replace("/", " ").split() if _number(word)]
             xs, ys = numbers[0::2], numbers[1::2]
-            if xs and ys and min(xs) < window.right and max(xs) > window.left \
-                    and min(ys) < window.top and max(ys) > window.bottom:
-                inside = True
-        if inside:
-            counts[category] = counts.get(category, 0) + 1
-    return counts
+            if not xs or not ys:
+                fail(f"cannot read the marker '{text}' in {report}")
+            box = (round(min(xs), 4), round(min(ys), 4), round(max(xs), 4), round(max(ys), 4))
+            if box[0] < window.right and box[2] > window.left and box[1] < window.top and box[3] > window.bottom:
+                found.add((rule, box))
+    return found
 
 
 def _number(word):
@@ -164,7 +163,6 @@ def main(trial_def, tech_lef, abstract, block_gds, out_dir):
     (width, height), (quarter_x, quarter_y) = window_of(abstract)
     window = db.DBox(quarter_x - MARGIN, quarter_y - MARGIN, width, height)
     clip = db.DBox(window.left - CLIP, window.bottom - CLIP, width, height)
-    inner = db.DBox(clip.left + BORDER, clip.bottom + BORDER, width, height)
     print(f"window {window.left:.2f} {window.bottom:.2f} {window.right:.2f} {window.top:.2f} um")
 
     merged = merge(trial_def, tech_lef, abstract, block_gds, f"{out_dir}/chip_trial.gds")
@@ -178,23 +176,37 @@ def main(trial_def, tech_lef, abstract, block_gds, out_dir):
         clipped(layout, clip.to_itype(layout.dbu), gds)
         report = f"{out_dir}/{name}_window.lyrdb"
         runs[name] = (start_deck(gds, report), gds, report)
-    counts = {}
+    found = {}
     for name, (process, gds, report) in runs.items():
         finish_deck(process, gds, report)
-        counts[name] = count(report, inner)
+        found[name] = markers(report, window)
 
-    rules = sorted(set(counts["block"]) | set(counts["merged"]))
-    print(f"{'Rule':24s} {'Block':>7s} {'Merged':>7s}")
-    for rule in rules:
-        print(f"{rule:24s} {counts['block'].get(rule, 0):7d} {counts['merged'].get(rule, 0):7d}")
-    added = {rule: counts["merged"].get(rule, 0) - counts["block"].get(rule, 0) for rule in rules}
-    added = {rule: value for rule, value in added.items() if value}
-    total = sum(counts["merged"].values())
+    # A marker belongs to the quarter when it reaches into it, else to the
+    # margin inside the L.
+    def in_quarter(marker):
+        box = marker[1]
+        return box[2] > quarter_x and box[3] > quarter_y
+
+    table = {}
+    for name in found:
+        for marker in found[name]:
+            column = f"{name} {'quarter' if in_quarter(marker) else 'margin'}"
+            row = table.setdefault(marker[0], {})
+            row[column] = row.get(column, 0) + 1
+    columns = ["block margin", "merged margin", "block quarter", "merged quarter"]
+    print(f"{'Rule':20s}" + "".join(f"{column:>16s}" for column in columns))
+    for rule in sorted(table):
+        print(f"{rule:20s}" + "".join(f"{table[rule].get(column, 0):16d}" for column in columns))
+
+    # The block's own markers in the window are those of the block alone, and
+    # the trial must add none, in the quarter or along its edges.
+    added = found["merged"] - found["block"]
+    for rule, box in sorted(added):
+        print(f"added: {rule} at {box}")
     if added:
-        fail(f"the trial changes the DRC count in the window: {added}")
-    if total:
-        fail(f"{total} DRC markers in the window")
-    print("PASS: no DRC marker in the quarter and along its edges")
+        fail(f"the trial adds {len(added)} DRC markers in the quarter and along its edges")
+    print(f"PASS: the trial adds no DRC marker, and the {len(found['merged'])} markers in the window "
+          "are the block's own")
 
 
 if __name__ == "__main__":

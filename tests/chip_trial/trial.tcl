@@ -66,19 +66,24 @@ puts [format "quarter from %.3f %.3f um" [expr {double($quarter_x) / $dbu}] [exp
 #  Stand-in estimator
 # ------------------------------------------------------------------------------
 # A tie cell and a buffer drive each store input, and a buffer and an
-# inverter receive store_ready, each group seeded in front of its pin.
+# inverter receive store_ready, each group seeded at the edge in front of its
+# pin, so that the placer puts cells against both edges of the quarter.
 set cells [dict create tie TIEHIx1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R inverter INVx1_ASAP7_75t_R]
 set standin {}
 set seeds [dict create]
 set index 0
+set west_top 0
+set south_end 0
 foreach mterm [$rca getMTerms] {
     set pin [$mterm getName]
     if {$pin ne "store_wr_valid" && $pin ne "store_ready" && ![string match {store_wr_*\[*\]} $pin]} continue
     set box [$mterm getBBox]
     if {[$box xMax] == $quarter_x} {
-        set seed [list [expr {$quarter_x + [dbu 2]}] [expr {[$box yMin] - [dbu 0.2]}]]
+        set seed [list $quarter_x [expr {[$box yMin] - [dbu 0.2]}]]
+        set west_top [expr {max($west_top, [$box yMax])}]
     } else {
-        set seed [list [$box xMin] [expr {$quarter_y + [dbu 2]}]]
+        set seed [list [$box xMin] $quarter_y]
+        set south_end [expr {max($south_end, [$box xMax])}]
     }
     set net [odb::dbNet_create $block "n$index"]
     [$macro findITerm $pin] connect $net
@@ -136,24 +141,31 @@ if {$status} {
     puts "rows of the whole core: [in_quarter] of [llength $standin] cells left the quarter"
 }
 
-# Then the quarter's own rows on the block's grid. The row on the cut would
-# put its rail into the band that the abstract obstructs on M1, so the first
-# row starts one row pitch above it.
+# Then the quarter's own rows on the block's grid, in a band along the two
+# edges that ends 10 um past the last pin. The row on the cut would put its
+# rail into the band that the abstract obstructs on M1, so the first row
+# starts one row pitch above it.
 foreach row [$block getRows] { odb::dbRow_destroy $row }
 set row_height [dbu 0.27]
 set site_width [dbu 0.054]
-set row_x      [expr {$quarter_x}]
+set band       [dbu 4]
 set first_row  [expr {round(ceil(double($quarter_y - [dbu 1.08]) / $row_height)) + 1}]
 set row_y      [expr {[dbu 1.08] + $first_row * $row_height}]
-set sites      [expr {($width - [dbu 1.08] - $row_x) / $site_width}]
-set row_count  [expr {($height - [dbu 1.08] - $row_y) / $row_height}]
-for {set row 0} {$row < $row_count} {incr row} {
+set south_rows [expr {($band + $row_height - 1) / $row_height}]
+set south_top  [expr {$row_y + $south_rows * $row_height}]
+set south_sites [expr {($south_end + [dbu 10] - $quarter_x) / $site_width}]
+set west_rows  [expr {($west_top + [dbu 10] - $south_top) / $row_height}]
+set west_sites [expr {$band / $site_width}]
+set site_master [[$db findMaster [dict get $cells buffer]] getSite]
+for {set row 0} {$row < $south_rows + $west_rows} {incr row} {
     set orient [expr {($first_row + $row) % 2 ? "MX" : "R0"}]
-    odb::dbRow_create $block "QUARTER_ROW_$row" [[$db findMaster [dict get $cells buffer]] getSite] \
-        $row_x [expr {$row_y + $row * $row_height}] $orient HORIZONTAL $sites $site_width
+    set sites  [expr {$row < $south_rows ? $south_sites : $west_sites}]
+    odb::dbRow_create $block "QUARTER_ROW_$row" $site_master $quarter_x [expr {$row_y + $row * $row_height}] \
+        $orient HORIZONTAL $sites $site_width
 }
-puts [format "quarter rows: %d from %.3f %.3f um, %d sites each, first row %s" $row_count \
-    [expr {double($row_x) / $dbu}] [expr {double($row_y) / $dbu}] $sites [expr {$first_row % 2 ? "FS" : "N"}]]
+puts [format "quarter rows from %.3f %.3f um, first row %s: %d rows of %d sites on the south edge, %d rows of %d sites on the west edge" \
+    [expr {double($quarter_x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {$first_row % 2 ? "FS" : "N"}] \
+    $south_rows $south_sites $west_rows $west_sites]
 
 # The placer blocks a fixed block's whole box whatever its OVERLAP outline,
 # so the block stands aside while the stand-in is legalized and checked in
@@ -167,6 +179,7 @@ if {[catch { detailed_placement } message]} {
 } elseif {[set outside [in_quarter]]} {
     lappend failures "$outside stand-in cells lie outside the quarter"
 }
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 $macro setPlacementStatus PLACED
 $macro setOrigin 0 0
 $macro setPlacementStatus FIRM
