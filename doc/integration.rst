@@ -33,10 +33,10 @@ The block signed off in run ``whole5`` on the layout of run
 View            Content
 ==============  ==============================================================
 GDS             The routed layout, merged with the kit's standard cells
-LEF             Abstract with the L outline, the north-east quarter as an
-                obstruction on M1 to M7, the signal pins of section 3,
-                obstructions over the block on M1 to M7, and ``VDD`` and
-                ``VSS`` as their M7 straps
+LEF             Abstract with the box as its size, the L as its ``OVERLAP``
+                outline, the signal pins of section 3, obstructions on M1 to
+                M7 and the implant layers drawn from the layout, and
+                ``VDD`` and ``VSS`` as their M7 straps
 Liberty         Timing views at SS, TT and FF in ``func`` mode, from the
                 routed design with extracted parasitics, written one corner
                 a session from an SDC without ``set_driving_cell``
@@ -57,10 +57,85 @@ the views again. They give no arc for ``scan_en``, and ``scan_in`` and
 timing must be taken from the netlist, the SPEF and the ``shift`` SDC.
 ``handoff/README.rst`` lists the arcs and what the views leave out.
 
-The LEF states the north-east quarter as an obstruction on M1 to M7, as
-the hand-off asks. Where the channel estimator is placed in the quarter,
-the chip must treat that obstruction as the block's keep-out for its own
-routing only, since the block has no cell there.
+2.1 Abstract and the channel estimator's quarter
+------------------------------------------------
+
+The abstract keeps the box of 308.88 x 154.44 um as its size and states
+the L as a polygon on the ``OVERLAP`` layer. The north-east quarter
+(x from 154.44 um, y from 77.22 um) is left to the chip, which places the
+channel estimator there and drives the store write port from inside it.
+The chip's technology LEF must define the ``OVERLAP`` layer, which the
+kit's technology LEF leaves commented out, and the chip's placer and
+router must honour it. A placer that takes the block's box instead leaves
+the quarter without a legal site.
+
+The obstructions of M1 to M7 and of the implant layers are drawn from the
+layout's shapes. They cover the L and a band of 0.1 um above the quarter's
+south edge on every layer and beside its west edge on M4, because the
+block's routing blockages leave that band to its router and its shapes
+reach into it. The rest of the quarter is free on every layer. The table
+gives what the block has at the quarter's edges, from the final DEF of
+run ``route_run18``.
+
+========================  ==================================================
+Shape                     Position
+========================  ==================================================
+Top row rail of the arm   ``VSS`` on M1 and M2, y = 77.211 to 77.229 um,
+                          x = 147.474 to 307.800 um
+M7 straps                 15 of ``VDD`` and 15 of ``VSS`` end at y = 77.248 um
+M5 straps                 24 of ``VSS`` end at y = 77.243 um
+Routing band              y = 77.22 to 77.32 um on M1 to M7, and
+                          x = 154.44 to 154.54 um on M4
+========================  ==================================================
+
+The block's rows are 0.27 um high and start at y = 1.08 um, with sites of
+0.054 um from x = 1.08 um. A row whose lower edge lies on an even multiple
+of 0.27 um above 1.08 um has ``VSS`` there, and the rail at y = 77.22 um
+is ``VSS``. The chip's rows in the quarter must keep this grid. The first
+may start at y = 77.49 um, flipped (FS) with ``VDD`` at its lower edge,
+since a row at 77.22 um would put its rail into the M1 band. Rows may
+start at x = 154.44 um, and the chip-level trial of section 2.3 has cells
+against both edges.
+
+2.2 Store write pins
+--------------------
+
+The 140 store write pins lie just inside the L on the quarter's two edges:
+76 on M4 at x = 154.356 to 154.44 um (``store_wr_valid``, ``store_ready``,
+``store_wr_addr`` and ``store_wr_data[63:0]``) and 64 on M5 at y = 77.136
+to 77.22 um (``store_wr_data[127:64]``). Each pin is cut out of its
+layer's obstruction, with 0.024 um on each side and through the band to
+0.1 um in front of the edge, which is more than one routing pitch
+(0.048 um). The writer of the abstract checks that no shape of another net
+lies in an opening, nor a wider shape within its spacing of one. The M4
+and M5 obstructions carry a rule width of 0.024 um (``DESIGNRULEWIDTH``),
+because a router that took them as wide metal would keep 0.072 um from
+them and find no legal access in an opening.
+
+2.3 Checks of the abstract
+--------------------------
+
+``make handoff`` counts every shape of the final GDS that reaches into
+the quarter, by layer, and fails when one lies outside the obstructions of
+its layer and the pins' openings (``make handoff-quarter``). On
+``route_run18`` 10,824 shapes reach in, and each is covered.
+
+The chip-level trial of ``make chip-trial`` places ``rca`` at the origin
+with a stand-in for the channel estimator, a tie cell and a buffer for
+each store input and a buffer and an inverter on ``store_ready``, in rows
+of its own along both edges of the quarter, which it fills with filler
+cells. It routes them to all 140 pins on M2 to M7 with no routing
+violation and no open. The GDS merged from the trial and the block is then
+checked with the kit's DRC deck in the quarter and 3 um into the L along
+its edges, against the same window of the block alone. The trial passes
+when it adds no marker. The same trial on the abstract of release 1.0
+finds no access point for the stand-in cells' pins
+(``make chip-trial-release-1-0``).
+
+The trial has no power grid, and the layout tool's placer took the
+block's whole box as blocked whatever its ``OVERLAP`` outline, so the
+trial made the quarter's rows itself. The run record of the abstract gives
+the figures.
 
 3. Pins and port budgets
 ========================
@@ -354,8 +429,9 @@ The following items are open.
 
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
-- The views have not been read back into a chip-level run, and no flat
-  timing of the block inside the chip was run. The worst hold slack of the
+- The abstract was tried in a chip-level placement and routing of a
+  stand-in estimator (section 2.3), but no flat timing of the block inside
+  the chip was run. The worst hold slack of the
   block alone is +5.9 ps at FF (run ``whole5``), which leaves less than
   the 4 to 6 ps by which hold inside a chip was seen to read worse than
   in the block alone.
