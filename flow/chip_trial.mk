@@ -37,4 +37,4 @@ chip-trial: $(HANDOFF)/rca.lef $(HANDOFF)/rca.gds $(TRIAL_INPUTS) tests/chip_tri
 chip-trial-release-1-0: $(TRIAL_INPUTS)
 	! { $(call trial_run,$(TRIAL)/release_1_0,tests/cases/abstract_release_1_0/rca.lef); }
 	$(TRIAL_REPORT) $(TRIAL)/release_1_0/trial.log
-	grep -E "DRT-0073|FAIL: .*routing violations" $(TRIAL)/release_1_0/trial.log
+	grep -E "^FAIL: (routing stopped|[0-9]+ routing violations)" $(TRIAL)/release_1_0/trial.log

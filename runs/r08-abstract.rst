@@ -140,14 +140,17 @@ The lines below are from ``trial5``.
    PASS: 280 stand-in cells in the quarter, 140 store pins routed
 
 The rows start at x = 154.44 um and y = 77.49 um, and the stand-in has
-cells against both edges. In ``trial_r10`` the router found no access
-point for the stand-in's pins, because the quarter is obstructed on M1 to
-M7, and the abstract states no ``OVERLAP`` outline.
+cells against both edges.
+
+In ``trial_r10`` the abstract states no ``OVERLAP`` outline, and the
+quarter is obstructed on M1 to M7. The router found no access point for
+420 of the stand-in's pins and stopped, and the trial ended with the lines
+below.
 
 .. code-block:: text
 
    FAIL: the abstract states no OVERLAP outline
-   [ERROR DRT-0073] No access point for u_buffer_0/A (BUFx2_ASAP7_75t_R). 420 pins have none
+   FAIL: routing stopped: DRT-0073
 
 3.3 DRC of the merged GDS
 -------------------------
