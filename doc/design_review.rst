@@ -274,3 +274,46 @@ must fail for each, and run ``whole5`` caught all seven.
    * - ``gate_test_enable_cut``
      - Scan, clock gates
      - the scan shift simulation of the final netlist
+
+5. Review of the later releases
+===============================
+
+Each release after 1.0 changes one thing, and its plan was reviewed in
+the same way before the work. The table lists each finding with the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The arm's top-row supply rail lies on the cut (y = 77.211 to
+       77.229 um), the M7 strap ends pass it, and the block's router may
+       use the 0.1 um band above and beside the cut. An abstract with the
+       quarter free on every layer lets the chip abut a row of the other
+       supply at y = 77.22 and route against the strap ends
+     - Serious
+     - The abstract's obstructions are drawn from the layout's shapes and
+       cover the L and that band. The integration notes give the rail net
+       (``VSS``) and the row grid at the quarter's edges
+     - ``make handoff-quarter`` (10,824 shapes in the quarter, each
+       covered); ``make chip-trial`` (``trial5``, no DRC marker added on
+       the merged GDS)
+   * - R19
+     - The store write pins lie just inside the L (M4 at x = 154.356 to
+       154.44 um, M5 at y = 77.136 to 77.22 um), so an obstruction
+       clipped to the L still covers them and pin access finds no access
+       point. A placer that cuts rows only by a block's outline gives the
+       stand-in no rows in the quarter
+     - Serious
+     - Each pin and the band in front of it are cut out of the
+       obstructions. The trial makes the quarter's rows itself, and the
+       notes say that the chip's tools must honour ``OVERLAP``
+     - ``make chip-trial`` (``trial5``, passes) and
+       ``make chip-trial-release-1-0`` (``trial_r10``, fails with no
+       access point)

@@ -46,7 +46,7 @@ if {$corner eq "SS"} {
 #  Summary
 # ------------------------------------------------------------------------------
 set report [open $out.txt w]
-puts $report "Mode $mode at $corner, extracted parasitics, propagated clocks, no derating (ps)"
+puts $report "Mode $mode at $corner, extracted parasitics, propagated clocks (ps)"
 puts $report ""
 puts $report [format "%-12s %10s %12s %10s %12s" "Paths" "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
 puts $report [format "%-12s %10.1f %12.1f %10.1f %12.1f" "all" \

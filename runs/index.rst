@@ -254,6 +254,54 @@ reports, in um2.
      - 0
      - 19,562
      - R07
+   * - ``rb1``
+     - ``901ff43``
+     - GDS, same final DEF as ``route_run18``
+     - +14.5
+     - 0.0
+     - +8.3
+     - 3
+     - 0
+     - 19,562
+     - R09
+
+The chip-level trials of the hand-off abstract place a stand-in for the
+channel estimator in the north-east quarter and route it to the store
+write pins. They are listed below with the abstract that each one read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Abstract
+     - Result
+     - Record
+   * - ``trial1``
+     - first abstract of release 1.0.1
+     - global routing stopped, 76 overflowing places on the west edge
+     - R08
+   * - ``trial2``
+     - the same
+     - 481 routing violations at the M4 and M5 openings
+     - R08
+   * - ``trial3``
+     - rule width 0.024 um on M4 and M5
+     - routed clean, one DRC marker more than the block alone
+     - R08
+   * - ``trial4``
+     - release 1.0.1
+     - routed clean, no DRC marker more than the block alone
+     - R08
+   * - ``trial5``
+     - release 1.0.1, ``make chip-trial``
+     - passed: no routing violation, no open, no DRC marker more than the
+       block alone
+     - R08
+   * - ``trial_r10``
+     - release 1.0, ``make chip-trial-release-1-0``
+     - failed as it must: no ``OVERLAP`` outline, no access point for 420
+       pins
+     - R08
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.

@@ -64,9 +64,10 @@ clocks. They are the stage's constraints and were left as they are.
 
 The excerpts below come from the hand-off timing reports of
 ``route_run18`` (``make handoff``, commit ``c24f255``), which time the
-extracted design in one session a corner without derating. Sign-off
-(run ``whole5``) extracts the design again and derates by 5%, so its
-figures are given beside them. Times are in ps, and the clock arrival is
+extracted design in one session a corner with the derates of the
+constraints (5%, 10% on the SRAMs). Sign-off (run ``whole5``) extracts
+the design again with its own tools, so its figures are given beside
+them. Times are in ps, and the clock arrival is
 the propagated latency at the register's clock pin.
 
 .. list-table::
@@ -147,14 +148,14 @@ tree through its own ``sram_clock_buffer_3`` (30.6 ps) while the write
 data register sits on a leaf. The flow repairs hold with a margin of
 20 ps at the clock-tree step on placement parasitics, and the routed
 wires took 12 ps of it. Sign-off reads 2.4 ps less with its own
-extraction and derating.
+extraction, which puts both clock arrivals a few ps later.
 
 A later layout can raise the margin in three ways, none of which was
 tried in this release:
 
 - Repair hold once more on the routed database with the extracted
-  parasitics, as a scripted ECO stage, with a margin that covers the 5%
-  derating (about 15 ps on this path).
+  parasitics, as a scripted ECO stage, with a margin that covers the
+  few ps by which sign-off's extraction reads worse.
 - Clock the store's write data registers from the leaf that drives the
   bank's clock buffer, or move that buffer one level down, so that the
   41.9 ps of skew shrinks.
@@ -165,10 +166,6 @@ tried in this release:
 4. Not checked
 ==============
 
-The hand-off reports carry no derating. In a trial session on
-``route_run18`` the worst hold slack at FF stayed at 8.33 ps after
-``set_timing_derate -early 0.95`` and ``-late 1.05``, in the layout tool
-and in OpenROAD alike, so derating was left out of the reports and the
-derated figures are sign-off's. Sign-off reports only the worst path of
-each check, so the clock-gating checks are not given alone with
-derating. The paths were read, not changed.
+Sign-off reports only the worst path of each check, so the clock-gating
+checks are given here from the hand-off reports alone. The paths were
+read, not changed.
