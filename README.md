@@ -18,24 +18,46 @@ lanes 0 and 1, the front end and the decision unit along the south band,
 and lanes 2 and 3 in the east arm. `doc/figures/rca_routed.png` shows the
 same run after routing.
 
+## Release 1.0.1
+
+Release 1.0.1 changes the hand-off abstract and the notes, and keeps the
+layout of release 1.0 (commit `d897d62`, RTL of commit `901ff43`, flow of
+commit `98d9d4f`). The layout, the GDS, the netlist and the final DEF are
+unchanged: the final DEF of run `route_run18` and of the rebuild `rb1`
+have the SHA-256 sum `8fc7f975fdfadf281075abbcd2472adec770e82beb9bd435dc36a3df41af43d8`.
+
+- The LEF states the L as a polygon on `OVERLAP`, draws its obstructions
+  from the layout's shapes (the L and the 0.1 um band that the block takes
+  in the quarter), and cuts the 140 store write pins out of them, so the
+  chip can place the channel estimator in the quarter and route to those
+  pins. `make handoff-quarter` shows each of the final GDS's 10,824
+  shapes in the quarter covered, and the chip-level trial `make
+  chip-trial` (run `trial5`) routes a stand-in estimator to every store
+  write pin with no routing violation, no open and no DRC marker added.
+  The same trial fails on the abstract of release 1.0 (`trial_r10`). The
+  run record is `runs/r08-abstract.rst`.
+- Every timing summary that the flow prints reads the constraints of its
+  stage, so the summaries from the clock tree on no longer show the
+  `scan_en` setup paths (-249.1 ps at `6_final`) that neither repair nor
+  sign-off times (`runs/r09-worst-paths.rst`).
+- The hand-off timing reports give the worst clock-gating checks, and the
+  run records hold the worst paths and an analysis of the worst hold path
+  at FF (`runs/r09-worst-paths.rst`).
+
+The sign-off runs of this release are listed in `runs/index.rst`.
+
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its layout of record
-is run `route_run18`, built from an empty layout folder at 8 threads with
-the RTL of commit `901ff43` and the flow of commit `98d9d4f`. The whole
-sign-off run `whole5`, `signoff run signoff/rca.toml --record` on that
-layout with the sources of commit `efe951b`, gave `SIGNOFF PASS` with 30
-checks passed (lock, goals, faults and rebuilt among them; frozen, antenna
-and levels not applicable, and record not compared because the run wrote
-it). The project's own checks passed on its final netlist. `make signoff`
-in a clean clone of commit `ec32dc4` with the locked limits beside it
-(run `clean2`, 27 min at 8 threads with `make handoff`) rebuilt the same
-layout, byte for byte in its final DEF, and gave `SIGNOFF PASS` with 31
-checks passed, record included, and the own checks passed. The release
-run `release1`, `signoff run signoff/rca.toml --release` on `route_run18`
-with the sources of commit `b0b85c7`, gave `SIGNOFF PASS` with 31 checks
-passed and nothing open, so `signoff/pending` is not needed. The runs are
-described in `runs/index.rst` and the closure in `runs/r07-closure.rst`.
+Release 1.0 is commit `d897d62`. Its layout of record is run
+`route_run18`, built from an empty layout folder at 8 threads with the RTL
+of commit `901ff43` and the flow of commit `98d9d4f`. The whole sign-off
+run `whole5`, `signoff run signoff/rca.toml --record` on that layout,
+gave `SIGNOFF PASS` with 30 checks passed. `make signoff` in a clean clone
+of commit `ec32dc4` (run `clean2`) rebuilt the same layout, byte for byte
+in its final DEF, and gave `SIGNOFF PASS` with 31 checks passed, and the
+release run `release1` gave `SIGNOFF PASS` with 31 checks passed and
+nothing open. The runs are described in `runs/index.rst` and the closure
+in `runs/r07-closure.rst`.
 
 The table gives each target against its measured figure and the run that
 gave it. SRAM paths, power and IR drop rest on typical-only SRAM views
@@ -65,47 +87,50 @@ SS. The specification, section 9.1, gives the figures by kind of sink.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.0.1:
 
-- Global routing's last report no longer holds the first route's markers,
-  and the status crossing's logic is kept out of the store's pin channels,
-  so no overflow is left at a store pin edge.
-- Every signal port has one buffer from placement on, held to the end;
-  the late input-buffer pass is gone.
-- `scan_en` has a scripted tree of 4 levels from a root beside its pin,
-  with 4 to 7 cells to any SE pin (10 levels of inverter pairs before).
-- The clock figures load one corner a session. The former 190 to 480 ps
-  mixed the fast corner's earliest arrival with the slow corner's latest.
-- The integration notes state the analysed M8 strap positions as the
-  chip's requirement.
-- The timing exceptions are listed by mode, reason and endpoint count in
-  `runs/r06-exceptions.rst`. Each matches only its crossings.
-- Seven planted faults of the design review are caught: six by the
-  testbench and a cut clock-gate test enable by the scan shift check.
-- `make handoff` builds the hand-off views (below).
+- The abstract leaves the north-east quarter to the channel estimator
+  (section Release 1.0.1). The chip's technology LEF must define the
+  `OVERLAP` layer, which the kit's leaves commented out, and the chip's
+  placer and router must honour it (integration notes, section 2).
+- The flow's stage summaries time what repair and sign-off time.
+- The worst hold path at FF is analysed (`runs/r09-worst-paths.rst`): the
+  store's write data into bank 3, set by the SRAM view's 50 ps hold time
+  and the 41.9 ps by which the bank's clock trails the launching register.
+
+Closed in release 1.0: the route markers, the port buffers, the scripted
+`scan_en` tree, the clock figures by corner, the M8 strap positions, the
+list of timing exceptions, seven planted faults and the hand-off views
+(`runs/r07-closure.rst`).
 
 Open:
 
 - Global routing leaves three single-track places with free tracks (an
   L-LTF bank's pin edge, the inner corner and lane 1), which detailed
-  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`, one before) after
+  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`) after
   three or more attempts that moved them but did not remove them
   (`runs/r07-closure.rst`, section 2.1).
 - Hold at FF is +5.9 ps, which is about the 4 to 6 ps by which hold was
-  seen to read worse inside a chip than in a block alone. The worst hold
-  path was not analysed further.
+  seen to read worse inside a chip than in a block alone. The ways to
+  raise it are listed in `runs/r09-worst-paths.rst` and were not tried,
+  since the layout does not change in this release.
 - Mutant 110 (the decision unit's clock-gate enable stuck at 1) has no
   proof: every equivalence job ended undecided. Mutant 92 lies in a
   window that the interface specification, section 3.3, leaves free
   (`runs/s02-mutants.rst`).
 - The SRAM views are typical only. The kit has no LVS deck and no
   antenna rules, and the GDS holds the SRAMs as empty cells.
-- The stage report of `6_final` that `make gds` prints still times
-  `scan_en` setup under the crossing bound (-249.1 ps), which the flow's
-  repair, sign-off and the hand-off reports do not.
-- The LEF states the north-east quarter as an obstruction on M1 to M7. A
-  chip that places the channel estimator there must treat it as a routing
-  keep-out only (integration notes, section 2).
+- The placement step's own reports (`reports/.../3_*.rpt`) list `scan_en`
+  setup paths at -250 ps, because placement times `scan_en` at the
+  functional clocks. The project's summaries say so in their heading.
+- The chip-level trial has no power grid, fills only a 4 um band of rows
+  along the quarter's edges, and judges DRC against the block alone: the
+  block has 235 markers of its own in the trial's window, of rules that
+  stock blocks break too, and the trial adds none. No flat timing of the
+  block inside a chip was run.
+- The writer of the abstract refuses an opening that another net's shape
+  enters. That guard was seen to fail once while the openings were sized,
+  and has no committed bad input.
 
 ## Hand-off views
 
@@ -120,12 +145,12 @@ and `handoff/README.rst` describe them.
 | File in `build/handoff/` | Content |
 |---|---|
 | `rca.gds` | Final GDS, merged with the kit's cells |
-| `rca.lef` | Abstract: L outline, pins, obstructions on M1 to M7, M7 supply straps |
+| `rca.lef` | Abstract: L on `OVERLAP`, pins, obstructions on M1 to M7 and the implants drawn from the layout with openings at the store pins, M7 supply straps |
 | `rca_ss.lib`, `rca_tt.lib`, `rca_ff.lib` | Timing models of the `func` mode, one corner a session |
 | `rca.v` | Scan-inserted netlist of the routed design |
 | `rca_max.spef`, `rca_min.spef` | Parasitics for the slow and fast corner (one rule set in the kit) |
 | `sdc/rca_func.sdc`, `sdc/rca_shift.sdc` | Constraints of each mode |
-| `timing/` | Setup, hold and port budgets at SS and FF in both modes |
+| `timing/` | Setup, hold, port budgets and clock-gating checks at SS and FF in both modes |
 
 ## Building and testing
 
@@ -151,8 +176,11 @@ Other targets:
 | `make route`, `make gds` | Clock tree, routing, fill and GDS |
 | `make handoff`, `make handoff-update` | The hand-off views, and the committed copies of LEF and Liberty |
 | `make handoff-case` | The read-back check of the views on a LEF with a narrowed bus |
+| `make handoff-quarter`, `make handoff-quarter-case` | The final GDS's shapes in the north-east quarter against the abstract, and the check on an abstract clipped to the L |
+| `make chip-trial` | The chip-level trial of the abstract: a stand-in estimator placed in the quarter, routed to the store write pins and checked for DRC on the merged GDS (about 21 min) |
+| `make chip-trial-release-1-0` | The same trial on the abstract of release 1.0, which must fail |
 | `make power-sources` | The supply feed points of the IR-drop check |
-| `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist |
+| `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 The layout depends on the thread count: `THREADS` defaults to 8, which
 made the layout of record.
