@@ -1,5 +1,5 @@
 # ==============================================================================
-#  pre_clock_tree.tcl  Clock wires, slew aim and SRAM clock pins
+#  pre_clock_tree.tcl  Clock wires, slew aim and SRAM clock gates
 # ==============================================================================
 
 # The placement regions hold the units only up to here. The tree's buffers
