@@ -167,11 +167,9 @@ ci-flow:
 # ------------------------------------------------------------------------------
 # Global routing must leave no more than ROUTE_OVERFLOW_LIMIT overflowing
 # places and come within ROUTE_WNS_LIMIT (ps) of the period at the slow
-# corner before detailed routing starts. Up to three single-track places are
-# left, at an SRAM's pin edge, the inner corner of the L or in a lane, each
-# with free tracks, which detailed routing clears (run record R07).
+# corner before detailed routing starts.
 ROUTE_WNS_LIMIT      ?= 45
-ROUTE_OVERFLOW_LIMIT ?= 3
+ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
                  flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
