@@ -30,6 +30,8 @@ module rca_handshake #(
   logic             acknowledge_sync;
   logic             src_live;
   logic [4:0]       settle_count;
+  logic             load;
+  logic             held_clk;
   logic [WIDTH-1:0] held;
 
   rca_sync u_ack_sync (
@@ -40,6 +42,7 @@ module rca_handshake #(
 
   assign src_busy  = request != acknowledge_sync;
   assign src_ready = src_reset_n & src_live & !src_busy;
+  assign load      = src_ready & src_send;
 
   // A source reset can take back a request that is still on its way. The
   // source then waits SETTLE cycles, longer than the destination needs to
@@ -55,18 +58,24 @@ module rca_handshake #(
       end else begin
         settle_count <= settle_count + 5'd1;
       end
-      if (src_ready & src_send) begin
+      if (load) begin
         request <= !request;
       end
     end
   end
 
   // The held word has no reset and loads only with a request toggle, so a
-  // reset on either side never changes a word that is being captured.
-  always_ff @(posedge src_clk) begin
-    if (src_ready & src_send) begin
-      held <= src_data;
-    end
+  // reset on either side never changes a word that is being captured. Its
+  // gate is therefore not held open in reset, unlike the others.
+  rca_clock_gate u_cg_held (
+    .clk       (src_clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= src_data;
   end
 
   // ---------------------------------------------------------------------------
