@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects ci-flow cts route gds power-sources signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -227,6 +227,22 @@ $(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
 # DEF and committed with scripts/power_sources.py.
 power-sources: $(FINAL)/rca_final.gds
 	python3 scripts/power_sources.py $(FINAL)/rca_final.def signoff/rca.sources.toml
+
+# Power by unit, kind of cell and clock gate, from the reports of a sign-off
+# run with the power check.
+POWER_RUN ?= build/so-power
+POWER_CASE := build/checks/cases/truncated_power
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
+check-cases: case-power-breakdown
+
+case-power-breakdown:
+	python3 tests/cases/bad_inputs/make_bad_input.py truncated-power --out $(POWER_CASE) --run $(POWER_RUN)
+	! python3 scripts/power_breakdown.py $(POWER_CASE) > $(POWER_CASE)/breakdown.log
+	cat $(POWER_CASE)/breakdown.log
+	grep -q "POWER BREAKDOWN FAIL" $(POWER_CASE)/breakdown.log
 
 # The hand-off views, the whole sign-off, which compares the committed views
 # with them, then the project's own checks on the final netlist. Every step

@@ -97,19 +97,44 @@ def slvt_over(arguments):
     print(f"{count} RVT cells renamed to SLVT")
 
 
+# The power report of a sign-off run cut in the middle of a line, with the
+# run's other files linked beside it
+def truncated_power(arguments):
+    source = os.path.abspath(arguments.run)
+    text = read(os.path.join(source, "power", "instances.tsv"))
+    lines = text.splitlines(keepends=True)
+    if len(lines) < 3:
+        fail("the power report has fewer than two instances")
+    middle = len(lines) // 2
+    cut = "".join(lines[:middle]) + lines[middle][: len(lines[middle]) // 2]
+    write(os.path.join(arguments.out, "power", "instances.tsv"), cut)
+    for entry in ("activity", "layout", "report.json"):
+        link = os.path.join(arguments.out, entry)
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.join(source, entry), link)
+    print(f"power report cut in line {middle + 1} of {len(lines)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Faulty copies of the design")
-    parser.add_argument("case", choices=["lost-reset-rtl", "lost-reset-netlist", "broken-link", "slvt-over"])
+    parser.add_argument("case", choices=["lost-reset-rtl", "lost-reset-netlist", "broken-link", "slvt-over",
+                                         "truncated-power"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
     parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--run")
     arguments = parser.parse_args()
     arguments.out = os.path.abspath(arguments.out)
-    if arguments.case != "lost-reset-rtl" and not (arguments.netlist and os.path.isfile(arguments.netlist)):
+    if arguments.case == "truncated-power":
+        if not (arguments.run and os.path.isdir(arguments.run)):
+            fail(f"no sign-off run at {arguments.run}")
+    elif arguments.case != "lost-reset-rtl" and not (arguments.netlist and os.path.isfile(arguments.netlist)):
         fail(f"no netlist at {arguments.netlist}")
     {"lost-reset-rtl": lost_reset_rtl, "lost-reset-netlist": lost_reset_netlist,
-     "broken-link": broken_link, "slvt-over": slvt_over}[arguments.case](arguments)
+     "broken-link": broken_link, "slvt-over": slvt_over,
+     "truncated-power": truncated_power}[arguments.case](arguments)
 
 
 if __name__ == "__main__":
