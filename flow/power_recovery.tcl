@@ -22,10 +22,10 @@ read_spef $spef
 # ------------------------------------------------------------------------------
 #  Bounds
 # ------------------------------------------------------------------------------
-# Sign-off extracted about 6 ps more setup slack than the flow's own
-# extraction in release 1.0, so 10 ps are kept in hand at SS. Hold and the
-# slew limits may not get worse than they are.
-set ::setup_floor [expr {min(10.0, [worst_slack -max])}]
+# The swaps never lower the worst setup slack, because sign-off read a few
+# ps less than the flow's extraction once many paths had been slowed to one
+# floor. Hold, slew and capacitance may not get worse either.
+set ::setup_floor [worst_slack -max]
 set ::hold_floor  [worst_slack -min]
 set ::slew_count  [sta::max_slew_violation_count]
 set ::cap_count   [sta::max_capacitance_violation_count]
@@ -79,7 +79,7 @@ proc candidates {pattern flavour} {
             if {![string is double -strict $pin_slack]} continue
             if {$slack eq "" || $pin_slack < $slack} { set slack $pin_slack }
         }
-        if {$clocked || $slack eq "" || $slack < $::setup_floor} continue
+        if {$clocked || $slack eq "" || $slack <= $::setup_floor} continue
         lappend found [list $cell $slack]
     }
     lmap entry [lsort -real -decreasing -index 1 $found] { lindex $entry 0 }
