@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -112,6 +112,14 @@ check-flow-defects: $(BUILD)/place/rca_placed.def
 	grep "FAIL: .* reaches into the north-east quarter" $(BUILD)/place/defects.log
 	grep "FAIL: 1 unconnected supply pins" $(BUILD)/place/defects.log
 
+# The SRAM clock handling must stop the flow on an SRAM clock pin that shares
+# its net with flops.
+check-sram-clock-case: $(BUILD)/place/rca_placed.def
+	$(ORFS) run RUN_SCRIPT=tests/cases/sram_clock_defects/defects.tcl RUN_LOG_NAME_STEM=3_sram_clock_defects \
+	    > $(BUILD)/place/sram_clock_defects.log 2>&1 || (tail -20 $(BUILD)/place/sram_clock_defects.log; exit 1)
+	grep "FLW-0940.* u_store.u_bank_0.u_macro: the clock net clk also reaches flops" $(BUILD)/place/sram_clock_defects.log
+	grep "FAIL: FLW-0940" $(BUILD)/place/sram_clock_defects.log
+
 equiv: $(BUILD)/place/rca_placed.def
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/inputs
@@ -158,6 +166,7 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow-defects
+	$(MAKE) --no-print-directory check-sram-clock-case
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
