@@ -254,6 +254,36 @@ reports, in um2.
      - 0
      - 19,562
      - R07
+   * - ``route_run19``
+     - ``eeb0d1a``
+     - GDS, with the route gate's allowance raised to 1
+     - +17.0
+     - 0.0
+     - +10.4
+     - 1
+     - 0
+     - 19,566
+     - R11
+   * - ``route_run20``
+     - ``e14e76f``
+     - GDS
+     - +10.1
+     - 0.0
+     - +15.2
+     - 0
+     - 0
+     - 19,425
+     - R11
+   * - ``route_run21``
+     - ``e14e76f``
+     - GDS
+     - +18.2
+     - 0.0
+     - +15.2
+     - 0
+     - 0
+     - 19,425
+     - R11
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
@@ -346,6 +376,36 @@ each one judged and its verdict.
      - whole, with ``--release``
      - ``SIGNOFF PASS``, 31 checks passed
      - R07
+   * - ``so-bench``
+     - none, sources of ``eeb0d1a``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all three passed
+     - R11
+   * - ``so-bench2``
+     - none, sources of ``e14e76f``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all three passed
+     - R11
+   * - ``so-run19``
+     - ``route_run19``
+     - slack, electrical, clocks, power
+     - ``SIGNOFF PARTIAL``, all four passed
+     - R11
+   * - ``so-norec``
+     - ``route_run20`` before threshold recovery
+     - power
+     - ``SIGNOFF PARTIAL``, passed
+     - R11
+   * - ``so-run20``
+     - ``route_run20``
+     - timing, power, ir, routing, crossings
+     - ``SIGNOFF PARTIAL``, all 12 passed
+     - R11
+   * - ``so-run21``
+     - ``route_run21``
+     - timing, power, ir, routing, crossings
+     - ``SIGNOFF PARTIAL``, all 12 passed
+     - R11
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
