@@ -396,6 +396,11 @@ each one judged and its verdict.
      - power
      - ``SIGNOFF PARTIAL``, passed
      - R11
+   * - ``so-norec-slack``
+     - ``route_run20`` before threshold recovery
+     - slack
+     - ``SIGNOFF PARTIAL``, passed
+     - R11
    * - ``so-run20``
      - ``route_run20``
      - timing, power, ir, routing, crossings

@@ -65,6 +65,10 @@ each with its own output folder.
      - ``route_run20`` without the recovery hook
      - power
      - passed
+   * - ``so-norec-slack``
+     - the same
+     - slack
+     - passed, setup +23.5 ps at SS
    * - ``so-run20``
      - ``route_run20``
      - timing, power, ir, routing, crossings
@@ -74,8 +78,8 @@ each with its own output folder.
      - timing, power, ir, routing, crossings
      - all 12 passed
 
-``so-norec`` ran on a copy of ``route_run20`` whose detailed routing was
-repeated with the recovery hook unset. Its routed design is that of
+``so-norec`` and ``so-norec-slack`` ran on a copy of ``route_run20`` whose
+detailed routing was repeated with the recovery hook unset. Its routed design is that of
 ``route_run20`` before the swaps, so the two differ by measure 3 alone.
 
 2. Measures
@@ -154,7 +158,12 @@ cell moved, changed size or was added.
      - +18.2, +18.2 ps
 
 Sign-off read +7.7 ps at SS on ``route_run20``, less than the flow's own
-extraction, so the floor was raised to the slack that routing left.
+extraction, so the floor was raised to the slack that routing left. On
+``route_run21`` sign-off still read +11.2 ps, against +23.5 ps on the same
+routed design without the swaps (``so-norec-slack``). Sign-off and the
+flow's extraction do not agree on which paths the swaps may slow, so the
+recovery costs 12.3 ps of setup slack at SS for 0.110 mW. Unsetting
+``POST_DETAIL_ROUTE_TCL`` in ``flow/config.mk`` takes it out.
 
 2.4 Savings
 -----------
