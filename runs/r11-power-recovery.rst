@@ -440,15 +440,20 @@ clock-figures``. The SRAM clock pins now hang behind their gates.
 All figures are in ps. The SRAMs now arrive within 3 ps of the
 registers' mean at SS, against 13 ps after it in release 1.0.
 
-5. Not checked
-==============
+5. Other checks
+===============
 
 The own checks passed on the final netlist of ``route_run21``: the
 four-state reset check on the RTL and the netlist, the scan shift through
 all 16 chains, and an SLVT share of 2.92 % of 77,125 cells. The floorplan
-check passed on its placed design, and ``make check-sram-clock-case``
+check passed on its placed design, and ``make equiv`` proved its placed
+netlist equal to the RTL with ``scan_en`` held low. The final netlist,
+after the threshold swaps, was not proved. ``make check-sram-clock-case``
 showed the SRAM clock handling stopping on a copy with bank 0 clocked from
 the clock port's net.
+
+6. Not checked
+==============
 
 Only the sign-off groups named in section 1 were run on the new layouts.
 Coverage, mutants, gate-level simulation, equivalence, the RTL match,
@@ -456,7 +461,7 @@ structure, placement, macros, grid, antennas, DRC, LVS, the rebuilt views,
 goals, faults and the record check were not run, nor was continuous
 integration. The guards of the recovery hook (a moved, resized or added
 cell) were not seen to fail on a bad input. The hand-off views were not
-rebuilt, so the committed LEF and Liberty still describe release 1.0. The design review, specification and integration
-notes do not yet describe the new gates, the 10 um strip or the recovery
-stage. SRAM paths, power and IR drop rest on typical-only SRAM views and
+rebuilt, so the committed LEF and Liberty still describe release 1.0.
+The design review, specification and integration notes do not yet
+describe the new gates, the 10 um strip or the recovery stage. SRAM paths, power and IR drop rest on typical-only SRAM views and
 are estimates, and the bank saving is a figure of those views.
