@@ -411,6 +411,11 @@ each one judged and its verdict.
      - timing, power, ir, routing, crossings
      - ``SIGNOFF PARTIAL``, all 12 passed
      - R11
+   * - ``so-gatesim21``
+     - ``route_run21``
+     - gatesim
+     - ``SIGNOFF PARTIAL``, passed
+     - R11
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

@@ -77,6 +77,10 @@ each with its own output folder.
      - ``route_run21``
      - timing, power, ir, routing, crossings
      - all 12 passed
+   * - ``so-gatesim21``
+     - ``route_run21``
+     - gatesim
+     - passed, 24 of 24 items
 
 ``so-norec`` and ``so-norec-slack`` ran on a copy of ``route_run20`` whose
 detailed routing was repeated with the recovery hook unset. Its routed design is that of
@@ -448,7 +452,8 @@ four-state reset check on the RTL and the netlist, the scan shift through
 all 16 chains, and an SLVT share of 2.92 % of 77,125 cells. The floorplan
 check passed on its placed design, and ``make equiv`` proved its placed
 netlist equal to the RTL with ``scan_en`` held low. The final netlist,
-after the threshold swaps, was not proved. ``make check-sram-clock-case``
+after the threshold swaps, was not proved, but the testbench passed on it
+and on the synthesized netlist in ``so-gatesim21``. ``make check-sram-clock-case``
 showed the SRAM clock handling stopping on a copy with bank 0 clocked from
 the clock port's net.
 
@@ -456,7 +461,7 @@ the clock port's net.
 ==============
 
 Only the sign-off groups named in section 1 were run on the new layouts.
-Coverage, mutants, gate-level simulation, equivalence, the RTL match,
+Coverage, mutants, equivalence, the RTL match,
 structure, placement, macros, grid, antennas, DRC, LVS, the rebuilt views,
 goals, faults and the record check were not run, nor was continuous
 integration. The guards of the recovery hook (a moved, resized or added
