@@ -461,12 +461,13 @@ the clock port's net.
 ==============
 
 Only the sign-off groups named in section 1 were run on the new layouts.
-Coverage, mutants, equivalence, the RTL match,
-structure, placement, macros, grid, antennas, DRC, LVS, the rebuilt views,
-goals, faults and the record check were not run, nor was continuous
-integration. The guards of the recovery hook (a moved, resized or added
-cell) were not seen to fail on a bad input. The hand-off views were not
-rebuilt, so the committed LEF and Liberty still describe release 1.0.
-The design review, specification and integration notes do not yet
-describe the new gates, the 10 um strip or the recovery stage. SRAM paths, power and IR drop rest on typical-only SRAM views and
-are estimates, and the bank saving is a figure of those views.
+Coverage, mutants, sign-off's equivalence and RTL match, structure,
+placement, macros, grid, antennas, DRC, LVS, the rebuilt views, goals,
+faults and the record check were not run, nor was continuous integration.
+The guards of the recovery hook (a moved, resized or added cell) were not
+seen to fail on a bad input. The hand-off views were not rebuilt, so the
+committed LEF and Liberty still describe release 1.0. The design review,
+specification and integration notes do not yet describe the new gates,
+the 10 um strip or the recovery stage. SRAM paths, power and IR drop rest
+on typical-only SRAM views and are estimates, and the bank saving is a
+figure of those views.
