@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects ci-flow cts route gds power-sources signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -114,6 +114,14 @@ check-flow-defects: $(BUILD)/place/rca_placed.def
 	grep "FAIL: .* reaches into the north-east quarter" $(BUILD)/place/defects.log
 	grep "FAIL: 1 unconnected supply pins" $(BUILD)/place/defects.log
 
+# The SRAM clock handling must stop the flow on an SRAM clock pin that shares
+# its net with flops.
+check-sram-clock-case: $(BUILD)/place/rca_placed.def
+	$(ORFS) run RUN_SCRIPT=tests/cases/sram_clock_defects/defects.tcl RUN_LOG_NAME_STEM=3_sram_clock_defects \
+	    > $(BUILD)/place/sram_clock_defects.log 2>&1 || (tail -20 $(BUILD)/place/sram_clock_defects.log; exit 1)
+	grep "FLW-0940.* u_store.u_bank_0.u_macro: the clock net clk also reaches flops" $(BUILD)/place/sram_clock_defects.log
+	grep "FAIL: FLW-0940" $(BUILD)/place/sram_clock_defects.log
+
 equiv: $(BUILD)/place/rca_placed.def
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/inputs
@@ -160,6 +168,7 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow-defects
+	$(MAKE) --no-print-directory check-sram-clock-case
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
@@ -169,13 +178,11 @@ ci-flow:
 # ------------------------------------------------------------------------------
 # Global routing must leave no more than ROUTE_OVERFLOW_LIMIT overflowing
 # places and come within ROUTE_WNS_LIMIT (ps) of the period at the slow
-# corner before detailed routing starts. Up to three single-track places are
-# left, at an SRAM's pin edge, the inner corner of the L or in a lane, each
-# with free tracks, which detailed routing clears (run record R07).
+# corner before detailed routing starts.
 ROUTE_WNS_LIMIT      ?= 45
-ROUTE_OVERFLOW_LIMIT ?= 3
+ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
-                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl
+                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl flow/power_recovery.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
 define stage_def
@@ -229,6 +236,22 @@ $(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
 # DEF and committed with scripts/power_sources.py.
 power-sources: $(FINAL)/rca_final.gds
 	python3 scripts/power_sources.py $(FINAL)/rca_final.def signoff/rca.sources.toml
+
+# Power by unit, kind of cell and clock gate, from the reports of a sign-off
+# run with the power check.
+POWER_RUN ?= build/so-power
+POWER_CASE := build/checks/cases/truncated_power
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
+check-cases: case-power-breakdown
+
+case-power-breakdown:
+	python3 tests/cases/bad_inputs/make_bad_input.py truncated-power --out $(POWER_CASE) --run $(POWER_RUN)
+	! python3 scripts/power_breakdown.py $(POWER_CASE) > $(POWER_CASE)/breakdown.log
+	cat $(POWER_CASE)/breakdown.log
+	grep -q "POWER BREAKDOWN FAIL" $(POWER_CASE)/breakdown.log
 
 # The hand-off views, the whole sign-off, which compares the committed views
 # with them, then the project's own checks on the final netlist. Every step
