@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  clock_edges.py  SRAM clock edges against accesses on the workload
+# ==============================================================================
+import argparse
+import os
+import re
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+BENCH_LIST = "tb/files.f"
+ICG_MODEL = "tests/xcheck/icg_model.sv"
+EDGE_COUNTERS = "tests/edges/rca_clock_edges.sv"
+
+STORE_BANKS = [f"u_store.u_bank_{index}" for index in range(4)]
+LTF_MACROS = [f"u_estimator.u_ltf_ram_{index}" for index in range(3)]
+LTF_GATE = "u_estimator.u_cg_ltf"
+
+LINE = re.compile(r"^CLOCK EDGES (sram|gate) rca_tb\.dut\.(\S+)\.(u_clock_edges|u_gate_opens) "
+                  r"edges (\d+) (accesses|opens) (\d+)$")
+
+
+def fail(message):
+    print(f"CLOCK EDGES FAIL: {message}")
+    sys.exit(1)
+
+
+def project_path(path):
+    return path if os.path.isabs(path) else os.path.join(ROOT, path)
+
+
+def read_list(path):
+    entries = []
+    with open(project_path(path)) as handle:
+        for line in handle:
+            line = re.sub(r"(//|#).*", "", line).strip()
+            if line:
+                entries.append(line)
+    return entries
+
+
+# ------------------------------------------------------------------------------
+#  File list
+# ------------------------------------------------------------------------------
+# The bench files are taken from the bench's own list, whose RTL list is
+# replaced by the one given.
+def prepare(arguments):
+    files = [project_path(name) for name in read_list(arguments.rtl_list)]
+    for entry in read_list(BENCH_LIST):
+        if not entry.startswith("-f "):
+            files.append(project_path(entry))
+    files += [project_path(ICG_MODEL), project_path(EDGE_COUNTERS)]
+    for name in files:
+        if not os.path.isfile(name):
+            fail(f"missing input {name}")
+    os.makedirs(project_path(arguments.out), exist_ok=True)
+    with open(os.path.join(project_path(arguments.out), "files.f"), "w") as handle:
+        handle.write("\n".join(files) + "\n")
+
+
+# ------------------------------------------------------------------------------
+#  Verdict
+# ------------------------------------------------------------------------------
+def read_counts(log):
+    srams = {}
+    gates = {}
+    for line in log.splitlines():
+        if not line.startswith("CLOCK EDGES"):
+            continue
+        match = LINE.match(line)
+        if not match:
+            fail(f"unparsed line '{line}'")
+        kind, path, _, edges, _, count = match.groups()
+        table = srams if kind == "sram" else gates
+        if path in table:
+            fail(f"{path} reported twice")
+        table[path] = (int(edges), int(count))
+    return srams, gates
+
+
+def judge(arguments):
+    if not os.path.isfile(arguments.log) or not os.path.isfile(arguments.rc):
+        fail(f"the simulation left no log in {os.path.dirname(arguments.log)}")
+    with open(arguments.rc) as handle:
+        status = handle.read().strip()
+    with open(arguments.log) as handle:
+        log = handle.read()
+    bench = [line for line in log.splitlines() if line.startswith("BENCH ")]
+    if status != "0" or bench != ["BENCH PASS"]:
+        fail(f"the workload run ended with exit status {status} and {bench or 'no BENCH line'} ({arguments.log})")
+
+    srams, gates = read_counts(log)
+    expected = STORE_BANKS + LTF_MACROS
+    if sorted(srams) != sorted(expected):
+        fail(f"SRAM counters {sorted(srams)}, expected {expected}")
+    if LTF_GATE not in gates:
+        fail(f"no counter on {LTF_GATE}")
+
+    print(f"{'Macro':<26} {'Edges':>8} {'Accesses':>9} {'Idle edges':>11} {'Gate opens':>11}")
+    errors = []
+    for path in expected:
+        edges, accesses = srams[path]
+        opens = gates[LTF_GATE][1] if path in LTF_MACROS else None
+        print(f"{path:<26} {edges:>8} {accesses:>9} {edges - accesses:>11} {'' if opens is None else opens:>11}")
+        if accesses == 0:
+            errors.append(f"{path} has no access")
+        if path in STORE_BANKS and edges != accesses:
+            errors.append(f"store bank {path} has {edges - accesses} edges without an access")
+        if path in LTF_MACROS and edges != opens:
+            errors.append(f"{path} has {edges} edges, {LTF_GATE} is open in {opens} cycles")
+    for path, (edges, opens) in sorted(gates.items()):
+        if path.startswith("u_store."):
+            print(f"gate {path}: open in {opens} of {edges} cycles")
+
+    for message in errors:
+        print(f"ERROR: {message}")
+    if errors:
+        fail(f"{len(errors)} errors")
+    print("CLOCK EDGES PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SRAM clock edges against accesses on the workload")
+    commands = parser.add_subparsers(dest="command", required=True)
+    setup = commands.add_parser("prepare")
+    setup.add_argument("--out", required=True)
+    setup.add_argument("--rtl-list", default="rtl/files.f")
+    verdict = commands.add_parser("judge")
+    verdict.add_argument("--log", required=True)
+    verdict.add_argument("--rc", required=True)
+    arguments = parser.parse_args()
+    prepare(arguments) if arguments.command == "prepare" else judge(arguments)
+
+
+if __name__ == "__main__":
+    main()
