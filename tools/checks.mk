@@ -13,6 +13,7 @@ CHECK_NETLIST ?= build/flow/place/rca_placed.v
 CHAIN_REPORT   ?= build/flow/orfs/reports/asap7/rca/base/scan_chains.txt
 SIM_CHECK      := python3 scripts/sim_check.py
 BAD_INPUT      := python3 tests/cases/bad_inputs/make_bad_input.py
+CLOCK_EDGES    := python3 scripts/clock_edges.py
 
 # Four-state runs of the simulator. Netlists run without specify blocks, so
 # the cells have no delay.
@@ -24,7 +25,7 @@ define simulate
 $(SIMULATE) -f $(1)/files.f --top $(2) $(3) > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.rc
 endef
 
-.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share clock-figures check-cases \
+.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share clock-figures clock-edges check-cases \
         case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share
 
 checks: xcheck-rtl xcheck-netlist scan-shift vt-share
@@ -55,6 +56,16 @@ scan-shift:
 # ------------------------------------------------------------------------------
 vt-share:
 	python3 scripts/vt_share.py $(CHECK_NETLIST)
+
+# ------------------------------------------------------------------------------
+#  SRAM clock edges
+# ------------------------------------------------------------------------------
+# The workload run of the bench, with a counter bound into every SRAM wrapper
+# and clock gate.
+clock-edges:
+	$(CLOCK_EDGES) prepare --out $(CHECKS)/clock_edges
+	$(call simulate,$(CHECKS)/clock_edges,rca_tb,+test=workload)
+	$(CLOCK_EDGES) judge --log $(CHECKS)/clock_edges/sim.log --rc $(CHECKS)/clock_edges/sim.rc
 
 # ------------------------------------------------------------------------------
 #  Clock tree figures
