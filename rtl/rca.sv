@@ -137,6 +137,7 @@ module rca #(
   rca_store u_store (
     .clk            (clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .store_wr_valid (store_wr_valid),
     .store_wr_addr  (store_wr_addr),

@@ -6,6 +6,7 @@
 module rca_store (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         core_ready,
   input  logic         store_wr_valid,
   input  logic [9:0]   store_wr_addr,
@@ -150,11 +151,48 @@ module rca_store (
   assign read_data = bank_data[read_bank];
 
   // ---------------------------------------------------------------------------
+  // Bank clock gates
+  // ---------------------------------------------------------------------------
+
+  // The gate takes the chip enable of the same cycle. An enable taken one
+  // cycle early from the tone-group counter is still low at passes_start and
+  // would drop bank 0's first read of the packet.
+  logic [3:0] bank_clk;
+
+  rca_clock_gate u_cg_bank_0 (
+    .clk       (clk),
+    .enable    (bank_enable[0] | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk[0])
+  );
+
+  rca_clock_gate u_cg_bank_1 (
+    .clk       (clk),
+    .enable    (bank_enable[1] | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk[1])
+  );
+
+  rca_clock_gate u_cg_bank_2 (
+    .clk       (clk),
+    .enable    (bank_enable[2] | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk[2])
+  );
+
+  rca_clock_gate u_cg_bank_3 (
+    .clk       (clk),
+    .enable    (bank_enable[3] | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk[3])
+  );
+
+  // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
 
   rca_sram_256x128 u_bank_0 (
-    .clk         (clk),
+    .clk         (bank_clk[0]),
     .enable      (bank_enable[0]),
     .write       (bank_write[0]),
     .address     (bank_addr[0]),
@@ -163,7 +201,7 @@ module rca_store (
   );
 
   rca_sram_256x128 u_bank_1 (
-    .clk         (clk),
+    .clk         (bank_clk[1]),
     .enable      (bank_enable[1]),
     .write       (bank_write[1]),
     .address     (bank_addr[1]),
@@ -172,7 +210,7 @@ module rca_store (
   );
 
   rca_sram_256x128 u_bank_2 (
-    .clk         (clk),
+    .clk         (bank_clk[2]),
     .enable      (bank_enable[2]),
     .write       (bank_write[2]),
     .address     (bank_addr[2]),
@@ -181,7 +219,7 @@ module rca_store (
   );
 
   rca_sram_256x128 u_bank_3 (
-    .clk         (clk),
+    .clk         (bank_clk[3]),
     .enable      (bank_enable[3]),
     .write       (bank_write[3]),
     .address     (bank_addr[3]),
