@@ -16,8 +16,9 @@ STORE_BANKS = [f"u_store.u_bank_{index}" for index in range(4)]
 LTF_MACROS = [f"u_estimator.u_ltf_ram_{index}" for index in range(3)]
 LTF_GATE = "u_estimator.u_cg_ltf"
 
-LINE = re.compile(r"^CLOCK EDGES (sram|gate) rca_tb\.dut\.(\S+)\.(u_clock_edges|u_gate_opens) "
-                  r"edges (\d+) (accesses|opens) (\d+)$")
+SRAM_LINE = re.compile(r"^CLOCK EDGES sram rca_tb\.dut\.(\S+)\.u_clock_edges "
+                       r"edges (\d+) accesses (\d+) enabled (\d+)$")
+GATE_LINE = re.compile(r"^CLOCK EDGES gate rca_tb\.dut\.(\S+)\.u_gate_opens edges (\d+) opens (\d+)$")
 
 
 def fail(message):
@@ -67,14 +68,13 @@ def read_counts(log):
     for line in log.splitlines():
         if not line.startswith("CLOCK EDGES"):
             continue
-        match = LINE.match(line)
+        match = SRAM_LINE.match(line) or GATE_LINE.match(line)
         if not match:
             fail(f"unparsed line '{line}'")
-        kind, path, _, edges, _, count = match.groups()
-        table = srams if kind == "sram" else gates
-        if path in table:
-            fail(f"{path} reported twice")
-        table[path] = (int(edges), int(count))
+        table = srams if match.re is SRAM_LINE else gates
+        if match.group(1) in table:
+            fail(f"{match.group(1)} reported twice")
+        table[match.group(1)] = tuple(int(count) for count in match.groups()[1:])
     return srams, gates
 
 
@@ -86,8 +86,6 @@ def judge(arguments):
     with open(arguments.log) as handle:
         log = handle.read()
     bench = [line for line in log.splitlines() if line.startswith("BENCH ")]
-    if status != "0" or bench != ["BENCH PASS"]:
-        fail(f"the workload run ended with exit status {status} and {bench or 'no BENCH line'} ({arguments.log})")
 
     srams, gates = read_counts(log)
     expected = STORE_BANKS + LTF_MACROS
@@ -96,14 +94,21 @@ def judge(arguments):
     if LTF_GATE not in gates:
         fail(f"no counter on {LTF_GATE}")
 
-    print(f"{'Macro':<26} {'Edges':>8} {'Accesses':>9} {'Idle edges':>11} {'Gate opens':>11}")
     errors = []
+    if status != "0" or bench != ["BENCH PASS"]:
+        errors.append(f"the workload run ended with exit status {status} and {', '.join(bench) or 'no BENCH line'}")
+
+    print(f"{'Macro':<26} {'Enabled':>8} {'Edges':>8} {'Accesses':>9} {'Idle edges':>11} {'Missed':>7} "
+          f"{'Gate opens':>11}")
     for path in expected:
-        edges, accesses = srams[path]
+        edges, accesses, enabled = srams[path]
         opens = gates[LTF_GATE][1] if path in LTF_MACROS else None
-        print(f"{path:<26} {edges:>8} {accesses:>9} {edges - accesses:>11} {'' if opens is None else opens:>11}")
+        print(f"{path:<26} {enabled:>8} {edges:>8} {accesses:>9} {edges - accesses:>11} {enabled - accesses:>7} "
+              f"{'' if opens is None else opens:>11}")
         if accesses == 0:
             errors.append(f"{path} has no access")
+        if enabled != accesses:
+            errors.append(f"{path} has its chip enable high in {enabled - accesses} cycles without an edge")
         if path in STORE_BANKS and edges != accesses:
             errors.append(f"store bank {path} has {edges - accesses} edges without an access")
         if path in LTF_MACROS and edges != opens:

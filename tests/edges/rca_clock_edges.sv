@@ -4,7 +4,8 @@
 // =============================================================================
 
 // Edges are counted only while the core is out of reset, because every clock
-// gate is held open in reset by design.
+// gate is held open in reset by design. The chip enable is also sampled on
+// the core clock, so that an access whose edge was gated away is seen.
 module rca_clock_edges (
   input logic clk,
   input logic enable
@@ -12,10 +13,12 @@ module rca_clock_edges (
 
   longint edges;
   longint accesses;
+  longint enabled;
 
   initial begin
     edges    = 0;
     accesses = 0;
+    enabled  = 0;
   end
 
   always @(posedge clk) begin
@@ -27,8 +30,14 @@ module rca_clock_edges (
     end
   end
 
+  always @(posedge rca_tb.dut.clk) begin
+    if (rca_tb.dut.core_reset_n === 1'b1 && enable === 1'b1) begin
+      enabled++;
+    end
+  end
+
   final begin
-    $display("CLOCK EDGES sram %m edges %0d accesses %0d", edges, accesses);
+    $display("CLOCK EDGES sram %m edges %0d accesses %0d enabled %0d", edges, accesses, enabled);
   end
 
 endmodule
