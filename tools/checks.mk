@@ -26,9 +26,9 @@ $(SIMULATE) -f $(1)/files.f --top $(2) $(3) > $(1)/sim.log 2>&1; echo $$? > $(1)
 endef
 
 .PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share clock-figures clock-edges check-cases \
-        case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share
+        case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share case-clock-edges
 
-checks: xcheck-rtl xcheck-netlist scan-shift vt-share
+checks: xcheck-rtl xcheck-netlist scan-shift vt-share clock-edges
 
 # ------------------------------------------------------------------------------
 #  Four-state reset check
@@ -83,7 +83,7 @@ clock-figures:
 #  Bad inputs
 # ------------------------------------------------------------------------------
 # Each check runs on a faulty copy made here and must reject it.
-check-cases: case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share
+check-cases: case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share case-clock-edges
 
 case-xcheck-rtl:
 	$(BAD_INPUT) lost-reset-rtl --out $(CHECKS)/cases/lost_reset_rtl
@@ -113,6 +113,23 @@ case-vt-share:
 	! python3 scripts/vt_share.py $(CHECKS)/cases/slvt_over/rca_slvt.v > $(CHECKS)/cases/slvt_over/vt_share.log
 	cat $(CHECKS)/cases/slvt_over/vt_share.log
 	grep -q "VT SHARE FAIL" $(CHECKS)/cases/slvt_over/vt_share.log
+
+# The bad input puts the four store banks back on the free-running clock, as
+# in release 1.0.
+EDGES_CASE := $(CHECKS)/cases/clock_edges
+
+case-clock-edges:
+	rm -rf $(EDGES_CASE)
+	mkdir -p $(EDGES_CASE)
+	cp -r rtl $(EDGES_CASE)/rtl
+	patch -s -d $(EDGES_CASE) -p1 < tests/cases/clock_edges/ungated_banks.patch
+	sed 's|^rtl/|$(EDGES_CASE)/rtl/|' rtl/files.f > $(EDGES_CASE)/rtl.f
+	$(CLOCK_EDGES) prepare --out $(EDGES_CASE) --rtl-list $(EDGES_CASE)/rtl.f
+	$(call simulate,$(EDGES_CASE),rca_tb,+test=workload)
+	! $(CLOCK_EDGES) judge --log $(EDGES_CASE)/sim.log --rc $(EDGES_CASE)/sim.rc > $(EDGES_CASE)/judge.log
+	cat $(EDGES_CASE)/judge.log
+	grep -q "^ERROR: store bank u_store.u_bank_0 has [0-9]* edges without an access" $(EDGES_CASE)/judge.log
+	grep -q "^CLOCK EDGES FAIL" $(EDGES_CASE)/judge.log
 
 include tools/mutants.mk
 
