@@ -114,6 +114,11 @@ name = "per_term_saturation"
 patch = "tests/faults/per_term_saturation.patch"
 fails = "bench:run/test=extremes"
 
+[[fault]]
+name = "bank_gate_early"
+patch = "tests/faults/bank_gate_early.patch"
+fails = "bench:run/test=workload"
+
 # The scan shift check runs on the final netlist, in which one clock gate's
 # SE pin is tied low.
 [[fault]]
