@@ -109,8 +109,9 @@ def judge(arguments):
             errors.append(f"{path} has no access")
         if enabled != accesses:
             errors.append(f"{path} has its chip enable high in {enabled - accesses} cycles without an edge")
-        if path in STORE_BANKS and edges != accesses:
-            errors.append(f"store bank {path} has {edges - accesses} edges without an access")
+        if edges != accesses:
+            kind = "store bank" if path in STORE_BANKS else "L-LTF macro"
+            errors.append(f"{kind} {path} has {edges - accesses} edges without an access")
         if path in LTF_MACROS and edges != opens:
             errors.append(f"{path} has {edges} edges, {LTF_GATE} is open in {opens} cycles")
     for path, (edges, opens) in sorted(gates.items()):
@@ -120,7 +121,7 @@ def judge(arguments):
     for message in errors:
         print(f"ERROR: {message}")
     if errors:
-        fail(f"{len(errors)} errors")
+        fail(f"{len(errors)} error{'' if len(errors) == 1 else 's'}")
     print("CLOCK EDGES PASS")
 
 
