@@ -13,7 +13,7 @@ MUTANT_TEST   ?= config
 MUTANT_UNIT   ?= rca_decision
 MUTANT_WALL   ?= 1800
 
-.PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-proof mutant-proof-case
+.PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -62,6 +62,36 @@ mutant-bench-cases:
 	$(call mutant_case,bad_config_slow,config,started at the arrival bound)
 	$(call mutant_case,bad_port_reset,config,decision port not zero)
 	$(call mutant_case,bad_port_reset,core_reset,neither held nor zero during a core reset)
+
+# ------------------------------------------------------------------------------
+#  Clock edges on a mutant
+# ------------------------------------------------------------------------------
+# $(1) patch name
+define mutant_edges
+$(call mutant_copy,$(1))
+$(CLOCK_EDGES) prepare --out $(MUTANTS)/$(1)/edges --rtl-list $(MUTANTS)/$(1)/rtl.f
+$(call simulate,$(MUTANTS)/$(1)/edges,rca_tb,+test=workload)
+endef
+
+mutant-edges:
+	$(call mutant_edges,$(MUTANT))
+	$(CLOCK_EDGES) judge --log $(MUTANTS)/$(MUTANT)/edges/sim.log --rc $(MUTANTS)/$(MUTANT)/edges/sim.rc
+
+# A mutant that holds an SRAM's clock gate open passes the bench, so the
+# workload must pass and the clock-edge test must fail with the given message.
+# $(1) patch name, $(2) message
+define mutant_edges_case
+$(call mutant_edges,$(1))
+! $(CLOCK_EDGES) judge --log $(MUTANTS)/$(1)/edges/sim.log --rc $(MUTANTS)/$(1)/edges/sim.rc \
+    > $(MUTANTS)/$(1)/edges/judge.log
+cat $(MUTANTS)/$(1)/edges/judge.log
+! grep -q '^ERROR: the workload run' $(MUTANTS)/$(1)/edges/judge.log
+grep -q '^ERROR: $(2)' $(MUTANTS)/$(1)/edges/judge.log
+endef
+
+mutant-edges-cases:
+	$(call mutant_edges_case,m109,L-LTF macro u_estimator.u_ltf_ram_0 has [0-9]* edges without an access)
+	$(call mutant_edges_case,bank_gate_open,store bank u_store.u_bank_0 has [0-9]* edges without an access)
 
 # ------------------------------------------------------------------------------
 #  Equivalence of a mutant
