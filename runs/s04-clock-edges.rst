@@ -188,8 +188,15 @@ The ``so-faults`` run ended in ``ERROR``, 7 of 8 items, because the fault
 ``gate_test_enable_cut`` needs the final netlist, which was not built for
 these runs, so ``make scan-shift`` failed on the clean copy (``FAIL: no
 netlist at build/flow/orfs/results/asap7/rca/base/6_final.v``). That fault
-was not judged here. The clock-edge test ran in the simulator only, on the
-RTL, with one seed, and was not run in Verilator or on a netlist. ``make
+was not judged here. Run ``so-bench``, ``--only lock,design,bench -j 4``
+on the same commit, passed all three checks with 16 of 16 bench runs and a
+latency of 3,124 cycles.
+
+The clock-edge test ran on the RTL with one seed, and not on a netlist.
+Its make targets use the simulator. One Verilator build by hand of the same
+file list, on the RTL with the bank gates, gave the same counts for every
+macro and ``CLOCK EDGES PASS``, with 136,103 cycles after reset against
+136,102. It was not run in Verilator on the bad input or the mutants. ``make
 checks`` and ``make check-cases`` now include the test and its bad input,
 but were not run as a whole, because their other checks need a layout.
 ``make xcheck-rtl`` passed on the RTL with the bank gates. No power figure
