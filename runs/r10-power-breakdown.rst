@@ -1,6 +1,6 @@
-=====================================
-R10: power breakdown of release 1.0
-=====================================
+==============================================
+R10: power breakdown and second power measure
+==============================================
 
 1. Source
 =========
@@ -15,7 +15,7 @@ give the run's total, internal, switching, leakage and macro figures.
 ``make case-power-breakdown`` shows it failing on a power report cut in
 the middle of a line::
 
-    POWER BREAKDOWN FAIL: build/checks/cases/truncated_power/power/instances.tsv:91482: unparsed line: FILLER_82_1957	FILLERxp5_A
+    POWER BREAKDOWN FAIL: build/checks/cases/truncated_power/power/instances.tsv:91482: unparsed line: FILLER_82_1957    FILLERxp5_A
 
 2. Breakdown
 ============
@@ -404,84 +404,113 @@ off with a gate, so it bounds the tree's part from above.
        skew items rest on the tree
 
 The held words give the largest and surest saving, with the least risk
-to timing and function, and they are the measure taken. The store's write
-port registers are the next candidate once measure 1 has landed.
+to timing and function, and they are the measure taken. Section 5.3 gives
+the reason why only the status word is gated in the end. The store's
+write port registers are the next candidate once measure 1 has landed.
 
 5.2 Change
 ----------
 
-Each handshake's held word is clocked through its own clock gate
+The status crossing's held word is clocked through its own clock gate
 (``u_cg_held``), whose enable is the load (``src_ready & src_send``) and
 whose test enable is ``scan_en``. The word has no reset and must load only
 with a request toggle, so this gate is not held open in reset, unlike the
-others. The hold multiplexer goes away with the enable, and synthesis
-gave 64,817 cells against 66,792.
+others. The hold multiplexer goes away with the enable. The handshake's
+parameter ``GATE_HELD`` selects the gate, and the configuration crossing
+keeps its word on the free-running ``hclk`` as in release 1.0, for the
+reason given in section 5.3.
 
 5.3 Result
 ----------
 
-Run ``route_m2a`` took the RTL of commit ``27568c3`` from an empty layout
-folder to GDS with ``make gds THREADS=8`` and the flow of release 1.0.
-Global routing left 9 overflowing places against the 3 that the route
-gate allows, so detailed routing was not started::
+Two layouts were built from an empty layout folder to GDS with ``make gds
+THREADS=8`` and the flow of release 1.0. Run ``route_m2a`` took the RTL of
+commit ``27568c3``, which gated both held words. Global routing left 9
+overflowing places against the 3 that the route gate allows, so detailed
+routing was not started::
 
     route_gate: 9 overflowing places (limit 3), worst setup slack 17.7 ps (limit -45 ps)
 
 Seven places lie in one column of routing cells under the L-LTF column
 west of the register file (x = 17 to 34 um, y = 1.7 to 8.5 um), each one
 track over its capacity. The register file's region is sized from the
-area of its cells and the configuration crossing's, which lost its hold
-multiplexers, and it came out 2 um narrower (x = 31 to 57 um against 31 to
-59 um). That this moved the wires is likely but was not shown. For the
-measurement only, the layout was finished with ``make gds THREADS=8
-ROUTE_OVERFLOW_LIMIT=9``, and detailed routing ended with no violation.
-The gate is unchanged, and a layout of record must meet it.
+area of its cells and the configuration crossing's, which had lost its
+hold multiplexers, and it came out 2 um narrower (x = 31 to 57 um against
+31 to 59 um). For the measurement only, the layout was finished with
+``make gds THREADS=8 ROUTE_OVERFLOW_LIMIT=9``, and detailed routing ended
+with no violation.
 
-Run ``so-power``, ``signoff run signoff/rca.toml --only power -j 4`` on
-``route_m2a``, passed with 60.98 mW. The table compares it with
-``release1``, from the script on both runs.
+Run ``route_m2b`` took the RTL of commit ``59ae915``, which leaves the
+configuration word ungated. Its register file region is that of release
+1.0 again, and the gate passed::
+
+    route_gate: 2 overflowing places (limit 3), worst setup slack 12.1 ps (limit -45 ps)
+
+The power runs are ``signoff run signoff/rca.toml --only power -j 4`` on
+each layout (``so-power`` on ``route_m2a``, ``so-power-m2b`` on
+``route_m2b``). The table compares them with ``release1``, from the
+script on each run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before (``release1``)
-     - After (``so-power``)
+     - Both words (``route_m2a``)
+     - Status word (``route_m2b``)
    * - Sign-off total (mW)
      - 62.51
      - 60.98
+     - 61.15
    * - Status crossing, ``u_stat_xfer`` (mW)
      - 0.880
      - 0.184
+     - 0.186
    * - Configuration crossing, ``u_cfg_xfer`` (mW)
      - 0.252
      - 0.011
+     - 0.252
    * - Clock buffers (mW, cells)
      - 4.362, 864
      - 3.857, 936
+     - 3.833, 908
    * - Flip-flops (mW)
      - 8.118
      - 7.173
+     - 7.431
    * - Hold and repair buffers (mW)
      - 0.645
      - 0.532
+     - 0.538
    * - Other logic (mW)
      - 1.749
      - 1.776
+     - 1.708
    * - Clock edges at ``u_stat_xfer.held`` (% of ``clk``)
      - 100
+     - 10.7
      - 10.7
    * - Synthesized cells
      - 66,792
      - 64,817
+     - 64,674
+   * - Overflowing places after global routing
+     - 3
+     - 9
+     - 2
 
-The measure saves 1.53 mW: 0.94 mW in the two crossings, 0.51 mW in the
-clock tree, whose leaves below the new gates now pass 10.7% of the edges,
-and 0.09 mW of differences between the two placements elsewhere.
+The status word alone saves 1.36 mW: 0.69 mW in the status crossing,
+0.53 mW in the clock tree, whose leaves below the new gate pass 10.7% of
+the edges, and 0.14 mW of differences between the placements elsewhere,
+mostly repair buffers. Gating the configuration word as well saves a
+further 0.24 mW in its flip-flops, but the two layouts differ by only
+0.17 mW in total, which is within what the placement moves. The measure
+of record is ``route_m2b``'s, which meets the route gate.
 
-Run ``so-timing``, ``signoff run signoff/rca.toml --only slack -j 4`` on
-``route_m2a``, passed all 36 items. The table compares it with the whole
-sign-off run ``whole5`` on ``route_run18``.
+Runs ``so-timing`` on ``route_m2a`` and ``so-timing-m2b`` on
+``route_m2b``, ``signoff run signoff/rca.toml --only slack -j 4`` (the
+second with ``crossings``), passed every item. The table compares them
+with the whole sign-off run ``whole5`` on ``route_run18``.
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +518,23 @@ sign-off run ``whole5`` on ``route_run18``.
    * - Slack
      - ``whole5``
      - ``so-timing``
+     - ``so-timing-m2b``
    * - Setup, ``func``, SS (ps)
      - +20.9
      - +32.9
+     - +26.9
    * - Hold, SS and FF (ps)
      - +27.9, +5.9
      - +29.0, +12.6
+     - +37.4, +14.8
    * - Setup, ``shift``, SS (ns)
      - +4.86
      - +4.93
-   * - Enable of ``u_stat_xfer.u_cg_held``, setup and hold at SS (ps)
+     - +4.80
+   * - Enable of the status word's gate, setup and hold at SS (ps)
      - no gate
      - +194, +423
+     - +173, +412
 
 6. Release 1.1
 ==============
@@ -517,32 +551,40 @@ The table gives the sign-off total against the goal of 53.1 mW.
      - ``release1``
      - 62.51
    * - Measure 2 alone
-     - ``so-power`` on ``route_m2a``
-     - 60.98
+     - ``so-power-m2b`` on ``route_m2b``
+     - 61.15
    * - Measures 1 and 2
      - not run here
      - not measured here
 
 With about 9.2 mW for measure 1, the saving expected from the banks'
 23% of busy cycles on these views, the two measures would give about
-51.8 mW. That figure is an estimate until both are measured on
-one layout.
+52.0 mW. That figure is an estimate until both are measured on one
+layout.
 
 7. Other checks and what was not run
 ====================================
 
-The change passed the locked testbench in run ``so-bench``, ``signoff run
-signoff/rca.toml --only lock,design,bench -j 4`` (all twelve runs, decision
-latency 3,124 cycles as before). On ``route_m2a`` run ``so-crossings``
-(``--only crossings``) passed 7 of 7 items, and run ``so-checks``
-(``--only equiv,structure,clocks,electrical``) passed all four checks.
-The port skew at SS was 20.6 ps on ``clk`` (at most 44.65 ps) and 6.4 ps
-on ``hclk``. The project's own scan shift and four-state reset checks
-passed on the final netlist of ``route_m2a`` (``make scan-shift
-xcheck-rtl xcheck-netlist``), with all 16 chains shifting their patterns.
+The locked testbench passed on both changes, in runs ``so-bench`` (commit
+``27568c3``) and ``so-bench-m2b`` (commit ``59ae915``), ``signoff run
+signoff/rca.toml --only lock,design,bench -j 4``, with all twelve runs and
+a decision latency of 3,124 cycles as before. The mutant check passed on
+both (``so-mutants`` and ``so-mutants-m2b``, ``--only mutants -j 4``),
+with 30 of 30 mutants caught and 18 of 20 of the control logic, the same
+two survivors as in release 1.0 (92 and 110).
 
-The route gate failed on ``route_m2a`` (section 5.3), and the layout was
-finished past it for the measurement only. Coverage, mutants, the
-gate-level simulation, DRC, LVS, IR drop and the whole sign-off were not
-run on the change. A mutant that holds the new gates' enable high would
-load a held word in every cycle, which the testbench may not see.
+On ``route_m2a`` run ``so-crossings`` (``--only crossings``) passed 7 of 7
+items, and run ``so-checks`` (``--only equiv,structure,clocks,electrical``)
+passed all four checks, with a port skew at SS of 20.6 ps on ``clk`` (at
+most 44.65 ps) and 6.4 ps on ``hclk``. The project's own scan shift and
+four-state reset checks passed on its final netlist (``make scan-shift
+xcheck-rtl xcheck-netlist``), with all 16 chains shifting their patterns.
+On ``route_m2b`` the same runs passed: crossings with the slack check in
+``so-timing-m2b``, equiv, structure, clocks and electrical in
+``so-checks-m2b`` (port skew at SS 26.5 ps on ``clk`` and 5.0 ps on
+``hclk``), and ``make scan-shift xcheck-netlist`` on its final netlist.
+
+The route gate failed on ``route_m2a`` (section 5.3), and that layout was
+finished past it for the measurement only. Coverage, the gate-level
+simulation, DRC, LVS, IR drop and the whole sign-off were not run on
+either change.
