@@ -404,21 +404,18 @@ off with a gate, so it bounds the tree's part from above.
        skew items rest on the tree
 
 The held words give the largest and surest saving, with the least risk
-to timing and function, and they are the measure taken. Section 5.3 gives
-the reason why only the status word is gated in the end. The store's
+to timing and function, and they are the measure taken. Both words are
+gated in the release (section 5.3). The store's
 write port registers are the next candidate once measure 1 has landed.
 
 5.2 Change
 ----------
 
-The status crossing's held word is clocked through its own clock gate
+Each crossing's held word is clocked through its own clock gate
 (``u_cg_held``), whose enable is the load (``src_ready & src_send``) and
 whose test enable is ``scan_en``. The word has no reset and must load only
 with a request toggle, so this gate is not held open in reset, unlike the
-others. The hold multiplexer goes away with the enable. The handshake's
-parameter ``GATE_HELD`` selects the gate, and the configuration crossing
-keeps its word on the free-running ``hclk`` as in release 1.0, for the
-reason given in section 5.3.
+others. The hold multiplexer goes away with the enable.
 
 5.3 Result
 ----------
@@ -440,7 +437,7 @@ hold multiplexers, and it came out 2 um narrower (x = 31 to 57 um against
 ``make gds THREADS=8 ROUTE_OVERFLOW_LIMIT=9``, and detailed routing ended
 with no violation.
 
-Run ``route_m2b`` took the RTL of commit ``59ae915``, which leaves the
+Run ``route_m2b`` took a variant of that RTL which leaves the
 configuration word ungated. Its register file region is that of release
 1.0 again, and the gate passed::
 
@@ -504,8 +501,13 @@ The status word alone saves 1.36 mW: 0.69 mW in the status crossing,
 the edges, and 0.14 mW of differences between the placements elsewhere,
 mostly repair buffers. Gating the configuration word as well saves a
 further 0.24 mW in its flip-flops, but the two layouts differ by only
-0.17 mW in total, which is within what the placement moves. The measure
-of record is ``route_m2b``'s, which meets the route gate.
+0.17 mW in total, which is within what the placement moves.
+
+Both layouts used the flow of release 1.0. The release keeps both words
+gated (commit ``27568c3``), and its own flow clears the overflow with a
+10 um strip under the store and 20% of M2 to M4 kept back (runs
+``route_run20`` and ``route_run21``, run record R11). The variant that left the
+configuration word ungated for ``route_m2b`` was not kept.
 
 Runs ``so-timing`` on ``route_m2a`` and ``so-timing-m2b`` on
 ``route_m2b``, ``signoff run signoff/rca.toml --only slack -j 4`` (the
@@ -566,7 +568,7 @@ layout.
 ====================================
 
 The locked testbench passed on both changes, in runs ``so-bench`` (commit
-``27568c3``) and ``so-bench-m2b`` (commit ``59ae915``), ``signoff run
+``27568c3``) and ``so-bench-m2b`` (the variant of ``route_m2b``), ``signoff run
 signoff/rca.toml --only lock,design,bench -j 4``, with all twelve runs and
 a decision latency of 3,124 cycles as before. The mutant check passed on
 both (``so-mutants`` and ``so-mutants-m2b``, ``--only mutants -j 4``),
