@@ -82,6 +82,14 @@ mode = "func"
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
+#  Goals
+# ------------------------------------------------------------------------------
+# Release 1.1 draws at most 85% of release 1.0's 62.5 mW on the workload.
+[[goal]]
+figure = "power_mw"
+max = 53.1
+
+# ------------------------------------------------------------------------------
 #  Faults
 # ------------------------------------------------------------------------------
 [[fault]]
