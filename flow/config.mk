@@ -30,6 +30,7 @@ export FLOW_SDC_FILE   = constraints/rca_flow.sdc
 #  Floorplan
 # ------------------------------------------------------------------------------
 export L_UTILIZATION     = 53
+export FROZEN_DIE_HEIGHT = 154.44
 export CORE_MARGIN       = 1.08
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL     = flow/pins.tcl

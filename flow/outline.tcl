@@ -1,5 +1,5 @@
 # ==============================================================================
-#  outline.tcl  L outline sized from the synthesized netlist
+#  outline.tcl  L outline, frozen or sized from the netlist
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -53,6 +53,12 @@ while {$high - $low > 0.001} {
 }
 set step   [expr {2 * 0.27}]
 set height [expr {ceil($high / $step) * $step}]
+
+# The outline was frozen at the RTL freeze of release 1.0. A later netlist
+# keeps it, whatever its area, so only the utilization moves.
+if {[info exists ::env(FROZEN_DIE_HEIGHT)]} {
+    set height $::env(FROZEN_DIE_HEIGHT)
+}
 set width  [expr {2 * $height}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
@@ -68,6 +74,7 @@ puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %12.1f %%" "utilization of the L" $::env(L_UTILIZATION)]
 puts $report [format "%-28s %12.1f um2" "L needed" $l_area]
 puts $report [format "%-28s %12.1f um2" "L of the snapped core" [core_l_area $height $margin]]
+puts $report [format "%-28s %12.1f %%" "utilization of that L" [expr {100.0 * $placed_area / [core_l_area $height $margin]}]]
 puts $report [format "%-28s %12.3f x %.3f um" "die" $width $height]
 close $report
 puts "Outline: die $width x $height um, L [format %.0f [core_l_area $height $margin]] um2 for [format %.0f $placed_area] um2"
