@@ -394,6 +394,12 @@ each one judged and its verdict.
      - whole, with ``--release``
      - ``SIGNOFF PASS``, 31 checks passed
      - R07
+   * - ``clean3``
+     - rebuilt by ``make signoff`` from a clean clone of ``49c1604``, equal
+       to ``route_run18``
+     - whole, with ``--release``, and the own checks
+     - ``SIGNOFF PASS``, 31 checks passed, nothing open, own checks passed
+     - R08, R09
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

@@ -44,7 +44,16 @@ have the SHA-256 sum `8fc7f975fdfadf281075abbcd2472adec770e82beb9bd435dc36a3df41
   run records hold the worst paths and an analysis of the worst hold path
   at FF (`runs/r09-worst-paths.rst`).
 
-The sign-off runs of this release are listed in `runs/index.rst`.
+Release 1.0.1 signed off from a clean clone of commit `49c1604` with the
+locked limits beside it (run `clean3`): `make gds handoff` rebuilt the
+layout with the same final DEF (the checksum above) and hand-off views
+equal to the committed ones, and `make signoff SIGNOFF_FLAGS="--release -j
+4"` gave `SIGNOFF PASS` with 31 checks passed under the release bars,
+nothing open (lock, rebuilt, goals, faults and record among them; frozen,
+antenna and levels not applicable), and the own checks passed. The flow
+and hand-off took 6 min 2 s and the sign-off with the own checks 48 min
+51 s at 8 threads. The chip-level trial (`trial5`) and the quarter check
+ran on the same layout at commit `5eff5da`.
 
 ## Release 1.0
 
@@ -65,8 +74,8 @@ and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | `whole5` |
-| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | `whole5` |
+| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | `whole5`, `clean3` |
+| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | `whole5`, `clean3` |
 | Fabric clock | 2.5 ns | met in the same slack figures | `whole5` |
 | Scan shift mode | 100 MHz | setup slack +4.86 ns, hold +5.9 ps at FF | `whole5` |
 | Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | `whole5`, run `workload` |
