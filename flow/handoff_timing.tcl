@@ -104,8 +104,16 @@ puts $report ""
 puts $report [format "%-16s %5s %10s %10s" "Clock gates" "Count" "Setup" "Hold"]
 puts $report [format "%-16s %5d %10s %10s" "enable" [llength $enables] [slack_text $setup] [slack_text $hold]]
 close $report
+set gating [open ${out}_gating.txt w]
+puts $gating [format "%-48s %10s %10s" "Clock gate enable" "Setup" "Hold"]
+foreach pin [lsort -dictionary [lmap pin $enables { get_full_name $pin }]] {
+    puts $gating [format "%-48s %10s %10s" $pin \
+        [slack_text [get_property [get_pins $pin] slack_max]] [slack_text [get_property [get_pins $pin] slack_min]]]
+}
+puts $gating ""
+close $gating
 report_checks -to $enables -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
-    > ${out}_gating.txt
+    >> ${out}_gating.txt
 report_checks -to $enables -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
     >> ${out}_gating.txt
 
