@@ -245,8 +245,8 @@ POWER_CASE := build/checks/cases/truncated_power
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)
 
-check-cases: case-power-breakdown
-
+# The bad input is cut from the power report of such a run, so this case
+# runs after sign-off and not with the other bad inputs of make check-cases.
 case-power-breakdown:
 	python3 tests/cases/bad_inputs/make_bad_input.py truncated-power --out $(POWER_CASE) --run $(POWER_RUN)
 	! python3 scripts/power_breakdown.py $(POWER_CASE) > $(POWER_CASE)/breakdown.log
