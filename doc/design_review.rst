@@ -291,6 +291,30 @@ check or run that covers it.
      - Severity
      - Fix
      - Covered by
+   * - R16
+     - A bank's clock gate enabled one cycle early from the tone-group
+       counter is still shut in the cycle of ``passes_start``, when the
+       front end is not yet running, so bank 0 misses the first read of
+       every packet and tone group 0 is wrong
+     - Serious
+     - The gate's enable is the bank's chip enable of the same cycle, held
+       open in reset
+     - The locked testbench, bit-exact on every run (``so-bench2``,
+       ``so-gatesim21``); the fault ``bank_gate_early`` (caught by
+       ``workload``); ``make clock-edges``, which counts each bank's clock
+       edges against its accesses (equal on ``route_run21``'s RTL)
+   * - R17
+     - The plan counted a saving on the L-LTF macros, which already sit
+       behind ``u_cg_ltf``. The store alone (23% of bank-cycles busy)
+       saves about 9.2 mW, which gives about 53.3 mW against 53.1 mW
+     - Moderate
+     - The L-LTF macros are left out of the measure, and a second measure
+       (a clock gate on each crossing's held word) is taken from the
+       breakdown
+     - The sign-off power check against the goal of 53.1 mW: 53.24 mW
+       with the bank gates alone (``so-run19``), 51.58 mW with all
+       measures (``so-run21``); the breakdown before and after each
+       measure in run records R10 and R11
    * - R18
      - The arm's top-row supply rail lies on the cut (y = 77.211 to
        77.229 um), the M7 strap ends pass it, and the block's router may

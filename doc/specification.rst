@@ -449,6 +449,19 @@ A read returns every write that was accepted at the port at least two
 cycles earlier. Writes during the passes change the data of tone groups
 that are read later, and such a decision is a forced wake.
 
+Each bank's clock passes its own clock gate (``u_cg_bank_0`` to
+``u_cg_bank_3``, ``rca_clock_gate`` with its test enable on ``scan_en``).
+The gate's enable is the bank's chip enable of the same cycle, or the
+core reset, so a bank sees a clock edge exactly in the cycles in which it
+is read or written, and every edge in reset. The enable is the one that
+the macro samples at the same edge, a combination of the W1 write and the
+issued read, and the gate's latch takes it while the clock is low. An
+enable taken one cycle early from the tone-group counter would still be
+shut in the cycle of ``passes_start`` and drop bank 0's first read of
+every packet. The write still always wins, and the stall still acts in
+the same cycle in the front end and every lane. The gates change no
+result: the macro ignores an edge with its chip enable low.
+
 6. Packet sequence and latency
 ==============================
 
@@ -577,7 +590,10 @@ synchronizes the request in two stages, captures the held data when the
 toggle arrives, and toggles its acknowledge back. The held data registers
 of both handshakes have no reset and load only with their request
 toggle, so a reset on one side never tears the word that the other side
-captures. Each handshake resets each half with its own domain and
+captures. Each held data register is clocked through its own clock gate
+(``u_cg_held``), opened by the load alone. Unlike the other gates it is
+not held open in reset, so that a reset never changes a word that is
+being captured. Each handshake resets each half with its own domain and
 recovers by at most one extra transfer. The source loads its held data
 only while its synchronized acknowledge equals its request. The
 synchronizer stages have no reset, so after a reset of the source alone
@@ -691,30 +707,34 @@ BUFx12f, with wires on M5 and above. The clock gates (``rca_clock_gate``,
 ICGx1 family, test enable tied to ``scan_en``) are sinks of the top tree,
 and each drives its own subtree. They gate the estimator, the L-LTF
 buffer, the front end, each lane, the decision unit and each register
-group. The SRAM clock pins leave the tree builder's macro tree. Each gets
-a copy of the leaf buffer of the nearest register that shared its net,
-beside the pin, on that buffer's input, so that it sees the registers'
-latency. Port budgets count from the mean arrival at the port registers.
+group. Every SRAM clock pin stands behind a clock gate whose net reaches
+no register: the L-LTF column behind ``u_cg_ltf`` and each store bank
+behind its own gate. The flow places each bank gate 1 um off its bank's
+edge at the height of the clock pin, on the pin's side, and stops if an
+SRAM clock net reaches a register or has no gate. Port budgets count from the mean arrival at the port registers.
 
 The table gives the insertion delay from the clock pin to each kind of
-sink in run ``route_run18``, with extracted parasitics and the 5%
+sink in run ``route_run22``, with extracted parasitics and the 5%
 derates, one corner a session (``make clock-figures``). The earliest
 figure takes the early derate and the others the late one.
 
 =====  ===========  =====  ==========================  ==========================
 Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
 =====  ===========  =====  ==========================  ==========================
-clk    registers    12305  363.4, 436.5, 457.1         193.9, 230.6, 240.5
-clk    clock gates  11     172.6, 258.6, 311.9         90.6, 138.1, 170.0
-clk    SRAMs        7      378.8, 449.6, 458.5         201.9, 241.2, 246.1
-hclk   registers    1643   274.1, 325.9, 330.9         141.5, 172.2, 178.5
-hclk   clock gates  18     89.9, 213.7, 249.4          46.2, 115.3, 132.6
+clk    registers    12305  357.0, 434.7, 448.6         191.6, 230.9, 240.7
+clk    clock gates  16     193.5, 279.1, 352.4         103.5, 151.1, 193.3
+clk    SRAMs        7      373.1, 442.5, 449.6         200.0, 235.4, 239.2
+hclk   registers    1643   263.3, 318.8, 325.7         137.3, 165.0, 170.6
+hclk   clock gates  19     91.6, 212.2, 257.1          47.0, 109.6, 132.7
 =====  ===========  =====  ==========================  ==========================
 
-All figures are in ps. A clock gate sits one subtree ahead of its
-registers, so its enable path has that much less of the cycle (283 ps of
-setup skew at SS for ``u_estimator.u_cg_records``), and these paths are
-timed as clock-gating checks. The sign-off run's own clock figures are in
+All figures are in ps. The SRAMs arrive 7.8 ps after the registers' mean
+at SS, against 13.1 ps in release 1.0 (run ``route_run18``: SRAMs 378.8,
+449.6, 458.5 at SS and 201.9, 241.2, 246.1 at FF). A clock gate sits one
+subtree ahead of its registers, so its enable path has that much less of
+the cycle (264 ps of setup skew at SS for ``u_estimator.u_cg_records``),
+and these paths are timed as clock-gating checks. The hand-off timing
+reports give the worst of them. The sign-off run's own clock figures are in
 the integration notes, section 4.1.
 
 9.2 Scan
@@ -746,6 +766,43 @@ keep them at most 50 um apart with one within 25 um of each edge of the
 L, which gives four lines a rail 35.48 um apart, and the integration notes
 require exactly that arrangement, since no wider one was analysed. SLVT
 cells are at most 28% of the cells, and LVT and RVT are free.
+
+9.4 Power
+---------
+
+The block's power is judged on the sustained workload at TT by the
+sign-off power check, which adds the SRAM estimate of section 9.3
+(33.0 mW for the seven macros) to the power of the cells and of the SRAM
+views. The SRAM views charge the clock pin's internal power on every clock
+edge whatever the chip enable: 3.01 mW for a 256x128 macro at 1.12 GHz,
+or 2.69 pJ an edge. A bank is enabled in 23.5% of the workload's cycles
+(32,000 of 136,102 in ``make clock-edges``: a pass reads 256 consecutive
+tone groups of each bank, and the refresh writes add the rest), so its
+gate saves 3.01 x (1 - 0.235) = 2.30 mW, or 9.2 mW for the four banks.
+The L-LTF macros were already behind ``u_cg_ltf`` and gain nothing. The
+status word loads in 10.7% of ``clk`` cycles and the configuration word a
+few thousand times a second, so their 1,093 held flip-flops and the
+clock-tree leaves below their gates are clocked that much less.
+
+The table gives the measured figures in mW from the power check of the
+run named.
+
+=====================================  =============  =============  =============
+Group                                  ``release1``   ``so-run19``   ``so-run21``
+=====================================  =============  =============  =============
+Store banks, four SRAM views           12.57          3.36           3.36
+L-LTF macros, three SRAM views         2.05           2.05           2.06
+Crossings (held words and handshakes)  1.13           1.14           0.20
+Clock buffers                          4.36           4.23           3.77
+Other cells                            9.39           9.46           9.20
+SRAM estimate of section 9.3           33.00          33.00          33.00
+Total                                  62.51          53.24          51.58
+=====================================  =============  =============  =============
+
+Run ``so-run19`` has the bank gates alone, ``so-run21`` the bank gates,
+the held-word gates and the threshold recovery of the flow. The savings
+on the SRAMs are figures of these views, and the estimate does not
+follow the activity.
 
 10. Verification
 ================
