@@ -19,8 +19,9 @@ a register, so each interface meets the chip through one port register
 stage. The function at the ports is specified in the Warwickite-RCA
 interface specification.
 
-The block signed off in run ``whole5`` on the layout of run
-``route_run18``, and the figures below name the run that produced them.
+Release 1.1 of the block signed off in run ``whole6`` on the layout of
+run ``route_run22``, and the figures below name the run that produced
+them. Release 1.0.1 had the layout of run ``route_run18``.
 
 2. Views
 ========
@@ -75,7 +76,7 @@ south edge on every layer and beside its west edge on M4, because the
 block's routing blockages leave that band to its router and its shapes
 reach into it. The rest of the quarter is free on every layer. The table
 gives what the block has at the quarter's edges, from the final DEF of
-run ``route_run18``.
+run ``route_run22``, where it is the same as in ``route_run18``.
 
 ========================  ==================================================
 Shape                     Position
@@ -118,7 +119,8 @@ them and find no legal access in an opening.
 ``make handoff`` counts every shape of the final GDS that reaches into
 the quarter, by layer, and fails when one lies outside the obstructions of
 its layer and the pins' openings (``make handoff-quarter``). On
-``route_run18`` 10,824 shapes reach in, and each is covered.
+``route_run18`` 10,824 shapes reach in, and on ``route_run22`` 10,832,
+and each is covered.
 
 The chip-level trial of ``make chip-trial`` places ``rca`` at the origin
 with a stand-in for the channel estimator, a tie cell and a buffer for
@@ -150,7 +152,7 @@ decision port, AHB-Lite, clocks, resets and scan are on the south edge,
 with ``clk`` below the inner corner.
 
 The table below gives each signal pin by interface, at the centre of the
-pin shape, from the final DEF of run ``route_run18``. A bus takes one row
+pin shape, from the final DEF of run ``route_run22``. A bus takes one row
 for each group of pins on one edge, with the positions of the first and
 last bit named. A pin on M4 is 0.084 um deep and 0.024 um wide, and one on
 M5 the same turned by 90 degrees, so each pin centre lies 0.042 um inside
@@ -228,26 +230,26 @@ them, so the chip needs no phase relation and no balance between
 clock ratios of the two modes (893 ps against 2.5 ns, and 10 ns against
 10 ns). Other ratios were not analysed.
 
-The sign-off run ``whole5`` reports the clock figures in the table below,
+The sign-off run ``whole6`` reports the clock figures in the table below,
 with extracted parasitics and 5% on-chip variation. The insertion delay
 is the mean arrival at the port registers, counted from the clock pin,
 and it places the reference edge of section 3.2.
 
-.. rubric:: Clock figures of run whole5 (sign-off report)
+.. rubric:: Clock figures of run whole6 (sign-off report)
 
 ===============================================  ======  ======  ======
 Figure                                           SS      TT      FF
 ===============================================  ======  ======  ======
-``clk`` insertion delay (ps)                     407.2   285.5   217.0
-``hclk`` insertion delay (ps)                    303.4   212.9   162.0
+``clk`` insertion delay (ps)                     405.8   285.3   217.7
+``hclk`` insertion delay (ps)                    294.3   204.1   153.4
 ===============================================  ======  ======  ======
 
-The same run reports 33.0 ps of clock skew, 22.0 ps as the largest
-difference between a port register and the mean arrival, and 26.3 ps of
+The same run reports 29.4 ps of clock skew, 15.6 ps as the largest
+difference between a port register and the mean arrival, and 29.1 ps of
 clock slew at TT.
 
 The insertion delay from the clock pin to each kind of sink is given in
-the table below for run ``route_run18``, with extracted parasitics and
+the table below for run ``route_run22``, with extracted parasitics and
 the 5% derates, one corner a session (``make clock-figures``). The
 earliest figure takes the early derate and the mean and latest the late
 one. The chip balances its tree against the mean of the registers.
@@ -255,15 +257,18 @@ one. The chip balances its tree against the mean of the registers.
 =====  ===========  =====  ==========================  ==========================
 Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
 =====  ===========  =====  ==========================  ==========================
-clk    registers    12305  363.4, 436.5, 457.1         193.9, 230.6, 240.5
-clk    clock gates  11     172.6, 258.6, 311.9         90.6, 138.1, 170.0
-clk    SRAMs        7      378.8, 449.6, 458.5         201.9, 241.2, 246.1
-hclk   registers    1643   274.1, 325.9, 330.9         141.5, 172.2, 178.5
-hclk   clock gates  18     89.9, 213.7, 249.4          46.2, 115.3, 132.6
+clk    registers    12305  357.0, 434.7, 448.6         191.6, 230.9, 240.7
+clk    clock gates  16     193.5, 279.1, 352.4         103.5, 151.1, 193.3
+clk    SRAMs        7      373.1, 442.5, 449.6         200.0, 235.4, 239.2
+hclk   registers    1643   263.3, 318.8, 325.7         137.3, 165.0, 170.6
+hclk   clock gates  19     91.6, 212.2, 257.1          47.0, 109.6, 132.7
 =====  ===========  =====  ==========================  ==========================
 
 All figures are in ps. The clock gates sit one subtree ahead of their
-registers by design.
+registers by design. Each SRAM clock pin is driven by a clock gate of its
+own unit (``u_cg_ltf`` for the L-LTF column, ``u_cg_bank_0`` to
+``u_cg_bank_3`` for the store banks), which opens only in the cycles in
+which the macro is enabled.
 
 4.2 Resets
 ----------
@@ -302,7 +307,7 @@ ones are taken (Warwickite-RCA interface specification, section 2).
 The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
 domain. Their pins are the block's M7 straps, which run north to south
 and are given in the table below from the final DEF of run
-``route_run18``. The 15 eastern straps of each rail end at the notch's
+``route_run22``. The 15 eastern straps of each rail end at the notch's
 south edge.
 
 .. include:: generated/supply_pins.rst
@@ -334,29 +339,34 @@ final DEF.
 5.3 Power and IR drop
 ---------------------
 
-The sign-off run ``whole5`` took the power of the sustained workload run
+The sign-off run ``whole6`` took the power of the sustained workload run
 of the testbench in ``func`` mode at TT, with extracted parasitics. The
-table below gives its split. The SRAM figures are estimates, because the
-SRAM views are typical only. The analysis adds the specification's
-estimate of 6 mW for each 256x128 macro and 3 mW for each 256x64 macro to
-the power that the SRAM views themselves give for the workload.
+table below gives its split beside that of release 1.0 (run ``whole5``).
+The SRAM figures are estimates, because the SRAM views are typical only.
+The analysis adds the specification's estimate of 6 mW for each 256x128
+macro and 3 mW for each 256x64 macro to the power that the SRAM views
+themselves give for the workload.
 
-=================================================  ==========
-Group                                              Power (mW)
-=================================================  ==========
-SRAM macros, the specification's estimate          33.0
-SRAM macros, their typical views on the workload   14.6
-Sequential cells                                   8.1
-Clock network                                      4.4
-Combinational cells                                2.4
-Total                                              62.5
-=================================================  ==========
+=================================================  ===========  ===========
+Group                                              Release 1.0  Release 1.1
+=================================================  ===========  ===========
+SRAM macros, the specification's estimate (mW)     33.0         33.0
+SRAM macros, their typical views on the workload   14.6         5.4
+Sequential cells                                   8.1          7.2
+Clock network                                      4.4          3.8
+Combinational cells                                2.4          2.2
+Total                                              62.5         51.6
+=================================================  ===========  ===========
 
-Leakage is 1.0 mW of the total.
+Leakage is 1.0 mW of the total in both. The SRAM views charge the clock
+pin's internal power on every clock edge whatever the chip enable, so the
+9.2 mW that the store banks' clock gates save is a figure of these views,
+and a chip whose SRAMs draw less at an idle edge will see less. The
+specification's estimate of 33.0 mW is added whatever the activity.
 The activity came from a simulation without cell delays, so glitch power
 is not included.
 
-The static IR drop of the same run took each feed point of section 5.2 as
+The static IR drop of run ``whole6`` took each feed point of section 5.2 as
 an ideal supply at 0.70 V. The table below gives the worst drop of each
 rail, which is the block's share of the chip's IR-drop budget. The chip's
 grid from its bumps to the feed points, the M8 straps and the via stacks
@@ -365,8 +375,8 @@ included, adds its drop to these figures.
 =====  ===============  =========  ================  =====================================
 Rail   Worst drop (mV)  Share (%)  Mean drop (mV)    Worst place (x, y in um)
 =====  ===============  =========  ================  =====================================
-VDD    12.5             1.78       2.00              ``sram_clock_buffer_2`` (121.50, 151.47)
-VSS    9.9              1.42       1.95              ``sram_clock_buffer_2`` (121.50, 151.74)
+VDD    12.1             1.73       1.76              ``clkbuf_leaf_42_clk`` (148.18, 149.85)
+VSS    10.9             1.55       1.72              ``clkbuf_leaf_42_clk`` (148.18, 149.58)
 =====  ===============  =========  ================  =====================================
 
 6. Test
@@ -374,7 +384,7 @@ VSS    9.9              1.42       1.95              ``sram_clock_buffer_2`` (12
 
 Full scan uses 16 chains, each in one clock domain, with chain i between
 ``scan_in[i]`` and ``scan_out[i]``. The table below gives their lengths in
-the final layout of run ``route_run18``.
+the final layout of run ``route_run22``.
 
 ==========  =====  ===============  ===========
 Chains      Clock  Flops a chain    Flops in all
@@ -386,7 +396,7 @@ Chains      Clock  Flops a chain    Flops in all
 ==========  =====  ===============  ===========
 
 The chains hold 12,305 flops on ``clk`` and 1,643 on ``hclk``, which
-together are the 13,948 registers that run ``whole5`` counts.
+together are the 13,948 registers that run ``whole6`` counts.
 
 Shift runs at 100 MHz, with both clocks at 10 ns. ``scan_en`` is high
 during shift and also drives the test enable of the clock gates, so the
@@ -402,7 +412,7 @@ capture, which run on functional clock pulses. The ``func`` mode holds
 functional use the chip must hold ``scan_en`` low, and the ``scan_in``
 pins can be tied low.
 
-The scan shift simulation of the final netlist of run ``route_run18``
+The scan shift simulation of the final netlist of run ``route_run22``
 shifted patterns through all 16 chains. No ATPG patterns were generated.
 
 7. Known limits and open items
@@ -415,15 +425,15 @@ the IR drop that follows from it are estimates.
 The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
 the cells' pins and extracted no device. The kit has no antenna rules
 either, so the antenna check had nothing to judge. The SRAMs have no
-layout in the kit, so the GDS of run ``route_run18`` holds the seven
+layout in the kit, so the GDS of run ``route_run22`` holds the seven
 SRAMs as empty cells (``fakeram_256x64`` and ``fakeram_256x128``), and
-DRC and LVS took them as their LEF pins. The DRC deck of run ``whole5``
-ran on 100 of the die's 496 windows, and left out 46,564 markers in 14
+DRC and LVS took them as their LEF pins. The DRC deck of run ``whole6``
+ran on 100 of the die's 496 windows, and left out 42,722 markers in 13
 rules that stock blocks break too.
 
 The kit has one set of extraction rules, so the slow and fast SPEF carry
-the same wire values (134.7 pF of wire capacitance at both corners in run
-``whole5``).
+the same wire values (126.0 pF of wire capacitance at both corners in run
+``whole6``).
 
 The following items are open.
 
@@ -431,7 +441,7 @@ The following items are open.
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a
   stand-in estimator (section 2.3), but no flat timing of the block inside
-  the chip was run. The worst hold slack of the
-  block alone is +5.9 ps at FF (run ``whole5``), which leaves less than
+  the chip was run. The worst hold slack of the block alone is +16.2 ps
+  at FF (run ``whole6``, +5.9 ps in release 1.0), which leaves more than
   the 4 to 6 ps by which hold inside a chip was seen to read worse than
   in the block alone.

@@ -788,19 +788,20 @@ The table gives the measured figures in mW from the power check of the
 run named.
 
 =====================================  =============  =============  =============
-Group                                  ``release1``   ``so-run19``   ``so-run21``
+Group                                  ``release1``   ``so-run19``   ``whole6``
 =====================================  =============  =============  =============
 Store banks, four SRAM views           12.57          3.36           3.36
-L-LTF macros, three SRAM views         2.05           2.05           2.06
+L-LTF macros, three SRAM views         2.05           2.05           2.05
 Crossings (held words and handshakes)  1.13           1.14           0.20
-Clock buffers                          4.36           4.23           3.77
-Other cells                            9.39           9.46           9.20
+Clock buffers                          4.36           4.23           3.74
+Other cells                            9.39           9.46           9.22
 SRAM estimate of section 9.3           33.00          33.00          33.00
-Total                                  62.51          53.24          51.58
+Total                                  62.51          53.24          51.57
 =====================================  =============  =============  =============
 
-Run ``so-run19`` has the bank gates alone, ``so-run21`` the bank gates,
-the held-word gates and the threshold recovery of the flow. The savings
+Run ``so-run19`` has the bank gates alone (layout ``route_run19``), and
+the sign-off run ``whole6`` the bank gates, the held-word gates and the
+threshold recovery of the flow (layout of record ``route_run22``). The savings
 on the SRAMs are figures of these views, and the estimate does not
 follow the activity.
 

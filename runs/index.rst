@@ -294,6 +294,16 @@ reports, in um2.
      - 0
      - 19,425
      - R11
+   * - ``route_run22``
+     - ``e14e76f``, frozen outline of ``c11878a``
+     - GDS
+     - +10.9
+     - 0.0
+     - +15.5
+     - 0
+     - 0
+     - 19,521
+     - R11
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -326,6 +336,10 @@ write pins. They are listed below with the abstract that each one read.
      - release 1.0.1, ``make chip-trial``
      - passed: no routing violation, no open, no DRC marker more than the
        block alone
+     - R08
+   * - ``trial6``
+     - release 1.0.1 and 1.1, on the GDS of ``route_run22``
+     - passed as ``trial5``, 220 markers of the block alone in the window
      - R08
    * - ``trial_r10``
      - release 1.0, ``make chip-trial-release-1-0``
@@ -469,6 +483,16 @@ each one judged and its verdict.
      - ``route_run21``
      - gatesim
      - ``SIGNOFF PARTIAL``, passed
+     - R11
+   * - ``so-run22-slack``
+     - ``route_run22``
+     - slack
+     - ``SIGNOFF PARTIAL``, passed, setup +6.8 ps and hold +16.2 ps
+     - R11
+   * - ``whole6``
+     - ``route_run22``
+     - whole, with ``--record``
+     - ``SIGNOFF PASS``, 30 checks passed, 51.57 mW
      - R11
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The

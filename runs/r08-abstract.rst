@@ -186,6 +186,25 @@ all.
 
    PASS: the trial adds no DRC marker, and the 235 markers in the window are the block's own
 
+3.4 Release 1.1 layout
+----------------------
+
+The layout of release 1.1 (run ``route_run22``) writes the same abstract,
+and ``make handoff-quarter`` counted 10,832 shapes in the quarter, each
+covered. ``make chip-trial`` ran again on its GDS (run ``trial6``, commit
+``c72caf4``, 19 min 57 s) with the same result: no routing violation, no
+open, and no marker added. The block's own markers in the window were 220,
+none of them in the quarter.
+
+.. code-block:: text
+
+   Rule                    block margin   merged margin   block quarter  merged quarter
+   M4.S.3                             8               8               0               0
+   M4.S.4                             4               4               0               0
+   M4.S.5                           160             160               0               0
+   M5.S.5                            48              48               0               0
+   PASS: the trial adds no DRC marker, and the 220 markers in the window are the block's own
+
 4. Not checked
 ==============
 

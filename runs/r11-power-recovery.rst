@@ -457,17 +457,90 @@ and on the synthesized netlist in ``so-gatesim21``. ``make check-sram-clock-case
 showed the SRAM clock handling stopping on a copy with bank 0 clocked from
 the clock port's net.
 
-6. Not checked
+6. Layout of record
+===================
+
+The runs above were built at a die of 307.80 x 153.90 um. The outline
+script sizes the L from the synthesized area at 53%, and the netlist of
+release 1.1 is 1.5% smaller, so its die came out one row pair lower than
+the frozen outline of 308.88 x 154.44 um, which the die-area goal of the
+specification's limits requires. The outline report of ``route_run21``
+read::
+
+    die                               307.800 x 153.900 um
+
+The script now keeps the frozen outline (``FROZEN_DIE_HEIGHT`` in
+``flow/config.mk``, commit ``c11878a``), and its report gives the
+utilization that results, 52.4% of the L at the floorplan. Run
+``route_run22`` took the sources of ``route_run21`` with that outline to
+GDS from an empty layout folder at 8 threads. Global routing left no
+overflow (``route_gate: 0 overflowing places (limit 0)``), and detailed
+routing no violation. The threshold recovery moved 4,576 SLVT and 8,468
+LVT cells to RVT and 1,956 SLVT cells to LVT, and the flow's final
+setup slack was +10.9 ps against +13.2 ps for the same layout without
+the recovery (a copy built with ``POST_DETAIL_ROUTE_TCL`` unset).
+
+The whole sign-off run ``whole6``, ``signoff run signoff/rca.toml
+--record -j 4`` on ``route_run22``, gave ``SIGNOFF PASS`` with 30 checks
+passed and record not compared, because the run wrote
+``runs/signoff.csv``. The table gives its figures beside those of
+``so-run21``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``so-run21`` (``route_run21``)
+     - ``whole6`` (``route_run22``)
+   * - Die (um)
+     - 307.80 x 153.90
+     - 308.88 x 154.44
+   * - Setup slack, ``func``, SS, TT, FF (ps)
+     - +11.2, +176.8, +233.1
+     - +6.8, +155.7, +217.1
+   * - Hold slack, ``func``, SS, TT, FF (ps)
+     - +43.7, +27.2, +13.6
+     - +35.7, +25.8, +16.2
+   * - Setup slack, ``shift``, SS (ns)
+     - +4.98
+     - +4.97
+   * - Power on the workload (mW)
+     - 51.58
+     - 51.57
+   * - Static IR drop, VDD and VSS
+     - 1.42% and 1.03%
+     - 1.73% and 1.55%
+   * - Cells, synthesized and routed
+     - 65,430, 77,125
+     - 65,423, 78,667
+   * - SLVT share of the final netlist
+     - 2.92%
+     - 3.56%
+   * - Coverage, lines and branches
+     - not run
+     - 99.2% and 98.3%
+   * - Mutants, all and control
+     - not run
+     - 100% and 90%
+   * - Planted faults caught
+     - not run
+     - 8 of 8
+
+The worst setup path at SS is an L-LTF read
+(``u_estimator.u_ltf_ram_2.u_macro/rd_out[32]`` to
+``u_estimator.difference_q[77]``, +6.8 ps), which rests on the
+typical-only SRAM view. The worst hold path at FF is again the store's
+write data into a bank (``u_store.write_data[32]`` to bank 0's
+``wd_in[32]``, +16.2 ps), set by the SRAM view's 50 ps hold time. In the hand-off timing reports of
+``route_run22`` the bank gates' enables have +31.0 (bank 3), +39.2,
++59.2 and +65.9 ps of setup at SS, and the status word's gate +71.1 ps.
+
+7. Not checked
 ==============
 
-Only the sign-off groups named in section 1 were run on the new layouts.
-Coverage, mutants, sign-off's equivalence and RTL match, structure,
-placement, macros, grid, antennas, DRC, LVS, the rebuilt views, goals,
-faults and the record check were not run, nor was continuous integration.
-The guards of the recovery hook (a moved, resized or added cell) were not
-seen to fail on a bad input. The hand-off views were not rebuilt, so the
-committed LEF and Liberty still describe release 1.0. The design review,
-specification and integration notes do not yet describe the new gates,
-the 10 um strip or the recovery stage. SRAM paths, power and IR drop rest
-on typical-only SRAM views and are estimates, and the bank saving is a
-figure of those views.
+The whole sign-off ran only on ``route_run22``. The guards of the
+recovery hook (a moved, resized or added cell) were not seen to fail on
+a bad input. The recovery lowers the setup slack that sign-off reads by
+more than the flow's own figure shows, and no attempt was made to make
+the two agree. SRAM paths, power and IR drop rest on typical-only SRAM
+views and are estimates, and the bank saving is a figure of those views.

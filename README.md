@@ -10,19 +10,91 @@ seven SRAM macros, clocked at 1.12 GHz (893 ps) at SS, 0.63 V, 100 C.
 
 ![Placed design](doc/figures/rca_placed.png)
 
-The picture shows the placed design of run `route_run18`, from the rule
-of `make picture`: the L outline with the channel estimator's quarter cut
-out (hatched), the L-LTF column and the store's four banks in the west
-half with their two pin channels kept free of cells, the register file,
-lanes 0 and 1, the front end and the decision unit along the south band,
-and lanes 2 and 3 in the east arm. `doc/figures/rca_routed.png` shows the
-same run after routing.
+The picture shows the placed design of run `route_run22` (release 1.1),
+from the rule of `make picture`: the L outline with the channel
+estimator's quarter cut out (hatched), the L-LTF column and the store's
+four banks in the west half with their two pin channels kept free of
+cells, the register file, lanes 0 and 1, the front end and the decision
+unit along the south band, and lanes 2 and 3 in the east arm.
+`doc/figures/rca_routed.png` shows the same run after routing.
+
+## Release 1.1
+
+Release 1.1 lowers the power of the sustained workload at the same clock,
+outline, function and test. It starts from release 1.0.1 (commit
+`14d3395`), and the testbench and reference model are those released with
+1.0, unchanged. Three measures were taken, each judged by its saving in
+the sign-off power check (TT, the workload's activity, the
+specification's SRAM estimate of 33.0 mW unchanged):
+
+| Measure | Saving | Record |
+|---|---|---|
+| A clock gate for each store bank, opened by the bank's chip enable of the same cycle | 9.27 mW (bank clock pins charged in 23.5% of the cycles instead of all) | `runs/r11-power-recovery.rst` |
+| A clock gate for each crossing's held word, opened by its load | 1.55 mW, with the routing settings that came with it | `runs/r10-power-breakdown.rst`, R11 |
+| Higher thresholds on cells with spare slack after routing | 0.11 mW | R11 |
+
+The breakdown of release 1.0 by unit, kind of cell and clock gate is in
+`runs/r10-power-breakdown.rst`. The SRAM savings are figures of the SRAM
+views, which charge the clock pin on every edge. A test outside the locked
+files counts each SRAM's clock edges against its accesses on the workload
+(`make clock-edges`, `runs/s04-clock-edges.rst`), since the locked
+testbench cannot see a clock gate held open.
+
+The layout of record is run `route_run22`, built from an empty layout
+folder at 8 threads, with final DEF SHA-256
+`a045319a6e2b9c71ac157b3d8cbc3540ed16455356d2875315ead885709bad9c`. The
+outline is the frozen one of release 1.0: the outline script sized the L
+from the netlist's area, which gave a smaller die for the smaller netlist,
+so the die is now fixed (`FROZEN_DIE_HEIGHT`), and the L is 52.4% full
+at the floorplan. Global routing ends with no overflow, and the route
+gate's allowance is back at 0.
+
+The whole sign-off run `whole6`, `signoff run signoff/rca.toml --record
+-j 4` on `route_run22` with the sources of commit `4fe6985`, gave
+`SIGNOFF PASS` with 30 checks passed (lock, goals, faults and rebuilt
+among them; frozen, antenna and levels not applicable, and record not
+compared because the run wrote it), with the power goal of at most
+53.1 mW in `signoff/rca.toml`. The clean-clone sign-off of the release
+is listed in `runs/index.rst`.
+
+The table gives each target against the figures of release 1.0 (run
+`whole5` on `route_run18`) and release 1.1 (run `whole6` on
+`route_run22`). SRAM paths, power and IR drop rest on typical-only SRAM
+views and are estimates.
+
+| Target | Specification | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Power on the sustained workload, TT | at most 53.1 mW (release 1.1) | 62.5 mW | 51.6 mW |
+| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | setup slack +6.8 ps |
+| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | +35.7 ps at SS, +16.2 ps at FF |
+| Fabric clock | 2.5 ns | met in the same slack figures | met in the same slack figures |
+| Scan shift mode | 100 MHz | setup +4.86 ns, hold +5.9 ps at FF | setup +4.97 ns, hold +16.2 ps at FF |
+| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
+| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
+| Cells | about 50,000 (at most 100,000 in synthesis) | 66,792 synthesized, 79,314 routed | 65,423 synthesized, 78,667 routed |
+| SLVT share | at most 28% of cells | 7.60% routed | 3.56% routed |
+| Static IR drop | at most 2% per rail | VDD 1.78% (12.5 mV), VSS 1.42% | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) |
+| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
+| Global routing overflow | none (the flow's gate) | 3 places allowed | none |
+| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | the same |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.2% of lines, 98.3% of branches |
+| Mutants | 85% all, 70% control | 100% and 90% | 100% and 90% |
+| Planted faults | each caught | 7 of 7 | 8 of 8 |
+
+The SLVT share is that of `make vt-share` on each final netlist. The clock
+trees of `route_run22`, measured one corner a session by `make
+clock-figures`, put the registers of `clk` at 357 to 449 ps at SS (mean
+435 ps) and 192 to 241 ps at FF, the SRAMs 7.8 ps after the registers'
+mean at SS, and the registers of `hclk` at 263 to 326 ps at SS. The
+specification, section 9.1, gives the figures by kind of sink. The worst
+clock-gating check of the bank gates has +31.0 ps of setup at SS (bank 3)
+in the hand-off timing reports.
 
 ## Release 1.0.1
 
-Release 1.0.1 changes the hand-off abstract and the notes, and keeps the
-layout of release 1.0 (commit `d897d62`, RTL of commit `901ff43`, flow of
-commit `98d9d4f`). The layout, the GDS, the netlist and the final DEF are
+Release 1.0.1 is commit `14d3395`. It changes the hand-off abstract and
+the notes, and keeps the layout of release 1.0 (commit `d897d62`, RTL of
+commit `901ff43`, flow of commit `98d9d4f`). The layout, the GDS, the netlist and the final DEF are
 unchanged: the final DEF of run `route_run18` and of the rebuild `rb1`
 have the SHA-256 sum `8fc7f975fdfadf281075abbcd2472adec770e82beb9bd435dc36a3df41af43d8`.
 
@@ -68,75 +140,64 @@ release run `release1` gave `SIGNOFF PASS` with 31 checks passed and
 nothing open. The runs are described in `runs/index.rst` and the closure
 in `runs/r07-closure.rst`.
 
-The table gives each target against its measured figure and the run that
-gave it. SRAM paths, power and IR drop rest on typical-only SRAM views
-and are estimates.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | `whole5`, `clean3` |
-| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | `whole5`, `clean3` |
-| Fabric clock | 2.5 ns | met in the same slack figures | `whole5` |
-| Scan shift mode | 100 MHz | setup slack +4.86 ns, hold +5.9 ps at FF | `whole5` |
-| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | `whole5`, run `workload` |
-| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | `whole5` |
-| Cells | about 50,000 (at most 100,000 in synthesis) | 66,792 synthesized, 79,314 routed | `whole5` |
-| SLVT share | at most 28% of cells | 7.60% routed | `route_run18` |
-| Static IR drop | at most 2% per rail | VDD 1.78% (12.5 mV), VSS 1.42% | `whole5` |
-| Routing layers | signals on M1 to M7 | M2 to M7 | `whole5` |
-| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | `whole5` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | `whole5` |
-| Mutants | 85% all, 70% control | 100% and 90% | `whole5` |
-| Planted faults | each caught | 7 of 7 | `whole5` |
-
-The clock trees, measured one corner a session by `make clock-figures`
-on `route_run18`, put the registers of `clk` at 363 to 457 ps at SS (mean
-437 ps) and 194 to 241 ps at FF, and those of `hclk` at 274 to 331 ps at
-SS. The specification, section 9.1, gives the figures by kind of sink.
-
 ## Closed and open
 
-Closed in release 1.0.1:
+Closed in release 1.1:
 
-- The abstract leaves the north-east quarter to the channel estimator
-  (section Release 1.0.1). The chip's technology LEF must define the
-  `OVERLAP` layer, which the kit's leaves commented out, and the chip's
-  placer and router must honour it (integration notes, section 2).
-- The flow's stage summaries time what repair and sign-off time.
-- The worst hold path at FF is analysed (`runs/r09-worst-paths.rst`): the
-  store's write data into bank 3, set by the SRAM view's 50 ps hold time
-  and the 41.9 ps by which the bank's clock trails the launching register.
+- The power on the workload is 51.6 mW in run `whole6`, against the goal
+  of at most 53.1 mW (section Release 1.1).
+- Global routing ends with no overflow, and the route gate allows none
+  (`ROUTE_OVERFLOW_LIMIT` = 0). The held-word gates had raised the count
+  to 17 places. A 10 um cell-free strip under the store and 20% of M2 to
+  M4 kept back cleared them, after six trials judged at global routing
+  (`runs/r11-power-recovery.rst`, section 3).
+- Hold at FF grew from +5.9 ps to +16.2 ps. The SRAM clock pins now
+  hang on their own clock gates beside the pins, in place of the copied
+  leaf buffers of release 1.0, and the SRAMs are clocked 7.8 ps after the
+  registers' mean at SS instead of 13.1 ps.
+- The outline script keeps the frozen outline for any netlist.
 
-Closed in release 1.0: the route markers, the port buffers, the scripted
-`scan_en` tree, the clock figures by corner, the M8 strap positions, the
-list of timing exceptions, seven planted faults and the hand-off views
-(`runs/r07-closure.rst`).
+Closed in release 1.0.1: the abstract with the quarter free (the chip's
+technology LEF must define `OVERLAP` and its tools must honour it,
+integration notes, section 2), the stage summaries that time what repair
+and sign-off time, and the analysis of the worst hold path at FF
+(`runs/r09-worst-paths.rst`). Closed in release 1.0: the route markers,
+the port buffers, the scripted `scan_en` tree, the clock figures by
+corner, the M8 strap positions, the list of timing exceptions, seven
+planted faults and the hand-off views (`runs/r07-closure.rst`).
 
 Open:
 
-- Global routing leaves three single-track places with free tracks (an
-  L-LTF bank's pin edge, the inner corner and lane 1), which detailed
-  routing clears. The gate allows three (`ROUTE_OVERFLOW_LIMIT`) after
-  three or more attempts that moved them but did not remove them
-  (`runs/r07-closure.rst`, section 2.1).
-- Hold at FF is +5.9 ps, which is about the 4 to 6 ps by which hold was
-  seen to read worse inside a chip than in a block alone. The ways to
-  raise it are listed in `runs/r09-worst-paths.rst` and were not tried,
-  since the layout does not change in this release.
+- The threshold recovery saves 0.11 mW but lowers the setup slack at SS
+  that sign-off reads, since the flow's extraction and sign-off's do not
+  agree on which paths the swaps slow (+23.5 ps without it and +11.2 ps
+  with it on `route_run21`; +6.8 ps on `route_run22`, where the flow read
+  +13.2 ps without it and +10.9 ps with it). The
+  recovery step is one line of `flow/config.mk` (`POST_DETAIL_ROUTE_TCL`).
+  Its guards against a moved, resized or added cell were never seen to
+  fail on a bad input.
+- A second draw of the sign-off mutants (`--seed 2`) gave 76.7% of all
+  mutants caught, under the 85% bar, while the default draw gives 100%
+  and 90% (`runs/s04-clock-edges.rst`). Its ten survivors were not
+  analysed and point to a weakness of the bench that the default draw
+  does not show.
 - Mutant 110 (the decision unit's clock-gate enable stuck at 1) has no
-  proof: every equivalence job ended undecided. Mutant 92 lies in a
-  window that the interface specification, section 3.3, leaves free
-  (`runs/s02-mutants.rst`).
-- The SRAM views are typical only. The kit has no LVS deck and no
-  antenna rules, and the GDS holds the SRAMs as empty cells.
+  proof, and the clock-edge test does not see it, since that gate drives
+  no SRAM. Mutant 92 lies in a window that the interface specification,
+  section 3.3, leaves free (`runs/s02-mutants.rst`).
+- The SRAM views are typical only, so SRAM paths, power and IR drop are
+  estimates, and the SRAM savings are figures of these views. The kit
+  has no LVS deck and no antenna rules, and the GDS holds the SRAMs as
+  empty cells.
 - The placement step's own reports (`reports/.../3_*.rpt`) list `scan_en`
-  setup paths at -250 ps, because placement times `scan_en` at the
-  functional clocks. The project's summaries say so in their heading.
-- The chip-level trial has no power grid, fills only a 4 um band of rows
+  setup paths, because placement times `scan_en` at the functional
+  clocks. The project's summaries say so in their heading.
+- The chip-level trial (`trial6` on `route_run22`, whose abstract is that
+  of release 1.0.1) has no power grid, fills only a 4 um band of rows
   along the quarter's edges, and judges DRC against the block alone: the
-  block has 235 markers of its own in the trial's window, of rules that
-  stock blocks break too, and the trial adds none. No flat timing of the
-  block inside a chip was run.
+  block has 220 markers of its own in the trial's window, of rules that
+  stock blocks break too, none of them in the quarter, and the trial adds
+  none. No flat timing of the block inside a chip was run.
 - The writer of the abstract refuses an opening that another net's shape
   enters. That guard was seen to fail once while the openings were sized,
   and has no committed bad input.
@@ -180,11 +241,15 @@ Other targets:
 | `make place` | Floorplan, power grid, scan stitch and placement |
 | `make check-floorplan` | The floorplan and scan targets on the placed design |
 | `make picture`, `make routed-picture` | The layout pictures |
-| `make checks` | Four-state reset check, scan shift through every chain, SLVT share |
+| `make checks` | Four-state reset check, scan shift through every chain, SLVT share, SRAM clock edges |
 | `make clock-figures` | Insertion delay and skew of both clock trees, one corner a session |
 | `make route`, `make gds` | Clock tree, routing, fill and GDS |
 | `make handoff`, `make handoff-update` | The hand-off views, and the committed copies of LEF and Liberty |
 | `make handoff-case` | The read-back check of the views on a LEF with a narrowed bus |
+| `make clock-edges`, `make case-clock-edges` | Each SRAM's clock edges against its accesses on the workload, and the check on the RTL with ungated banks |
+| `make mutant-edges-cases` | The clock-edge test on the mutants that hold an SRAM's clock gate open |
+| `make check-sram-clock-case` | The flow's stop on an SRAM clock net that reaches a register |
+| `make power-breakdown POWER_RUN=DIR`, `make case-power-breakdown` | Power by unit, kind of cell and clock gate from a sign-off run's power report, and the check on a truncated report |
 | `make handoff-quarter`, `make handoff-quarter-case` | The final GDS's shapes in the north-east quarter against the abstract, and the check on an abstract clipped to the L |
 | `make chip-trial` | The chip-level trial of the abstract: a stand-in estimator placed in the quarter, routed to the store write pins and checked for DRC on the merged GDS (about 21 min) |
 | `make chip-trial-release-1-0` | The same trial on the abstract of release 1.0, which must fail |
