@@ -226,12 +226,13 @@ and `handoff/README.rst` describe them.
 
 The test command is `make ci`; continuous integration runs it through
 `.ci/run`. It runs the sign-off command's source checks (lock, design,
-bench, coverage, mutants), then the flow through placement with the
-floorplan check, the equivalence of the placed netlist with the RTL and
-the early sign-off of the placed design, then the project's own checks
-with their bad inputs, and ends with a line of passed and failed steps.
-On a clean clone of commit `eea367d` it passed 4 of 4 steps in 9 min 11 s
-at 8 threads.
+bench, coverage, mutants), then the flow through placement with the SRAM
+clock check and the floorplan check, the equivalence of the placed
+netlist with the RTL and the early sign-off of the placed design, then
+the project's own checks with their bad inputs, and ends with a line of
+passed and failed steps.
+On a clean clone of commit `3f7f4f0` with an empty HOME it passed 4 of 4
+steps in 9 min 59 s at 8 threads.
 
 Other targets:
 
