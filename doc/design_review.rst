@@ -312,9 +312,9 @@ check or run that covers it.
        (a clock gate on each crossing's held word) is taken from the
        breakdown
      - The sign-off power check against the goal of 53.1 mW: 53.24 mW
-       with the bank gates alone (``so-run19``), 51.58 mW with all
-       measures (``so-run21``); the breakdown before and after each
-       measure in run records R10 and R11
+       with the bank gates alone (``so-run19``), 51.57 mW with all
+       measures on the layout of record (``whole6``, ``clean4``); the
+       breakdown before and after each measure in run records R10 and R11
    * - R18
      - The arm's top-row supply rail lies on the cut (y = 77.211 to
        77.229 um), the M7 strap ends pass it, and the block's router may

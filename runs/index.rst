@@ -494,6 +494,13 @@ each one judged and its verdict.
      - whole, with ``--record``
      - ``SIGNOFF PASS``, 30 checks passed, 51.57 mW
      - R11
+   * - ``clean4``
+     - rebuilt by ``make signoff`` from a clean clone of ``3f7f4f0``, equal
+       to ``route_run22``
+     - whole, with ``--release``, and the own checks
+     - ``SIGNOFF PASS``, 31 checks passed, nothing open, record passed, own
+       checks passed
+     - R11
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

@@ -535,6 +535,12 @@ write data into a bank (``u_store.write_data[32]`` to bank 0's
 ``route_run22`` the bank gates' enables have +31.0 (bank 3), +39.2,
 +59.2 and +65.9 ps of setup at SS, and the status word's gate +71.1 ps.
 
+The clean-clone run ``clean4``, ``make signoff SIGNOFF_FLAGS="--release
+-j 4"`` on a clean clone of ``3f7f4f0`` with the locked limits beside it,
+rebuilt the same final DEF (SHA-256 ``a045319a...bad9c``) and gave
+``SIGNOFF PASS`` with 31 checks passed under the release bars, the record
+within 2% of ``whole6``, and the own checks passed.
+
 7. Not checked
 ==============
 

@@ -54,8 +54,15 @@ The whole sign-off run `whole6`, `signoff run signoff/rca.toml --record
 `SIGNOFF PASS` with 30 checks passed (lock, goals, faults and rebuilt
 among them; frozen, antenna and levels not applicable, and record not
 compared because the run wrote it), with the power goal of at most
-53.1 mW in `signoff/rca.toml`. The clean-clone sign-off of the release
-is listed in `runs/index.rst`.
+53.1 mW in `signoff/rca.toml`. Release 1.1 then signed off from a clean
+clone of commit `3f7f4f0` with the locked limits beside it (run
+`clean4`): `make gds handoff` (10 min at 8 threads) rebuilt the same
+final DEF and hand-off views equal to the committed ones, and `make
+signoff SIGNOFF_FLAGS="--release -j 4"` gave `SIGNOFF PASS` with 31 checks
+passed under the release bars, nothing open, the record within 2% of
+`runs/signoff.csv` and the three goals met, and the own checks passed,
+the clock-edge test among them (48 min). Release 1.1 is the commit that
+carries this README; later commits of its line change documents only.
 
 The table gives each target against the figures of release 1.0 (run
 `whole5` on `route_run18`) and release 1.1 (run `whole6` on
