@@ -182,7 +182,7 @@ ci-flow:
 ROUTE_WNS_LIMIT      ?= 45
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
-                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl flow/power_recovery.tcl
+                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
 define stage_def
