@@ -20,6 +20,11 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # ------------------------------------------------------------------------------
 LAYOUT_TOOL = OPENROAD_EXE=$(shell command -v laypnr)
 
+# Timing repair on the routed design: without these the repair moves cells
+# along late paths and may place a crowded die again, which would reroute far
+# more than the repaired nets.
+export ROUTED_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again
+
 # Messages of the layout tool that make a stage fail: an SDC object that
 # matches nothing.
 LAYOUT_FAIL_PATTERN = \[WARNING STA-03(4[0-9]|5[0-9]|6[0-9])\]|not found
