@@ -182,7 +182,8 @@ ci-flow:
 ROUTE_WNS_LIMIT      ?= 45
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
-                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl
+                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl flow/route_repair.tcl \
+                 flow/extract.tcl flow/routed_timing.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
 define stage_def
@@ -194,6 +195,28 @@ define stage_views
 $(call stage_def,$(1))
 $(ORFS) run RUN_SCRIPT=flow/timing.tcl RUN_LOG_NAME_STEM=timing_$(1) TIMING_STAGE=$(1) \
     EXPORT_DIR=$(abspath $(BUILD)/route) > /dev/null
+cat $(BUILD)/route/timing_$(1).txt
+endef
+
+# A routed stage is extracted and timed in OpenROAD, in a session for each
+# mode and corner, as sign-off times it.
+OPEN_TIMER    := OPENROAD_EXE=$(shell command -v openroad)
+ROUTED_VIEWS  := func_SS func_FF shift_SS shift_FF
+
+define routed_views
+$(call stage_def,$(1))
+$(ORFS) run $(OPEN_TIMER) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(1) \
+    EXTRACT_DEF=$(abspath $(BUILD)/route/rca_$(1).def) EXTRACT_SPEF=$(abspath $(BUILD)/route/rca_$(1).spef) > /dev/null
+grep -q '^\*D_NET' $(BUILD)/route/rca_$(1).spef
+pids=""; \
+for view in $(ROUTED_VIEWS); do \
+    $(ORFS) run $(OPEN_TIMER) NUM_CORES=2 RUN_SCRIPT=flow/routed_timing.tcl RUN_LOG_NAME_STEM=timing_$(1)_$$view \
+        TIMING_MODE=$${view%_*} TIMING_CORNER=$${view#*_} TIMING_DEF=$(abspath $(BUILD)/route/rca_$(1).def) \
+        TIMING_SPEF=$(abspath $(BUILD)/route/rca_$(1).spef) TIMING_OUT=$(abspath $(BUILD)/route/timing_$(1)_$$view) \
+        > /dev/null & pids="$$pids $$!"; \
+done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+cat $(foreach view,$(ROUTED_VIEWS),$(BUILD)/route/timing_$(1)_$(view).txt) > $(BUILD)/route/timing_$(1).txt
 cat $(BUILD)/route/timing_$(1).txt
 endef
 
@@ -215,7 +238,7 @@ $(BUILD)/route/rca_5_route.def: $(BUILD)/route/rca_4_cts.def
 	$(ORFS) do-5_2_route
 	$(call stage_def,5_2_route)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call stage_views,5_route)
+	$(call stage_def,5_route)
 
 # The sign-off views: the final DEF, written from the database with the
 # quarter's routing blockages, and the GDS merged with the kit's cells.
@@ -227,7 +250,7 @@ $(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
 	rm -rf $(FINAL)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	$(call stage_views,6_final)
+	$(call routed_views,6_final)
 	mkdir -p $(FINAL)
 	cp $(BUILD)/route/rca_6_final.def $(FINAL)/rca_final.def
 	cp $(RESULTS)/6_final.gds $@

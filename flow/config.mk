@@ -87,3 +87,6 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+export ROUTED_SETUP_MARGIN   = 25
+export ROUTED_HOLD_MARGIN    = 20

@@ -38,8 +38,17 @@ $(HANDOFF)/rca.gds: $(HANDOFF_ROUTED)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef $(HANDOFF)/rca.v &: $(HANDOFF_ROUTED) flow/handoff_extract.tcl
-	$(call handoff_run,extract,flow/handoff_extract.tcl,)
+# The slow corner's maximum and the fast corner's minimum are one extraction,
+# since the platform has one rule set. It is made in OpenROAD, as sign-off
+# makes its own.
+$(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef &: $(HANDOFF_ROUTED) flow/extract.tcl
+	$(call handoff_run,extract,flow/extract.tcl,$(OPEN_TIMER) NUM_CORES=1 \
+	    EXTRACT_DEF=$(abspath $(FINAL)/rca_final.def) EXTRACT_SPEF=$(abspath $(HANDOFF_SPEF)))
+	grep -q '^\*D_NET' $(HANDOFF_SPEF)
+	cp $(HANDOFF_SPEF) $(HANDOFF)/rca_min.spef
+
+$(HANDOFF)/rca.v: $(HANDOFF_ROUTED) flow/handoff_netlist.tcl
+	$(call handoff_run,netlist,flow/handoff_netlist.tcl,)
 
 # ------------------------------------------------------------------------------
 #  LEF abstract
@@ -110,8 +119,9 @@ $(HANDOFF)/rca_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_liberty.
 $(HANDOFF)/timing/%.txt: $(HANDOFF_SPEF) constraints/rca_func.sdc constraints/rca_shift.sdc \
                          constraints/rca_common.tcl flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF)/timing $(HANDOFF)/sdc
-	$(call handoff_run,timing_$*,flow/handoff_timing.tcl,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
-	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)))
+	$(call handoff_run,timing_$*,flow/handoff_timing.tcl,$(OPEN_TIMER) NUM_CORES=2 HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+	    HANDOFF_DEF=$(abspath $(FINAL)/rca_final.def))
 
 # The slow session of each mode writes its constraints.
 $(HANDOFF)/sdc/rca_%.sdc: $(HANDOFF)/timing/%_ss.txt

@@ -1,22 +1,32 @@
 # ==============================================================================
 #  handoff_timing.tcl  Extracted timing of one mode at one corner
 # ==============================================================================
-# HANDOFF_MODE is func or shift, HANDOFF_CORNER SS or FF. HANDOFF_SPEF names
-# the extracted parasitics.
+# Runs in OpenROAD. HANDOFF_MODE is func or shift, HANDOFF_CORNER SS or FF.
+# HANDOFF_DEF and HANDOFF_SPEF name the routed design and its parasitics.
 
 set mode   $::env(HANDOFF_MODE)
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set out    $::env(HANDOFF_DIR)/timing/${mode}_[string tolower $corner]
 set libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
-read_db $::env(RESULTS_DIR)/6_final.odb
 foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
+read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/rca_$mode.sdc
 set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The port budgets set loads after the first arrival was asked for, so the
+# parasitics are read again to reach the reduced models.
 read_spef $::env(HANDOFF_SPEF)
 
 # The chip reads the constraints as resolved here, without the sourced

@@ -22,21 +22,16 @@ read_sdc $::env(RESULTS_DIR)/$sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
-# Parasitics of the stage: placement estimate, global routes, or extraction of
-# the detailed routes
+# Parasitics of the stage: placement estimate or global routes. Routed
+# stages are timed by flow/routed_timing.tcl on their extraction.
 if {$stage eq "5_1_grt"} {
     set parasitics "global routing parasitics"
     estimate_parasitics -global_routing
-} elseif {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
-    # Timing sees the extraction only once it is read back as SPEF.
-    set parasitics "extracted parasitics"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(EXPORT_DIR)/timing_$stage.spef
-    read_spef $::env(EXPORT_DIR)/timing_$stage.spef
-} else {
+} elseif {[regexp {^(3_|4_)} $stage]} {
     set parasitics "placement parasitics"
     estimate_parasitics -placement
+} else {
+    error "stage $stage is routed: time it with flow/routed_timing.tcl"
 }
 
 # ------------------------------------------------------------------------------

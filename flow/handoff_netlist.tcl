@@ -1,0 +1,7 @@
+# ==============================================================================
+#  handoff_netlist.tcl  Netlist of the routed design
+# ==============================================================================
+# HANDOFF_DIR names the hand-off folder.
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+write_verilog $::env(HANDOFF_DIR)/rca.v

@@ -1,0 +1,81 @@
+# ==============================================================================
+#  route_repair.tcl  Timing repair on the extracted routed design
+# ==============================================================================
+# The routed wires are extracted in OpenROAD, as sign-off extracts them, and
+# the repair works on those parasitics with ROUTED_SETUP_MARGIN (ps) of setup
+# slack and ROUTED_HOLD_MARGIN (ps) of hold slack in hand. Only the nets of
+# new, resized or moved cells are routed again.
+set block [ord::get_db_block]
+set here  [file dirname [info script]]
+
+proc extract_routes {name} {
+    set def  $::env(RESULTS_DIR)/$name.def
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_def $def
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -threads 1 -exit $::route_repair_dir/extract.tcl \
+        > $::env(LOG_DIR)/$name.log 2>@1
+    if {![file exists $spef]} { error "the extraction wrote no $spef" }
+    read_spef $spef
+    file delete $def
+}
+set ::route_repair_dir $here
+
+proc routed_summary {label} {
+    puts [format "%s: setup worst %.1f, total %.1f, hold worst %.1f (ps, slow and fast corners)" $label \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# ------------------------------------------------------------------------------
+#  Extraction of the detailed routes
+# ------------------------------------------------------------------------------
+extract_routes 5_2_extract
+routed_summary "detailed routes"
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+# Pin swaps and removed buffers would change nets without moving a cell, so
+# they are left out. ROUTED_REPAIR_OPTIONS holds the layout tool's own options
+# that keep the other cells in place.
+set options [expr {[info exists ::env(ROUTED_REPAIR_OPTIONS)] ? $::env(ROUTED_REPAIR_OPTIONS) : ""}]
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
+    -skip_buffer_removal {*}$options -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$options -verbose
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+#  Routing of the changed nets
+# ------------------------------------------------------------------------------
+set changed {}
+set cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] $net }
+    }
+}
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "route repair: [dict size $changed] nets of $cells new, resized or moved cells routed again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# ------------------------------------------------------------------------------
+#  Extraction after the repair
+# ------------------------------------------------------------------------------
+extract_routes 5_2_repaired
+routed_summary "after the repair"
