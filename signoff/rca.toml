@@ -89,6 +89,11 @@ workload = "test=workload"
 figure = "power_mw"
 max = 53.1
 
+# Release 1.2 keeps 20 ps of setup slack at SS for later metal-only changes.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 # ------------------------------------------------------------------------------
 #  Faults
 # ------------------------------------------------------------------------------
