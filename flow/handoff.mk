@@ -116,12 +116,19 @@ $(HANDOFF)/rca_%.lib: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_liberty.
 # ------------------------------------------------------------------------------
 #  Timing reports and constraints
 # ------------------------------------------------------------------------------
-$(HANDOFF)/timing/%.txt: $(HANDOFF_SPEF) constraints/rca_func.sdc constraints/rca_shift.sdc \
-                         constraints/rca_common.tcl flow/handoff_timing.tcl
-	mkdir -p $(HANDOFF)/timing $(HANDOFF)/sdc
-	$(call handoff_run,timing_$*,flow/handoff_timing.tcl,$(OPEN_TIMER) NUM_CORES=2 HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
-	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
-	    HANDOFF_DEF=$(abspath $(FINAL)/rca_final.def))
+# The four sessions run side by side.
+$(HANDOFF_TIMING) &: $(HANDOFF_SPEF) constraints/rca_func.sdc constraints/rca_shift.sdc \
+                     constraints/rca_common.tcl flow/handoff_timing.tcl
+	mkdir -p $(HANDOFF)/timing $(HANDOFF)/sdc $(HANDOFF)/logs
+	pids=""; \
+	for view in $(patsubst $(HANDOFF)/timing/%.txt,%,$(HANDOFF_TIMING)); do \
+	    $(ORFS) run $(OPEN_TIMER) NUM_CORES=2 RUN_SCRIPT=flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$$view \
+	        HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$${view%_*} HANDOFF_CORNER=$${view#*_} \
+	        HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_DEF=$(abspath $(FINAL)/rca_final.def) \
+	        > $(HANDOFF)/logs/timing_$$view.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -20 $(HANDOFF)/logs/timing_*.log; exit 1; }
 
 # The slow session of each mode writes its constraints.
 $(HANDOFF)/sdc/rca_%.sdc: $(HANDOFF)/timing/%_ss.txt
