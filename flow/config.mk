@@ -67,7 +67,11 @@ export POST_PDN_TCL = flow/pdn_check.tcl
 export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
 export DONT_BUFFER_PORTS             = 1
+export SPARE_PITCH                   = 30
+export SPARE_TIE_FANOUT              = 16
+export SPARE_DENSE_UNITS             = u_decision u_stat_xfer.held u_stat_xfer.dst_data u_ahb
 
 # ------------------------------------------------------------------------------
 #  Clock tree
