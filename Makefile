@@ -98,10 +98,14 @@ CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 check-floorplan: $(BUILD)/place/rca_placed.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/rca_floorplan.def $(CHECK_FLOORPLAN)
 	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place/rca_placed.def $(CHECK_FLOORPLAN)
-	@echo "The next check must fail on its bad case."
+	@echo "The next check must fail on a cell in the quarter."
 	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/notch_cell/floorplan.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/place/check_bad_case.log 2>&1
 	grep "FAIL: stray lies in the north-east quarter" $(BUILD)/place/check_bad_case.log
+	@echo "The next check must fail on a spare in a store pin channel."
+	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/spare_in_channel/floorplan.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/place/check_spare_case.log 2>&1
+	grep "FAIL: spare_2_3_inv0 lies in a store pin channel" $(BUILD)/place/check_spare_case.log
 
 # The placement checks must stop the flow on a placed design with an
 # unconstrained endpoint, an SDC name that matches nothing, a macro in the

@@ -96,6 +96,7 @@ if {$stage eq "place"} {
         if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
         set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
         if {![regexp {^(u_|g_lane)} $unit] || $unit eq [$inst getName]} { set unit top }
+        if {[string match spare_* [$inst getName]]} { set unit spare }
         dict incr unit_cells $unit
         dict incr unit_area $unit [expr {[$master getWidth] * [$master getHeight]}]
     }
@@ -203,6 +204,117 @@ foreach macro [concat $banks $buffers] {
 }
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# Spares are named spare_<column>_<row>_<kind><index> after their cell of the
+# spare grid, whose column and row counts are the even numbers nearest the
+# die's size over SPARE_PITCH. Their inputs come from tie cells of their own
+# group, and none lies on a macro or its keep-out, in a store pin channel or
+# in the strip under the store. The quarter is checked for every cell above.
+set config [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $config]
+close $config
+proc setting {settings name} {
+    if {![regexp -line "^export $name\\s*=\\s*(\\S+)\\s*\$" $settings -> value]} {
+        lappend ::failures "flow/config.mk sets no $name"
+        return 0
+    }
+    return $value
+}
+
+set spares {}
+set spare_kinds {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_([0-9]+)_([0-9]+)_([a-z]+)([0-9]+)$} $name -> column row kind index]} {
+        lappend failures "$name is not named spare_<column>_<row>_<kind><index>"
+        continue
+    }
+    lappend spares [list $inst $column $row $kind]
+    dict incr spare_kinds $kind
+}
+
+if {[llength $spares]} {
+    set keep_outs {}
+    if {[llength $banks] == 4} {
+        set store_y  [tcl::mathfunc::min {*}[lmap bank $banks { [$bank getBBox] yMin }]]
+        set store_x0 [[[lindex $banks 0] getBBox] xMin]
+        set store_x1 [[[lindex $banks end] getBBox] xMax]
+        set strip    [expr {round([setting $settings STORE_WIRE_STRIP] * $dbu)}]
+        set channel  [expr {round([setting $settings STORE_CHANNEL] * $dbu)}]
+        lappend keep_outs [list "the strip under the store" [expr {$store_x0 - $halo}] [expr {$store_y - $halo - $strip}] \
+            [expr {$store_x1 + $halo}] [expr {$store_y - $halo}]]
+        foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+            set west_x [[$west getBBox] xMax]
+            set east_x [[$east getBBox] xMin]
+            if {abs($east_x - $west_x - $channel) > round(0.054 * $dbu)} continue
+            lappend keep_outs [list "a store pin channel" $west_x [expr {$store_y - $halo}] $east_x [$die yMax]]
+        }
+    }
+    foreach macro [concat $banks $buffers] {
+        set box [$macro getBBox]
+        lappend keep_outs [list "the keep-out of [$macro getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+
+    set pitch   [expr {[setting $settings SPARE_PITCH] * $dbu}]
+    set columns [expr {$pitch > 0 ? max(2, 2 * round(double($width) / $pitch / 2)) : 1}]
+    set rows    [expr {$pitch > 0 ? max(2, 2 * round(double($height) / $pitch / 2)) : 1}]
+    set groups {}
+    foreach spare $spares {
+        lassign $spare inst column row kind
+        set box [$inst getBBox]
+        foreach keep_out $keep_outs {
+            if {[overlaps $box {*}[lrange $keep_out 1 end]]} { lappend failures "[$inst getName] lies in [lindex $keep_out 0]" }
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < [$die xMin] + $column * $width / $columns || $x > [$die xMin] + ($column + 1) * $width / $columns ||
+            $y < [$die yMin] + $row * $height / $rows || $y > [$die yMin] + ($row + 1) * $height / $rows} {
+            lappend failures "[$inst getName] lies outside grid cell $column,$row"
+        }
+        dict lappend groups "$column,$row" $x $y
+
+        set master [[$inst getMaster] getName]
+        if {$kind eq "tie"} {
+            if {![regexp {^TIE(LO|HI)x1_} $master]} { lappend failures "[$inst getName] is a $master, not a tie cell" }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    set driver [$other getInst]
+                    if {[$other isOutputSignal] && [string match TIE* [[$driver getMaster] getName]] &&
+                        [string match spare_${column}_${row}_tie* [$driver getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its group" }
+        }
+    }
+
+    # Legalization must leave every spare beside the rest of its group.
+    dict for {cell points} $groups {
+        foreach {x y} $points {
+            set nearest ""
+            foreach {other_x other_y} $points {
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$distance > 0 && ($nearest eq "" || $distance < $nearest)} { set nearest $distance }
+            }
+            if {$nearest ne "" && $nearest > 3 * $dbu} {
+                lappend failures "a spare of grid cell $cell at [um $x] [um $y] um lies [um $nearest] um from the rest of its group"
+            }
+        }
+    }
+    puts [format "spares: %d cells in %d grid cells (%s)" [llength $spares] [dict size $groups] \
+        [join [lmap {kind count} $spare_kinds { list $kind $count }] ", "]]
+    puts "spares are counted apart from the chains and the scan_en tree: they are on no chain and outside the scan_en tree until a change uses them"
+}
+
+# ------------------------------------------------------------------------------
 #  Pin sides
 # ------------------------------------------------------------------------------
 foreach bterm [$block getBTerms] {
@@ -237,9 +349,6 @@ foreach bterm [$block getBTerms] {
 # ------------------------------------------------------------------------------
 #  Layers
 # ------------------------------------------------------------------------------
-set config [open [file join [file dirname [info script]] .. flow config.mk]]
-set settings [read $config]
-close $config
 if {![regexp -line {^export MIN_ROUTING_LAYER\s*=\s*M2\s*$} $settings] ||
     ![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M7\s*$} $settings]} {
     lappend failures "the flow does not route signals on M2 to M7"
@@ -305,8 +414,15 @@ if {$stage eq "place"} {
         if {[scan_domains::is_first_stage $last]} { lappend failures "chain $index ends on the synchronizer stage [$last getName]" }
         puts [format "chain %2d: %5d flops on %s" $index $length [lindex $clocks 0]]
     }
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[scan_domains::is_flop $inst] && ![dict exists $seen [$inst getName]]} {
+        if {![scan_domains::is_flop $inst]} continue
+        if {[string match spare_* [$inst getName]]} {
+            if {[dict exists $seen [$inst getName]]} { lappend failures "spare flop [$inst getName] is in a chain" }
+            incr spare_flops
+            continue
+        }
+        if {![dict exists $seen [$inst getName]]} {
             lappend failures "[$inst getName] is in no chain"
             break
         }
@@ -333,15 +449,23 @@ if {$stage eq "place"} {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [list [$output getNet] $next] }
                     }
                 } elseif {[scan_domains::is_flop $inst] && [[$iterm getMTerm] getName] eq "SE"} {
-                    if {$parity} { incr inverted } else { incr enabled }
+                    if {[string match spare_* [$inst getName]]} {
+                        lappend failures "scan_en reaches the spare flop [$inst getName]"
+                    } elseif {$parity} {
+                        incr inverted
+                    } else {
+                        incr enabled
+                    }
                 }
             }
         }
         set nets $further
         incr depth
     }
-    set flops [llength [lmap inst [$block getInsts] { expr {[scan_domains::is_flop $inst] ? 1 : [continue]} }]]
-    puts "scan_en: $enabled of $flops scan flops, $depth levels"
+    set flops [llength [lmap inst [$block getInsts] {
+        expr {[scan_domains::is_flop $inst] && ![string match spare_* [$inst getName]] ? 1 : [continue]}
+    }]]
+    puts "scan_en: $enabled of $flops scan flops, $depth levels, $spare_flops spare flops apart"
     if {$inverted} { lappend failures "scan_en reaches $inverted scan flops inverted" }
     if {$enabled != $flops} { lappend failures "scan_en reaches $enabled of $flops scan flops through buffers" }
 }
