@@ -58,13 +58,16 @@ if {$tree_built} {
     }
     puts $report [format "clock pin slew max %.1f (slow corner bound)" $slew]
 
-    # Port registers against the mean late arrival of all flops of their clock
+    # Port registers against the mean late arrival of all flops of their
+    # clock. Spare flops have their clock pin tied, and no clock.
     set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
     set sums {}
     set counts {}
     foreach cell $flops {
         set pin [get_pins [get_full_name $cell]/CLK]
-        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        set clock [get_name [lindex $clocks 0]]
         dict set arrival [get_full_name $cell] [list $clock [get_property $pin arrival_max_rise]]
         if {![dict exists $sums $clock]} { dict set sums $clock 0.0 }
         dict incr counts $clock
