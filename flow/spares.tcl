@@ -228,7 +228,7 @@ namespace eval spares {
                 lappend masters [list $kind $master]
             }
         }
-        return $masters
+        return [group_cells $masters]
     }
 
     # --------------------------------------------------------------------------
@@ -241,23 +241,52 @@ namespace eval spares {
     variable tie_low    [$db findMaster TIELOx1_ASAP7_75t_R]
     variable tie_high   [$db findMaster TIEHIx1_ASAP7_75t_R]
 
-    proc group_width {masters} {
+    # The flops lead, and tie cells of at most tie_fanout loads each follow.
+    # One TIEHI more is left unloaded, as the constant one that a change needs
+    # on an unused input (an OA21 used as an OR gate).
+    proc group_cells {masters} {
         variable tie_fanout
         variable tie_low
-        variable group_rows
-        variable site_width
-        set width  0
+        variable tie_high
         set inputs 0
         foreach entry $masters {
-            set master [lindex $entry 1]
-            incr width [$master getWidth]
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+            foreach mterm [[lindex $entry 1] getMTerms] {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs }
             }
         }
-        incr width [expr {(($inputs + $tie_fanout - 1) / $tie_fanout + 1) * [$tie_low getWidth]}]
-        set sites [expr {($width + $group_rows - 1) / $group_rows / $site_width + 5}]
-        expr {$sites * $site_width}
+        set masters [concat [lsearch -all -inline -index 0 $masters flop] [lsearch -all -inline -not -index 0 $masters flop]]
+        for {set k 0} {$k < ($inputs + $tie_fanout - 1) / $tie_fanout} {incr k} { lappend masters [list tie $tie_low] }
+        lappend masters [list tie $tie_high]
+    }
+
+    # Cells fill the rows in turn. The width is the narrowest in sites at
+    # which they fit in group_rows rows.
+    proc fill_rows {masters width} {
+        variable group_rows
+        set places {}
+        set x 0
+        set row 0
+        foreach entry $masters {
+            set cell_width [[lindex $entry 1] getWidth]
+            if {$x + $cell_width > $width} {
+                set x 0
+                incr row
+            }
+            if {$row >= $group_rows} { return {} }
+            lappend places [list $x $row]
+            incr x $cell_width
+        }
+        return $places
+    }
+
+    proc group_width {masters} {
+        variable site_width
+        variable group_rows
+        set total 0
+        foreach entry $masters { incr total [[lindex $entry 1] getWidth] }
+        set width [expr {($total / $group_rows + $site_width - 1) / $site_width * $site_width}]
+        while {![llength [fill_rows $masters $width]]} { incr width $site_width }
+        return $width
     }
 
     # Candidate places lie on the site and row grid inside the grid cell and
@@ -314,6 +343,8 @@ namespace eval spares {
         return $name
     }
 
+    # Inputs are tied in the order of the cells. The flops stay free of
+    # dont_touch, which would stop the clock tree builder.
     proc make_group {column row box masters} {
         variable block
         variable regions
@@ -321,62 +352,47 @@ namespace eval spares {
         variable tie_count
         variable group_count
         variable tie_fanout
-        variable tie_low
-        variable tie_high
         variable row_height
-        variable group_rows
-        set prefix spare_${column}_$row
-        set cells {}
-        foreach entry $masters {
-            lassign $entry kind master
-            lappend cells [list $kind [odb::dbInst_create $block $master [next_name $prefix $kind]]]
-        }
-
-        # Every input comes from a tie cell of at most tie_fanout loads. One
-        # TIEHI more is left unloaded, as the constant one that a change needs
-        # on an unused input (an AO22 used as AO21, an OA21 used as OR2).
-        set inputs {}
-        foreach entry $cells {
-            foreach iterm [[lindex $entry 1] getITerms] {
-                if {[$iterm isInputSignal]} { lappend inputs $iterm }
-            }
-        }
-        for {set start 0} {$start < [llength $inputs]} {incr start $tie_fanout} {
-            set name [next_name $prefix tie]
-            set tie  [odb::dbInst_create $block $tie_low $name]
-            set net  [odb::dbNet_create $block $name]
-            [$tie findITerm L] connect $net
-            foreach iterm [lrange $inputs $start [expr {$start + $tie_fanout - 1}]] { $iterm connect $net }
-            $net setDoNotTouch 1
-            lappend cells [list tie $tie]
-        }
-        lappend cells [list tie [odb::dbInst_create $block $tie_high [next_name $prefix tie]]]
-
-        # Flops first, then gates and ties, row by row. The flops stay free of
-        # dont_touch, which would stop the clock tree builder.
         lassign $box x0 y0 x1 y1
         set group ""
         foreach region $regions {
             if {[inside $box [lrange $region 1 end]]} { set group [lindex [[lindex $region 0] getGroups] 0] }
         }
-        set x $x0
-        set y $y0
-        foreach entry $cells {
-            lassign $entry kind inst
-            set width [[$inst getMaster] getWidth]
-            if {$x + $width > $x1 && $y + $row_height < $y0 + $group_rows * $row_height} {
-                set x $x0
-                incr y $row_height
-            }
+
+        set prefix spare_${column}_$row
+        set inputs {}
+        set ties {}
+        set held {}
+        foreach entry $masters place [fill_rows $masters [expr {$x1 - $x0}]] {
+            lassign $entry kind master
+            lassign $place x y
+            set inst [odb::dbInst_create $block $master [next_name $prefix $kind]]
+            set y [expr {$y0 + $y * $row_height}]
             $inst setOrient [row_orient $x0 $x1 $y]
-            $inst setLocation $x $y
+            $inst setLocation [expr {$x0 + $x}] $y
             $inst setPlacementStatus PLACED
-            if {$kind ne "flop"} { $inst setDoNotTouch 1 }
+            if {$kind ne "flop"} { lappend held $inst }
             if {$group ne ""} { $group addInst $inst }
-            incr x $width
+            if {$kind eq "tie"} {
+                if {[$master getName] eq "TIELOx1_ASAP7_75t_R"} { lappend ties $inst }
+                incr tie_count
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend inputs $iterm }
+            }
         }
-        incr spare_count [llength $cells]
-        incr tie_count [llength [lsearch -all -index 0 $cells tie]]
+
+        foreach tie $ties {
+            set net [odb::dbNet_create $block [$tie getName]]
+            [$tie findITerm L] connect $net
+            foreach iterm [lrange $inputs 0 [expr {$tie_fanout - 1}]] { $iterm connect $net }
+            set inputs [lrange $inputs $tie_fanout end]
+            lappend held $net
+        }
+        if {[llength $inputs]} { utl::error FLW 968 "[llength $inputs] inputs of $prefix left without a tie cell" }
+        foreach object $held { $object setDoNotTouch 1 }
+        incr spare_count [llength $masters]
         incr group_count
     }
 
@@ -407,13 +423,16 @@ namespace eval spares {
 
     # Each unit that a planned change touches gets a second group in the grid
     # cell that holds most of its cells, at the centre of those cells and
-    # clear of the first group by one group height.
+    # clear of the first group by one group height. A unit named twice gets
+    # one in each of its two fullest grid cells.
+    variable given {}
     foreach unit $dense_units {
         set best ""
         foreach key [array names unit_places $unit,*] {
-            if {![info exists placed([string range $key [string length $unit,] end])]} continue
+            if {![info exists placed([string range $key [string length $unit,] end])] || $key in $given} continue
             if {$best eq "" || [llength $unit_places($key)] > [llength $unit_places($best)]} { set best $key }
         }
+        lappend given $best
         if {$best eq ""} { utl::error FLW 963 "no grid cell with a group holds cells of $unit" }
         set key    [string range $best [string length $unit,] end]
         set points $unit_places($best)
