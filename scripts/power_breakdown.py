@@ -32,6 +32,10 @@ TOP_GROUPS = [
     (r"^(FILLER|PHY_EDGE_ROW|TAP_TAPCELL_ROW)", "top: fillers and taps"),
 ]
 
+# Spare cells are named spare_<column>_<row>_<kind><index> and draw leakage
+# only, until a change wires them.
+SPARE = re.compile(r"^spare_\d+_\d+_([a-z]+)\d+$")
+
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 VERILOG_TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxzXZ_]+|\d+|\S)")
 SKIPPED_STATEMENTS = {"module", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
@@ -223,6 +227,8 @@ def trace_clocks(instances):
 # ------------------------------------------------------------------------------
 def unit_of(name, cell):
     parts = name.split(".")
+    if SPARE.match(name):
+        return "spare"
     if cell.startswith("fakeram"):
         return ".".join(part for part in parts if part != "u_macro")
     if len(parts) > 1:
@@ -371,6 +377,22 @@ def report(rows, activity, instances, figures, estimates, register_count):
                  mw(figures["leakage_power_mw"]), mw(figures["power_mw"])])
     output.append(simple_table(["Kind", "Cells", "Internal", "Switching", "Leakage", "Total"], body,
                                "Power by kind of cell (mW)"))
+
+    # Spare cells
+    spares = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, cell, internal, switching, leakage, total in rows:
+        match = SPARE.match(name)
+        if match:
+            entry = spares[match.group(1)]
+            entry[0] += 1
+            for index, value in enumerate((internal, switching, leakage, total), start=1):
+                entry[index] += value
+    body = [[kind, count, mw(internal), mw(switching), mw(leakage), mw(total)]
+            for kind, (count, internal, switching, leakage, total) in sorted(spares.items())]
+    totals = [sum(entry[index] for entry in spares.values()) for index in range(5)]
+    body.append(["Total", totals[0]] + [mw(value) for value in totals[1:]])
+    output.append(simple_table(["Spare kind", "Cells", "Internal", "Switching", "Leakage", "Total"], body,
+                               "Spare cells (mW)"))
 
     # Clock gates
     body = []
