@@ -71,6 +71,7 @@ export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
 export DONT_BUFFER_PORTS             = 1
 export SPARE_PITCH                   = 30
 export SPARE_TIE_FANOUT              = 16
+export SPARE_DENSITY_LIMIT           = 0.75
 export SPARE_DENSE_UNITS             = u_decision u_decision u_stat_xfer.held u_stat_xfer.dst_data u_ahb
 
 # ------------------------------------------------------------------------------

@@ -60,6 +60,54 @@ namespace eval spares {
     }
 
     # --------------------------------------------------------------------------
+    #  Density
+    # --------------------------------------------------------------------------
+    # Row area and cell area in bins of 2 um. A group goes only where the rows
+    # round it are at most SPARE_DENSITY_LIMIT full, because repair and
+    # legalization fill crowded places further and pushed the spares of the
+    # store's notch strip, at 76 to 78 %, out of their group into a pin
+    # channel.
+    variable bin          [expr {2 * $dbu}]
+    variable row_area
+    variable cell_area
+    variable density_limit $::env(SPARE_DENSITY_LIMIT)
+    foreach row [$block getRows] {
+        lassign [box_of $row] x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin * $bin}]} {$x < $x1} {incr x $bin} {
+            set key [expr {$x / $bin}],[expr {$y0 / $bin}]
+            set overlap [expr {double(min($x1, $x + $bin) - max($x0, $x)) * ($y1 - $y0)}]
+            set row_area($key) [expr {[info exists row_area($key)] ? $row_area($key) + $overlap : $overlap}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [box_of $inst] x0 y0 x1 y1
+        set key [expr {($x0 + $x1) / 2 / $bin}],[expr {($y0 + $y1) / 2 / $bin}]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cell_area($key) [expr {[info exists cell_area($key)] ? $cell_area($key) + $area : $area}]
+    }
+
+    # Fill of the rows within 5 um of a box
+    proc density {box} {
+        variable bin
+        variable dbu
+        variable row_area
+        variable cell_area
+        lassign $box x0 y0 x1 y1
+        set margin [expr {5 * $dbu}]
+        set rows  0.0
+        set cells 0.0
+        for {set i [expr {($x0 - $margin) / $bin}]} {$i <= ($x1 + $margin) / $bin} {incr i} {
+            for {set j [expr {($y0 - $margin) / $bin}]} {$j <= ($y1 + $margin) / $bin} {incr j} {
+                if {[info exists row_area($i,$j)]} { set rows [expr {$rows + $row_area($i,$j)}] }
+                if {[info exists cell_area($i,$j)]} { set cells [expr {$cells + $cell_area($i,$j)}] }
+            }
+        }
+        expr {$rows > 0 ? $cells / $rows : 1.0}
+    }
+
+    # --------------------------------------------------------------------------
     #  Keep-outs
     # --------------------------------------------------------------------------
     variable keep_outs [list [list "the north-east quarter" $notch_x $notch_y $die_x1 $die_y1]]
@@ -292,6 +340,7 @@ namespace eval spares {
     # Candidate places lie on the site and row grid inside the grid cell and
     # are tried by distance from the aim.
     proc find_place {aim_x aim_y width limits} {
+        variable density_limit
         variable row_height
         variable site_width
         variable group_rows
@@ -309,6 +358,7 @@ namespace eval spares {
             }
         }
         set reason "no rows"
+        set crowded ""
         foreach candidate [lsort -real -index 2 $candidates] {
             lassign $candidate x y
             set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
@@ -321,9 +371,14 @@ namespace eval spares {
             for {set k 0} {$k < $group_rows} {incr k} {
                 if {[row_orient $x [expr {$x + $width}] [expr {$y + $k * $row_height}]] eq ""} { set on_rows 0 }
             }
-            if {$on_rows} { return [list ok $box] }
+            if {!$on_rows} continue
+            if {[density $box] > $density_limit} {
+                if {$crowded eq ""} { set crowded [format "rows %.0f %% full" [expr {100 * [density $box]}]] }
+                continue
+            }
+            return [list ok $box]
         }
-        return [list blocked $reason]
+        return [list blocked [expr {$crowded ne "" ? $crowded : $reason}]]
     }
 
     # --------------------------------------------------------------------------
