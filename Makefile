@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan spare-table equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -137,6 +137,17 @@ equiv: $(BUILD)/place/rca_placed.def
 
 early: $(BUILD)/place/rca_placed.def
 	signoff run signoff/rca.toml --early $(BUILD)/place/rca_placed.def --out build/signoff-early
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# The table of the spares is generated from the placed design and committed
+# with this rule.
+SPARE_DEF    ?= $(BUILD)/place/rca_placed.def
+SPARE_LIBS   := --lib-dir $(PLATFORM_DIR)/lib/NLDM
+
+spare-table: $(BUILD)/place/rca_placed.def
+	python3 scripts/spare_table.py $(SPARE_DEF) doc/generated/spares.rst $(SPARE_LIBS)
 
 # ------------------------------------------------------------------------------
 #  Layout picture
