@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan spare-table equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan spare-table spare-assignment check-spares equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -141,13 +141,30 @@ early: $(BUILD)/place/rca_placed.def
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
-# The table of the spares is generated from the placed design and committed
-# with this rule.
+# The table of the spares and the trial wiring of the WAKE_CAUSE field from
+# them are generated from the placed design and committed with these rules.
 SPARE_DEF    ?= $(BUILD)/place/rca_placed.def
 SPARE_LIBS   := --lib-dir $(PLATFORM_DIR)/lib/NLDM
+SPARE_CHECK  := $(BUILD)/checks/spares
 
 spare-table: $(BUILD)/place/rca_placed.def
 	python3 scripts/spare_table.py $(SPARE_DEF) doc/generated/spares.rst $(SPARE_LIBS)
+
+spare-assignment: $(BUILD)/place/rca_placed.def
+	python3 scripts/spare_assignment.py $(SPARE_DEF) doc/generated/spare_assignment.rst $(SPARE_LIBS)
+
+# The trial wiring must fit the bound on the placed design, and fail it once
+# the spares over the decision unit are taken away.
+check-spares: $(BUILD)/place/rca_placed.def
+	mkdir -p $(SPARE_CHECK)
+	python3 scripts/spare_assignment.py $(BUILD)/place/rca_placed.def $(SPARE_CHECK)/spare_assignment.rst $(SPARE_LIBS)
+	python3 tests/cases/spares_removed/make_case.py $(BUILD)/place/rca_placed.def $(SPARE_CHECK)/no_decision_spares.def \
+	    --cells 3,0 4,0 5,0 6,0
+	! python3 scripts/spare_assignment.py $(SPARE_CHECK)/no_decision_spares.def $(SPARE_CHECK)/no_decision_spares.rst \
+	    $(SPARE_LIBS) > $(SPARE_CHECK)/no_decision_spares.log
+	cat $(SPARE_CHECK)/no_decision_spares.log
+	grep -q "^FAIL: cause_.* lies .* um from" $(SPARE_CHECK)/no_decision_spares.log
+	grep -q "^SPARE ASSIGNMENT FAIL" $(SPARE_CHECK)/no_decision_spares.log
 
 # ------------------------------------------------------------------------------
 #  Layout picture
@@ -175,8 +192,9 @@ doc/figures/rca_routed.png: $(BUILD)/final/rca_final.gds flow/routed_picture.tcl
 # ------------------------------------------------------------------------------
 #  Continuous integration
 # ------------------------------------------------------------------------------
-# Placement with its checks, the floorplan check and its bad case,
-# equivalence and the early sign-off, stopping at the first failure.
+# Placement with its checks, the floorplan check and its bad case, the
+# trial wiring from the spares and its bad case, equivalence and the early
+# sign-off, stopping at the first failure.
 ci:
 	bash scripts/ci.sh
 
@@ -185,6 +203,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-flow-defects
 	$(MAKE) --no-print-directory check-sram-clock-case
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-spares
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 
