@@ -438,8 +438,10 @@ namespace eval spares {
             }
         }
 
+        # A tie net is named apart from its cell, since a netlist cannot give
+        # a wire and an instance one name.
         foreach tie $ties {
-            set net [odb::dbNet_create $block [$tie getName]]
+            set net [odb::dbNet_create $block [$tie getName]_low]
             [$tie findITerm L] connect $net
             foreach iterm [lrange $inputs 0 [expr {$tie_fanout - 1}]] { $iterm connect $net }
             set inputs [lrange $inputs $tie_fanout end]

@@ -15,6 +15,6 @@ COMPONENTS 6 ;
     - spare_2_3_tie0 TIELOx1_ASAP7_75t_R + PLACED ( 79020 100170 ) N ;
 END COMPONENTS
 NETS 1 ;
-    - spare_2_3_tie0 ( spare_2_3_tie0 L ) ( spare_2_3_inv0 A ) ;
+    - spare_2_3_tie0_low ( spare_2_3_tie0 L ) ( spare_2_3_inv0 A ) ;
 END NETS
 END DESIGN

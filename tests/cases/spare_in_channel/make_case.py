@@ -49,7 +49,7 @@ def main():
     lines += [
         "END COMPONENTS",
         "NETS 1 ;",
-        "    - spare_2_3_tie0 ( spare_2_3_tie0 L ) ( spare_2_3_inv0 A ) ;",
+        "    - spare_2_3_tie0_low ( spare_2_3_tie0 L ) ( spare_2_3_inv0 A ) ;",
         "END NETS",
         "END DESIGN",
     ]
