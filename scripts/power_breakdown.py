@@ -387,12 +387,16 @@ def report(rows, activity, instances, figures, estimates, register_count):
             entry[0] += 1
             for index, value in enumerate((internal, switching, leakage, total), start=1):
                 entry[index] += value
-    body = [[kind, count, mw(internal), mw(switching), mw(leakage), mw(total)]
+    # The spares draw too little for mW, so their table is in uW.
+    def uw(value):
+        return f"{1000 * value:.4f}"
+
+    body = [[kind, count, uw(internal), uw(switching), uw(leakage), uw(total)]
             for kind, (count, internal, switching, leakage, total) in sorted(spares.items())]
     totals = [sum(entry[index] for entry in spares.values()) for index in range(5)]
-    body.append(["Total", totals[0]] + [mw(value) for value in totals[1:]])
+    body.append(["Total", totals[0]] + [uw(value) for value in totals[1:]])
     output.append(simple_table(["Spare kind", "Cells", "Internal", "Switching", "Leakage", "Total"], body,
-                               "Spare cells (mW)"))
+                               "Spare cells (uW)"))
 
     # Clock gates
     body = []
