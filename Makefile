@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk
 include tools/trial.mk
+include tools/change.mk
 include flow/chip_trial.mk
 
 BUILD    := build/flow
@@ -326,3 +327,5 @@ signoff: gds handoff
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/change.mk

@@ -1,0 +1,83 @@
+# ==============================================================================
+#  change.mk  Metal-only changes on the routed release layout
+# ==============================================================================
+
+# A change is a flow variant of its own on the base's routed database, so the
+# base's results stay as they are. CHANGE names it and its script.
+CHANGE           ?= trial
+CHANGE_SCRIPT    ?= flow/change_$(CHANGE).tcl
+CHANGE_BASE      ?= $(RESULTS)
+CHANGE_BASE_DEF  ?= $(FINAL)/rca_final.def
+CHANGE_BASE_SPEF ?= $(BUILD)/route/rca_6_final.spef
+CHANGES          := build/change
+
+change_results = $(BUILD)/orfs/results/asap7/rca/change_$(1)
+change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
+
+.PHONY: change change-trial
+
+# ------------------------------------------------------------------------------
+#  Edit, routing and final DEF
+# ------------------------------------------------------------------------------
+# $(1) change name, $(2) change script. The base's database and constraints
+# are copied into the variant, which the later steps of the flow then take
+# as their own.
+define change_route
+rm -rf $(call change_results,$(1)) $(call change_logs,$(1)) $(CHANGES)/$(1)
+mkdir -p $(call change_results,$(1)) $(CHANGES)/$(1)
+cp $(CHANGE_BASE)/6_final.odb $(call change_results,$(1))/6_0_base.odb
+for stage in 6_0_base 6_1_fill 6_final; do cp $(CHANGE_BASE)/6_final.sdc $(call change_results,$(1))/$$stage.sdc; done
+$(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/change.tcl RUN_LOG_NAME_STEM=6_0_change \
+    CHANGE_SCRIPT=$(abspath $(2)) CHANGE_DIR=$(abspath $(CHANGES)/$(1)) CHANGE_BASE_SPEF=$(abspath $(CHANGE_BASE_SPEF)) \
+    CHANGE_WIRING=$(abspath $(CHANGE_WIRING)) \
+    > $(CHANGES)/$(1)/change.log 2>&1 || { tail -20 $(CHANGES)/$(1)/change.log; exit 1; }
+grep -E "FLW-097[0-9]" $(CHANGES)/$(1)/change.log
+$(ORFS) FLOW_VARIANT=change_$(1) do-6_report > $(CHANGES)/$(1)/report.log 2>&1 || { tail -20 $(CHANGES)/$(1)/report.log; exit 1; }
+$(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=6_final_def STAGE=6_final \
+    DEF_NAME=rca_change.def EXPORT_DIR=$(abspath $(CHANGES)/$(1)) > /dev/null
+endef
+
+# The guards compare the final DEF with the base's and stop the stage.
+define change_guard
+tclsh scripts/check_change.tcl $(CHANGE_BASE_DEF) $(CHANGES)/$(1)/rca_change.def $(CHANGES)/$(1)/touched_nets.txt \
+    > $(CHANGES)/$(1)/guard.log 2>&1
+endef
+
+# ------------------------------------------------------------------------------
+#  Timing on the extracted wires
+# ------------------------------------------------------------------------------
+# $(1) DEF, $(2) its parasitics, $(3) stem of the reports. Every view also
+# reports the paths through the touched nets, in the base as after the change.
+define change_timing
+mkdir -p $(dir $(3))
+pids=""; \
+for view in $(ROUTED_VIEWS); do \
+    $(ORFS) run $(OPEN_TIMER) NUM_CORES=1 RUN_SCRIPT=flow/change_timing.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(3))_$$view \
+        TIMING_MODE=$${view%_*} TIMING_CORNER=$${view#*_} TIMING_DEF=$(abspath $(1)) TIMING_SPEF=$(abspath $(2)) \
+        TIMING_OUT=$(abspath $(3))_$$view TIMING_NETS=$(abspath $(CHANGES)/$(CHANGE)/touched_nets.txt) \
+        > /dev/null & pids="$$pids $$!"; \
+done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+cat $(foreach view,$(ROUTED_VIEWS),$(3)_$(view).txt $(3)_$(view)_nets.txt) > $(3).txt
+endef
+
+# ------------------------------------------------------------------------------
+#  Change
+# ------------------------------------------------------------------------------
+# The variant's DEF, GDS and netlist are what its sign-off configuration reads.
+change:
+	$(call change_route,$(CHANGE),$(CHANGE_SCRIPT))
+	$(call change_guard,$(CHANGE)) || { cat $(CHANGES)/$(CHANGE)/guard.log; exit 1; }
+	cat $(CHANGES)/$(CHANGE)/guard.log
+	$(ORFS) FLOW_VARIANT=change_$(CHANGE) do-gds > $(CHANGES)/$(CHANGE)/gds.log 2>&1 || { tail -20 $(CHANGES)/$(CHANGE)/gds.log; exit 1; }
+	cp $(call change_results,$(CHANGE))/6_final.gds $(CHANGES)/$(CHANGE)/rca_change.gds
+	cp $(call change_results,$(CHANGE))/6_final.v $(CHANGES)/$(CHANGE)/rca_change.v
+	$(ORFS) run $(OPEN_TIMER) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract_change_$(CHANGE) \
+	    EXTRACT_DEF=$(abspath $(CHANGES)/$(CHANGE)/rca_change.def) EXTRACT_SPEF=$(abspath $(CHANGES)/$(CHANGE)/rca_change.spef) > /dev/null
+	grep -q '^\*D_NET' $(CHANGES)/$(CHANGE)/rca_change.spef
+	$(call change_timing,$(CHANGES)/$(CHANGE)/rca_change.def,$(CHANGES)/$(CHANGE)/rca_change.spef,$(CHANGES)/$(CHANGE)/timing/after)
+	$(call change_timing,$(CHANGE_BASE_DEF),$(CHANGE_BASE_SPEF),$(CHANGES)/$(CHANGE)/timing/base)
+	cat $(CHANGES)/$(CHANGE)/timing/base.txt $(CHANGES)/$(CHANGE)/timing/after.txt
+
+change-trial: $(FINAL)/rca_final.gds
+	$(MAKE) --no-print-directory change CHANGE=trial
