@@ -14,7 +14,7 @@ CHANGES          := build/change
 change_results = $(BUILD)/orfs/results/asap7/rca/change_$(1)
 change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
 
-.PHONY: change change-trial
+.PHONY: change change-trial check-change-guards
 
 # ------------------------------------------------------------------------------
 #  Edit, routing and final DEF
@@ -81,3 +81,24 @@ change:
 
 change-trial: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=trial
+
+# ------------------------------------------------------------------------------
+#  Guards on bad changes
+# ------------------------------------------------------------------------------
+# Each bad change is the trial with more edits, and the guards must stop
+# it with their own messages.
+check-change-guards: $(FINAL)/rca_final.gds
+	@echo "The change stage must stop at its guards on both bad changes."
+	$(call change_route,bad_cells,tests/cases/change_bad_cells/change.tcl)
+	! $(call change_guard,bad_cells)
+	cat $(CHANGES)/bad_cells/guard.log
+	grep -E "^FAIL: cell \S+ moved from" $(CHANGES)/bad_cells/guard.log
+	grep -E "^FAIL: cell \S+ resized from \S+_R to \S+_L" $(CHANGES)/bad_cells/guard.log
+	grep -E "^FAIL: cell \S+ removed" $(CHANGES)/bad_cells/guard.log
+	grep -E "^FAIL: new cell change_extra is not a spare" $(CHANGES)/bad_cells/guard.log
+	grep -E "^FAIL: wires of net \S+ changed, which the change does not touch" $(CHANGES)/bad_cells/guard.log
+	$(call change_route,bad_outline,tests/cases/change_bad_outline/change.tcl)
+	! $(call change_guard,bad_outline)
+	cat $(CHANGES)/bad_outline/guard.log
+	grep -E "^FAIL: outline changed" $(CHANGES)/bad_outline/guard.log
+	grep -E "^FAIL: pin \S+ changed" $(CHANGES)/bad_outline/guard.log
