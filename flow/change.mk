@@ -14,7 +14,7 @@ CHANGES          := build/change
 change_results = $(BUILD)/orfs/results/asap7/rca/change_$(1)
 change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
 
-.PHONY: change change-trial check-change-guards
+.PHONY: change change-trial change-trial-signoff check-change-guards
 
 # ------------------------------------------------------------------------------
 #  Edit, routing and final DEF
@@ -81,6 +81,12 @@ change:
 
 change-trial: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=trial
+
+# The trial's own sign-off configuration holds its layout against the
+# release's base layers, pins and outline, and times and routes it.
+change-trial-signoff:
+	signoff run signoff/rca_change_trial.toml --only frozen,placement,routing,slack,electrical \
+	    -j 4 --out build/signoff-change-trial 2>&1 | tee build/signoff-change-trial.log
 
 # ------------------------------------------------------------------------------
 #  Guards on bad changes

@@ -1,9 +1,7 @@
 # ==============================================================================
 #  rca.toml  Sign-off configuration of the rca hard macro
 # ==============================================================================
-include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml"]
-design = "design.json"
-patience = 3
+include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml", "signoff/rca.design.toml"]
 
 # ------------------------------------------------------------------------------
 #  Built files
@@ -12,74 +10,6 @@ patience = 3
 synth = "build/flow/synth/rca.v"
 def = "build/flow/final/rca_final.def"
 gds = "build/flow/final/rca_final.gds"
-
-# ------------------------------------------------------------------------------
-#  Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc = ["constraints/rca_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rca_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-#  Macros
-# ------------------------------------------------------------------------------
-# The kit's fakeram model ORs writes into the array, so the bench and the gate
-# simulations use the project's models of the same pins.
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-# ------------------------------------------------------------------------------
-#  Scan
-# ------------------------------------------------------------------------------
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-# ------------------------------------------------------------------------------
-#  Structure
-# ------------------------------------------------------------------------------
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] selects a transfer"
-
-# ------------------------------------------------------------------------------
-#  Crossings
-# ------------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "each raw reset enters only its domain's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_xfer.request", "u_cfg_xfer.acknowledge", "u_stat_xfer.request", "u_stat_xfer.acknowledge", "u_sequencer.core_ready"]
-reason = "toggle request and acknowledge of both handshakes, and the core's ready level, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_xfer.held", "u_stat_xfer.held"]
-reason = "held words, captured through a clock gate that the synchronized request toggle opens"
-
-# ------------------------------------------------------------------------------
-#  Power
-# ------------------------------------------------------------------------------
-# The feed points of both rails stand in signoff/rca.sources.toml, which
-# make power-sources writes from the final DEF.
-[power]
-mode = "func"
-workload = "test=workload"
 
 # ------------------------------------------------------------------------------
 #  Goals
