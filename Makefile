@@ -41,7 +41,7 @@ CONSTRAINTS := constraints/rca_func.sdc constraints/rca_shift.sdc constraints/rc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/regions.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS := flow/stage_def.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_checks.tcl \
-                 flow/export.tcl flow/timing.tcl flow/port_buffers.tcl flow/scan_en_tree.tcl flow/spares.tcl
+                 flow/export.tcl flow/timing.tcl flow/port_buffers.tcl flow/scan_en_tree.tcl flow/spares.tcl flow/channels_close.tcl flow/channels_open.tcl
 
 $(eval $(call stamp,synth,$(RTL_LIST) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS)))

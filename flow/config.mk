@@ -68,11 +68,19 @@ export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
+export PRE_DETAIL_PLACE_TCL             = flow/channels_close.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/channels_open.tcl
 export DONT_BUFFER_PORTS             = 1
 export SPARE_PITCH                   = 30
 export SPARE_TIE_FANOUT              = 16
 export SPARE_DENSITY_LIMIT           = 0.75
-export SPARE_DENSE_UNITS             = u_decision u_decision u_stat_xfer.held u_stat_xfer.dst_data u_ahb
+# A second spare group goes over each unit named here, in the grid cell that
+# holds most of its cells. The status crossing's held word gets it in grid
+# cell 5,2, which also holds the east half of the destination copy. A second
+# group at the destination copy's own fullest cell (1,3, its west half)
+# stood among the cells whose wires cross the store on M6, and global
+# routing overflowed by one track at bank 0's west edge.
+export SPARE_DENSE_UNITS             = u_decision u_decision u_stat_xfer.held u_ahb
 
 # ------------------------------------------------------------------------------
 #  Clock tree

@@ -77,7 +77,9 @@ $pocket setSoft
 # Both banks of a facing pair bring their pins into one channel. The placer
 # filled the channels with status-crossing logic whose wires ran east over the
 # banks on M6 and overflowed at bank 1's pin edge, so they hold no cells in
-# global placement.
+# global placement. A soft blockage still took 35 estimator cells there, and
+# legalization 139, so flow/channels_close.tcl closes the channels' rows to
+# detailed placement too.
 foreach west [lrange [lsort -integer -index 0 $bank_boxes] 0 end-1] east [lrange [lsort -integer -index 0 $bank_boxes] 1 end] {
     if {[lindex $east 0] - [lindex $west 2] <= 2 * $halo} continue
     set channel [odb::dbBlockage_create $block [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
