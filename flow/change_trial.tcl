@@ -60,7 +60,7 @@ foreach net [$block getNets] {
         if {$far <= $reach} { lappend candidates [list $far $net $driver $sink $inst] }
     }
 }
-utl::info FLW 976 "[llength $candidates] nets within [um $reach] um of [llength $spares] free spare buffers"
+utl::info FLW 976 "[llength $candidates] pairs of a net and a free spare buffer within [um $reach] um of both its cells, [llength $spares] free spare buffers"
 
 # ------------------------------------------------------------------------------
 #  Choice by slack

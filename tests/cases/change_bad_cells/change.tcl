@@ -45,12 +45,15 @@ foreach first $fill {
     }
     if {$second ne ""} break
 }
-lassign [$first getLocation] x y
-set orient [$first getOrient]
-$first setLocation {*}[$second getLocation]
+# The orientation goes first: set after the location, it moved a cell of an
+# opposite row by a row height, and the rails shorted before the guards ran.
+set first_at     [$first getLocation]
+set first_orient [$first getOrient]
+set second_at    [$second getLocation]
 $first setOrient [$second getOrient]
-$second setLocation $x $y
-$second setOrient $orient
+$first setLocation {*}$second_at
+$second setOrient $first_orient
+$second setLocation {*}$first_at
 puts "bad change: [$first getName] and [$second getName] trade places"
 
 # ------------------------------------------------------------------------------
