@@ -69,6 +69,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
 export PRE_DETAIL_PLACE_TCL             = flow/channels_close.tcl
+export EAST_STRIP_TOP_KEEPOUT           = 8
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/channels_open.tcl
 export DONT_BUFFER_PORTS             = 1
 export SPARE_PITCH                   = 30
