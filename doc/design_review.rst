@@ -341,3 +341,38 @@ check or run that covers it.
      - ``make chip-trial`` (``trial5``, passes) and
        ``make chip-trial-release-1-0`` (``trial_r10``, fails with no
        access point)
+   * - R20
+     - The 12.3 ps that the threshold recovery cost were measured on a
+       larger die. On the frozen outline the flow read +13.2 ps without
+       the recovery, so removing it alone was expected to give about
+       +19 ps in sign-off, under the +20.0 ps goal, and the spares only
+       push logic aside
+     - Serious
+     - Sign-off times the copy of ``route_run22`` without the recovery
+       first; the rest comes from the routed repair on an extraction
+       equal to sign-off's, with a setup margin derived in the run record
+     - ``so-norec`` (+23.4 ps without the recovery), then ``whole8`` on
+       ``route_run27``, with the setup goal of at least 20 ps in
+       ``signoff/rca.toml`` (run record R12, section 2)
+   * - R21
+     - Spare scan flip-flops with scan enable and scan input tied fail the
+       floorplan and scan check (on no chain, outside the ``scan_en``
+       tree), and inserted before the stitch they stop the stitch script
+     - Serious
+     - Spares go in after the scan stitch, and the check counts cells
+       named ``spare_*`` apart from the chains and the ``scan_en`` tree,
+       with that reason
+     - ``make check-floorplan`` in CI on the placed design of
+       ``route_run27`` (936 spares), with its bad input of a spare in a
+       store pin channel
+   * - R23
+     - The change of the plan's section 10.4 needs 15 flip-flops on three
+       clocks and about 50 gates, against spares sized for 12 flip-flops,
+       40 gates and one multiplexer a group
+     - Moderate
+     - Second groups over the decision unit (two), the status crossing's
+       held word and the register file, two multiplexers a group, and a
+       trial assignment of the change to the spares of the placed design
+     - ``make spare-assignment`` on ``route_run27`` (15 flops, 29 gates
+       and 14 repeaters, each within 20.7 um of what it joins; run record
+       R12, section 4), and ``make check-spares`` in CI with its bad input

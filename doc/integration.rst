@@ -19,9 +19,28 @@ a register, so each interface meets the chip through one port register
 stage. The function at the ports is specified in the Warwickite-RCA
 interface specification.
 
-Release 1.1 of the block signed off in run ``whole6`` on the layout of
-run ``route_run22``, and the figures below name the run that produced
-them. Release 1.0.1 had the layout of run ``route_run18``.
+Release 1.2 of the block signed off in run ``whole8`` on the layout of
+run ``route_run27``, and the figures below name the run that produced
+them. Release 1.1 had the layout of run ``route_run22`` and release 1.0.1
+that of ``route_run18``.
+
+1.1 What changed for the chip in release 1.2
+--------------------------------------------
+
+- Abstract: unchanged. The outline, the pins, the obstructions and the
+  supply straps are those of release 1.1, and the committed LEF is the
+  same file.
+- Liberty: rebuilt from ``route_run27``. The ``clk`` insertion delay
+  rose by 20 ps at SS (section 4.1), so the chip's tree must be balanced
+  again against the new views. The setup and hold arcs changed by up to
+  170 ps on ``hclk`` and 25 ps on ``clk`` (``handoff/README.rst``), and
+  leakage at SS rose from 1.245 to 1.703 mW, since the threshold recovery
+  of release 1.1 is gone. The views now come from an extraction equal to
+  sign-off's.
+- Power: 51.93 mW on the workload, 0.36 mW more than release 1.1, and
+  static IR drop of 1.57% on VDD and 1.33% on VSS (section 5.3).
+- The block holds 936 spare cells for later changes in metal alone; they
+  draw only leakage (0.094 uW at TT) and change no port.
 
 2. Views
 ========
@@ -76,7 +95,8 @@ south edge on every layer and beside its west edge on M4, because the
 block's routing blockages leave that band to its router and its shapes
 reach into it. The rest of the quarter is free on every layer. The table
 gives what the block has at the quarter's edges, from the final DEF of
-run ``route_run22``, where it is the same as in ``route_run18``.
+run ``route_run22``, where it is the same as in ``route_run18``; release
+1.2 keeps the same edges.
 
 ========================  ==================================================
 Shape                     Position
@@ -119,8 +139,8 @@ them and find no legal access in an opening.
 ``make handoff`` counts every shape of the final GDS that reaches into
 the quarter, by layer, and fails when one lies outside the obstructions of
 its layer and the pins' openings (``make handoff-quarter``). On
-``route_run18`` 10,824 shapes reach in, and on ``route_run22`` 10,832,
-and each is covered.
+``route_run18`` 10,824 shapes reach in, on ``route_run22`` 10,832 and on
+``route_run27`` 10,797, and each is covered.
 
 The chip-level trial of ``make chip-trial`` places ``rca`` at the origin
 with a stand-in for the channel estimator, a tie cell and a buffer for
@@ -230,26 +250,27 @@ them, so the chip needs no phase relation and no balance between
 clock ratios of the two modes (893 ps against 2.5 ns, and 10 ns against
 10 ns). Other ratios were not analysed.
 
-The sign-off run ``whole6`` reports the clock figures in the table below,
+The sign-off run ``whole8`` reports the clock figures in the table below,
 with extracted parasitics and 5% on-chip variation. The insertion delay
 is the mean arrival at the port registers, counted from the clock pin,
 and it places the reference edge of section 3.2.
 
-.. rubric:: Clock figures of run whole6 (sign-off report)
+.. rubric:: Clock figures of run whole8 (sign-off report)
 
 ===============================================  ======  ======  ======
 Figure                                           SS      TT      FF
 ===============================================  ======  ======  ======
-``clk`` insertion delay (ps)                     405.8   285.3   217.7
-``hclk`` insertion delay (ps)                    294.3   204.1   153.4
+``clk`` insertion delay (ps)                     425.8   298.8   227.6
+``hclk`` insertion delay (ps)                    291.4   203.3   153.9
 ===============================================  ======  ======  ======
 
-The same run reports 29.4 ps of clock skew, 15.6 ps as the largest
-difference between a port register and the mean arrival, and 29.1 ps of
-clock slew at TT.
+The same run reports 32.3 ps of clock skew, 16.2 ps as the largest
+difference between a port register and the mean arrival, and 34.6 ps of
+clock slew at TT. Release 1.1 (``whole6``) had 405.8, 285.3 and 217.7 ps
+on ``clk`` and 294.3, 204.1 and 153.4 ps on ``hclk``.
 
 The insertion delay from the clock pin to each kind of sink is given in
-the table below for run ``route_run22``, with extracted parasitics and
+the table below for run ``route_run27``, with extracted parasitics and
 the 5% derates, one corner a session (``make clock-figures``). The
 earliest figure takes the early derate and the mean and latest the late
 one. The chip balances its tree against the mean of the registers.
@@ -257,11 +278,11 @@ one. The chip balances its tree against the mean of the registers.
 =====  ===========  =====  ==========================  ==========================
 Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
 =====  ===========  =====  ==========================  ==========================
-clk    registers    12305  357.0, 434.7, 448.6         191.6, 230.9, 240.7
-clk    clock gates  16     193.5, 279.1, 352.4         103.5, 151.1, 193.3
-clk    SRAMs        7      373.1, 442.5, 449.6         200.0, 235.4, 239.2
-hclk   registers    1643   263.3, 318.8, 325.7         137.3, 165.0, 170.6
-hclk   clock gates  19     91.6, 212.2, 257.1          47.0, 109.6, 132.7
+clk    registers    12305  375.5, 456.3, 470.7         200.9, 242.0, 254.0
+clk    clock gates  16     194.0, 298.7, 382.2         106.0, 160.3, 206.1
+clk    SRAMs        7      387.5, 457.1, 464.3         206.8, 242.0, 246.2
+hclk   registers    1643   262.3, 315.8, 319.9         137.8, 165.3, 170.3
+hclk   clock gates  19     90.8, 204.6, 245.7          46.8, 109.0, 130.1
 =====  ===========  =====  ==========================  ==========================
 
 All figures are in ps. The clock gates sit one subtree ahead of their
@@ -339,26 +360,27 @@ final DEF.
 5.3 Power and IR drop
 ---------------------
 
-The sign-off run ``whole6`` took the power of the sustained workload run
+The sign-off run ``whole8`` took the power of the sustained workload run
 of the testbench in ``func`` mode at TT, with extracted parasitics. The
-table below gives its split beside that of release 1.0 (run ``whole5``).
+table below gives its split beside those of release 1.0 (run ``whole5``)
+and release 1.1 (run ``whole6``).
 The SRAM figures are estimates, because the SRAM views are typical only.
 The analysis adds the specification's estimate of 6 mW for each 256x128
 macro and 3 mW for each 256x64 macro to the power that the SRAM views
 themselves give for the workload.
 
-=================================================  ===========  ===========
-Group                                              Release 1.0  Release 1.1
-=================================================  ===========  ===========
-SRAM macros, the specification's estimate (mW)     33.0         33.0
-SRAM macros, their typical views on the workload   14.6         5.4
-Sequential cells                                   8.1          7.2
-Clock network                                      4.4          3.8
-Combinational cells                                2.4          2.2
-Total                                              62.5         51.6
-=================================================  ===========  ===========
+=================================================  ===========  ===========  ===========
+Group                                              Release 1.0  Release 1.1  Release 1.2
+=================================================  ===========  ===========  ===========
+SRAM macros, the specification's estimate (mW)     33.0         33.0         33.0
+SRAM macros, their typical views on the workload   14.6         5.4          5.4
+Sequential cells                                   8.1          7.2          7.2
+Clock network                                      4.4          3.8          3.9
+Combinational cells                                2.4          2.2          2.4
+Total                                              62.5         51.6         51.9
+=================================================  ===========  ===========  ===========
 
-Leakage is 1.0 mW of the total in both. The SRAM views charge the clock
+Leakage is 1.0 mW of the total in each. The SRAM views charge the clock
 pin's internal power on every clock edge whatever the chip enable, so the
 9.2 mW that the store banks' clock gates save is a figure of these views,
 and a chip whose SRAMs draw less at an idle edge will see less. The
@@ -366,7 +388,7 @@ specification's estimate of 33.0 mW is added whatever the activity.
 The activity came from a simulation without cell delays, so glitch power
 is not included.
 
-The static IR drop of run ``whole6`` took each feed point of section 5.2 as
+The static IR drop of run ``whole8`` took each feed point of section 5.2 as
 an ideal supply at 0.70 V. The table below gives the worst drop of each
 rail, which is the block's share of the chip's IR-drop budget. The chip's
 grid from its bumps to the feed points, the M8 straps and the via stacks
@@ -375,16 +397,21 @@ included, adds its drop to these figures.
 =====  ===============  =========  ================  =====================================
 Rail   Worst drop (mV)  Share (%)  Mean drop (mV)    Worst place (x, y in um)
 =====  ===============  =========  ================  =====================================
-VDD    12.1             1.73       1.76              ``clkbuf_leaf_42_clk`` (148.18, 149.85)
-VSS    10.9             1.55       1.72              ``clkbuf_leaf_42_clk`` (148.18, 149.58)
+VDD    11.0             1.57       1.78              ``clkbuf_10_4__f_clk`` (81.54, 150.39)
+VSS    9.3              1.33       1.75              ``clkbuf_leaf_48_clk`` (148.23, 145.26)
 =====  ===============  =========  ================  =====================================
+
+The mean is over all cells' supply pins. In release 1.1 (``whole6``) the
+worst drop was 12.1 mV on VDD (1.73%) and 10.9 mV on VSS, both at the top
+of the strip east of the store, which release 1.2 keeps free of cells.
 
 6. Test
 =======
 
 Full scan uses 16 chains, each in one clock domain, with chain i between
 ``scan_in[i]`` and ``scan_out[i]``. The table below gives their lengths in
-the final layout of run ``route_run22``.
+the final layout of run ``route_run27``, the same as in ``route_run22``.
+The 156 spare flip-flops are on no chain.
 
 ==========  =====  ===============  ===========
 Chains      Clock  Flops a chain    Flops in all
@@ -396,7 +423,7 @@ Chains      Clock  Flops a chain    Flops in all
 ==========  =====  ===============  ===========
 
 The chains hold 12,305 flops on ``clk`` and 1,643 on ``hclk``, which
-together are the 13,948 registers that run ``whole6`` counts.
+together are the 13,948 registers that run ``whole8`` counts.
 
 Shift runs at 100 MHz, with both clocks at 10 ns. ``scan_en`` is high
 during shift and also drives the test enable of the clock gates, so the
@@ -425,15 +452,15 @@ the IR drop that follows from it are estimates.
 The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
 the cells' pins and extracted no device. The kit has no antenna rules
 either, so the antenna check had nothing to judge. The SRAMs have no
-layout in the kit, so the GDS of run ``route_run22`` holds the seven
+layout in the kit, so the GDS of run ``route_run27`` holds the seven
 SRAMs as empty cells (``fakeram_256x64`` and ``fakeram_256x128``), and
-DRC and LVS took them as their LEF pins. The DRC deck of run ``whole6``
-ran on 100 of the die's 496 windows, and left out 42,722 markers in 13
+DRC and LVS took them as their LEF pins. The DRC deck of run ``whole8``
+ran on 100 of the die's 496 windows, and left out 44,228 markers in 14
 rules that stock blocks break too.
 
 The kit has one set of extraction rules, so the slow and fast SPEF carry
-the same wire values (126.0 pF of wire capacitance at both corners in run
-``whole6``).
+the same wire values (129.9 pF of wire capacitance at both corners in run
+``whole8``).
 
 The following items are open.
 
@@ -441,7 +468,7 @@ The following items are open.
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a
   stand-in estimator (section 2.3), but no flat timing of the block inside
-  the chip was run. The worst hold slack of the block alone is +16.2 ps
-  at FF (run ``whole6``, +5.9 ps in release 1.0), which leaves more than
+  the chip was run. The worst hold slack of the block alone is +17.2 ps
+  at FF (run ``whole8``; +16.2 ps in release 1.1, +5.9 ps in 1.0), which leaves more than
   the 4 to 6 ps by which hold inside a chip was seen to read worse than
   in the block alone.

@@ -694,6 +694,48 @@ which stays fixed from the RTL freeze on.
    * - L of the core, with rows
      - 35,030.5 um2
 
+8.3 Spare cells
+---------------
+
+From release 1.2 the layout holds spare cells for changes in metal alone
+(the metal-only change page, ``doc/changes.rst``). They are placed after
+global placement and the scan stitch, on a grid of 10 by 6 cells over the
+die (30.89 x 25.74 um), one group as near each grid cell's centre as the
+rows allow, and none in the north-east quarter, in a macro's keep-out, in
+a store pin channel or in the strip under the store. A group goes only
+where the rows within 5 um of it are at most 75% full.
+
+A group is 24 RVT cells: three inverters, two buffers, two NAND2, two
+NOR2, an AO21 and an AO22, an OA21, an XOR2, two AO22 used as
+multiplexers (with a group inverter for the select), four of the design's
+scan flip-flops, and five tie cells. Every input is tied through a tie
+cell of at most 16 loads, outputs are open, and every cell but the flops
+and every tie net is ``dont_touch``. The flops carry their clock, scan
+enable and scan input tied low, on no chain and outside the ``scan_en``
+tree. A cell is named ``spare_<column>_<row>_<kind><index>``, after its
+grid cell. The decision unit gets a second group in each of its two
+fullest grid cells, and the status crossing's held word (whose fullest
+grid cell also holds the east half of the destination copy) and the
+register file one each. Release 1.2 has 936 spare cells in 39 groups,
+1.4% of the synthesized cells.
+
+Two kinds of place are closed to detailed placement by hard blockages
+over their rows: the store pin channels, which are opened again for the
+repair buffers of the banks' pins, and the top 8 um of the strip east of
+the store, the point of the L farthest from the chip's M8 lines, which
+stays closed.
+
+8.4 Timing margins of the layout
+--------------------------------
+
+After detailed routing the layout extracts the routes as sign-off does
+and repairs setup to 25 ps of slack at SS and hold to 20 ps at FF, with
+the constraints read again so that the port budgets follow the routed
+tree. The setup margin is the release's goal of 20 ps at SS in sign-off,
+plus 3 ps by which the flow's timing may differ from sign-off's, plus
+2 ps for the routes that the repair changes after its own reading. A
+later change in metal alone spends from the 20 ps.
+
 9. Clock tree, scan, power and layers
 =====================================
 
@@ -714,25 +756,27 @@ edge at the height of the clock pin, on the pin's side, and stops if an
 SRAM clock net reaches a register or has no gate. Port budgets count from the mean arrival at the port registers.
 
 The table gives the insertion delay from the clock pin to each kind of
-sink in run ``route_run22``, with extracted parasitics and the 5%
-derates, one corner a session (``make clock-figures``). The earliest
-figure takes the early derate and the others the late one.
+sink in run ``route_run27`` (release 1.2), with extracted parasitics and
+the 5% derates, one corner a session (``make clock-figures``). The
+earliest figure takes the early derate and the others the late one.
 
 =====  ===========  =====  ==========================  ==========================
 Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
 =====  ===========  =====  ==========================  ==========================
-clk    registers    12305  357.0, 434.7, 448.6         191.6, 230.9, 240.7
-clk    clock gates  16     193.5, 279.1, 352.4         103.5, 151.1, 193.3
-clk    SRAMs        7      373.1, 442.5, 449.6         200.0, 235.4, 239.2
-hclk   registers    1643   263.3, 318.8, 325.7         137.3, 165.0, 170.6
-hclk   clock gates  19     91.6, 212.2, 257.1          47.0, 109.6, 132.7
+clk    registers    12305  375.5, 456.3, 470.7         200.9, 242.0, 254.0
+clk    clock gates  16     194.0, 298.7, 382.2         106.0, 160.3, 206.1
+clk    SRAMs        7      387.5, 457.1, 464.3         206.8, 242.0, 246.2
+hclk   registers    1643   262.3, 315.8, 319.9         137.8, 165.3, 170.3
+hclk   clock gates  19     90.8, 204.6, 245.7          46.8, 109.0, 130.1
 =====  ===========  =====  ==========================  ==========================
 
-All figures are in ps. The SRAMs arrive 7.8 ps after the registers' mean
-at SS, against 13.1 ps in release 1.0 (run ``route_run18``: SRAMs 378.8,
-449.6, 458.5 at SS and 201.9, 241.2, 246.1 at FF). A clock gate sits one
-subtree ahead of its registers, so its enable path has that much less of
-the cycle (264 ps of setup skew at SS for ``u_estimator.u_cg_records``),
+All figures are in ps. The SRAMs arrive 0.8 ps after the registers' mean
+at SS (7.8 ps on ``route_run22`` in release 1.1, whose registers' mean was
+434.7 ps, and 13.1 ps on ``route_run18`` in release 1.0). The places that
+registers' mean is 21.6 ps later than on ``route_run22``; the cause was not
+analysed. A clock gate sits one subtree ahead of its registers, so its
+enable path has that much less of the cycle (282.5 ps of setup skew at SS
+for ``u_stat_xfer.u_cg_held`` on ``route_run27``),
 and these paths are timed as clock-gating checks. The hand-off timing
 reports give the worst of them. The sign-off run's own clock figures are in
 the integration notes, section 4.1.
@@ -787,22 +831,24 @@ clock-tree leaves below their gates are clocked that much less.
 The table gives the measured figures in mW from the power check of the
 run named.
 
-=====================================  =============  =============  =============
-Group                                  ``release1``   ``so-run19``   ``whole6``
-=====================================  =============  =============  =============
-Store banks, four SRAM views           12.57          3.36           3.36
-L-LTF macros, three SRAM views         2.05           2.05           2.05
-Crossings (held words and handshakes)  1.13           1.14           0.20
-Clock buffers                          4.36           4.23           3.74
-Other cells                            9.39           9.46           9.22
-SRAM estimate of section 9.3           33.00          33.00          33.00
-Total                                  62.51          53.24          51.57
-=====================================  =============  =============  =============
+=====================================  ============  ============  ============  ============
+Group                                  ``release1``  ``so-run19``  ``whole6``    ``whole8``
+=====================================  ============  ============  ============  ============
+Store banks, four SRAM views           12.57         3.36          3.36          3.36
+L-LTF macros, three SRAM views         2.05          2.05          2.05          2.05
+Crossings (held words and handshakes)  1.13          1.14          0.20          0.20
+Clock buffers                          4.36          4.23          3.74          3.85
+Other cells                            9.39          9.46          9.22          9.47
+SRAM estimate of section 9.3           33.00         33.00         33.00         33.00
+Total                                  62.51         53.24         51.57         51.93
+=====================================  ============  ============  ============  ============
 
-Run ``so-run19`` has the bank gates alone (layout ``route_run19``), and
-the sign-off run ``whole6`` the bank gates, the held-word gates and the
-threshold recovery of the flow (layout of record ``route_run22``). The savings
-on the SRAMs are figures of these views, and the estimate does not
+Run ``so-run19`` has the bank gates alone (layout ``route_run19``), the
+sign-off run ``whole6`` the bank gates, the held-word gates and the
+threshold recovery of the flow (layout ``route_run22``, release 1.1), and
+``whole8`` the same gates without the threshold recovery, with the spare
+cells and the routed repair of release 1.2 (layout ``route_run27``). The
+savings on the SRAMs are figures of these views, and the estimate does not
 follow the activity.
 
 10. Verification
