@@ -304,6 +304,56 @@ reports, in um2.
      - 0
      - 19,521
      - R11
+   * - ``route_run23``
+     - ``e14e76f``, flow ``1f7ef8e``
+     - global routing, gate
+     - +10.6
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R12
+   * - ``route_run24``
+     - the same, hard channels
+     - global routing, gate
+     - +13.7
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R12
+   * - ``route_run25``
+     - the same, flow ``3947817``
+     - GDS
+     - +32.7
+     - 0.0
+     - +20.0
+     - 0
+     - 0
+     - not recorded
+     - R12
+   * - ``route_run26``
+     - the same, flow ``6859ec1``
+     - GDS
+     - +20.6
+     - 0.0
+     - +18.6
+     - 0
+     - 0
+     - 19,764
+     - R12
+   * - ``route_run27``
+     - the same, flow ``16bc022``
+     - GDS
+     - +26.3
+     - 0.0
+     - +17.2
+     - 0
+     - 0
+     - 19,764
+     - R12
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -341,6 +391,12 @@ write pins. They are listed below with the abstract that each one read.
      - release 1.0.1 and 1.1, on the GDS of ``route_run22``
      - passed as ``trial5``, 220 markers of the block alone in the window
      - R08
+   * - ``trial7``
+     - release 1.2, ``make chip-trial`` on ``route_run27``
+     - passed: no routing violation, no open, no DRC marker added; 552
+       markers of the block alone in the window (M4 and M5 spacing, none
+       in the quarter)
+     - R12
    * - ``trial_r10``
      - release 1.0, ``make chip-trial-release-1-0``
      - failed as it must: no ``OVERLAP`` outline, no access point for 420
@@ -501,6 +557,48 @@ each one judged and its verdict.
      - ``SIGNOFF PASS``, 31 checks passed, nothing open, record passed, own
        checks passed
      - R11
+   * - ``so-norec``
+     - ``route_run22`` without the threshold recovery
+     - slack
+     - ``SIGNOFF PARTIAL``, passed, setup +23.4 ps, hold +16.2 ps
+     - R12
+   * - ``so-rep1``
+     - ``route_run22r``
+     - slack
+     - ``SIGNOFF PARTIAL``, passed, setup +25.122 ps, hold +20.112 ps
+     - R12
+   * - ``so-r25-slack``
+     - ``route_run25``
+     - slack, electrical
+     - ``SIGNOFF PARTIAL``, passed, setup +32.659 ps, hold +20.016 ps
+     - R12
+   * - ``whole7``
+     - ``route_run25``
+     - whole, with ``--record``
+     - ``SIGNOFF FAIL``: IR drop on VDD 2.017%; 29 passed
+     - R12
+   * - ``so-r26``
+     - ``route_run26``
+     - slack, power, ir
+     - ``SIGNOFF PARTIAL``, passed, setup +20.561 ps, VDD drop 1.573%
+     - R12
+   * - ``whole8``
+     - ``route_run27``
+     - whole, with ``--record``
+     - ``SIGNOFF PASS``, 30 checks passed, 51.93 mW, setup +26.296 ps
+     - R12
+   * - ``so-trial``
+     - the change trial on ``route_run27``
+     - frozen, placement, routing, slack, electrical
+       (``signoff/rca_change_trial.toml``)
+     - ``SIGNOFF PARTIAL``, all 5 passed, no base-layer change
+     - R12
+   * - ``clean5``
+     - rebuilt by ``make signoff`` from a clean clone of ``ecbb490``, equal
+       to ``route_run27``
+     - whole, with ``--release``, and the own checks
+     - @CLEAN5@
+     - R12
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

@@ -10,13 +10,89 @@ seven SRAM macros, clocked at 1.12 GHz (893 ps) at SS, 0.63 V, 100 C.
 
 ![Placed design](doc/figures/rca_placed.png)
 
-The picture shows the placed design of run `route_run22` (release 1.1),
-from the rule of `make picture`: the L outline with the channel
-estimator's quarter cut out (hatched), the L-LTF column and the store's
-four banks in the west half with their two pin channels kept free of
-cells, the register file, lanes 0 and 1, the front end and the decision
-unit along the south band, and lanes 2 and 3 in the east arm.
+The picture shows the placed design of run `route_run27` (release 1.2,
+commit `16bc022`), from the rule of `make picture`: the L outline with
+the channel estimator's quarter cut out (hatched), the L-LTF column and
+the store's four banks in the west half with their two pin channels kept
+free of cells, the register file, lanes 0 and 1, the front end and the
+decision unit along the south band, and lanes 2 and 3 in the east arm.
 `doc/figures/rca_routed.png` shows the same run after routing.
+
+## Release 1.2
+
+Release 1.2 makes the layout a base that the next release can change in
+metal alone. It keeps the function, the testbench and reference model
+released with 1.0, the clock, the outline and every target of release
+1.1, and adds:
+
+- Spare cells: 936 in 39 groups of 24 RVT cells (inverters, buffers,
+  NAND2, NOR2, AO21, AO22, OA21, XOR2, two AO22 multiplexers, four scan
+  flip-flops with their inputs tied, and tie cells) on a grid of about
+  30 um over the L, 1.4% of the synthesized cells, with second groups over
+  the decision unit, the status crossing and the register file
+  (specification, section 8.3). A trial assignment of the planned
+  `WAKE_CAUSE` change takes 15 flops, 29 gates and 14 repeaters from them,
+  each within 20.7 um of what it joins (`doc/generated/spare_assignment.rst`).
+- 20 ps of setup slack at SS in sign-off, a `[[goal]]` in
+  `signoff/rca.toml`: the threshold recovery is gone, and a repair after
+  detailed routing works on an extraction equal to sign-off's with 25 ps of
+  setup margin (specification, section 8.4).
+- Flow timing that agrees with sign-off's: the flow's routed views, the
+  hand-off SPEF and Liberty, and the hand-off timing reports come from
+  OpenROAD's extraction with the rules that sign-off uses, and the views
+  are timed one mode and one corner a session with each mode's own
+  constraints.
+- A metal-only change stage (`make change CHANGE=NAME`, `doc/changes.rst`),
+  tried on one spare buffer put into a net with slack, and judged by a
+  sign-off configuration of its own with a `[frozen]` table against this
+  layout. The trial is not released.
+
+The layout of record is run `route_run27` (commit `16bc022`), built at 8
+threads, final DEF SHA-256
+`49f3bebeb89fd16f24805a2738868d59ff310fc3207d0c340c8e38019c5b923f`. The
+run record is `runs/r12-release-1-2.rst`.
+
+The whole sign-off run `whole8`, `signoff run signoff/rca.toml --record
+-j 4` on `route_run27` with the sources of commit `15ff982`, gave `SIGNOFF
+PASS` with 30 checks passed (frozen, antenna and levels not applicable,
+record not compared because the run wrote it), with both goals of
+`signoff/rca.toml` met: 51.93 mW against at most 53.1 mW, and +26.296 ps of
+setup slack at SS against at least +20 ps. @CLEAN@
+
+The table gives each target against the figures of release 1.1 (run
+`whole6` on `route_run22`, commit `3f7f4f0`) and release 1.2 (run `whole8`
+on `route_run27`, commit `15ff982`). SRAM paths, power and IR drop rest on
+typical-only SRAM views and are estimates.
+
+| Target | Specification | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Power on the sustained workload, TT | at most 53.1 mW | 51.6 mW | 51.9 mW |
+| Core clock at SS, 5% OCV, routed | 893 ps, and at least +20 ps of setup slack (release 1.2) | setup slack +6.8 ps | setup slack +26.3 ps |
+| Hold at SS and FF, routed | met | +35.7 ps at SS, +16.2 ps at FF | +44.2 ps at SS, +17.2 ps at FF |
+| Fabric clock | 2.5 ns | met in the same slack figures | met in the same slack figures |
+| Scan shift mode | 100 MHz | setup +4.97 ns, hold +16.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
+| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
+| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
+| Cells | about 50,000 (at most 100,000 in synthesis) | 65,423 synthesized, 78,667 routed | 65,423 synthesized, 81,936 routed (936 of them spares) |
+| SLVT share | at most 28% of cells | 3.56% routed | 13.05% routed |
+| Static IR drop | at most 2% per rail | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) | VDD 1.57% (11.0 mV), VSS 1.33% (9.3 mV) |
+| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
+| Global routing overflow | none (the flow's gate) | none | none |
+| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | the same |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | 99.2% of lines, 98.3% of branches |
+| Mutants | 85% all, 70% control | 100% and 90% | 100% and 90% |
+| Planted faults | each caught | 8 of 8 | 8 of 8 |
+| Spare cells | about 1.3% of the cells | none | 936 (1.4%) |
+| Flow against sign-off, setup at SS | within 3 ps | +10.9 (flow), +4.3 (hand-off reports), +6.8 ps (sign-off) | +26.3 (flow), +26.3 (hand-off reports), +26.3 ps (sign-off) |
+
+Against release 1.1 the SLVT share rose from 3.56% to 13.05% (the
+threshold recovery had raised thresholds on cells with slack), leakage at
+TT from 1.0 to 1.04 mW, and the power by 0.36 mW, 0.11 mW of it in the
+clock tree (3.86 mW against 3.74 mW); the rest was not split against
+release 1.1. The routed repair inserted 2,294 hold buffers. IR drop fell, since the top of the strip east of the store, where
+the worst drop of release 1.1 also lay, is now closed to placement. The
+breakdown of `whole8` is in the run record, section 6, and the clock
+figures by kind of sink in the specification, section 9.1.
 
 ## Release 1.1
 
@@ -31,7 +107,7 @@ specification's SRAM estimate of 33.0 mW unchanged):
 |---|---|---|
 | A clock gate for each store bank, opened by the bank's chip enable of the same cycle | 9.27 mW (bank clock pins charged in 23.5% of the cycles instead of all) | `runs/r11-power-recovery.rst` |
 | A clock gate for each crossing's held word, opened by its load | 1.55 mW, with the routing settings that came with it | `runs/r10-power-breakdown.rst`, R11 |
-| Higher thresholds on cells with spare slack after routing | 0.11 mW | R11 |
+| Higher thresholds on cells with spare slack after routing (taken out in release 1.2) | 0.11 mW | R11 |
 
 The breakdown of release 1.0 by unit, kind of cell and clock gate is in
 `runs/r10-power-breakdown.rst`. The SRAM savings are figures of the SRAM
@@ -61,41 +137,13 @@ final DEF and hand-off views equal to the committed ones, and `make
 signoff SIGNOFF_FLAGS="--release -j 4"` gave `SIGNOFF PASS` with 31 checks
 passed under the release bars, nothing open, the record within 2% of
 `runs/signoff.csv` and the three goals met, and the own checks passed,
-the clock-edge test among them (48 min). Release 1.1 is the commit that
-carries this README; later commits of its line change documents only.
+the clock-edge test among them (48 min). Release 1.1 is commit `0a567e9`
+(sources of `3f7f4f0`), which still builds and signs off as it stands;
+release 1.2 took out its third measure, the threshold recovery.
 
-The table gives each target against the figures of release 1.0 (run
-`whole5` on `route_run18`) and release 1.1 (run `whole6` on
-`route_run22`). SRAM paths, power and IR drop rest on typical-only SRAM
-views and are estimates.
-
-| Target | Specification | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Power on the sustained workload, TT | at most 53.1 mW (release 1.1) | 62.5 mW | 51.6 mW |
-| Core clock at SS, 5% OCV, routed | 893 ps | setup slack +20.9 ps | setup slack +6.8 ps |
-| Hold at SS and FF, routed | met | +27.9 ps at SS, +5.9 ps at FF | +35.7 ps at SS, +16.2 ps at FF |
-| Fabric clock | 2.5 ns | met in the same slack figures | met in the same slack figures |
-| Scan shift mode | 100 MHz | setup +4.86 ns, hold +5.9 ps at FF | setup +4.97 ns, hold +16.2 ps at FF |
-| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
-| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
-| Cells | about 50,000 (at most 100,000 in synthesis) | 66,792 synthesized, 79,314 routed | 65,423 synthesized, 78,667 routed |
-| SLVT share | at most 28% of cells | 7.60% routed | 3.56% routed |
-| Static IR drop | at most 2% per rail | VDD 1.78% (12.5 mV), VSS 1.42% | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) |
-| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
-| Global routing overflow | none (the flow's gate) | 3 places allowed | none |
-| DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | the same |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.2% of lines, 98.3% of branches |
-| Mutants | 85% all, 70% control | 100% and 90% | 100% and 90% |
-| Planted faults | each caught | 7 of 7 | 8 of 8 |
-
-The SLVT share is that of `make vt-share` on each final netlist. The clock
-trees of `route_run22`, measured one corner a session by `make
-clock-figures`, put the registers of `clk` at 357 to 449 ps at SS (mean
-435 ps) and 192 to 241 ps at FF, the SRAMs 7.8 ps after the registers'
-mean at SS, and the registers of `hclk` at 263 to 326 ps at SS. The
-specification, section 9.1, gives the figures by kind of sink. The worst
-clock-gating check of the bank gates has +31.0 ps of setup at SS (bank 3)
-in the hand-off timing reports.
+The figures of release 1.1 stand beside those of release 1.2 in the
+section Release 1.2; release 1.0's are in `runs/r07-closure.rst` and in
+the history of this file.
 
 ## Release 1.0.1
 
@@ -149,45 +197,40 @@ in `runs/r07-closure.rst`.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The power on the workload is 51.6 mW in run `whole6`, against the goal
-  of at most 53.1 mW (section Release 1.1).
-- Global routing ends with no overflow, and the route gate allows none
-  (`ROUTE_OVERFLOW_LIMIT` = 0). The held-word gates had raised the count
-  to 17 places. A 10 um cell-free strip under the store and 20% of M2 to
-  M4 kept back cleared them, after six trials judged at global routing
-  (`runs/r11-power-recovery.rst`, section 3).
-- Hold at FF grew from +5.9 ps to +16.2 ps. The SRAM clock pins now
-  hang on their own clock gates beside the pins, in place of the copied
-  leaf buffers of release 1.0, and the SRAMs are clocked 7.8 ps after the
-  registers' mean at SS instead of 13.1 ps.
-- The outline script keeps the frozen outline for any netlist.
+- Setup slack at SS in sign-off is at least 20 ps (goal in
+  `signoff/rca.toml`): +26.3 ps in `whole8`. The threshold recovery,
+  which lowered it to +6.8 ps for 0.11 mW, is gone with its script,
+  settings and tools entry.
+- The flow's routed timing, the hand-off views and the hand-off timing
+  reports agree with sign-off's within 0.1 ps at SS and FF on
+  `route_run27` and on `route_run22` (run record R12, section 3), since
+  they read an extraction equal to sign-off's, each mode's constraints,
+  and one corner a session in OpenROAD.
+- Spare cells, the trial assignment of the planned change, and a change
+  stage whose guards were seen to fail on two bad changes
+  (`make check-change-guards`), tried on `route_run27` (`so-trial`).
 
-Closed in release 1.0.1: the abstract with the quarter free (the chip's
-technology LEF must define `OVERLAP` and its tools must honour it,
-integration notes, section 2), the stage summaries that time what repair
-and sign-off time, and the analysis of the worst hold path at FF
-(`runs/r09-worst-paths.rst`). Closed in release 1.0: the route markers,
+Closed in release 1.1: the power on the workload (51.6 mW in `whole6`
+against 53.1 mW), no global routing overflow with the route gate's
+allowance at 0, hold at FF from +5.9 to +16.2 ps, and the frozen outline
+for any netlist. Closed in release 1.0.1: the abstract with the quarter
+free (the chip's technology LEF must define `OVERLAP` and its tools must
+honour it, integration notes, section 2), the stage summaries that time
+what repair and sign-off time, and the analysis of the worst hold path at
+FF (`runs/r09-worst-paths.rst`). Closed in release 1.0: the route markers,
 the port buffers, the scripted `scan_en` tree, the clock figures by
 corner, the M8 strap positions, the list of timing exceptions, seven
 planted faults and the hand-off views (`runs/r07-closure.rst`).
 
 Open:
 
-- The threshold recovery saves 0.11 mW but lowers the setup slack at SS
-  that sign-off reads, since the flow's extraction and sign-off's do not
-  agree on which paths the swaps slow (+23.5 ps without it and +11.2 ps
-  with it on `route_run21`; +6.8 ps on `route_run22`, where the flow read
-  +13.2 ps without it and +10.9 ps with it). The
-  recovery step is one line of `flow/config.mk` (`POST_DETAIL_ROUTE_TCL`).
-  Its guards against a moved, resized or added cell were never seen to
-  fail on a bad input.
 - A second draw of the sign-off mutants (`--seed 2`) gave 76.7% of all
   mutants caught, under the 85% bar, while the default draw gives 100%
   and 90% (`runs/s04-clock-edges.rst`). Its ten survivors were not
-  analysed and point to a weakness of the bench that the default draw
-  does not show.
+  analysed in this release and point to a weakness of the bench that the
+  default draw does not show; release 1.2.1 answers them.
 - Mutant 110 (the decision unit's clock-gate enable stuck at 1) has no
   proof, and the clock-edge test does not see it, since that gate drives
   no SRAM. Mutant 92 lies in a window that the interface specification,
@@ -196,15 +239,29 @@ Open:
   estimates, and the SRAM savings are figures of these views. The kit
   has no LVS deck and no antenna rules, and the GDS holds the SRAMs as
   empty cells.
+- The routed repair reached +17.2 ps of hold at FF on `route_run27`, not
+  its 20 ps margin, where a hold buffer would have cost setup below its
+  margin. Hold is met, with more in hand than the 4 to 6 ps by which hold
+  inside a chip was seen to read worse than in the block alone.
+- Four cells of the spare grid have no group: three beside the L-LTF
+  column and one at the top of the arm beside the store, whose rows are
+  more than 75% full. Their logic lies within about 40 um of a group.
+- Each spare tie cell drives up to 16 inputs; the layout tool's repair
+  reports 120 of them as too heavily loaded and leaves them (they carry
+  constants, and sign-off's electrical check passes).
+- The clock figures of `make clock-figures` use the layout tool's own
+  extraction, which gives 6.8% more wire capacitance than sign-off's.
+- The registers of `clk` arrive 21.6 ps later at SS than on
+  `route_run22`; the cause was not analysed.
 - The placement step's own reports (`reports/.../3_*.rpt`) list `scan_en`
   setup paths, because placement times `scan_en` at the functional
   clocks. The project's summaries say so in their heading.
-- The chip-level trial (`trial6` on `route_run22`, whose abstract is that
-  of release 1.0.1) has no power grid, fills only a 4 um band of rows
-  along the quarter's edges, and judges DRC against the block alone: the
-  block has 220 markers of its own in the trial's window, of rules that
-  stock blocks break too, none of them in the quarter, and the trial adds
-  none. No flat timing of the block inside a chip was run.
+- The chip-level trial (`trial7` on `route_run27`) has no power grid,
+  fills only a 4 um band of rows along the quarter's edges, and judges
+  DRC against the block alone: the block has 552 markers of its own in the
+  trial's window (220 in `trial6` on `route_run22`), of M4 and M5 spacing
+  rules that stock blocks break too, none of them in the quarter, and the
+  trial adds none. No flat timing of the block inside a chip was run.
 - The writer of the abstract refuses an opening that another net's shape
   enters. That guard was seen to fail once while the openings were sized,
   and has no committed bad input.
@@ -262,6 +319,9 @@ Other targets:
 | `make chip-trial` | The chip-level trial of the abstract: a stand-in estimator placed in the quarter, routed to the store write pins and checked for DRC on the merged GDS (about 21 min) |
 | `make chip-trial-release-1-0` | The same trial on the abstract of release 1.0, which must fail |
 | `make power-sources` | The supply feed points of the IR-drop check |
+| `make spare-table`, `make spare-assignment`, `make check-spares` | The spares by region and kind, the trial assignment of the `WAKE_CAUSE` change to them, and that assignment's check with its bad input (generated into `doc/generated/`) |
+| `make change CHANGE=NAME`, `make change-trial`, `make change-trial-signoff` | A metal-only change on the routed layout (`doc/changes.rst`), the trial of one spare buffer, and its own sign-off configuration |
+| `make check-change-guards` | The change stage's guards on two bad changes |
 | `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 The layout depends on the thread count: `THREADS` defaults to 8, which
@@ -278,7 +338,7 @@ off.
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification, interface specification, design review, integration notes |
+| `doc/` | Specification, interface specification, design review, integration notes, the metal-only change stage |
 | `rtl/` | The RTL, one module per file |
 | `model/` | The reference model |
 | `tb/` | The self-checking testbench and the SRAM simulation models |
