@@ -439,8 +439,9 @@ capture, which run on functional clock pulses. The ``func`` mode holds
 functional use the chip must hold ``scan_en`` low, and the ``scan_in``
 pins can be tied low.
 
-The scan shift simulation of the final netlist of run ``route_run22``
-shifted patterns through all 16 chains. No ATPG patterns were generated.
+The scan shift simulation of the final netlist of run ``route_run27``
+(``make checks`` in the release run ``clean5``) shifted patterns through
+all 16 chains. No ATPG patterns were generated.
 
 7. Known limits and open items
 ==============================

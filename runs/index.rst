@@ -597,7 +597,8 @@ each one judged and its verdict.
      - rebuilt by ``make signoff`` from a clean clone of ``ecbb490``, equal
        to ``route_run27``
      - whole, with ``--release``, and the own checks
-     - @CLEAN5@
+     - ``SIGNOFF PASS``, 31 checks passed, nothing open, record passed, own
+       checks passed
      - R12
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The

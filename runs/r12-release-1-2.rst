@@ -103,6 +103,10 @@ The sign-off runs were ``signoff run signoff/rca.toml`` with their own
      - whole, with ``--record``
      - ``SIGNOFF PASS``, 30 passed: 51.93 mW, setup +26.296 ps at SS,
        hold +17.218 ps at FF, VDD drop 1.572%, both goals met
+   * - ``clean5``
+     - rebuilt from a clean clone of ``ecbb490``, same final DEF
+     - whole, with ``--release``, and the own checks
+     - ``SIGNOFF PASS``, 31 passed, nothing open, record within 2%
    * - ``so-trial``
      - the change trial on ``route_run27``
      - frozen, placement, routing, slack, electrical with

@@ -57,7 +57,18 @@ The whole sign-off run `whole8`, `signoff run signoff/rca.toml --record
 PASS` with 30 checks passed (frozen, antenna and levels not applicable,
 record not compared because the run wrote it), with both goals of
 `signoff/rca.toml` met: 51.93 mW against at most 53.1 mW, and +26.296 ps of
-setup slack at SS against at least +20 ps. @CLEAN@
+setup slack at SS against at least +20 ps. Release 1.2 then signed off from a clean clone of commit
+`ecbb490` with the locked limits beside it (run `clean5`): `make gds
+handoff` (19 min at 8 threads, beside another sign-off run) rebuilt the
+same final DEF (the checksum above) and hand-off views equal to the
+committed ones, and `make signoff SIGNOFF_FLAGS="--release -j 4"` gave
+`SIGNOFF PASS` with 31 checks passed under the release bars, nothing open,
+the record within 2% of `runs/signoff.csv` and both goals met, and the own
+checks passed (four-state reset check on RTL and netlist, scan shift
+through all 16 chains, SLVT share 13.05%, SRAM clock edges, clock figures
+equal to those above), in 49 min. Release 1.2 is that commit; later
+commits of its line change documents only. Release 1.1 (commit `0a567e9`)
+stays buildable from its own commit.
 
 The table gives each target against the figures of release 1.1 (run
 `whole6` on `route_run22`, commit `3f7f4f0`) and release 1.2 (run `whole8`
@@ -295,8 +306,8 @@ clock check and the floorplan check, the equivalence of the placed
 netlist with the RTL and the early sign-off of the placed design, then
 the project's own checks with their bad inputs, and ends with a line of
 passed and failed steps.
-On a clean clone of commit `3f7f4f0` with an empty HOME it passed 4 of 4
-steps in 9 min 59 s at 8 threads.
+On a clean clone of commit `206a58c` with an empty HOME it passed 4 of 4
+steps in 10 min 51 s at 8 threads (release 1.1: `3f7f4f0`, 9 min 59 s).
 
 Other targets:
 
