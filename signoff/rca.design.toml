@@ -2,8 +2,8 @@
 #  rca.design.toml  What every sign-off configuration of rca shares
 # ==============================================================================
 # The release configuration (rca.toml) and the configurations of metal-only
-# changes on its layout include this file, and add their own built files.
-design = "design.json"
+# changes on its layout include this file, and add their own design list and
+# built files.
 patience = 3
 
 # ------------------------------------------------------------------------------

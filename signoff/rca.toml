@@ -2,6 +2,7 @@
 #  rca.toml  Sign-off configuration of the rca hard macro
 # ==============================================================================
 include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml", "signoff/rca.design.toml"]
+design = "design.json"
 
 # ------------------------------------------------------------------------------
 #  Built files

@@ -8,6 +8,7 @@
 # function and is not released.
 include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml", "signoff/rca.design.toml"]
 name = "rca-change-trial"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/rca.v"
