@@ -421,7 +421,8 @@ The table below lists the registers. Addresses are byte addresses on
      - ``LAST``
      - RO
      - [3:0] chains, [7:4] MCS, [8] streams, [9] wake of the last
-       decision, [31:16] ``DECISIONS`` count
+       decision, [14:10] ``WAKE_CAUSE`` (new in release 1.2.1, section
+       5.4), [31:16] ``DECISIONS`` count
      - 0
    * - 0x084
      - ``CNT_A``
@@ -542,3 +543,38 @@ reset, gets the current register values. ``STATUS.CORE_READY`` follows
 the core's readiness within 3 ``hclk`` cycles. The status registers show a
 change of the core's status at most 8 ``clk`` plus 12 ``hclk`` cycles
 after it.
+
+5.4 Wake causes
+---------------
+
+``LAST.WAKE_CAUSE`` is new in release 1.2.1. It gives the conditions that
+made the last decision a forced wake (the specification, section 4.7), one
+bit for each, as the table below lists. Several bits can be set together.
+All five bits are 0 when the decision is not a forced wake, and ``LAST[15]``
+reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when the decision
+   * - 10
+     - Is the first decision after a core reset
+   * - 11
+     - Finds the packet counter expired: ``wake_period`` is not 0 and
+       count + 1 >= ``wake_period``
+   * - 12
+     - Follows a store write of the packet that is counted in
+       ``CNT_B.PASS_WRITES`` (section 4.2)
+   * - 13
+     - Finds the channel store not complete at the packet's first store read
+   * - 14
+     - Has no usable subset (R* = 0)
+
+The field belongs to the same decision as the other fields of ``LAST``
+and crosses to the register file with them as one word, so a read never
+shows the causes of one decision with the chains of another. After a core
+reset it reads 0 from the first status transfer until the next decision.
+After a fabric reset alone it reads 0 until the first status transfer
+arrives, like the rest of ``LAST``, and then shows the causes of the core's
+last decision.

@@ -431,6 +431,14 @@ refresh that starts at address 0 and runs to 1,023 completes it. Until
 then every decision is a forced wake, because the store may hold data
 from before the reset or random data from power-up.
 
+From release 1.2.1 the decision unit also records why a decision is a
+forced wake. The status field ``LAST.WAKE_CAUSE`` (Warwickite-RCA interface
+specification, section 5.4) has one bit for each condition of the list
+above, in the same order, and is loaded with the other fields of ``LAST``
+from the same decision. The first-decision flag and the packet counter
+clear on the wake that they cause, so the field takes them as they were
+before that decision.
+
 5. Channel store and the stall
 ==============================
 
