@@ -329,3 +329,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/change.mk
+include flow/eco.mk
