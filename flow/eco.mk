@@ -74,7 +74,7 @@ ECO_REGISTERS_wake_cause := $(foreach bit,0 1 2 3 4,u_decision/last_cause[$(bit)
 ECO_COMPARE := $(ECO_SYNTH)/compare
 
 eco-synth: $(ECO_SYNTH)/rca.v
-	@test -f $(BUILD)/synth/registers.tsv || { echo "FAIL: no release synthesis in $(BUILD)/synth (make synth)"; exit 1; }
+	@test -f $(BUILD)/synth/rca.v || { echo "FAIL: no release synthesis in $(BUILD)/synth (make synth)"; exit 1; }
 	@mkdir -p $(ECO_COMPARE)
 	@$(call synth_counts,$(BUILD)/synth) > $(ECO_COMPARE)/counts_release.txt
 	@$(call synth_counts,$(ECO_SYNTH)) > $(ECO_COMPARE)/counts_$(ECO).txt
