@@ -25,7 +25,7 @@ define simulate
 $(SIMULATE) -f $(1)/files.f --top $(2) $(3) > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.rc
 endef
 
-.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share clock-figures clock-edges check-cases \
+.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share clock-figures case-clock-figures clock-edges check-cases \
         case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share case-clock-edges
 
 checks: xcheck-rtl xcheck-netlist scan-shift vt-share clock-edges
@@ -70,14 +70,49 @@ clock-edges:
 # ------------------------------------------------------------------------------
 #  Clock tree figures
 # ------------------------------------------------------------------------------
-# Runs in the layout flow on its routed database.
+# Any routed DEF: the final one by default, or a change's. Without CLOCK_SPEF
+# the DEF is extracted as sign-off extracts it. Each corner runs in OpenROAD in
+# a session of its own, with its own sessions' files under CLOCK_OUT.
+CLOCK_DEF     ?= $(FINAL)/rca_final.def
+CLOCK_SPEF    ?=
+CLOCK_OUT     ?= $(CHECKS)/clock_figures
+CLOCK_CORNERS := SS FF
+CLOCK_RUN      = $(ORFS) run $(OPEN_TIMER) NUM_CORES=1 WORK_HOME=$(abspath $(CLOCK_OUT))/orfs
+CLOCK_PARASITICS = $(or $(CLOCK_SPEF),$(CLOCK_OUT)/rca.spef)
+
+# $(1) SPEF, $(2) report stem
+define clock_sessions
+for corner in $(CLOCK_CORNERS); do \
+    $(CLOCK_RUN) RUN_SCRIPT=scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures_$$corner \
+        CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_SPEF=$(abspath $(1)) CLOCK_CORNER=$$corner \
+        CLOCK_REPORT=$(abspath $(2))_$$corner.txt > $(2)_$$corner.log 2>&1 \
+        || { tail -20 $(2)_$$corner.log; exit 1; }; \
+done
+endef
+
 clock-figures:
-	mkdir -p $(CHECKS)
-	for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures_$$corner CLOCK_CORNER=$$corner \
-	        CLOCK_REPORT=$(abspath $(CHECKS))/clock_figures_$$corner.txt > $(CHECKS)/clock_figures_$$corner.log 2>&1 \
-	        || { tail -20 $(CHECKS)/clock_figures_$$corner.log; exit 1; }; \
-	done
+	test -s $(CLOCK_DEF)
+	mkdir -p $(CLOCK_OUT)
+	$(if $(CLOCK_SPEF),,$(CLOCK_RUN) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract \
+	    EXTRACT_DEF=$(abspath $(CLOCK_DEF)) EXTRACT_SPEF=$(abspath $(CLOCK_OUT))/rca.spef > $(CLOCK_OUT)/extract.log 2>&1 \
+	    || { tail -20 $(CLOCK_OUT)/extract.log; exit 1; })
+	grep -q '^\*D_NET' $(CLOCK_PARASITICS)
+	sha256sum $(CLOCK_DEF) $(CLOCK_PARASITICS) > $(CLOCK_OUT)/inputs.sha256
+	$(call clock_sessions,$(CLOCK_PARASITICS),$(CLOCK_OUT)/clock_figures)
+
+# The figures must stop on a SPEF that lacks one clock leaf net. The case is
+# cut from the SPEF of the last run of clock-figures.
+CLOCK_CASE     := $(CHECKS)/clock_figures_case
+CLOCK_CASE_NET := clknet_leaf_0_clk
+
+case-clock-figures:
+	mkdir -p $(CLOCK_CASE)
+	awk -v net=$(CLOCK_CASE_NET) '$$2 == net && $$1 ~ /^\*[0-9]+$$/ { index_of = $$1 } \
+	    $$1 == "*D_NET" && $$2 == index_of { skip = 1; found = 1 } !skip { print } $$1 == "*END" { skip = 0 } \
+	    END { exit !found }' $(CLOCK_PARASITICS) > $(CLOCK_CASE)/missing_leaf.spef
+	! $(MAKE) --no-print-directory clock-figures CLOCK_SPEF=$(CLOCK_CASE)/missing_leaf.spef CLOCK_OUT=$(CLOCK_CASE) \
+	    CLOCK_CORNERS=SS > $(CLOCK_CASE)/case.log 2>&1
+	grep "misses 1 clock nets ($(CLOCK_CASE_NET))" $(CLOCK_CASE)/clock_figures_SS.log
 
 # ------------------------------------------------------------------------------
 #  Bad inputs
