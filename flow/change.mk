@@ -14,7 +14,7 @@ CHANGES          := build/change
 change_results = $(BUILD)/orfs/results/asap7/rca/change_$(1)
 change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
 
-.PHONY: change change-trial change-trial-signoff check-change-guards
+.PHONY: change change-trial change-wake-cause change-trial-signoff check-change-guards
 
 # ------------------------------------------------------------------------------
 #  Edit, routing and final DEF
@@ -25,16 +25,32 @@ change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
 define change_route
 rm -rf $(call change_results,$(1)) $(call change_logs,$(1)) $(CHANGES)/$(1)
 mkdir -p $(call change_results,$(1)) $(CHANGES)/$(1)
+$(CHANGE_PREPARE_$(1))
 cp $(CHANGE_BASE)/6_final.odb $(call change_results,$(1))/6_0_base.odb
 for stage in 6_0_base 6_1_fill 6_final; do cp $(CHANGE_BASE)/6_final.sdc $(call change_results,$(1))/$$stage.sdc; done
 $(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/change.tcl RUN_LOG_NAME_STEM=6_0_change \
     CHANGE_SCRIPT=$(abspath $(2)) CHANGE_DIR=$(abspath $(CHANGES)/$(1)) CHANGE_BASE_SPEF=$(abspath $(CHANGE_BASE_SPEF)) \
-    CHANGE_WIRING=$(abspath $(CHANGE_WIRING)) \
+    CHANGE_WIRING=$(abspath $(CHANGE_WIRING)) $(CHANGE_VARS_$(1)) \
     > $(CHANGES)/$(1)/change.log 2>&1 || { tail -20 $(CHANGES)/$(1)/change.log; exit 1; }
-grep -E "FLW-097[0-9]" $(CHANGES)/$(1)/change.log
+$(if $(CHANGE_HOLD_$(1)),$(call change_held,$(1)))
+grep -E "FLW-09[78][0-9]" $(CHANGES)/$(1)/change.log $(CHANGES)/$(1)/held.log $(CHANGES)/$(1)/finish.log 2>/dev/null
 $(ORFS) FLOW_VARIANT=change_$(1) do-6_report > $(CHANGES)/$(1)/report.log 2>&1 || { tail -20 $(CHANGES)/$(1)/report.log; exit 1; }
 $(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=6_final_def STAGE=6_final \
     DEF_NAME=rca_change.def EXPORT_DIR=$(abspath $(CHANGES)/$(1)) > /dev/null
+endef
+
+# A change that holds the other nets' wires is routed in a scratch session in
+# which they are special, and its wires are spliced into the edited design.
+# $(1) change name
+define change_held
+$(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/change_held.tcl RUN_LOG_NAME_STEM=6_0_held \
+    CHANGE_DIR=$(abspath $(CHANGES)/$(1)) CHANGE_TOP_LAYER=$(CHANGE_HOLD_$(1)) \
+    > $(CHANGES)/$(1)/held.log 2>&1 || { tail -20 $(CHANGES)/$(1)/held.log; exit 1; }
+python3 scripts/splice_def.py $(CHANGES)/$(1)/edited.def $(CHANGES)/$(1)/routed_touched.def \
+    $(CHANGES)/$(1)/touched_nets.txt $(CHANGES)/$(1)/spliced.def
+$(ORFS) FLOW_VARIANT=change_$(1) run RUN_SCRIPT=flow/change_finish.tcl RUN_LOG_NAME_STEM=6_0_finish \
+    CHANGE_DIR=$(abspath $(CHANGES)/$(1)) CHANGE_WIRING=$(abspath $(CHANGE_WIRING)) \
+    > $(CHANGES)/$(1)/finish.log 2>&1 || { tail -20 $(CHANGES)/$(1)/finish.log; exit 1; }
 endef
 
 # The guards compare the final DEF with the base's and stop the stage.
@@ -79,6 +95,9 @@ change:
 	$(call change_timing,$(CHANGE_BASE_DEF),$(CHANGE_BASE_SPEF),$(CHANGES)/$(CHANGE)/timing/base)
 	cat $(CHANGES)/$(CHANGE)/timing/base.txt $(CHANGES)/$(CHANGE)/timing/after.txt
 
+change-wake-cause: $(FINAL)/rca_final.gds
+	$(MAKE) --no-print-directory change CHANGE=wake_cause
+
 change-trial: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=trial
 
@@ -87,6 +106,25 @@ change-trial: $(FINAL)/rca_final.gds
 change-trial-signoff:
 	signoff run signoff/rca_change_trial.toml --only frozen,placement,routing,slack,electrical \
 	    -j 4 --out build/signoff-change-trial 2>&1 | tee build/signoff-change-trial.log
+
+# ------------------------------------------------------------------------------
+#  WAKE_CAUSE
+# ------------------------------------------------------------------------------
+# The field of release 1.2.1 is wired from the spares of the routed release
+# layout. The spares, tapped nets and scan links are chosen on its final DEF
+# and the table of them is committed. Every other net keeps its wires, and the
+# nets that the change reroutes stay on M2 to M4, so M5 to M9 and their vias
+# keep the release's shapes.
+CHANGE_BASE_RUN ?= route_run27
+
+define CHANGE_PREPARE_wake_cause
+python3 scripts/wake_cause_change.py $(CHANGE_BASE_DEF) $(CHANGES)/wake_cause/edits.txt \
+    doc/generated/wake_cause_assignment.rst --lib-dir $(PLATFORM_DIR)/lib/NLDM --top-layer 4 --run $(CHANGE_BASE_RUN) \
+    > $(CHANGES)/wake_cause/assignment.log 2>&1 || { cat $(CHANGES)/wake_cause/assignment.log; exit 1; }
+cat $(CHANGES)/wake_cause/assignment.log
+endef
+CHANGE_HOLD_wake_cause = M4
+CHANGE_VARS_wake_cause = CHANGE_HOLD_WIRES=1 CHANGE_BASE_CHAINS=$(abspath $(REPORTS)/scan_chains.txt)
 
 # ------------------------------------------------------------------------------
 #  Guards on bad changes

@@ -74,6 +74,23 @@ foreach name [lsort [dict keys $::change_nets]] {
 close $touched
 utl::info FLW 973 "[dict size $::change_nets] nets routed again: [lsort [dict keys $::change_nets]]"
 
+# A change that holds the wires of every other net is routed in a scratch
+# session of its own (flow/change_held.tcl). This one writes the edited
+# design without the touched nets' wires, and the cells and nets that keep
+# dont_touch, which a DEF does not carry.
+if {[info exists ::env(CHANGE_HOLD_WIRES)]} {
+    foreach entry [concat [dict values $::change_cells] [dict values $::change_nets]] {
+        lassign $entry object held
+        $object setDoNotTouch $held
+    }
+    set kept [open $::env(CHANGE_DIR)/dont_touch.txt w]
+    foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { puts $kept "inst [$inst getName]" } }
+    foreach net [$block getNets] { if {[$net isDoNotTouch]} { puts $kept "net [$net getName]" } }
+    close $kept
+    write_def $::env(CHANGE_DIR)/edited.def
+    exit
+}
+
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/6_0_change_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
