@@ -52,7 +52,29 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
    endfunction
  
    bit     status_go;
-@@ -1398,6 +1413,7 @@ module rca_tb;
+@@ -1047,6 +1062,21 @@ module rca_tb;
+     store_write(addr, data);
+   endtask
+ 
++  // Write held on the port only while store_ready is low, which the store
++  // must ignore. The monitor takes no write in these cycles, so the model
++  // keeps the store as it was.
++  task automatic write_while_not_ready(int addr, logic [127:0] data, int cycles);
++    clk_align();
++    store_wr_valid <= 1;
++    store_wr_addr  <= 10'(addr);
++    store_wr_data  <= data;
++    repeat (cycles) begin
++      @(posedge clk);
++      if (store_ready) bench_fault("store_ready high while a write was held to be ignored");
++    end
++    store_wr_valid <= 0;
++  endtask
++
+   // ==========================================================================
+   // FFT stream driver
+   // ==========================================================================
+@@ -1398,6 +1428,7 @@ module rca_tb;
        join
        wait_decision();
        scenario(last_decision.wake == 1, "pass writes force a wake");
@@ -60,7 +82,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
  
        // packet without contention
        stim.ltf_from_channel(channel, 8'hFF);
-@@ -1473,6 +1489,7 @@ module rca_tb;
+@@ -1473,6 +1504,7 @@ module rca_tb;
      if ($realtime < ready) #(ready - $realtime);
      addrs = '{ADDR_LAST, ADDR_CNT_A, ADDR_CNT_B, ADDR_CNT_C, ADDR_HYP1, ADDR_HYP1 + 10'd40, ADDR_HYP2, ADDR_HYP2 + 10'd40};
      ahb_read_burst(addrs, values);
@@ -68,7 +90,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
      foreach (values[i]) expect_equal($sformatf("status 0x%03h after a core reset", addrs[i]), values[i], 0);
    endtask
  
-@@ -1515,6 +1532,7 @@ module rca_tb;
+@@ -1515,6 +1547,7 @@ module rca_tb;
          end
        join
        scenario(last_decision.wake == 1, "first decision after a core reset is a forced wake");
@@ -76,7 +98,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
        ahb_read(ADDR_STATUS, value);
        expect_equal("STATUS.CORE_READY", value[0], 1);
        check_status("after the core reset in a pass");
-@@ -1564,9 +1582,11 @@ module rca_tb;
+@@ -1564,9 +1597,11 @@ module rca_tb;
        refresh(0, 511);
      join
      wait_decision();
@@ -88,7 +110,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
  
      // V5: the last tone group is written in the decide window, after the
      // first store read, and the decision is still forced. The next packet
-@@ -1708,6 +1728,9 @@ module rca_tb;
+@@ -1708,6 +1743,9 @@ module rca_tb;
        join
        for (int i = 0; i < 6; i++) begin
          ahb_read(ADDR_LAST, value);
@@ -98,7 +120,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
          if (value != 0 && value != last_register())
            fail($sformatf("LAST torn after a fabric reset: 0x%08h", value));
        end
-@@ -1940,6 +1963,7 @@ module rca_tb;
+@@ -1940,6 +1978,7 @@ module rca_tb;
    task automatic expect_wake(bit forced, string where);
      wait_decision();
      expect_equal({"dec_wake of the packet ", where}, held.wake, forced);
@@ -106,7 +128,32 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
    endtask
  
    // The packet's pkt_start is taken in the last clk cycle that ends before
-@@ -2377,7 +2401,8 @@ module rca_tb;
+@@ -2234,8 +2273,10 @@ module rca_tb;
+     packet(4'b1111);
+     scenario(model.factor[3][0] >= 105 && model.factor[3][0] <= 129, "10 dB recovery gives a factor near 10");
+ 
+-    // Refresh not from address 0
++    // Refresh not from address 0. Address 0 is held on the port while the
++    // core is not ready after the reset, and must not count toward the fill.
+     core_reset_pulse(5, 0.2);
++    write_while_not_ready(0, ~model.store[0], 8);
+     wait_ready();
+     refresh(1, 1023);
+     stim.ltf_from_channel(channel, 8'hFF);
+@@ -2322,6 +2363,12 @@ module rca_tb;
+     model.max_exponent = 0;
+     factor_case(rows, 4'b1111, 65, 3);
+     scenario(model.max_exponent == 1, "full-scale rows at factor 1.0 take exponent 1");
++
++    // The same rows at code 90 (factor 2.95) take exponent 2, which sets bit
++    // 1 of the exponent, and every lane stays below the raised cap
++    model.max_exponent = 0;
++    factor_case(rows, 4'b1111, 90, 3);
++    scenario(model.max_exponent == 2, "full-scale rows at factor 2.95 take exponent 2");
+     cfg.rate_cap = config_defaults().rate_cap;
+     program_config(cfg);
+ 
+@@ -2377,7 +2424,8 @@ module rca_tb;
        stim.rows_from_channel(channel, 4'b1111);
        stim.ltf_from_channel(channel, 8'hFF);
        packet_with_refresh(4'b1111);
@@ -116,3 +163,66 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
        if (n == 2) scenario(last_decision.subset == 0 && last_decision.mcs == 13, "zero thresholds give MCS 13 on the first pair");
      end
      check_status("extremes end");
+@@ -2435,6 +2483,34 @@ module rca_tb;
+     scenario(last_decision.subset == best_pair && last_decision.streams == 0 && last_decision.mcs == 8,
+              "tie goes to one stream");
+ 
++    // Pair 4 (chains 1 and 3) is the only pair at MCS 8 with one stream, rate
++    // 72. Under margin 0 the decision keeps it ahead of the triples that
++    // reach the same rate.
++    channel.snr_db = '{12.0, 30.0, 12.0, 27.0};
++    cfg = config_defaults();
++    cfg.wake_period = 0;
++    program_config(cfg);
++    stim.rows_from_channel(channel, 4'b1111);
++    stim.ltf_from_channel(channel, 8'hFF);
++    samples = stim.ltf;
++    packet_with_refresh(4'b1111);
++    stim.ltf = samples;
++    packet(4'b1111);
++    best_pair = 0;
++    for (int k = 1; k < 6; k++) if (model.last.hyp1[k] > model.last.hyp1[best_pair]) best_pair = k;
++    scenario(best_pair == 4, "pair 4 rates above the other pairs");
++    cfg.margin = 0;
++    for (int m = 0; m < MCS_COUNT; m++) begin
++      cfg.thr1[m] = 16'hFFFF;
++      cfg.thr2[m] = 16'hFFFF;
++    end
++    cfg.thr1[8] = 16'(model.last.hyp1[4] / 64);
++    program_config(cfg);
++    stim.ltf = samples;
++    packet(4'b1111);
++    scenario(last_decision.subset == 4 && last_decision.rate[4] == 72 && last_decision.wake == 0,
++             "pair 4 decided alone at rate 72");
++
+     // Margin sweep
+     for (int n = 0; n < 4; n++) begin
+       cfg = config_defaults();
+@@ -2447,6 +2523,14 @@ module rca_tb;
+         packet_with_refresh(4'b1111);
+       end
+     end
++
++    // Counters past 255: under wake_period 1 every decision is forced, and
++    // CNT_A.FORCED and LAST.DECISIONS are read after each one
++    cfg = config_defaults();
++    cfg.wake_period = 1;
++    program_config(cfg);
++    stim.ltf_from_channel(channel, 8'hFF);
++    while (model.forced < 257) packet(4'b1111);
+     check_status("decision end");
+   endtask
+ 
+@@ -2670,8 +2754,12 @@ module rca_tb;
+   // Watchdog
+   initial begin
+     int packets;
++    string name;
+     packets = 32;
+     void'($value$plusargs("packets=%d", packets));
++    void'($value$plusargs("test=%s", name));
++    // 257 forced wakes in the decision run
++    if (name == "decision") packets += 300;
+     #(200.0e3 + 4.0e3 * packets);
+     fail("watchdog: the run did not finish");
+     $display("BENCH FAIL");
