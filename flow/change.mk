@@ -14,7 +14,7 @@ CHANGES          := build/change
 change_results = $(BUILD)/orfs/results/asap7/rca/change_$(1)
 change_logs    = $(BUILD)/orfs/logs/asap7/rca/change_$(1)
 
-.PHONY: change change-trial change-wake-cause change-trial-signoff check-change-guards
+.PHONY: check-wake-cause check-wake-cause-assignment change change-trial change-wake-cause handoff-wake-cause handoff-wake-cause-update change-trial-signoff check-change-guards
 
 # ------------------------------------------------------------------------------
 #  Edit, routing and final DEF
@@ -97,6 +97,61 @@ change:
 
 change-wake-cause: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=wake_cause
+
+# Own checks of the change: the scan shift through every chain with the new
+# lengths, which must fail with the release's lengths, and the bad case of
+# the wiring below.
+CHANGE_CHECKS := $(CHANGES)/wake_cause/checks
+
+check-wake-cause: check-wake-cause-assignment
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(CHANGES)/wake_cause/rca_change.v \
+	    CHAIN_REPORT=$(CHANGES)/wake_cause/scan_chains.txt CHECKS=$(CHANGE_CHECKS)
+	! $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(CHANGES)/wake_cause/rca_change.v \
+	    CHECKS=$(CHANGE_CHECKS)/release_lengths > $(CHANGE_CHECKS)/release_lengths.log 2>&1
+	grep "^SCAN FAIL" $(CHANGE_CHECKS)/release_lengths.log
+
+# The wiring must fail its bound once the spares over the decision unit are
+# taken away.
+check-wake-cause-assignment:
+	mkdir -p $(CHANGES)/cases
+	python3 tests/cases/spares_removed/make_case.py $(CHANGE_BASE_DEF) $(CHANGES)/cases/no_decision_spares.def \
+	    --cells 3,0 4,0 5,0 6,0
+	! python3 scripts/wake_cause_change.py $(CHANGES)/cases/no_decision_spares.def $(CHANGES)/cases/edits.txt \
+	    $(CHANGES)/cases/no_decision_spares.rst --lib-dir $(PLATFORM_DIR)/lib/NLDM > $(CHANGES)/cases/no_decision_spares.log
+	cat $(CHANGES)/cases/no_decision_spares.log
+	grep -q "^WAKE CAUSE CHANGE FAIL" $(CHANGES)/cases/no_decision_spares.log
+
+# Release 1.2.1 from a clean checkout: the release's layout, the change on
+# it, the patched copy and its synthesis, the hand-off views, the own checks
+# and the change's sign-off. SIGNOFF_FLAGS=--release applies the release bars.
+.PHONY: wake-cause signoff-wake-cause
+
+wake-cause: change-wake-cause
+	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory handoff-wake-cause
+	$(MAKE) --no-print-directory check-wake-cause
+
+signoff-wake-cause: wake-cause
+	signoff run signoff/rca_wake_cause.toml $(SIGNOFF_FLAGS) --out build/signoff/rca-wake-cause 2>&1 \
+	    | tee $(CHANGES)/wake_cause/signoff.log
+	grep -q '^SIGNOFF PASS' $(CHANGES)/wake_cause/signoff.log
+
+# Hand-off views of the change, by the release's rules, from the change's
+# final DEF and GDS and its variant of the flow's results
+CHANGE_HANDOFF := $(CHANGES)/wake_cause/handoff
+CHANGE_FINAL   := $(CHANGES)/wake_cause/final
+
+handoff-wake-cause:
+	mkdir -p $(CHANGE_FINAL)
+	cmp -s $(CHANGES)/wake_cause/rca_change.def $(CHANGE_FINAL)/rca_final.def || cp $(CHANGES)/wake_cause/rca_change.def $(CHANGE_FINAL)/rca_final.def
+	cmp -s $(CHANGES)/wake_cause/rca_change.gds $(CHANGE_FINAL)/rca_final.gds || cp $(CHANGES)/wake_cause/rca_change.gds $(CHANGE_FINAL)/rca_final.gds
+	$(MAKE) --no-print-directory handoff FINAL=$(CHANGE_FINAL) HANDOFF=$(CHANGE_HANDOFF) FLOW_VARIANT=change_wake_cause \
+	    -o $(CHANGE_FINAL)/rca_final.gds -o $(CHANGE_FINAL)/rca_final.def
+
+handoff-wake-cause-update: handoff-wake-cause
+	mkdir -p handoff/wake_cause
+	cp $(CHANGE_HANDOFF)/rca.lef $(foreach corner,ss tt ff,$(CHANGE_HANDOFF)/rca_$(corner).lib) handoff/wake_cause/
 
 change-trial: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=trial

@@ -25,7 +25,18 @@ gds = "build/change/wake_cause/rca_change.gds"
 [frozen]
 start = "build/flow/final/rca_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "a metal-only change keeps the cells, fill, pins, ports and outline of the routed layout of release 1.2, and wires the new field from its spares"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change keeps the cells, fill, pins, ports and outline of the routed layout of release 1.2, and wires the new field from its spares on M1 to M4, so V4 and everything above stay as released"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+# The spare flops of the five new bits of the status crossing's held word,
+# as doc/generated/wake_cause_assignment.rst gives them.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_5_2_flop7", "spare_5_2_flop5", "spare_5_2_flop2", "spare_5_2_flop0", "spare_5_1_flop2"]
+reason = "held word bits 606 to 610 (WAKE_CAUSE), captured with the rest of the word through the clock gate that the synchronized request toggle opens"
 
 # ------------------------------------------------------------------------------
 #  Goals
@@ -115,3 +126,16 @@ needs = ["build/change/wake_cause/rca_change.v", "build/change/wake_cause/scan_c
 build = "python3 tests/faults/cut_test_enable.py build/change/wake_cause/rca_change.v build/change/wake_cause/rca_change.v"
 command = "make scan-shift CHECK_NETLIST=build/change/wake_cause/rca_change.v CHAIN_REPORT=build/change/wake_cause/scan_chains.txt"
 says = "SCAN FAIL"
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff-wake-cause writes the change's LEF abstract and Liberty
+# models, and the copies committed under handoff/wake_cause/ must equal them.
+[[rebuilt]]
+committed = "handoff/wake_cause/rca.lef"
+built = "build/change/wake_cause/handoff/rca.lef"
+
+[[rebuilt]]
+committed = "handoff/wake_cause/rca_*.lib"
+built = "build/change/wake_cause/handoff/rca_*.lib"
