@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-#  clock_edges.py  SRAM clock edges against accesses on the workload
+#  clock_edges.py  Gated clock edges against work on the workload
 # ==============================================================================
 import argparse
 import os
@@ -15,10 +15,13 @@ EDGE_COUNTERS = "tests/edges/rca_clock_edges.sv"
 STORE_BANKS = [f"u_store.u_bank_{index}" for index in range(4)]
 LTF_MACROS = [f"u_estimator.u_ltf_ram_{index}" for index in range(3)]
 LTF_GATE = "u_estimator.u_cg_ltf"
+GATED_UNITS = ["u_estimator", "u_decision"] + [f"g_lane[{index}].u_lane" for index in range(4)]
 
 SRAM_LINE = re.compile(r"^CLOCK EDGES sram rca_tb\.dut\.(\S+)\.u_clock_edges "
                        r"edges (\d+) accesses (\d+) enabled (\d+)$")
 GATE_LINE = re.compile(r"^CLOCK EDGES gate rca_tb\.dut\.(\S+)\.u_gate_opens edges (\d+) opens (\d+)$")
+UNIT_LINE = re.compile(r"^CLOCK EDGES unit rca_tb\.dut\.(\S+?)\.u_gate_work(?:\.u_count)? "
+                       r"edges (\d+) idle (\d+) busy (\d+)$")
 
 
 def fail(message):
@@ -47,7 +50,7 @@ def read_list(path):
 # replaced by the one given.
 def prepare(arguments):
     files = [project_path(name) for name in read_list(arguments.rtl_list)]
-    for entry in read_list(BENCH_LIST):
+    for entry in read_list(arguments.bench_list):
         if not entry.startswith("-f "):
             files.append(project_path(entry))
     files += [project_path(ICG_MODEL), project_path(EDGE_COUNTERS)]
@@ -63,19 +66,18 @@ def prepare(arguments):
 #  Verdict
 # ------------------------------------------------------------------------------
 def read_counts(log):
-    srams = {}
-    gates = {}
+    tables = {SRAM_LINE: {}, GATE_LINE: {}, UNIT_LINE: {}}
     for line in log.splitlines():
         if not line.startswith("CLOCK EDGES"):
             continue
-        match = SRAM_LINE.match(line) or GATE_LINE.match(line)
+        match = SRAM_LINE.match(line) or GATE_LINE.match(line) or UNIT_LINE.match(line)
         if not match:
             fail(f"unparsed line '{line}'")
-        table = srams if match.re is SRAM_LINE else gates
+        table = tables[match.re]
         if match.group(1) in table:
             fail(f"{match.group(1)} reported twice")
         table[match.group(1)] = tuple(int(count) for count in match.groups()[1:])
-    return srams, gates
+    return tables[SRAM_LINE], tables[GATE_LINE], tables[UNIT_LINE]
 
 
 def judge(arguments):
@@ -87,10 +89,12 @@ def judge(arguments):
         log = handle.read()
     bench = [line for line in log.splitlines() if line.startswith("BENCH ")]
 
-    srams, gates = read_counts(log)
+    srams, gates, units = read_counts(log)
     expected = STORE_BANKS + LTF_MACROS
     if sorted(srams) != sorted(expected):
         fail(f"SRAM counters {sorted(srams)}, expected {expected}")
+    if sorted(units) != sorted(GATED_UNITS):
+        fail(f"unit counters {sorted(units)}, expected {GATED_UNITS}")
     if LTF_GATE not in gates:
         fail(f"no counter on {LTF_GATE}")
 
@@ -118,6 +122,19 @@ def judge(arguments):
         if path.startswith("u_store."):
             print(f"gate {path}: open in {opens} of {edges} cycles")
 
+    # Gated units
+    print(f"{'Unit':<26} {'Busy':>8} {'Edges':>8} {'Idle edges':>11} {'Missed':>7}")
+    for path in GATED_UNITS:
+        edges, idle, busy = units[path]
+        missed = busy - (edges - idle)
+        print(f"{path:<26} {busy:>8} {edges:>8} {idle:>11} {missed:>7}")
+        if busy == 0:
+            errors.append(f"unit {path} has no work")
+        if idle != 0:
+            errors.append(f"unit {path} has {idle} clock edges without work")
+        if missed != 0:
+            errors.append(f"unit {path} has work in {missed} cycles without a clock edge")
+
     for message in errors:
         print(f"ERROR: {message}")
     if errors:
@@ -126,11 +143,12 @@ def judge(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="SRAM clock edges against accesses on the workload")
+    parser = argparse.ArgumentParser(description="Gated clock edges against work on the workload")
     commands = parser.add_subparsers(dest="command", required=True)
     setup = commands.add_parser("prepare")
     setup.add_argument("--out", required=True)
     setup.add_argument("--rtl-list", default="rtl/files.f")
+    setup.add_argument("--bench-list", default=BENCH_LIST)
     verdict = commands.add_parser("judge")
     verdict.add_argument("--log", required=True)
     verdict.add_argument("--rc", required=True)
