@@ -6,14 +6,22 @@
 MUTANTS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # A mutant is a patch in tests/mutants, applied to a copy of rtl/ in the build
-# folder. MUTANT names the patch without its suffix.
-MUTANTS       := build/mutants
+# folder. MUTANT names the patch without its suffix. MUTANT_BASE is the tree
+# whose rtl/ and file lists the copy takes: the release's sources, or a
+# change's patched copy.
+MUTANTS       ?= build/mutants
+MUTANT_BASE   ?= .
 MUTANT        ?= m110
 MUTANT_TEST   ?= config
 MUTANT_UNIT   ?= rca_decision
+MUTANT_PARAMS ?=
+MUTANT_CLOCKS ?= clk
+MUTANT_RESETS ?= reset_n
+MUTANT_RESET_CYCLES ?= 2
 MUTANT_WALL   ?= 1800
 
-.PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case
+.PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case \
+        mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -22,10 +30,10 @@ MUTANT_WALL   ?= 1800
 define mutant_copy
 rm -rf $(MUTANTS)/$(1)
 mkdir -p $(MUTANTS)/$(1)
-cp -r rtl $(MUTANTS)/$(1)/rtl
+cp -r $(MUTANT_BASE)/rtl $(MUTANTS)/$(1)/rtl
 patch -s -d $(MUTANTS)/$(1) -p1 < tests/mutants/$(1).patch
-sed 's|^rtl/|$(MUTANTS)/$(1)/rtl/|' rtl/files.f > $(MUTANTS)/$(1)/rtl.f
-sed 's|^-f rtl/files.f|-f $(MUTANTS)/$(1)/rtl.f|' tb/files.f > $(MUTANTS)/$(1)/bench.f
+sed 's|^.*rtl/|$(MUTANTS)/$(1)/rtl/|' $(MUTANT_BASE)/rtl/files.f > $(MUTANTS)/$(1)/rtl.f
+sed 's|^-f .*|-f $(MUTANTS)/$(1)/rtl.f|' $(MUTANT_BASE)/tb/files.f > $(MUTANTS)/$(1)/bench.f
 echo tests/xcheck/icg_model.sv >> $(MUTANTS)/$(1)/bench.f
 endef
 
@@ -69,7 +77,8 @@ mutant-bench-cases:
 # $(1) patch name
 define mutant_edges
 $(call mutant_copy,$(1))
-$(CLOCK_EDGES) prepare --out $(MUTANTS)/$(1)/edges --rtl-list $(MUTANTS)/$(1)/rtl.f
+$(CLOCK_EDGES) prepare --out $(MUTANTS)/$(1)/edges --rtl-list $(MUTANTS)/$(1)/rtl.f \
+    --bench-list $(MUTANT_BASE)/tb/files.f
 $(call simulate,$(MUTANTS)/$(1)/edges,rca_tb,+test=workload)
 endef
 
@@ -98,19 +107,24 @@ mutant-edges-cases:
 # ------------------------------------------------------------------------------
 # The mutated unit is synthesized alone and proved against the reference of
 # the unit's own RTL, from a reset of the unit. Only exit 0 is a proof.
-MUTANT_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-MUTANT_FILES = rtl/rca_pkg.sv rtl/rca_clock_gate.sv rtl/$(MUTANT_UNIT).sv
+# MUTANT_PARAMS gives the unit the parameters of the instance that the mutant
+# lies in, and MUTANT_MACROS adds the SRAM views for a unit that holds them.
+MUTANT_MACROS ?=
+MUTANT_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+              $(foreach macro,$(MUTANT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MUTANT_FILES ?= rtl/rca_pkg.sv rtl/rca_clock_gate.sv rtl/$(MUTANT_UNIT).sv
 
 # $(1) patch name
 define mutant_proof
 $(call mutant_copy,$(1))
 mkdir -p $(MUTANTS)/$(1)/equiv/inputs
-gatesyn --top $(MUTANT_UNIT) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --same-polarity --registers keep \
+gatesyn --top $(MUTANT_UNIT) $(MUTANT_PARAMS) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --same-polarity --registers keep \
     --dont-use 'ICG*' --threads $(CHECK_THREADS) --stages $(MUTANTS)/$(1)/equiv/inputs/stages \
     -o $(MUTANTS)/$(1)/equiv/inputs/netlist.v $(addprefix $(MUTANTS)/$(1)/,$(MUTANT_FILES)) \
     > $(MUTANTS)/$(1)/equiv/synth.log 2>&1 || (tail -20 $(MUTANTS)/$(1)/equiv/synth.log; exit 1)
-gatesyn ref --top $(MUTANT_UNIT) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
-    -o $(MUTANTS)/$(1)/equiv/inputs/reference.v $(MUTANT_FILES) > $(MUTANTS)/$(1)/equiv/ref.log 2>&1
+gatesyn ref --top $(MUTANT_UNIT) $(MUTANT_PARAMS) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+    -o $(MUTANTS)/$(1)/equiv/inputs/reference.v $(addprefix $(MUTANT_BASE)/,$(MUTANT_FILES)) \
+    > $(MUTANTS)/$(1)/equiv/ref.log 2>&1 || (tail -20 $(MUTANTS)/$(1)/equiv/ref.log; exit 1)
 printf '%s\n' \
   "input_paths:" \
   "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -121,11 +135,11 @@ printf '%s\n' \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
-  "clock: ['clk']" \
+  "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(MUTANT_CLOCKS),'$(clock)'))]" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
-  "reset: {reset_n: 0}" \
-  "reset_cycles: 2" \
+  "reset: {$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(MUTANT_RESETS),$(reset):@0)))}" \
+  "reset_cycles: $(MUTANT_RESET_CYCLES)" \
   "unset_registers: chosen_after_reset" \
   "hints: ['inputs/stages']" \
   "threads: $(CHECK_THREADS)" \
@@ -144,5 +158,43 @@ mutant-proof-case:
 	$(call mutant_proof,gate_short)
 	cd $$(realpath $(MUTANTS)/gate_short/equiv) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 1
+
+# ------------------------------------------------------------------------------
+#  Mutants of release 1.2.1
+# ------------------------------------------------------------------------------
+# The survivors of the second draw (--seed 2) and mutant 110, answered on the
+# copy that make eco-copy patches. A mutant that a port or a register shows
+# must fail its run of the bench with that check's message. One that only
+# holds a gate open, or shuts it a cycle early, must pass the workload and
+# fail the clock-edge test. One that changes neither needs a proof.
+MUTANT_ECO := build/mutants/eco
+
+mutant-eco-cases: eco-copy
+	$(MAKE) --no-print-directory mutant-eco-bench mutant-eco-edges MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+
+mutant-eco-bench:
+	$(call mutant_case,seed2_m001,baseline,HYP1_0: expected)
+	$(call mutant_case,seed2_m019,extremes,HYP1_1: expected)
+	$(call mutant_case,seed2_m026,decision,CNT_A.FORCED: expected 256)
+	$(call mutant_case,seed2_m031,decision,decision [0-9]*: chains 1011 mcs 8)
+
+mutant-eco-edges:
+	$(call mutant_edges_case,seed2_m000,unit u_estimator has [0-9]* clock edges without work)
+	$(call mutant_edges_case,seed2_m024,unit g_lane.1..u_lane has [0-9]* clock edges without work)
+	$(call mutant_edges_case,seed2_m100,unit g_lane.3..u_lane has work in [0-9]* cycles without a clock edge)
+	$(call mutant_edges_case,m110,unit u_decision has [0-9]* clock edges without work)
+
+# Mutant 6 lies in u_stat_xfer, so the handshake is proved with its
+# parameters. Mutant 90 shows at the store's own ports, so only the whole
+# block can be proved.
+MUTANT_ECO_PROOF = $(MAKE) --no-print-directory mutant-proof MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+
+mutant-eco-proofs: eco-copy
+	$(MUTANT_ECO_PROOF) MUTANT=seed2_m006 MUTANT_UNIT=rca_handshake \
+	    MUTANT_PARAMS="-G WIDTH=611 -G CLEAR=1 -G SETTLE=16" MUTANT_CLOCKS="src_clk dst_clk" \
+	    MUTANT_RESETS="src_reset_n dst_reset_n" \
+	    MUTANT_FILES="rtl/rca_pkg.sv rtl/rca_clock_gate.sv rtl/rca_sync.sv rtl/rca_handshake.sv"
+	$(MUTANT_ECO_PROOF) MUTANT=seed2_m090 MUTANT_UNIT=rca MUTANT_CLOCKS="clk hclk" MUTANT_RESETS="rst_n hresetn" \
+	    MUTANT_RESET_CYCLES=4 MUTANT_MACROS="fakeram_256x64 fakeram_256x128" MUTANT_FILES="$(shell cat rtl/files.f)"
 
 .DEFAULT_GOAL := $(MUTANTS_DEFAULT_GOAL)
