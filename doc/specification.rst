@@ -764,27 +764,32 @@ edge at the height of the clock pin, on the pin's side, and stops if an
 SRAM clock net reaches a register or has no gate. Port budgets count from the mean arrival at the port registers.
 
 The table gives the insertion delay from the clock pin to each kind of
-sink in run ``route_run27`` (release 1.2), with extracted parasitics and
-the 5% derates, one corner a session (``make clock-figures``). The
-earliest figure takes the early derate and the others the late one.
+sink in run ``route_run27`` (release 1.2), on sign-off's extraction of the
+final DEF with the 5% derates and the functional constraints, one corner a
+session (``make clock-figures``, run ``cf27``). The earliest figure takes
+the early derate and the others the late one.
 
 =====  ===========  =====  ==========================  ==========================
 Clock  Sinks        Count  SS: earliest, mean, latest  FF: earliest, mean, latest
 =====  ===========  =====  ==========================  ==========================
-clk    registers    12305  375.5, 456.3, 470.7         200.9, 242.0, 254.0
-clk    clock gates  16     194.0, 298.7, 382.2         106.0, 160.3, 206.1
-clk    SRAMs        7      387.5, 457.1, 464.3         206.8, 242.0, 246.2
-hclk   registers    1643   262.3, 315.8, 319.9         137.8, 165.3, 170.3
-hclk   clock gates  19     90.8, 204.6, 245.7          46.8, 109.0, 130.1
+clk    registers    12305  378.2, 459.3, 473.6         202.7, 244.4, 258.6
+clk    clock gates  16     198.3, 303.0, 387.4         109.0, 163.3, 209.7
+clk    SRAMs        7      392.6, 463.2, 470.1         210.4, 246.0, 250.5
+hclk   registers    1643   263.0, 315.7, 320.1         138.3, 165.8, 170.9
+hclk   clock gates  19     91.1, 205.1, 246.0          47.2, 109.7, 130.7
 =====  ===========  =====  ==========================  ==========================
 
-All figures are in ps. The SRAMs arrive 0.8 ps after the registers' mean
-at SS (7.8 ps on ``route_run22`` in release 1.1, whose registers' mean was
-434.7 ps, and 13.1 ps on ``route_run18`` in release 1.0). The places that
-registers' mean is 21.6 ps later than on ``route_run22``; the cause was not
-analysed. A clock gate sits one subtree ahead of its registers, so its
-enable path has that much less of the cycle (282.5 ps of setup skew at SS
-for ``u_stat_xfer.u_cg_held`` on ``route_run27``),
+All figures are in ps. The layout tool's own extraction, which these
+figures read up to release 1.2, reads the registers of ``clk`` 3.0 ps
+earlier at SS (456.3 ps). The SRAMs arrive 3.9 ps after the registers'
+mean at SS (10.9 ps on ``route_run22`` in release 1.1, run ``cf22``). The
+registers of ``clk`` arrive 21.2 ps later at SS than on ``route_run22`` (438.1 ps),
+because the tree builder placed the status crossing's held-word gate
+(``u_stat_xfer.u_cg_held``) 53 um from the centroid of its registers,
+which made that branch one level deeper, and the other branches were
+balanced to it (run record R14). A clock gate sits one subtree ahead of
+its registers, so its enable path has that much less of the cycle
+(284.3 ps of setup skew at SS for the held-word gate on ``route_run27``),
 and these paths are timed as clock-gating checks. The hand-off timing
 reports give the worst of them. The sign-off run's own clock figures are in
 the integration notes, section 4.1.
