@@ -21,7 +21,7 @@ MUTANT_RESET_CYCLES ?= 2
 MUTANT_WALL   ?= 1800
 
 .PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case \
-        mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs
+        mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs mutant-eco-miter
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -188,6 +188,20 @@ mutant-eco-edges:
 # parameters. Mutant 90 shows at the store's own ports, so only the whole
 # block can be proved.
 MUTANT_ECO_PROOF = $(MAKE) --no-print-directory mutant-proof MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+
+# The equivalence tool ends undecided on mutant 6, whose count runs through
+# other codes to the same end, so an open miter and PDR stand in for it. The
+# miter must find the difference of a handshake that goes live early.
+MUTANT_MITER = python3 tests/mutants/miter_proof.py --top rca_handshake \
+    --param WIDTH=611 --param CLEAR=1 --param SETTLE=16 --model tests/xcheck/icg_model.sv \
+    --files rca_pkg.sv rca_clock_gate.sv rca_sync.sv rca_handshake.sv --golden $(ECO_DIR)/rtl
+
+mutant-eco-miter: eco-copy
+	$(MAKE) --no-print-directory mutant-copy MUTANT=seed2_m006 MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+	$(MUTANT_MITER) --mutant $(MUTANT_ECO)/seed2_m006/rtl --out $(MUTANT_ECO)/seed2_m006/miter
+	$(MAKE) --no-print-directory mutant-copy MUTANT=settle_short MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+	$(MUTANT_MITER) --mutant $(MUTANT_ECO)/settle_short/rtl --out $(MUTANT_ECO)/settle_short/miter; \
+	    test $$? -eq 1
 
 mutant-eco-proofs: eco-copy
 	$(MUTANT_ECO_PROOF) MUTANT=seed2_m006 MUTANT_UNIT=rca_handshake \
