@@ -33,6 +33,18 @@ runs ``flow/change_NAME.tcl`` (or ``CHANGE_SCRIPT``) in these steps, all in
 4. Only the recorded nets lose their wires. Global routing ends, and
    detailed routing wires them. Any violation left stops the stage, as
    does any open that the layout tool's wiring check counts.
+
+   A change can instead hold the wires of every net that it does not
+   touch (``CHANGE_HOLD_NAME`` in ``flow/change.mk`` names the top layer
+   of its own wires). The edited design is then written without the
+   touched nets' wires, ``flow/change_held.tcl`` reads it in a scratch
+   session in which every other net is special, with its wires and vias
+   as special shapes, and routes the touched nets alone with guides up to
+   that layer. ``scripts/splice_def.py`` copies their routed statements
+   into the edited design, and ``flow/change_finish.tcl`` counts opens,
+   sets the ``dont_touch`` flags again and saves it. On the routed base,
+   the router otherwise rips up the neighbours of new wires and does not
+   converge (run record R15, section 4).
 5. Fill is placed again, which finds no gap since no cell moves, and the
    supplies are connected. The result is written as the variant's
    ``6_1_fill`` database, and the flow's own final report, GDS and netlist
@@ -82,3 +94,28 @@ either. ``make change-trial-signoff`` runs
 folder. The figures of the trial are in the run record of release 1.2.
 The trial is not released: ``make gds`` and the release's sign-off do not
 read it.
+
+5. Release 1.2.1
+================
+
+``make change-wake-cause`` wires ``WAKE_CAUSE`` (interface specification,
+section 5.4) from the spares of release 1.2's layout, with the wires of
+every other net held and its own on M1 to M4. ``scripts/wake_cause_change.py``
+chooses the spares, the tapped nets and the scan links on the base's final
+DEF (``flow/change.mk``, ``CHANGE_PREPARE_wake_cause``) and writes the
+table ``doc/generated/wake_cause_assignment.rst``, and
+``flow/change_wake_cause.tcl`` makes the connections and writes the chain
+report of the changed netlist. The change's RTL, model and testbench are
+the patches in ``eco/wake_cause/``, which ``make eco-copy`` applies to a
+copy, and ``make eco-synth`` synthesises the patched RTL with the
+release's script as the change's reference netlist.
+
+``make wake-cause`` makes the change, the patched copy and its synthesis,
+the change's hand-off views (``make handoff-wake-cause``, under
+``build/change/wake_cause/handoff``) and its own checks (``make
+check-wake-cause``). ``make signoff-wake-cause`` adds the change's sign-off,
+``signoff/rca_wake_cause.toml``, which holds the layout against release
+1.2's final DEF with ``[frozen]`` (base layers, pins, pin order, outline,
+ports, and the layers V4 to M9), and has goals of its own: at least 20 ps
+of setup slack at SS, at most 53.1 mW, and no cell added, removed, moved
+or resized. Its figures are in run record R15.

@@ -42,6 +42,33 @@ that of ``route_run18``.
 - The block holds 936 spare cells for later changes in metal alone; they
   draw only leakage (0.094 uW at TT) and change no port.
 
+1.2 What changed for the chip in release 1.2.1
+----------------------------------------------
+
+Release 1.2.1 is a metal-only change of release 1.2. Its final DEF, GDS,
+netlist and views are built by ``make wake-cause``, and the views lie in
+``build/change/wake_cause/handoff/``, with the LEF and Liberty committed
+under ``handoff/wake_cause/``.
+
+- Firmware: ``LAST[14:10]`` is the new field ``WAKE_CAUSE``, one bit for
+  each condition of a forced wake (interface specification, section 5.4).
+  The field is 0 when the decision was not a forced wake, and ``LAST[15]``
+  stays 0. No other register or field changes.
+- Masks: M1 to M4 and the vias V1 to V3 change. The cells, fill and their
+  places (every layer below M1), V4 to M9, the pins and the outline are
+  those of release 1.2, as the change's sign-off holds them
+  (``[frozen]``). 85 of the 936 spare cells are in use.
+- Abstract: the same shapes as release 1.2's. The supply pins are written
+  in another order, since the change's database was read from a DEF.
+- Liberty: the setup arcs of ``haddr`` grow by up to 49 ps at SS (35 ps at
+  TT, 27 ps at FF), since the address decode of ``LAST`` now also drives
+  the read of the new field. Every other arc moves by 0.2 ps or less, and
+  leakage is unchanged. The chip's AHB timing must be checked again
+  against the new views.
+- Clock: the 15 new flops hang on existing leaves of the clock trees. The
+  mean arrivals at the registers move by 0.1 ps or less (run record R15,
+  section 5).
+
 2. Views
 ========
 
