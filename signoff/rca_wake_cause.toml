@@ -6,7 +6,9 @@
 # patched copy that make eco-copy writes from eco/wake_cause/, and its layout
 # is the one that make change CHANGE=wake_cause writes.
 include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml", "signoff/rca.design.toml"]
-name = "rca-wake-cause"
+# The change is the same block as release 1.2, so its record check compares
+# with release 1.2's rows of runs/signoff.csv. It is never run with --record.
+name = "rca"
 design = "build/eco/wake_cause/design.json"
 
 # ------------------------------------------------------------------------------
