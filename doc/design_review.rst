@@ -365,6 +365,22 @@ check or run that covers it.
      - ``make check-floorplan`` in CI on the placed design of
        ``route_run27`` (936 spares), with its bad input of a spare in a
        store pin channel
+   * - R22
+     - With the field, the first decision after every core reset reads
+       ``LAST[10]`` at 1, but the locked testbench checks that
+       ``LAST[15:10]`` reads 0. A testbench or model edited in place fails
+       the lock, and release 1.2, which make still rebuilds from the same
+       checkout, would fail the edited testbench
+     - Serious
+     - The change's RTL, model and testbench are patches in
+       ``eco/wake_cause/`` that ``make eco-copy`` applies to a copy, and
+       only the change's own configuration, ``signoff/rca_wake_cause.toml``,
+       runs the patched testbench
+     - ``so-r22-base`` (``signoff/rca.toml``) and ``so-source``
+       (``signoff/rca_wake_cause.toml`` on the patched copy), both
+       ``--only lock,design,bench``, passed, and ``make ci`` runs the
+       second. The patched testbench fails on the released RTL (run
+       record R15, section 2)
    * - R23
      - The change of the plan's section 10.4 needs 15 flip-flops on three
        clocks and about 50 gates, against spares sized for 12 flip-flops,

@@ -99,12 +99,13 @@ change-wake-cause: $(FINAL)/rca_final.gds
 	$(MAKE) --no-print-directory change CHANGE=wake_cause
 
 # Own checks of the change: the scan shift through every chain with the new
-# lengths, which must fail with the release's lengths, and the bad case of
-# the wiring below.
+# lengths, which must fail with the release's lengths, the four-state reset
+# check and the SLVT share on the changed netlist, and the bad case of the
+# wiring below.
 CHANGE_CHECKS := $(CHANGES)/wake_cause/checks
 
 check-wake-cause: check-wake-cause-assignment
-	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(CHANGES)/wake_cause/rca_change.v \
+	$(MAKE) --no-print-directory scan-shift xcheck-netlist vt-share CHECK_NETLIST=$(CHANGES)/wake_cause/rca_change.v \
 	    CHAIN_REPORT=$(CHANGES)/wake_cause/scan_chains.txt CHECKS=$(CHANGE_CHECKS)
 	! $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(CHANGES)/wake_cause/rca_change.v \
 	    CHECKS=$(CHANGE_CHECKS)/release_lengths > $(CHANGE_CHECKS)/release_lengths.log 2>&1
