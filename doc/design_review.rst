@@ -392,3 +392,16 @@ check or run that covers it.
      - ``make spare-assignment`` on ``route_run27`` (15 flops, 29 gates
        and 14 repeaters, each within 20.7 um of what it joins; run record
        R12, section 4), and ``make check-spares`` in CI with its bad input
+   * - R24
+     - A survivor of the second mutant draw is a lane clock gate's test
+       enable: with ``scan_en`` low it only holds the gate open, changes
+       no port or register, and the lane drives no SRAM, so no testbench
+       run can catch it
+     - Moderate
+     - A survivor that changes a port or register gets a test in the
+       patched testbench; any other gets a proof or a clock-edge count,
+       with the reason in the run record
+     - ``so-mutants-seed2`` and its survivors answered one by one in run
+       record R13 (four tests, four clock-edge counts, one open-miter
+       proof), and both draws on the patched copy (``so-mutants-eco``
+       100% and 90%, ``so-mutants-eco-seed2`` 90% and 90%)
