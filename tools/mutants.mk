@@ -196,11 +196,13 @@ MUTANT_MITER = python3 tests/mutants/miter_proof.py --top rca_handshake \
     --param WIDTH=611 --param CLEAR=1 --param SETTLE=16 --model tests/xcheck/icg_model.sv \
     --files rca_pkg.sv rca_clock_gate.sv rca_sync.sv rca_handshake.sv --golden $(ECO_DIR)/rtl
 
+MUTANT_MITERS := $(MUTANT_ECO)/miter
+
 mutant-eco-miter: eco-copy
-	$(MAKE) --no-print-directory mutant-copy MUTANT=seed2_m006 MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
-	$(MUTANT_MITER) --mutant $(MUTANT_ECO)/seed2_m006/rtl --out $(MUTANT_ECO)/seed2_m006/miter
-	$(MAKE) --no-print-directory mutant-copy MUTANT=settle_short MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
-	$(MUTANT_MITER) --mutant $(MUTANT_ECO)/settle_short/rtl --out $(MUTANT_ECO)/settle_short/miter; \
+	$(MAKE) --no-print-directory mutant-copy MUTANT=seed2_m006 MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=$(ECO_DIR)
+	$(MUTANT_MITER) --mutant $(MUTANT_MITERS)/seed2_m006/rtl --out $(MUTANT_MITERS)/seed2_m006/miter
+	$(MAKE) --no-print-directory mutant-copy MUTANT=settle_short MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=$(ECO_DIR)
+	$(MUTANT_MITER) --mutant $(MUTANT_MITERS)/settle_short/rtl --out $(MUTANT_MITERS)/settle_short/miter; \
 	    test $$? -eq 1
 
 mutant-eco-proofs: eco-copy
