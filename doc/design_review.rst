@@ -403,5 +403,5 @@ check or run that covers it.
        with the reason in the run record
      - ``so-mutants-seed2`` and its survivors answered one by one in run
        record R13 (four tests, four clock-edge counts, one open-miter
-       proof), and both draws on the patched copy (``so-mutants-eco``
+       proof; mutant 90 unanswered, its proof undecided), and both draws on the patched copy (``so-mutants-eco``
        100% and 90%, ``so-mutants-eco-seed2`` 90% and 90%)

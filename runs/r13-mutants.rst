@@ -1,0 +1,296 @@
+===========================================================
+R13: second mutant draw and the answers to its survivors
+===========================================================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and requires the testbench to catch 85% and 70% of them.
+The default draw of release 1.2 meets both bars, and a second draw
+(``--seed 2``) fell under the first one. This record answers each survivor
+of the second draw, and mutant 110 of the default draw, on the patched copy
+of release 1.2.1 (the ``WAKE_CAUSE`` change, ``make eco-copy``). A survivor
+that changes a port or a status register gets a check in the patched
+testbench that fails on it. One that changes neither gets a clock-edge
+count or a proof.
+
+1. Runs
+=======
+
+Every run used 4 threads, pinned. The sign-off runs are ``signoff run
+... --only mutants -j 4`` with the configuration named. The table lists
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration and sources
+     - Result
+   * - ``so-mutants-seed2``
+     - ``signoff/rca.toml --seed 2``, RTL and testbench of release 1.2
+       (``rtl/`` and ``tb/`` as in commit ``ecbb490``), commit ``25bb580``
+     - FAIL, 76.7% of all modules, 423 s
+   * - ``so-mutants-eco``
+     - ``signoff/rca_wake_cause.toml``, patched copy of commit ``0ca6e0b``
+     - PASS, 100% and 90%, 437 s
+   * - ``so-mutants-eco-seed2``
+     - ``signoff/rca_wake_cause.toml --seed 2``, the same copy
+     - PASS, 90% and 90%, 414 s
+   * - ``make mutant-eco-bench``, ``mutant-eco-edges``
+     - the patches of ``tests/mutants/`` on a copy made by the rule of
+       ``make eco-copy`` from commit ``b17b999``, in the simulator
+     - each case failed as required (sections 3 and 4)
+   * - ``make mutant-eco-miter``, ``mutant-proof``
+     - the same copy
+     - section 5
+
+The release 1.2 draw under ``--seed 2`` gave 18 of 20 in control logic,
+against 17 of 20 in the run of the same name in S04. That run was made
+before the held-word clock gates changed ``rtl/rca_handshake.sv``, and its
+list of survivors was not kept, so the tenth survivor of that run cannot be
+named here.
+
+2. Survivors
+============
+
+The table gives each survivor of ``so-mutants-seed2`` and mutant 110, what
+it changes, and how it is answered. Each is kept as a patch on the patched
+RTL, ``tests/mutants/seed2_mNNN.patch`` and ``m110.patch``. "Port or
+register" means a port of ``rca`` or a register that the AHB-Lite slave
+reads, in some run that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Port or register
+     - Answer
+     - Shown by
+   * - 0
+     - ``rca_estimator.sv:150``, ``beat_in_packet | beat2_valid`` stuck at
+       1 in ``data_enable``: the datapath gate is always open
+     - no
+     - clock-edge count
+     - ``mutant-eco-edges``: 101,772 edges without work
+   * - 1
+     - ``rca_store.sv:56``, ``ready_seen`` stuck at 1 in
+       ``write_accepted``: a write is taken while ``store_ready`` is low
+     - yes, the store takes a write that the interface ignores
+     - baseline run: address 0 held on the port after a core reset
+     - ``baseline`` fails, ``HYP1_0: expected 283084 (0x451cc), got 283117
+       (0x451ed)``
+   * - 6
+     - ``rca_handshake.sv:59``, ``settle_count[3]`` inverted in the sum, in
+       ``u_stat_xfer``: the count runs through other codes and reaches 16
+       after the same 16 cycles
+     - no
+     - proof by an open miter, after the equivalence tool ended undecided
+     - ``mutant-eco-miter``: proved in 63 s
+   * - 19
+     - ``rca_lane.sv:122``, ``exponent_q1[1]`` stuck at 0 in lane 1: only
+       exponents 2, 3, 6 and 7 change, and no run reached them
+     - yes, ``HYP1`` and ``HYP2`` of subsets 1, 5 and 9
+     - extremes run: full-scale rows at factor 2.95 take exponent 2
+     - ``extremes`` fails, ``HYP1_1: expected 1149952 (0x118c00), got
+       1018880 (0xf8c00)``
+   * - 24
+     - ``rca_clock_gate.sv:13``, ``scan_en`` inverted at the SE pin of lane
+       1's gate: the gate is always open while ``scan_en`` is low
+     - no, the lane's flops load only data that no valid stage reads
+     - clock-edge count
+     - ``mutant-eco-edges``: 37,478 edges without work in lane 1
+   * - 26
+     - ``rca_decision.sv:324``, bit 8 of ``forced + 16'(wake)`` stuck at 0
+     - yes, ``CNT_A.FORCED`` after 255 forced wakes
+     - decision run: 257 forced wakes under ``wake_period`` 1
+     - ``decision`` fails, ``CNT_A.FORCED: expected 256 (0x100), got 0
+       (0x0)``
+   * - 31
+     - ``rca_decision.sv:191``, bit 3 of subset 4's rate loaded as 0
+     - yes, the decision where pair 4 leads with bit 3 of its rate set
+     - decision run: pair 4 alone at rate 72 under margin 0
+     - ``decision`` fails, ``decision 8: chains 1011 mcs 8 streams 0 wake
+       0, expected chains 1010``
+   * - 90
+     - ``rca_store.sv:67``, ``sample_pending`` stuck at 1: completeness is
+       sampled at every read of the passes, not only the first
+     - no, by the argument in section 5
+     - not answered (section 5)
+     - none
+   * - 100
+     - ``rca_lane.sv:276``, the reset condition of lane 3's ``sum_done``
+       inverted: the flag never rises, and lane 3 feeds no ``lane_done``
+       that the decision unit reads
+     - no, the gate shuts one cycle early at the end of a packet's passes
+     - clock-edge count
+     - ``mutant-eco-edges``: work in 32 cycles without an edge in lane 3
+   * - 110
+     - ``rca_decision.sv:57``, the first six terms of the decision gate's
+       enable stuck at 1
+     - no (S02, section 4)
+     - clock-edge count
+     - ``mutant-eco-edges``: 135,142 edges without work
+
+3. Testbench checks
+===================
+
+The four checks are in the patched testbench (``eco/wake_cause/tb.patch``,
+commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
+
+- Baseline run: after the core reset before the refresh from address 1,
+  address 0 is held on the port with new data for the first 8 cycles, in
+  which ``store_ready`` must stay low (else the bench reports a stimulus
+  fault). The store must ignore it, so the refresh still leaves the store
+  incomplete.
+- Extremes run: the full-scale rows of the factor 1.0 case are repeated at
+  factor code 90 (2.95) under the raised rate cap. The model reports
+  exponent 2, the first case of the bench with bit 1 of the exponent set.
+- Decision run: chains 1 and 3 are strong, so pair 4 leads the pairs.
+  Every threshold but ``thr1[8]`` is set to 0xFFFF and ``thr1[8]`` to pair
+  4's sum, and under margin 0 the decision must be pair 4 at MCS 8, one
+  stream, rate 72, ahead of the triples at the same rate.
+- Decision run: under ``wake_period`` 1 the run sends packets until 257
+  decisions are forced. ``CNT_A.FORCED`` and ``LAST.DECISIONS`` are read
+  after each decision, so both counters are checked past bit 8.
+
+All twelve runs pass on the patched RTL in Verilator and in the simulator.
+The last check costs 256 packets. The table gives the bench's time in
+sign-off's own Verilator runs (``bench0`` of the mutant check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``so-mutants-seed2`` (release 1.2 bench)
+     - ``so-mutants-eco`` (patched bench)
+   * - ``decision``
+     - 66 us simulated, 0.59 s
+     - 1 ms simulated, 7.05 s
+   * - All twelve
+     - 8.1 s
+     - 13.6 s
+
+The bench stays within its 40 s. The gate-level runs of sign-off repeat
+the decision run eight times, and their time was not measured here.
+
+4. Clock-edge count of the logic gates
+======================================
+
+The clock-edge test (``make clock-edges``, S04) counted only the SRAMs'
+clock edges, so it did not see a gate in front of flip-flops alone. It now
+also binds a counter into ``rca_estimator``, ``rca_decision`` and each
+``rca_lane``. Each counter counts, from the core reset on, the edges of the
+unit's gated clock, those of them in a cycle in which the unit has no work,
+and the core cycles in which it has work. The test fails on an edge without
+work and on a cycle with work but no edge. Work is taken as follows:
+
+- estimator datapath and decision unit: the terms of the gate's enable,
+  read by name, without the reset term,
+- lane: a tone group of its subset on the broadcast input in this cycle or
+  in the 9 cycles before, or the last group of a pass 10 cycles before.
+
+The lanes' work therefore depends on the broadcast alone, which mutant 100
+does not change. On the patched RTL (and on release 1.2's RTL) the test
+passed with every count equal, seed 1, 32 packets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles with work and edges
+     - Edges without work
+   * - ``u_estimator``
+     - 34,330
+     - 0
+   * - ``u_decision``
+     - 960
+     - 0
+   * - ``g_lane[0]`` to ``g_lane[2]``, each
+     - 98,624
+     - 0
+   * - ``g_lane[3]``
+     - 65,856
+     - 0
+
+``make mutant-eco-edges`` requires the workload run to pass and the test
+to fail with the unit's own error on each of mutants 0, 24, 100 and 110,
+and it did. ``make mutant-edges-cases`` (mutant 109 and ``bank_gate_open``
+on release 1.2's RTL) still fails as before, with the new counters at zero
+errors. One Verilator build of the test on the patched RTL also passed,
+with each count 2 higher, as in S04.
+
+5. Proofs
+=========
+
+Mutant 6 lies in ``u_stat_xfer`` (``SETTLE`` 16). Its count follows
+``v -> (v xor 8) + 1`` from 0, which reaches 16 after 16 steps, as the
+original does, and only ``settle_count == 16`` reads it. The equivalence
+tool found no relation between the registers of the handshake with the
+instance's parameters (``WIDTH`` 611, ``CLEAR`` 1), so it ended undecided
+(exit 2) in 292 s, and also with ``mode: reset`` and with ``search: all``
+at ``WIDTH`` 8. Its lines are kept in ``tools/mutant_proofs.txt``. An open
+miter then stood in (``tests/mutants/miter_proof.py``): both handshakes
+from all zeros, both clocks and resets free, latches and flops as logic of
+one global clock, equal registers merged and PDR on the rest::
+
+    Property proved.  Time =    62.66 sec
+    MITER PROVED: the outputs agree in every reachable state
+
+On the bad input ``settle_short`` (the status source live after 8 cycles)
+the same miter ended ``MITER DIFFERS: an output differs in frame 17``.
+
+Mutant 90 changes the store's ``complete`` output, so no unit below the
+block can be proved. ``complete`` feeds only the decision's wake term
+``!store_complete``. It can differ from the original only after a write
+changes ``fill`` between the first and the last read of the passes. Reads
+are issued only in the passes state, and every write accepted in the
+estimate or passes state is counted and sets ``pass_write``, which forces
+the same wake until the next ``pkt_start``, and a ``pkt_start`` during the
+passes abandons the packet. The whole block was given to the equivalence
+tool with both clocks and resets and the SRAM views (``make
+mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after 933 s, with no relation found between the
+registers of the two designs (``tools/mutant_proofs.txt``).
+Mutant 90 therefore stays unanswered. The argument above is not a proof,
+and no test reaches the window in which it differs.
+
+6. Figures
+==========
+
+The table gives the three draws against the bars of ``signoff/rca.toml``
+and ``signoff/rca_wake_cause.toml``, which are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (at least 85%)
+     - Control logic (at least 70%)
+     - Survivors
+   * - ``so-mutants-seed2``, release 1.2
+     - 76.7%, 23 of 30 (2 proved equivalent)
+     - 90%, 18 of 20
+     - 0, 1, 6, 19, 24, 26, 31, 90, 100
+   * - ``so-mutants-eco``, patched copy
+     - 100%, 30 of 30
+     - 90%, 18 of 20 (109 set aside)
+     - 92, 110
+   * - ``so-mutants-eco-seed2``, patched copy
+     - 90%, 27 of 30 (2 proved equivalent)
+     - 90%, 18 of 20
+     - 0, 6, 24, 90, 100
+
+The second draw on the patched copy is the same draw as on release 1.2, and
+the bench now catches mutants 1, 19, 26 and 31. The sign-off check still
+counts 0, 6, 24 and 100 as survivors, because their answers lie outside
+the bench, and they meet the bars without them. Survivor 92 of the default
+draw is the configuration capture gate of S02, which shows only inside the
+window that the interface leaves free, and was not taken up again here.
+
+7. Not run
+==========
+
+The gate-level simulation of the patched bench, coverage and the other
+sign-off checks were not run for this record. The clock-edge test ran on
+the workload with one seed, in the simulator and once in Verilator. The
+proof of mutant 6 rests on the open miter, not on the equivalence tool.
+Mutant 90 has neither a test nor a proof.
