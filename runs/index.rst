@@ -354,6 +354,36 @@ reports, in um2.
      - 0
      - 19,764
      - R12
+   * - ``wc1``
+     - change on ``route_run27``, ``63fd821``
+     - detailed routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 166,056
+     - 19,764
+     - R15
+   * - ``wc2``
+     - the same
+     - detailed routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 183
+     - 19,764
+     - R15
+   * - ``wc3``
+     - the same, held wires
+     - GDS
+     - +26.3
+     - 0.0
+     - +17.2
+     - 0
+     - 0
+     - 19,764
+     - R15
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -600,6 +630,47 @@ each one judged and its verdict.
      - ``SIGNOFF PASS``, 31 checks passed, nothing open, record passed, own
        checks passed
      - R12
+   * - ``so-mutants-seed2``
+     - release 1.2's RTL, ``--only mutants --seed 2``
+     - mutants
+     - ``SIGNOFF FAIL``: 76.7% of all modules, 90% of control logic
+     - R13
+   * - ``so-r22-base``
+     - release 1.2's sources, ``--only lock,design,bench``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all 3 passed
+     - R15
+   * - ``so-source``
+     - the change's patched copy (``signoff/rca_wake_cause.toml``),
+       ``--only lock,design,bench``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all 3 passed
+     - R15
+   * - ``so-mutants-eco``, ``so-mutants-eco-seed2``
+     - the patched copy, default draw and ``--seed 2``
+     - mutants
+     - passed: 100% and 90%, then 90% and 90%
+     - R13
+   * - ``so-wc1``
+     - ``wc3`` (``signoff/rca_wake_cause.toml``)
+     - whole
+     - ``SIGNOFF FAIL``: 31 passed, record failed on the configuration's
+       name; then ``so-wc1-record`` passed record and power
+     - R15
+   * - ``clean6``
+     - rebuilt by ``make signoff`` from a clean clone of ``af3c0d6``, equal
+       to ``route_run27``
+     - whole, with ``--release``, and the own checks
+     - ``SIGNOFF PASS``, 31 checks passed, nothing open, record passed, own
+       checks passed
+     - R15
+   * - ``clean7``
+     - rebuilt by ``make signoff-wake-cause`` from a clean clone of
+       ``5bab550``, equal to ``wc3``
+     - whole, with ``--release``, and the change's own checks
+     - ``SIGNOFF FAIL``: 31 checks passed, record failed on
+       ``excepted_endpoints`` (32,480 against 32,430); own checks passed
+     - R15
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

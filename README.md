@@ -18,6 +18,86 @@ free of cells, the register file, lanes 0 and 1, the front end and the
 decision unit along the south band, and lanes 2 and 3 in the east arm.
 `doc/figures/rca_routed.png` shows the same run after routing.
 
+## Release 1.2.1
+
+Release 1.2.1 adds `WAKE_CAUSE` to the status register `LAST` (bits
+[14:10], one bit for each condition of a forced wake: first decision after
+a core reset, packet counter expired, store write during the passes, store
+not complete, no usable subset; interface specification, section 5.4) as a
+metal-only change of release 1.2. Release 1.2's RTL, testbench, model and
+the scripts that build its database stay as released, and make still
+rebuilds its layout with the same final DEF.
+
+- The change's RTL, model and testbench are the patches in
+  `eco/wake_cause/`, which `make eco-copy` applies to a copy under
+  `build/eco/wake_cause/`. The patched testbench checks the field on every
+  decision of every run against the patched model, and fails on the
+  released RTL. `make eco-synth` synthesises the patched RTL with release
+  1.2's script; that netlist is the change's reference.
+- `make change-wake-cause` wires the field from the spares of release
+  1.2's routed database (`doc/changes.rst`, section 5): 15 flops, 52 gates
+  and 18 repeaters, each within 25.4 um of what it joins
+  (`doc/generated/wake_cause_assignment.rst`). The 180 touched nets route
+  on M1 to M4 while every other net keeps its wires, so the changed masks
+  are M1 to M4 and V1 to V3. No cell is added, removed, moved or resized,
+  and the 15 new flops join the scan chains of their clocks (chains 7, 8,
+  10 and 15 grow to 883, 883, 881 and 826 flops).
+- `signoff/rca_wake_cause.toml` is the change's sign-off configuration:
+  the same locked limits, the patched copy's sources, the resynthesised
+  patch as `files.synth`, a `[frozen]` table against release 1.2's final
+  DEF (base layers, pins, pin order, outline, ports, and V4 to M9), its
+  own goals (setup slack at least 20 ps, power at most 53.1 mW, no cell
+  added, removed, moved or resized) and nine planted faults, one of them
+  in the new field.
+
+The layout of record is run `wc3`, final DEF SHA-256
+`025bbc8c84de64f3867f7ecdc85869ac6617706acff74ab9c7b8f80d5065840a`,
+which `make change-wake-cause` rebuilt byte for byte in a clean clone. The
+run record is `runs/r15-release-1-2-1.rst`, the answers to the second
+mutant draw are in `runs/r13-mutants.rst`, and the clock figures of both
+layouts on sign-off's extraction in `runs/r14-clock-figures.rst`.
+
+Both releases were built and signed off from clean clones with the
+locked limits beside them, at 4 threads and with an empty HOME. Release
+1.2 (run `clean6`, commit `af3c0d6`): `make gds handoff` rebuilt the same
+final DEF (`49f3bebe`) and hand-off views, and `make signoff
+SIGNOFF_FLAGS="--release -j 4"` gave `SIGNOFF PASS` with 31 checks passed,
+nothing open, and the own checks passed. Release 1.2.1 (run `clean7`, the
+same clone pulled to commit `5bab550`): `make signoff-wake-cause
+SIGNOFF_FLAGS="--release -j 4"` made the change again with the same final
+DEF (`025bbc8c`), its hand-off views and own checks (all passed), and gave
+`SIGNOFF FAIL` with 31 checks passed and one item failed:
+`record:excepted_endpoints`, 32,480 against release 1.2's 32,430, which
+the record check holds to within 0.02. The 15 new flops add those
+endpoints, and the change's configuration must compare with release 1.2's
+`runs/signoff.csv` without rewriting it, so the item stands in
+`signoff/pending` with a reason that starts with `tool:`, and release
+1.2.1 is not signed off under the release bars. No own check stands in
+for it yet. Every other figure of release 1.2 holds on the changed layout.
+
+| Target | Specification | Release 1.2 (`whole8`) | Release 1.2.1 (`so-wc1`) |
+|---|---|---|---|
+| Power on the sustained workload, TT | at most 53.1 mW | 51.93 mW | 51.94 mW |
+| Core clock at SS, 5% OCV, routed | 893 ps, and at least +20 ps of setup slack | +26.296 ps | +26.332 ps |
+| Hold at SS and FF, routed | met | +44.2 ps at SS, +17.2 ps at FF | +43.7 ps at SS, +17.2 ps at FF |
+| Scan shift mode | 100 MHz | setup +4.93 ns, hold +17.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
+| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
+| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
+| Cells | about 50,000 (at most 100,000 in synthesis) | 65,423 synthesized, 81,936 placed | 66,039 synthesized (the patch), 81,936 placed, 85 spares in use |
+| Base layers, pins, outline | unchanged from release 1.2 | | 0 cells added, removed, moved or resized; V4 to M9 unchanged |
+| SLVT share | at most 28% of cells | 13.05% | 13.05% |
+| Static IR drop | at most 2% per rail | VDD 1.57%, VSS 1.33% | VDD 1.57%, VSS 1.33% |
+| DRC and LVS | clean | no violation; LVS on the traced wiring | the same |
+| Coverage | 90% of lines and branches | 99.2%, 98.3% | 99.5%, 98.7% |
+| Mutants, default draw | 85% all, 70% control | 100%, 90% | 100%, 90% |
+| Mutants, second draw (`--seed 2`) | 85% all, 70% control | 76.7%, 90% (`so-mutants-seed2`) | 90%, 90% (`so-mutants-eco-seed2`) |
+| Planted faults | each caught | 8 of 8 | 9 of 9 |
+
+SRAM paths, power and IR drop rest on typical-only SRAM views and are
+estimates. The change moved the mean clock arrivals by 0.1 ps or less, and
+the `haddr` setup arcs of the Liberty views by up to 49 ps at SS
+(integration notes, section 1.2).
+
 ## Release 1.2
 
 Release 1.2 makes the layout a base that the next release can change in
@@ -208,6 +288,21 @@ in `runs/r07-closure.rst`.
 
 ## Closed and open
 
+Closed in release 1.2.1:
+
+- `WAKE_CAUSE` in `LAST[14:10]` as a metal-only change of release 1.2,
+  signed off with its own configuration (section Release 1.2.1), with the
+  base layers, pins, outline and V4 to M9 unchanged.
+- The second mutant draw: each survivor of `so-mutants-seed2` but mutant
+  90, and mutant 110, is answered by a test, a clock-edge count or a proof
+  (`runs/r13-mutants.rst`), and the second draw on the patched copy
+  reaches 90% and 90%.
+- `make clock-figures` reads sign-off's extraction of any routed DEF, and
+  the 21.6 ps by which the registers of `clk` arrive later than on
+  `route_run22` is explained: with the spares in, the tree builder put the
+  held word's clock gate 53 um from its registers and padded every other
+  branch to match (`runs/r14-clock-figures.rst`).
+
 Closed in release 1.2:
 
 - Setup slack at SS in sign-off is at least 20 ps (goal in
@@ -237,15 +332,31 @@ planted faults and the hand-off views (`runs/r07-closure.rst`).
 
 Open:
 
-- A second draw of the sign-off mutants (`--seed 2`) gave 76.7% of all
-  mutants caught, under the 85% bar, while the default draw gives 100%
-  and 90% (`runs/s04-clock-edges.rst`). Its ten survivors were not
-  analysed in this release and point to a weakness of the bench that the
-  default draw does not show; release 1.2.1 answers them.
-- Mutant 110 (the decision unit's clock-gate enable stuck at 1) has no
-  proof, and the clock-edge test does not see it, since that gate drives
-  no SRAM. Mutant 92 lies in a window that the interface specification,
-  section 3.3, leaves free (`runs/s02-mutants.rst`).
+- Release 1.2.1 is not signed off under the release bars: its sign-off
+  (`clean7`) fails only on `record:excepted_endpoints` (32,480 against
+  32,430, section Release 1.2.1), which stands in `signoff/pending` as a
+  `tool:` item. With the pending row the change's run should end `SIGNOFF
+  OPEN`; no whole run was made with it, and no own check stands in for
+  the item.
+- Mutant 92 of the default draw lies in a window that the interface
+  specification, section 3.3, leaves free (`runs/s02-mutants.rst`), and
+  still survives on the patched copy. Mutants 0, 6, 24 and 100 of the
+  second draw stay survivors in the sign-off count, since their answers
+  (clock-edge counts and a proof) lie outside the testbench. Mutant 90 of
+  the second draw (the store's completeness sampled at every read of the
+  passes) is not answered: a test cannot reach it by the argument of
+  `runs/r13-mutants.rst`, section 5, and the equivalence tool ended
+  undecided on the whole block after 933 s, so it stays a survivor
+  without a proof.
+- The layout tool has no rule check of a routed design short of routing
+  it, so the change stage checks the spliced wiring for opens only, and
+  its design rules are judged by sign-off (routing and drc passed in
+  `so-wc1`).
+- The change's abstract writes the supply pins in another order than
+  release 1.2's, since its database was read from a DEF; the shapes are
+  the same.
+- The change's Liberty views give `haddr` setup arcs up to 49 ps larger at
+  SS than release 1.2's, and the chip must time its AHB paths again.
 - The SRAM views are typical only, so SRAM paths, power and IR drop are
   estimates, and the SRAM savings are figures of these views. The kit
   has no LVS deck and no antenna rules, and the GDS holds the SRAMs as
@@ -260,10 +371,9 @@ Open:
 - Each spare tie cell drives up to 16 inputs; the layout tool's repair
   reports 120 of them as too heavily loaded and leaves them (they carry
   constants, and sign-off's electrical check passes).
-- The clock figures of `make clock-figures` use the layout tool's own
-  extraction, which gives 6.8% more wire capacitance than sign-off's.
-- The registers of `clk` arrive 21.6 ps later at SS than on
-  `route_run22`; the cause was not analysed.
+- The held word's clock gate lies 53 um from its registers on
+  `route_run27` and costs `clk` about 21 ps of insertion delay; no layout
+  with the gate placed by hand was built (`runs/r14-clock-figures.rst`).
 - The placement step's own reports (`reports/.../3_*.rpt`) list `scan_en`
   setup paths, because placement times `scan_en` at the functional
   clocks. The project's summaries say so in their heading.
@@ -305,9 +415,12 @@ bench, coverage, mutants), then the flow through placement with the SRAM
 clock check and the floorplan check, the equivalence of the placed
 netlist with the RTL and the early sign-off of the placed design, then
 the project's own checks with their bad inputs, and ends with a line of
-passed and failed steps.
-On a clean clone of commit `206a58c` with an empty HOME it passed 4 of 4
-steps in 10 min 51 s at 8 threads (release 1.1: `3f7f4f0`, 9 min 59 s).
+passed and failed steps. A further step makes the patched copy of release
+1.2.1 (`make eco-copy`) and runs the source checks (lock, design, bench)
+of its configuration on it (`make eco-source-checks`).
+On a clean clone of commit `5bab550` with an empty HOME it passed 5 of 5
+steps in 13 min 44 s at 8 threads (release 1.2: `206a58c`, 4 of 4 steps in
+10 min 51 s).
 
 Other targets:
 
@@ -327,6 +440,10 @@ Other targets:
 | `make check-sram-clock-case` | The flow's stop on an SRAM clock net that reaches a register |
 | `make power-breakdown POWER_RUN=DIR`, `make case-power-breakdown` | Power by unit, kind of cell and clock gate from a sign-off run's power report, and the check on a truncated report |
 | `make handoff-quarter`, `make handoff-quarter-case` | The final GDS's shapes in the north-east quarter against the abstract, and the check on an abstract clipped to the L |
+| `make eco-copy`, `make eco-synth`, `make eco-source-checks` | The patched copy of release 1.2.1, its synthesis with release 1.2's script, and its source checks |
+| `make change-wake-cause` | The change of release 1.2.1 on release 1.2's routed database, with its guards and timing before and after |
+| `make wake-cause`, `make signoff-wake-cause` | The change, the patched copy and its synthesis, the change's hand-off views and own checks, and then its sign-off |
+| `make handoff-wake-cause`, `make check-wake-cause` | The change's hand-off views, and its own checks (scan shift with the new chain lengths and with the release's, four-state reset check, SLVT share, the wiring's bad case) |
 | `make chip-trial` | The chip-level trial of the abstract: a stand-in estimator placed in the quarter, routed to the store write pins and checked for DRC on the merged GDS (about 21 min) |
 | `make chip-trial-release-1-0` | The same trial on the abstract of release 1.0, which must fail |
 | `make power-sources` | The supply feed points of the IR-drop check |
