@@ -36,11 +36,12 @@ them.
      - ``signoff/rca_wake_cause.toml --seed 2``, the same copy
      - PASS, 90% and 90%, 414 s
    * - ``make mutant-eco-bench``, ``mutant-eco-edges``
-     - the patches of ``tests/mutants/`` on a copy made by the rule of
-       ``make eco-copy`` from commit ``b17b999``, in the simulator
+     - targets of commit ``c10678a`` on a copy that the rule of ``make
+       eco-copy`` wrote into the build folder from the patches of
+       ``0ca6e0b``, in the simulator
      - each case failed as required (sections 3 and 4)
    * - ``make mutant-eco-miter``, ``mutant-proof``
-     - the same copy
+     - targets of commit ``0757820``, the same copy
      - section 5
 
 The release 1.2 draw under ``--seed 2`` gave 18 of 20 in control logic,
@@ -85,10 +86,10 @@ reads, in some run that the interface allows.
        after the same 16 cycles
      - no
      - proof by an open miter, after the equivalence tool ended undecided
-     - ``mutant-eco-miter``: proved in 63 s
+     - ``mutant-eco-miter``: proved in 56 s
    * - 19
-     - ``rca_lane.sv:122``, ``exponent_q1[1]`` stuck at 0 in lane 1: only
-       exponents 2, 3, 6 and 7 change, and no run reached them
+     - ``rca_lane.sv:122``, ``exponent_q1[1]`` stuck at 0 in lane 1: of
+       the exponents 0 to 5 only 2 and 3 change, and no run reached them
      - yes, ``HYP1`` and ``HYP2`` of subsets 1, 5 and 9
      - extremes run: full-scale rows at factor 2.95 take exponent 2
      - ``extremes`` fails, ``HYP1_1: expected 1149952 (0x118c00), got
@@ -106,7 +107,8 @@ reads, in some run that the interface allows.
      - ``decision`` fails, ``CNT_A.FORCED: expected 256 (0x100), got 0
        (0x0)``
    * - 31
-     - ``rca_decision.sv:191``, bit 3 of subset 4's rate loaded as 0
+     - ``rca_decision.sv:191``, bit 3 of subset 4's rate loaded as 0 (bit
+       2 of the multiplexer, which leaves out the rate's constant bit 0)
      - yes, the decision where pair 4 leads with bit 3 of its rate set
      - decision run: pair 4 alone at rate 72 under margin 0
      - ``decision`` fails, ``decision 8: chains 1011 mcs 8 streams 0 wake
@@ -144,7 +146,8 @@ commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
   incomplete.
 - Extremes run: the full-scale rows of the factor 1.0 case are repeated at
   factor code 90 (2.95) under the raised rate cap. The model reports
-  exponent 2, the first case of the bench with bit 1 of the exponent set.
+  exponent 2, so bit 1 of the exponent reaches lane 1 below the cap, which
+  no run did before.
 - Decision run: chains 1 and 3 are strong, so pair 4 leads the pairs.
   Every threshold but ``thr1[8]`` is set to 0xFFFF and ``thr1[8]`` to pair
   4's sum, and under margin 0 the decision must be pair 4 at MCS 8, one
@@ -170,8 +173,12 @@ sign-off's own Verilator runs (``bench0`` of the mutant check).
      - 8.1 s
      - 13.6 s
 
-The bench stays within its 40 s. The gate-level runs of sign-off repeat
-the decision run eight times, and their time was not measured here.
+The bench stays within its 40 s. The gate-level check repeats every run
+from four starts on two netlists. The whole sign-off run ``so-wc1`` of
+release 1.2.1, on the same patched copy, passed that check in 2,535 s, with
+the decision run taking 56 to 65 s on the synthesized netlist and 245 to
+278 s on the final one. That run was not started for this record, and its
+figures were read from its folder.
 
 4. Clock-edge count of the logic gates
 ======================================
@@ -233,7 +240,7 @@ miter then stood in (``tests/mutants/miter_proof.py``): both handshakes
 from all zeros, both clocks and resets free, latches and flops as logic of
 one global clock, equal registers merged and PDR on the rest::
 
-    Property proved.  Time =    62.66 sec
+    Property proved.  Time =    55.82 sec
     MITER PROVED: the outputs agree in every reachable state
 
 On the bad input ``settle_short`` (the status source live after 8 cycles)
@@ -250,8 +257,13 @@ passes abandons the packet. The whole block was given to the equivalence
 tool with both clocks and resets and the SRAM views (``make
 mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after 933 s, with no relation found between the
 registers of the two designs (``tools/mutant_proofs.txt``).
-Mutant 90 therefore stays unanswered. The argument above is not a proof,
-and no test reaches the window in which it differs.
+A scratch miter of the whole block then stood in, with every SRAM macro
+cut out. Each macro's read data became one input shared by both designs,
+and its address, data, enables and clock became outputs compared like the
+ports, so that equal pins give equal reads. PDR reached frame 215 in 900 s
+and ended undecided, and the scratch miter was not kept. Mutant 90
+therefore stays unanswered. The argument above is not a proof, and if it
+holds, no test can catch the mutant.
 
 6. Figures
 ==========
