@@ -6,9 +6,8 @@
 # patched copy that make eco-copy writes from eco/wake_cause/, and its layout
 # is the one that make change CHANGE=wake_cause writes.
 include = ["signoff/rca.limits.toml", "signoff/rca.sources.toml", "signoff/rca.design.toml"]
-# The change is the same block as release 1.2, so its record check compares
-# with release 1.2's rows of runs/signoff.csv. It is never run with --record.
-name = "rca"
+# The change records its own rows of runs/signoff.csv beside release 1.2's.
+name = "rca-wake-cause"
 design = "build/eco/wake_cause/design.json"
 
 # ------------------------------------------------------------------------------
