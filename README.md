@@ -83,7 +83,7 @@ for it yet. Every other figure of release 1.2 holds on the changed layout.
 | Scan shift mode | 100 MHz | setup +4.93 ns, hold +17.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
 | Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
 | Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
-| Cells | about 50,000 (at most 100,000 in synthesis) | 65,423 synthesized, 81,936 placed | 66,039 synthesized (the patch), 81,936 placed, 85 spares in use |
+| Cells | about 50,000; planned-size setting 100,000, and the size check holds the synthesized cells to 1.5 times it (150,000) | 65,423 synthesized, 81,936 placed | 66,039 synthesized (the patch), 81,936 placed, 85 spares in use |
 | Base layers, pins, outline | unchanged from release 1.2 | | 0 cells added, removed, moved or resized; V4 to M9 unchanged |
 | SLVT share | at most 28% of cells | 13.05% | 13.05% |
 | Static IR drop | at most 2% per rail | VDD 1.57%, VSS 1.33% | VDD 1.57%, VSS 1.33% |
@@ -164,7 +164,7 @@ typical-only SRAM views and are estimates.
 | Scan shift mode | 100 MHz | setup +4.97 ns, hold +16.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
 | Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
 | Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
-| Cells | about 50,000 (at most 100,000 in synthesis) | 65,423 synthesized, 78,667 routed | 65,423 synthesized, 81,936 routed (936 of them spares) |
+| Cells | about 50,000; planned-size setting 100,000, and the size check holds the synthesized cells to 1.5 times it (150,000) | 65,423 synthesized, 78,667 routed | 65,423 synthesized, 81,936 routed (936 of them spares) |
 | SLVT share | at most 28% of cells | 3.56% routed | 13.05% routed |
 | Static IR drop | at most 2% per rail | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) | VDD 1.57% (11.0 mV), VSS 1.33% (9.3 mV) |
 | Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
