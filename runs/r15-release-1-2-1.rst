@@ -151,6 +151,33 @@ has the SHA-256
 ``025bbc8c84de64f3867f7ecdc85869ac6617706acff74ab9c7b8f80d5065840a`` and
 its GDS ``0aaf1a47619e646f7739f94ee6e79cd62d8823e0758bee4f85457b8336786628``.
 
+Figures 1 and 2 show where the change runs. The touched nets are drawn in
+yellow over the other wires in grey, and every used spare is marked in
+cyan. The cause registers stand in two groups over the decision unit at
+the south edge, and the held and destination bits over the status crossing
+about 30 and 55 um north of them. The cause bits run north to the held
+bits in two columns, and the destination bits run west to the read
+multiplexer beside the register file over two repeaters each. The taps
+beside the sequencer and the store reach the decision unit along the
+south of the L over three repeaters each.
+
+.. figure:: ../doc/figures/rca_wake_cause_change.png
+
+   Figure 1. The change on the layout of ``wc3``
+
+.. figure:: ../doc/figures/rca_wake_cause_change_region.png
+
+   Figure 2. The region of the 15 new flops
+
+Both figures were made by ``make change-picture`` with commit ``225262c``
+from the final DEF of ``wc3`` (``025bbc8c``). The rule reads the touched
+nets from the change stage and the used spares from the assignment table,
+and saves no picture unless it finds exactly 180 nets and 15 flops, 52
+gates and 18 repeaters in the layout. With an empty list of nets it
+stopped with ``CHANGE PICTURE FAIL: 0 touched nets, expected 180``, and
+``make check-change-picture`` runs that case and a table without its last
+spare.
+
 5. Timing
 =========
 

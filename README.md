@@ -57,6 +57,15 @@ run record is `runs/r15-release-1-2-1.rst`, the answers to the second
 mutant draw are in `runs/r13-mutants.rst`, and the clock figures of both
 layouts on sign-off's extraction in `runs/r14-clock-figures.rst`.
 
+![Change of release 1.2.1](doc/figures/rca_wake_cause_change.png)
+
+The picture shows the change on the layout of run `wc3` (final DEF
+`025bbc8c`) and was made by `make change-picture` with commit `225262c`.
+The 180 touched nets are drawn in yellow over the other wires in grey, and
+the 85 used spares (15 flops, 52 gates, 18 repeaters) are marked in cyan.
+`doc/figures/rca_wake_cause_change_region.png` shows the region of the new
+flops.
+
 Both releases were built and signed off from clean clones with the
 locked limits beside them, at 4 threads and with an empty HOME. Release
 1.2 (run `clean6`, commit `af3c0d6`): `make gds handoff` rebuilt the same
