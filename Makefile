@@ -329,4 +329,5 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/change.mk
+include flow/change_picture.mk
 include flow/eco.mk
