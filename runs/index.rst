@@ -671,6 +671,12 @@ each one judged and its verdict.
      - ``SIGNOFF FAIL``: 31 checks passed, record failed on
        ``excepted_endpoints`` (32,480 against 32,430); own checks passed
      - R15
+   * - ``ee-so1``
+     - ``route_run27`` (``signoff/rca.toml``), ``--only exceptions -j 2``
+     - exceptions
+     - ``SIGNOFF PARTIAL``, exceptions passed, ``excepted_endpoints``
+       32,430 from the audit at SS
+     - R15
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs

@@ -342,14 +342,139 @@ record check allows 0.02 on that figure. The change's configuration
 compares with release 1.2's ``runs/signoff.csv`` and must not rewrite it,
 so the command cannot serve this figure for a change that adds flops. The
 item stands in ``signoff/pending`` with a ``tool:`` reason, and release
-1.2.1 is not signed off under the release bars. The split of the 50
-endpoints by flop was not made, and no own check stands in for the item.
+1.2.1 is not signed off under the release bars. Section 11 splits the 50
+endpoints by flop, and no own check stands in for the item.
 Every other figure of the record (15 of 16) lies within its bound of
 release 1.2's.
 
-11. Not done
+11. Excepted endpoints
+======================
+
+The record figure ``excepted_endpoints`` is 32,430 for release 1.2 and
+32,480 for the change. ``make excepted-endpoints`` (``flow/endpoints.mk``)
+lists the endpoints under each exception on both final DEFs and compares
+them. ``scripts/excepted_endpoints.tcl`` opens a timer session for each mode
+and corner (``func`` and ``shift``, SS and FF) with the constraints that
+sign-off reads, keeps the file and line of each exception as the SDC is
+read, and then searches the paths of each exception. A false path is taken
+out for its search and set again, because the timer does not search it.
+``scripts/excepted_difference.tcl`` counts the endpoints, compares the
+counts with both figures and writes the table below. The runs were ``ee1``
+(``make excepted-endpoints``) and ``ee1-cases`` (``make
+check-excepted-endpoints``), with the scripts of commit ``0b382cb``,
+on the final DEFs ``49f3bebe`` (``route_run27``) and ``025bbc8c``
+(``wc3``) that ``make wake-cause`` rebuilt.
+
+11.1 Counting
+-------------
+
+An endpoint counts once for each check that an exception covers in each
+mode. Release 1.2 then has 1,132 endpoints in ``func`` and 15,083 in
+``shift`` for each check, and (1,132 + 15,083) x 2 = 32,430, which is the
+figure that sign-off recorded. R06 gives 16,209 x 2 = 32,418 for
+``route_run16``. ``route_run27`` has one more endpoint from ``clk`` to
+``hclk`` and five more from ``hclk`` to ``clk``, all in ``shift``.
+
+The factor two is setup plus hold, and not the corners. Each exception of
+the sign-off modes is one of a pair, a bound that covers the setup check
+and a hold false path that covers the hold check of the same endpoints
+(R06, section 1), and sign-off counts each line of the pair. Run
+``ee-so1`` (``signoff run signoff/rca.toml --only exceptions -j 2`` on
+``route_run27``, 2,176 s) shows this. It timed both modes at SS, TT and FF
+but audited the exceptions at SS only, and its audit report
+(``timing/MODE/SS/audit.tsv``) gives each line its own count of covered
+endpoints. Its figures were ``excepted_endpoints=32430`` and
+``exceptions=11``, and the exceptions check passed. The counts of each line
+in ``rca_common.tcl`` are:
+
+=======  ==============  =========================  =========================
+Line     Command         ``func``, sign-off / ee1   ``shift``, sign-off / ee1
+=======  ==============  =========================  =========================
+90       set_max_delay   2 / 2                      2 / 2
+91       set_false_path  2 / 2                      2 / 2
+95       set_max_delay   609 / 609                  2,271 / 2,271
+96       set_max_delay   489 / 489                  12,810 / 12,810
+97       set_false_path  609 / 609                  2,271 / 2,271
+98       set_false_path  489 / 489                  12,810 / 12,810
+125      set_max_delay   16 / 16                    not set
+126      set_max_delay   16 / 16                    not set
+139      set_false_path  16 / 16                    not set
+140      set_false_path  16 / 16                    not set
+Sum                      2,264 / 2,264              30,166 / 30,166
+=======  ==============  =========================  =========================
+
+The sums add up to 32,430. A count over the corners would not have given
+it, since an exception covers the same endpoints at every corner (SS and FF
+give the same lists here) and sign-off times three.
+
+11.2 The 50 new endpoints
+-------------------------
+
+The change adds 25 endpoints in a mode, each under the bound and the hold
+false path of one direction of the clock crossing, which make the 50 of the
+figure. No endpoint of release 1.2 left an exception, and no other endpoint
+joined one. The table is generated into
+``doc/generated/wake_cause_excepted_endpoints.rst``.
+
+.. include:: ../doc/generated/wake_cause_excepted_endpoints.rst
+
+Two reasons cover every new endpoint:
+
+- The D pin of each destination bit (``dst_data[606..610]``, ``hclk``) is
+  launched by its held bit (``held[606..610]``, ``clk``), in both modes.
+  This is the status crossing's held word, captured through the clock gate
+  that the synchronized request toggle opens, so the held bit is stable
+  when it is captured. Only the delay is bounded (893 ps in ``func``, 10
+  ns in ``shift``) and hold is not checked, as for the word's 606 existing
+  bits. The crossings check of ``so-wc1`` found the five held bits in the
+  qualified scheme (section 7).
+- The SE pins of the 15 new flops are reached by ``scan_en`` in ``shift``.
+  ``scan_en`` has an input delay against each clock in that mode, so its
+  ``hclk`` arrival at the ten ``clk`` flops (cause and held bits) and its
+  ``clk`` arrival at the five ``hclk`` flops fall under the crossing
+  exceptions, like the SE pins of every other flop (R06, section 2). In
+  ``func``, ``scan_en`` is held at 0 and no SE pin is excepted.
+
+No functional path of the cause registers or of the held bits is under an
+exception. Their D pins are in no list in either mode, and the comparison
+fails on any new endpoint that is neither a destination bit fed by its held
+bit nor an SE pin reached from ``scan_en``.
+
+11.3 Bad inputs
+---------------
+
+``make check-excepted-endpoints`` runs the comparison on two bad inputs,
+each of which must end with a ``FAIL`` line and a non-zero exit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Change's figure
+     - Result
+   * - Expected figure 32,481
+     - 32,480
+     - ``FAIL: change has 32480 excepted endpoints, expected 32481``
+   * - Change's DEF without ``spare_5_2_flop4`` (``dst_data[606]``)
+     - 32,474
+     - ``FAIL: change has 32474 excepted endpoints, expected 32480``, and
+       44 new endpoints against 50
+
+Removing the destination flop of bit 606 takes away its D pin in both
+modes and its SE pin in ``shift``, each for setup and hold (6).
+
+12. Not done
 ============
 
+- The excepted endpoints were listed without parasitics and not at TT,
+  since neither changes what an exception covers. For each endpoint and
+  exception only the start of the worst path is listed. That the D pin of
+  a destination bit has no other start from ``clk`` rests on its gate
+  (section 3).
+- ``ee-so1`` audited the exceptions of release 1.2 only. The change's
+  32,480 rests on ``clean7`` and on ``ee1``, and its record item was not
+  run again. Section 11 explains its 50 endpoints but does not change the
+  figure.
 - The layout tool has no rule check of a routed design short of routing
   it, so the change stage checks the spliced wiring for opens only. The
   design rules of the change are judged by sign-off's routing and drc
