@@ -331,3 +331,4 @@ clean:
 include flow/change.mk
 include flow/change_picture.mk
 include flow/eco.mk
+include flow/endpoints.mk
