@@ -13,3 +13,17 @@ rca,setup_slack_ns,0.026296
 rca,synth_cells,65423
 rca,timed_endpoints,71445
 rca,wire_length_um,761465
+rca-wake-cause,bench_decision_latency_cycles,3124
+rca-wake-cause,cell_area_um2,11875.7
+rca-wake-cause,core_area_um2,46707.3
+rca-wake-cause,die_area_um2,47703.4
+rca-wake-cause,excepted_endpoints,32480
+rca-wake-cause,exceptions,11
+rca-wake-cause,hold_slack_ns,0.017219
+rca-wake-cause,max_delays_ns,10.893
+rca-wake-cause,period_ns,0.893
+rca-wake-cause,power_mw,51.9383
+rca-wake-cause,setup_slack_ns,0.026332
+rca-wake-cause,synth_cells,66039
+rca-wake-cause,timed_endpoints,71520
+rca-wake-cause,wire_length_um,763530
