@@ -496,10 +496,10 @@ exceptions                      11           11               0
 hold_slack_ns                   0.017218     0.017219         +0.000001   extraction of the changed M1 to M4 wires
 max_delays_ns                   10.893       10.893           0
 period_ns                       0.893        0.893            0
-power_mw                        51.9338      51.9383          +0.0045     the 15 flops clocked, the field's wires
+power_mw                        51.9338      51.9383          +0.0045     the 15 flops and 180 nets, not split
 setup_slack_ns                  0.026296     0.026332         +0.000036   extraction of the changed M1 to M4 wires
 synth_cells                     65,423       66,039           +616        the patched RTL's synthesis (section 2)
-timed_endpoints                 71,445       71,520           +75         the 15 flops' D, SI and SE pins
+timed_endpoints                 71,445       71,520           +75         the 15 new flops' pins in both modes
 wire_length_um                  761,465      763,530          +2,065      the 180 touched nets
 ==============================  ===========  ===============  ==========  ============================================
 
