@@ -1,5 +1,5 @@
 # ==============================================================================
-#  Makefile  Build of rca from RTL to layout
+#  Makefile  Build of rca and its derivatives from RTL to layout
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -10,20 +10,31 @@ include tools/trial.mk
 include tools/change.mk
 include flow/chip_trial.mk
 
-BUILD    := build/flow
-RTL_LIST ?= rtl/files.f
+# LEVEL names the hard macro. rca builds from rtl/ into build/flow; a
+# derivative builds from its patched copy (flow/derivative.mk) into a folder
+# of its own.
+LEVEL ?= rca
+ifeq ($(LEVEL),rca)
+BUILD     := build/flow
+RTL_LIST  ?= rtl/files.f
+SYNTH_DIR := $(BUILD)/synth
+else
+BUILD     := build/$(LEVEL)
+RTL_LIST  ?= build/eco/$(LEVEL)/rtl/files.f
+SYNTH_DIR := build/eco/$(LEVEL)/synth
+endif
 RTL      := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null)
-RESULTS  := $(BUILD)/orfs/results/asap7/rca/base
-LOGS     := $(BUILD)/orfs/logs/asap7/rca/base
-REPORTS  := $(BUILD)/orfs/reports/asap7/rca/base
+RESULTS  := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+LOGS     := $(BUILD)/orfs/logs/asap7/$(LEVEL)/base
+REPORTS  := $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
 STAMPS   := $(BUILD)/stamps
 LAYOUT_VT_LIST := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk LEVEL=$(LEVEL) \
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place check-floorplan spare-table spare-assignment check-spares equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place net-timing check-floorplan spare-table spare-assignment check-spares equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -50,35 +61,37 @@ $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 # ------------------------------------------------------------------------------
 #  Synthesis
 # ------------------------------------------------------------------------------
-synth: $(BUILD)/synth/rca.v
+synth: $(SYNTH_DIR)/$(LEVEL).v
 
+ifeq ($(LEVEL),rca)
 $(BUILD)/synth/rca.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(RTL_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
+endif
 
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(BUILD)/synth/rca.v $(STAMPS)/floorplan.sum
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/$(LEVEL).v $(STAMPS)/floorplan.sum
 	rm -rf $(RESULTS) $(LOGS) $(BUILD)/orfs/reports
 	mkdir -p $(RESULTS)
-	cp $(BUILD)/synth/rca.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(LEVEL).v $(RESULTS)/1_2_yosys.v
 	cp constraints/rca_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	mkdir -p $(BUILD)/floorplan
 	$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=2_def STAGE=2_floorplan \
-	    DEF_NAME=rca_floorplan.def EXPORT_DIR=$(abspath $(BUILD)/floorplan)
+	    DEF_NAME=$(LEVEL)_floorplan.def EXPORT_DIR=$(abspath $(BUILD)/floorplan)
 
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
-place: $(BUILD)/place/rca_placed.def
+place: $(BUILD)/place/$(LEVEL)_placed.def
 
-$(BUILD)/place/rca_placed.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+$(BUILD)/place/$(LEVEL)_placed.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	rm -rf $(BUILD)/place $(RESULTS)/3_*
 	mkdir -p $(BUILD)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
@@ -91,14 +104,21 @@ $(BUILD)/place/rca_placed.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	        EXPORT_DIR=$(abspath $(BUILD)/place) > /dev/null && cat $(BUILD)/place/timing_$$stage.txt || exit 1; \
 	done
 
+# Slack of the front end's broadcast to each lane and of the store-write
+# stall, on the placed design
+net-timing: $(BUILD)/place/$(LEVEL)_placed.def flow/net_timing.tcl
+	$(ORFS) run RUN_SCRIPT=flow/net_timing.tcl RUN_LOG_NAME_STEM=net_timing TIMING_STAGE=3_6_place_repair_timing \
+	    EXPORT_DIR=$(abspath $(BUILD)/place) > $(BUILD)/place/net_timing.log 2>&1 || { tail -20 $(BUILD)/place/net_timing.log; exit 1; }
+	cat $(BUILD)/place/net_timing_3_6_place_repair_timing.txt
+
 # ------------------------------------------------------------------------------
 #  Checks of the placed design
 # ------------------------------------------------------------------------------
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/place/rca_placed.def
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/rca_floorplan.def $(CHECK_FLOORPLAN)
-	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place/rca_placed.def $(CHECK_FLOORPLAN)
+check-floorplan: $(BUILD)/place/$(LEVEL)_placed.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(LEVEL)_floorplan.def $(CHECK_FLOORPLAN)
+	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place/$(LEVEL)_placed.def $(CHECK_FLOORPLAN)
 	@echo "The next check must fail on a cell in the quarter."
 	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/notch_cell/floorplan.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/place/check_bad_case.log 2>&1
@@ -111,7 +131,7 @@ check-floorplan: $(BUILD)/place/rca_placed.def
 # The placement checks must stop the flow on a placed design with an
 # unconstrained endpoint, an SDC name that matches nothing, a macro in the
 # north-east quarter and a supply pin off its net.
-check-flow-defects: $(BUILD)/place/rca_placed.def
+check-flow-defects: $(BUILD)/place/$(LEVEL)_placed.def
 	$(ORFS) run RUN_SCRIPT=tests/cases/place_defects/defects.tcl RUN_LOG_NAME_STEM=3_defects \
 	    > $(BUILD)/place/defects.log 2>&1 || (tail -20 $(BUILD)/place/defects.log; exit 1)
 	grep -E "$(LAYOUT_FAIL_PATTERN)" $(BUILD)/place/defects.log
@@ -121,45 +141,45 @@ check-flow-defects: $(BUILD)/place/rca_placed.def
 
 # The SRAM clock handling must stop the flow on an SRAM clock pin that shares
 # its net with flops.
-check-sram-clock-case: $(BUILD)/place/rca_placed.def
+check-sram-clock-case: $(BUILD)/place/$(LEVEL)_placed.def
 	$(ORFS) run RUN_SCRIPT=tests/cases/sram_clock_defects/defects.tcl RUN_LOG_NAME_STEM=3_sram_clock_defects \
 	    > $(BUILD)/place/sram_clock_defects.log 2>&1 || (tail -20 $(BUILD)/place/sram_clock_defects.log; exit 1)
 	grep "FLW-0940.* u_store.u_bank_0.u_macro: the clock net clk also reaches flops" $(BUILD)/place/sram_clock_defects.log
 	grep "FAIL: FLW-0940" $(BUILD)/place/sram_clock_defects.log
 
-equiv: $(BUILD)/place/rca_placed.def
+equiv: $(BUILD)/place/$(LEVEL)_placed.def
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/inputs
 	$(call equiv_reference,$(BUILD)/equiv/inputs/reference.v,$(RTL))
-	cp $(BUILD)/place/rca_equiv.v $(BUILD)/equiv/inputs/netlist.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/inputs/stages
+	cp $(BUILD)/place/$(LEVEL)_equiv.v $(BUILD)/equiv/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/inputs/stages
 	$(call equiv_job,$(BUILD)/equiv/job.yaml)
 	cd $$(realpath $(BUILD)/equiv) && $(EQUIVALENCE) job.yaml
 
-early: $(BUILD)/place/rca_placed.def
-	signoff run signoff/rca.toml --early $(BUILD)/place/rca_placed.def --out build/signoff-early
+early: $(BUILD)/place/$(LEVEL)_placed.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(LEVEL)_placed.def --out build/signoff-early
 
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
 # The table of the spares and the trial wiring of the WAKE_CAUSE field from
 # them are generated from the placed design and committed with these rules.
-SPARE_DEF    ?= $(BUILD)/place/rca_placed.def
+SPARE_DEF    ?= $(BUILD)/place/$(LEVEL)_placed.def
 SPARE_LIBS   := --lib-dir $(PLATFORM_DIR)/lib/NLDM
 SPARE_CHECK  := $(BUILD)/checks/spares
 
-spare-table: $(BUILD)/place/rca_placed.def
+spare-table: $(BUILD)/place/$(LEVEL)_placed.def
 	python3 scripts/spare_table.py $(SPARE_DEF) doc/generated/spares.rst $(SPARE_LIBS)
 
-spare-assignment: $(BUILD)/place/rca_placed.def
+spare-assignment: $(BUILD)/place/$(LEVEL)_placed.def
 	python3 scripts/spare_assignment.py $(SPARE_DEF) doc/generated/spare_assignment.rst $(SPARE_LIBS)
 
 # The trial wiring must fit the bound on the placed design, and fail it once
 # the spares over the decision unit are taken away.
-check-spares: $(BUILD)/place/rca_placed.def
+check-spares: $(BUILD)/place/$(LEVEL)_placed.def
 	mkdir -p $(SPARE_CHECK)
-	python3 scripts/spare_assignment.py $(BUILD)/place/rca_placed.def $(SPARE_CHECK)/spare_assignment.rst $(SPARE_LIBS)
-	python3 tests/cases/spares_removed/make_case.py $(BUILD)/place/rca_placed.def $(SPARE_CHECK)/no_decision_spares.def \
+	python3 scripts/spare_assignment.py $(BUILD)/place/$(LEVEL)_placed.def $(SPARE_CHECK)/spare_assignment.rst $(SPARE_LIBS)
+	python3 tests/cases/spares_removed/make_case.py $(BUILD)/place/$(LEVEL)_placed.def $(SPARE_CHECK)/no_decision_spares.def \
 	    --cells 3,0 4,0 5,0 6,0
 	! python3 scripts/spare_assignment.py $(SPARE_CHECK)/no_decision_spares.def $(SPARE_CHECK)/no_decision_spares.rst \
 	    $(SPARE_LIBS) > $(SPARE_CHECK)/no_decision_spares.log
@@ -172,20 +192,20 @@ check-spares: $(BUILD)/place/rca_placed.def
 # ------------------------------------------------------------------------------
 # The pictures are generated and committed with these rules and
 # flow/picture.tcl or flow/routed_picture.tcl.
-picture: doc/figures/rca_placed.png
+picture: doc/figures/$(LEVEL)_placed.png
 
-doc/figures/rca_placed.png: $(BUILD)/place/rca_placed.def flow/picture.tcl
+doc/figures/$(LEVEL)_placed.png: $(BUILD)/place/$(LEVEL)_placed.def flow/picture.tcl
 	mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/place/rca_placed.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/place/$(LEVEL)_placed.def \
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 timeout 300 openroad -gui -no_splash flow/picture.tcl \
 	    > $(BUILD)/place/picture.log 2>&1 || (tail -20 $(BUILD)/place/picture.log; exit 1)
 	test -s $@
 
-routed-picture: doc/figures/rca_routed.png
+routed-picture: doc/figures/$(LEVEL)_routed.png
 
-doc/figures/rca_routed.png: $(BUILD)/final/rca_final.gds flow/routed_picture.tcl
+doc/figures/$(LEVEL)_routed.png: $(BUILD)/final/$(LEVEL)_final.gds flow/routed_picture.tcl
 	mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/final/rca_final.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/final/$(LEVEL)_final.def \
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 timeout 600 openroad -gui -no_splash flow/routed_picture.tcl \
 	    > $(BUILD)/final/picture.log 2>&1 || (tail -20 $(BUILD)/final/picture.log; exit 1)
 	test -s $@
@@ -222,7 +242,7 @@ ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
 define stage_def
-$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=$(1)_def STAGE=$(1) DEF_NAME=rca_$(1).def \
+$(ORFS) run RUN_SCRIPT=flow/stage_def.tcl RUN_LOG_NAME_STEM=$(1)_def STAGE=$(1) DEF_NAME=$(LEVEL)_$(1).def \
     EXPORT_DIR=$(abspath $(BUILD)/route) > /dev/null
 endef
 
@@ -241,13 +261,13 @@ ROUTED_VIEWS  := func_SS func_FF shift_SS shift_FF
 define routed_views
 $(call stage_def,$(1))
 $(ORFS) run $(OPEN_TIMER) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(1) \
-    EXTRACT_DEF=$(abspath $(BUILD)/route/rca_$(1).def) EXTRACT_SPEF=$(abspath $(BUILD)/route/rca_$(1).spef) > /dev/null
-grep -q '^\*D_NET' $(BUILD)/route/rca_$(1).spef
+    EXTRACT_DEF=$(abspath $(BUILD)/route/$(LEVEL)_$(1).def) EXTRACT_SPEF=$(abspath $(BUILD)/route/$(LEVEL)_$(1).spef) > /dev/null
+grep -q '^\*D_NET' $(BUILD)/route/$(LEVEL)_$(1).spef
 pids=""; \
 for view in $(ROUTED_VIEWS); do \
     $(ORFS) run $(OPEN_TIMER) NUM_CORES=2 RUN_SCRIPT=flow/routed_timing.tcl RUN_LOG_NAME_STEM=timing_$(1)_$$view \
-        TIMING_MODE=$${view%_*} TIMING_CORNER=$${view#*_} TIMING_DEF=$(abspath $(BUILD)/route/rca_$(1).def) \
-        TIMING_SPEF=$(abspath $(BUILD)/route/rca_$(1).spef) TIMING_OUT=$(abspath $(BUILD)/route/timing_$(1)_$$view) \
+        TIMING_MODE=$${view%_*} TIMING_CORNER=$${view#*_} TIMING_DEF=$(abspath $(BUILD)/route/$(LEVEL)_$(1).def) \
+        TIMING_SPEF=$(abspath $(BUILD)/route/$(LEVEL)_$(1).spef) TIMING_OUT=$(abspath $(BUILD)/route/timing_$(1)_$$view) \
         > /dev/null & pids="$$pids $$!"; \
 done; \
 status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
@@ -255,18 +275,18 @@ cat $(foreach view,$(ROUTED_VIEWS),$(BUILD)/route/timing_$(1)_$(view).txt) > $(B
 cat $(BUILD)/route/timing_$(1).txt
 endef
 
-cts: $(BUILD)/route/rca_4_cts.def
+cts: $(BUILD)/route/$(LEVEL)_4_cts.def
 
-$(BUILD)/route/rca_4_cts.def: $(BUILD)/place/rca_placed.def $(STAMPS)/route.sum
+$(BUILD)/route/$(LEVEL)_4_cts.def: $(BUILD)/place/$(LEVEL)_placed.def $(STAMPS)/route.sum
 	rm -rf $(BUILD)/route $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	mkdir -p $(BUILD)/route
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 	$(call stage_views,4_cts)
 
-route: $(BUILD)/route/rca_5_route.def
+route: $(BUILD)/route/$(LEVEL)_5_route.def
 
-$(BUILD)/route/rca_5_route.def: $(BUILD)/route/rca_4_cts.def
+$(BUILD)/route/$(LEVEL)_5_route.def: $(BUILD)/route/$(LEVEL)_4_cts.def
 	$(ORFS) do-grt
 	$(call stage_views,5_1_grt)
 	tclsh flow/route_gate.tcl $(LOGS)/5_1_grt.json $(REPORTS)/congestion_final.rpt $(ROUTE_WNS_LIMIT) $(ROUTE_OVERFLOW_LIMIT)
@@ -279,21 +299,21 @@ $(BUILD)/route/rca_5_route.def: $(BUILD)/route/rca_4_cts.def
 # quarter's routing blockages, and the GDS merged with the kit's cells.
 FINAL := $(BUILD)/final
 
-gds: $(FINAL)/rca_final.gds
+gds: $(FINAL)/$(LEVEL)_final.gds
 
-$(FINAL)/rca_final.gds: $(BUILD)/route/rca_5_route.def
+$(FINAL)/$(LEVEL)_final.gds: $(BUILD)/route/$(LEVEL)_5_route.def
 	rm -rf $(FINAL)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	$(call routed_views,6_final)
 	mkdir -p $(FINAL)
-	cp $(BUILD)/route/rca_6_final.def $(FINAL)/rca_final.def
+	cp $(BUILD)/route/$(LEVEL)_6_final.def $(FINAL)/$(LEVEL)_final.def
 	cp $(RESULTS)/6_final.gds $@
 
 # Feed points of the supply for the IR-drop check, generated from the final
 # DEF and committed with scripts/power_sources.py.
-power-sources: $(FINAL)/rca_final.gds
-	python3 scripts/power_sources.py $(FINAL)/rca_final.def signoff/rca.sources.toml
+power-sources: $(FINAL)/$(LEVEL)_final.gds
+	python3 scripts/power_sources.py $(FINAL)/$(LEVEL)_final.def signoff/$(LEVEL).sources.toml
 
 # Power by unit, kind of cell and clock gate, from the reports of a sign-off
 # run with the power check.
@@ -320,7 +340,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/rca.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k checks clock-figures CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status

@@ -1,9 +1,10 @@
 # ==============================================================================
-#  config.mk  Layout settings of rca
+#  config.mk  Layout settings of rca and rca6
 # ==============================================================================
 
-export DESIGN_NAME     = rca
-export DESIGN_NICKNAME = rca
+LEVEL ?= rca
+export DESIGN_NAME     = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM        = asap7
 
 # ------------------------------------------------------------------------------
@@ -30,7 +31,10 @@ export FLOW_SDC_FILE   = constraints/rca_flow.sdc
 #  Floorplan
 # ------------------------------------------------------------------------------
 export L_UTILIZATION     = 53
-export FROZEN_DIE_HEIGHT = 154.44
+# Each outline is frozen once its RTL is, so that later netlists move only
+# the utilization. A level without an entry is sized from its netlist.
+FROZEN_DIE_HEIGHT_rca    = 154.44
+export FROZEN_DIE_HEIGHT = $(FROZEN_DIE_HEIGHT_$(LEVEL))
 export CORE_MARGIN       = 1.08
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL     = flow/pins.tcl

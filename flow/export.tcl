@@ -16,8 +16,8 @@ source [file join [file dirname [info script]] place_checks.tcl]
 # ------------------------------------------------------------------------------
 #  Views
 # ------------------------------------------------------------------------------
-write_def $out/rca_placed.def
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/rca_placed.v
+write_def $out/$::env(DESIGN_NAME)_placed.def
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/$::env(DESIGN_NAME)_placed.v
 
 # The equivalence copy has no scan outputs, which only the netlist drives.
 # Their nets are held for the port buffers, and are let go first.
@@ -25,7 +25,7 @@ foreach bit [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getNam
     [[$block findBTerm $bit] getNet] setDoNotTouch 0
     odb::dbBTerm_destroy [$block findBTerm $bit]
 }
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/rca_equiv.v
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/$::env(DESIGN_NAME)_equiv.v
 
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL: $failure" }

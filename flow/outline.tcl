@@ -56,7 +56,7 @@ set height [expr {ceil($high / $step) * $step}]
 
 # The outline was frozen at the RTL freeze of release 1.0. A later netlist
 # keeps it, whatever its area, so only the utilization moves.
-if {[info exists ::env(FROZEN_DIE_HEIGHT)]} {
+if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
     set height $::env(FROZEN_DIE_HEIGHT)
 }
 set width  [expr {2 * $height}]

@@ -21,7 +21,8 @@ gui::set_display_controls "Instances/StdCells/*" visible true
 # Lanes, front end, decision, estimator and register file in colours of their
 # own; the store, sequencer and crossings stay grey.
 set patterns {}
-foreach lane {0 1 2 3} { lappend patterns "g_lane*${lane}*.u_lane.*" }
+set lane_count [expr {[info exists ::env(PICTURE_LANES)] ? $::env(PICTURE_LANES) : 4}]
+for {set lane 0} {$lane < $lane_count} {incr lane} { lappend patterns "g_lane*${lane}*.u_lane.*" }
 set colour 0
 foreach pattern [concat $patterns u_gram.* u_decision.* u_estimator.* u_ahb.*] {
     select -type Inst -name $pattern -highlight $colour
