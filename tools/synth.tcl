@@ -1,9 +1,12 @@
 # ==============================================================================
-#  synth.tcl  Synthesis of rca with gatesyn
+#  synth.tcl  Synthesis of rca and its derivatives with gatesyn
 # ==============================================================================
-# gatesyn tools/synth.tcl FILE_LIST OUT_DIR
+# gatesyn tools/synth.tcl FILE_LIST OUT_DIR [TOP]
 
-lassign $argv file_list out_dir
+lassign $argv file_list out_dir top
+if {$top eq ""} {
+    set top rca
+}
 file mkdir $out_dir
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -37,7 +40,7 @@ foreach line [split [read $channel] "\n"] {
     if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} { lappend sources $line }
 }
 close $channel
-read_rtl -top rca {*}$sources
+read_rtl -top $top {*}$sources
 
 # Registers keep their names and are neither joined nor dropped when constant,
 # so that the register-level checks can pair them with the RTL.
@@ -63,5 +66,5 @@ report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells.txt
 report_cell_usage -flat > $out_dir/cells_flat.txt
-write_netlist -flat -paths $out_dir/rca.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
