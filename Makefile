@@ -330,3 +330,4 @@ clean:
 
 include flow/change.mk
 include flow/eco.mk
+include flow/derivative.mk

@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 COPIED_FOLDERS = ("rtl", "model", "tb")
@@ -22,6 +23,11 @@ def in_copy(path, copy):
     return path
 
 
+def read_text(path):
+    with open(path) as handle:
+        return handle.read()
+
+
 def list_files(path):
     with open(path) as handle:
         lines = [line.split("//")[0].split("#")[0].strip() for line in handle]
@@ -33,11 +39,15 @@ def main():
     parser.add_argument("design", help="the project's design.json")
     parser.add_argument("copy", help="folder of the copy, relative to the project's root")
     parser.add_argument("out")
+    parser.add_argument("--top", help="top module of the copy, if it is renamed there")
     arguments = parser.parse_args()
 
     copy = arguments.copy.rstrip("/")
     with open(arguments.design) as handle:
         design = json.load(handle)
+
+    if arguments.top is not None:
+        design["top"] = arguments.top
 
     # Sources, bench and model
     design["files"] = [in_copy(path, copy) for path in design["files"]]
@@ -58,6 +68,11 @@ def main():
     missing = [path for path in named if not os.path.exists(path)]
     if missing:
         fail(f"{len(missing)} named files are missing, such as {missing[0]}")
+
+    # Top module in the copy
+    declaration = re.compile(rf"^\s*module\s+{re.escape(design['top'])}\b", re.MULTILINE)
+    if not any(declaration.search(read_text(path)) for path in design["files"]):
+        fail(f"no RTL file in {copy} declares the top module {design['top']}")
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)
