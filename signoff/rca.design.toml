@@ -1,9 +1,10 @@
 # ==============================================================================
 #  rca.design.toml  What every sign-off configuration of rca shares
 # ==============================================================================
-# The release configuration (rca.toml) and the configurations of metal-only
-# changes on its layout include this file, and add their own design list and
-# built files.
+# The release configuration (rca.toml), the configurations of metal-only
+# changes on its layout and that of the six-lane derivative (rca6.toml)
+# include this file, and add their own design list and built files. The
+# derivative keeps every instance name that the crossings give.
 patience = 3
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,67 @@
+# ==============================================================================
+#  rca6.toml  Sign-off configuration of the six-lane derivative rca6
+# ==============================================================================
+# The derivative's RTL, model and testbench are the copy that make
+# derivative-copy writes from release 1.2.1's patched copy and eco/rca6/.
+include = ["signoff/rca6.limits.toml", "signoff/rca.design.toml"]
+name = "rca6"
+design = "build/eco/rca6/design.json"
+
+# ------------------------------------------------------------------------------
+#  Built files
+# ------------------------------------------------------------------------------
+# The copy synthesized with release 1.2's script and settings (make
+# derivative-synth)
+[files]
+synth = "build/eco/rca6/synth/rca6.v"
+
+# ------------------------------------------------------------------------------
+#  Faults
+# ------------------------------------------------------------------------------
+# The faults of release 1.2.1 are planted on the derivative's copy, which the
+# bench of this configuration reads. Each patch applies there as it stands.
+[[fault]]
+name = "det_clamp_removed"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/det_clamp_removed.patch"
+fails = "bench:run/test=extremes"
+
+# In six lanes the last lane has a subset only in the first pass, so this
+# fault acts in that pass alone.
+[[fault]]
+name = "lane_ignores_stall"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/lane_ignores_stall.patch"
+fails = "bench:run/test=contention"
+
+# As on release 1.2.1's copy, the cause line stands between the wake line and
+# the leading context of these two patches (fuzz 3).
+[[fault]]
+name = "fill_wake_removed"
+build = "patch -s -p1 --forward --fuzz=3 -d build/eco/rca6 < tests/faults/fill_wake_removed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "first_wake_removed"
+build = "patch -s -p1 --forward --fuzz=3 -d build/eco/rca6 < tests/faults/first_wake_removed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "decision_gate_in_reset"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/decision_gate_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "per_term_saturation"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/per_term_saturation.patch"
+fails = "bench:run/test=extremes"
+
+[[fault]]
+name = "bank_gate_early"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/bank_gate_early.patch"
+fails = "bench:run/test=workload"
+
+# The patch names its file under release 1.2.1's copy, so four parts of the
+# path are stripped to plant it in this one.
+[[fault]]
+name = "wake_cause_swapped"
+build = "patch -s -p4 --forward -d build/eco/rca6 < tests/faults/wake_cause_swapped.patch"
+fails = "bench:run/test=workload"
