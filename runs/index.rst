@@ -671,6 +671,22 @@ each one judged and its verdict.
      - ``SIGNOFF FAIL``: 31 checks passed, record failed on
        ``excepted_endpoints`` (32,480 against 32,430); own checks passed
      - R15
+   * - ``so-rca6-source``
+     - none, the derivative's copy (``signoff/rca6.toml``),
+       ``--only lock,design,bench``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all 3 passed, latency 2,102 cycles
+     - R16
+   * - ``so-rca6-size``
+     - the derivative's first synthesis, ``--only size``
+     - size
+     - ``SIGNOFF PARTIAL``, passed, 76,458 cells against 172,500
+     - R16
+   * - ``so-rca6-faults``
+     - the derivative's copy, ``--only faults``
+     - faults
+     - ``SIGNOFF PARTIAL``, 8 of 8 faults caught
+     - R16
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
