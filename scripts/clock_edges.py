@@ -15,7 +15,6 @@ EDGE_COUNTERS = "tests/edges/rca_clock_edges.sv"
 STORE_BANKS = [f"u_store.u_bank_{index}" for index in range(4)]
 LTF_MACROS = [f"u_estimator.u_ltf_ram_{index}" for index in range(3)]
 LTF_GATE = "u_estimator.u_cg_ltf"
-GATED_UNITS = ["u_estimator", "u_decision"] + [f"g_lane[{index}].u_lane" for index in range(4)]
 
 SRAM_LINE = re.compile(r"^CLOCK EDGES sram rca_tb\.dut\.(\S+)\.u_clock_edges "
                        r"edges (\d+) accesses (\d+) enabled (\d+)$")
@@ -65,6 +64,19 @@ def prepare(arguments):
 # ------------------------------------------------------------------------------
 #  Verdict
 # ------------------------------------------------------------------------------
+# The lanes to expect are the default LANES of the top, which the bench does
+# not override.
+def gated_units(rtl_list, top):
+    header = re.compile(rf"^\s*module\s+{re.escape(top)}\s*#\s*\(\s*parameter\s+int\s+LANES\s*=\s*(\d+)", re.M)
+    for name in read_list(rtl_list):
+        with open(project_path(name)) as handle:
+            match = header.search(handle.read())
+        if match:
+            lanes = int(match.group(1))
+            return ["u_estimator", "u_decision"] + [f"g_lane[{index}].u_lane" for index in range(lanes)]
+    fail(f"no file of {rtl_list} declares the top {top} with a default LANES")
+
+
 def read_counts(log):
     tables = {SRAM_LINE: {}, GATE_LINE: {}, UNIT_LINE: {}}
     for line in log.splitlines():
@@ -91,10 +103,11 @@ def judge(arguments):
 
     srams, gates, units = read_counts(log)
     expected = STORE_BANKS + LTF_MACROS
+    gated = gated_units(arguments.rtl_list, arguments.top)
     if sorted(srams) != sorted(expected):
         fail(f"SRAM counters {sorted(srams)}, expected {expected}")
-    if sorted(units) != sorted(GATED_UNITS):
-        fail(f"unit counters {sorted(units)}, expected {GATED_UNITS}")
+    if sorted(units) != sorted(gated):
+        fail(f"unit counters {sorted(units)}, expected {gated}")
     if LTF_GATE not in gates:
         fail(f"no counter on {LTF_GATE}")
 
@@ -124,7 +137,7 @@ def judge(arguments):
 
     # Gated units
     print(f"{'Unit':<26} {'Busy':>8} {'Edges':>8} {'Idle edges':>11} {'Missed':>7}")
-    for path in GATED_UNITS:
+    for path in gated:
         edges, idle, busy = units[path]
         missed = busy - (edges - idle)
         print(f"{path:<26} {busy:>8} {edges:>8} {idle:>11} {missed:>7}")
@@ -152,6 +165,8 @@ def main():
     verdict = commands.add_parser("judge")
     verdict.add_argument("--log", required=True)
     verdict.add_argument("--rc", required=True)
+    verdict.add_argument("--rtl-list", default="rtl/files.f")
+    verdict.add_argument("--top", default="rca")
     arguments = parser.parse_args()
     prepare(arguments) if arguments.command == "prepare" else judge(arguments)
 

@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// The top module is rca unless the run defines RCA_TOP for a derivative.
+`ifndef RCA_TOP
+`define RCA_TOP rca
+`endif
+
 module rca_scan_tb;
 
   import rca_scan_chains_pkg::*;
@@ -52,7 +57,7 @@ module rca_scan_tb;
   logic [31:0]  hrdata;
   logic [15:0]  scan_out;
 
-  rca dut (.*);
+  `RCA_TOP dut (.*);
 
   // ---------------------------------------------------------------------------
   // Shift pattern

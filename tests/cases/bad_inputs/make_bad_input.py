@@ -43,16 +43,19 @@ def instance_span(text, name):
 # ------------------------------------------------------------------------------
 # dec_mcs loses its reset and stays unknown until the first decision
 def lost_reset_rtl(arguments):
-    source = os.path.join(ROOT, "rtl", "rca_decision.sv")
-    text = read(source)
+    entries = read(os.path.join(ROOT, arguments.rtl_list)).split()
+    sources = [entry for entry in entries if entry.endswith("/rca_decision.sv")]
+    if len(sources) != 1:
+        fail(f"{arguments.rtl_list} names rca_decision.sv {len(sources)} times")
+    text = read(os.path.join(ROOT, sources[0]))
     line = re.compile(r"^\s*dec_mcs\s*<=\s*'0;\n", re.M)
     if not line.search(text):
-        fail("the reset of dec_mcs is not in rca_decision.sv")
+        fail(f"the reset of dec_mcs is not in {sources[0]}")
     copy = os.path.join(arguments.out, "rca_decision.sv")
     write(copy, line.sub("", text, count=1))
     files = []
-    for entry in read(os.path.join(ROOT, "rtl", "files.f")).split():
-        files.append(copy if entry.endswith("rca_decision.sv") else os.path.join(ROOT, entry))
+    for entry in entries:
+        files.append(copy if entry == sources[0] else os.path.join(ROOT, entry))
     write(os.path.join(arguments.out, "files.f"), "\n".join(files) + "\n")
 
 
@@ -121,6 +124,7 @@ def main():
     parser.add_argument("case", choices=["lost-reset-rtl", "lost-reset-netlist", "broken-link", "slvt-over",
                                          "truncated-power"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl-list", default="rtl/files.f")
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
     parser.add_argument("--chain", type=int, default=3)
