@@ -5,20 +5,44 @@
 # The include comes ahead of the Makefile's own targets, which keep the default.
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-CHECKS         := build/checks
 CHECK_THREADS  ?= 4
 CHECK_SEED     ?= 1
 CHECK_TIMEOUT  ?= 900
-CHECK_NETLIST ?= build/flow/place/rca_placed.v
-CHAIN_REPORT   ?= build/flow/orfs/reports/asap7/rca/base/scan_chains.txt
 SIM_CHECK      := python3 scripts/sim_check.py
 BAD_INPUT      := python3 tests/cases/bad_inputs/make_bad_input.py
 CLOCK_EDGES    := python3 scripts/clock_edges.py
 
+# ------------------------------------------------------------------------------
+#  Level
+# ------------------------------------------------------------------------------
+# rca keeps the placed netlist and the folder of its first checks. A
+# derivative is checked at closure, on its final netlist and its patched copy,
+# which the copy's rule brings up to date first.
+LEVEL ?= rca
+
+ifeq ($(LEVEL),rca)
+CHECKS         := build/checks
+CHECK_NETLIST  ?= build/flow/place/rca_placed.v
+CHAIN_REPORT   ?= build/flow/orfs/reports/asap7/rca/base/scan_chains.txt
+CHECK_COPY     :=
+CHECK_RTL_DIR  := rtl
+CHECK_BENCH    := tb/files.f
+else
+CHECKS         := build/$(LEVEL)/checks
+CHECK_NETLIST  ?= build/$(LEVEL)/orfs/results/asap7/$(LEVEL)/base/6_final.v
+CHAIN_REPORT   ?= build/$(LEVEL)/orfs/reports/asap7/$(LEVEL)/base/scan_chains.txt
+CHECK_COPY     := build/eco/$(LEVEL)/design.json
+CHECK_RTL_DIR  := build/eco/$(LEVEL)/rtl
+CHECK_BENCH    := build/eco/$(LEVEL)/tb/files.f
+endif
+CHECK_RTL      := $(CHECK_RTL_DIR)/files.f
+
 # Four-state runs of the simulator. Netlists run without specify blocks, so
-# the cells have no delay.
+# the cells have no delay. The benches of tests/ instantiate the level's top
+# by the macro RCA_TOP.
 SIMULATE      = timeout $(CHECK_TIMEOUT) poppy sim --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
 GATE_OPTIONS  = -nospecify
+TOP_OPTION    = +define+RCA_TOP=$(LEVEL)
 
 # $(1) folder with files.f, $(2) bench top, $(3) options
 define simulate
@@ -33,14 +57,14 @@ checks: xcheck-rtl xcheck-netlist scan-shift vt-share clock-edges
 # ------------------------------------------------------------------------------
 #  Four-state reset check
 # ------------------------------------------------------------------------------
-xcheck-rtl:
-	$(SIM_CHECK) prepare xcheck-rtl --out $(CHECKS)/xcheck_rtl
-	$(call simulate,$(CHECKS)/xcheck_rtl,rca_xcheck_tb,)
+xcheck-rtl: $(CHECK_COPY)
+	$(SIM_CHECK) prepare xcheck-rtl --out $(CHECKS)/xcheck_rtl --rtl-list $(CHECK_RTL)
+	$(call simulate,$(CHECKS)/xcheck_rtl,rca_xcheck_tb,$(TOP_OPTION))
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/xcheck_rtl/sim.log --rc $(CHECKS)/xcheck_rtl/sim.rc
 
 xcheck-netlist:
 	$(SIM_CHECK) prepare xcheck-netlist --out $(CHECKS)/xcheck_netlist --netlist $(CHECK_NETLIST)
-	$(call simulate,$(CHECKS)/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS))
+	$(call simulate,$(CHECKS)/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS) $(TOP_OPTION))
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/xcheck_netlist/sim.log --rc $(CHECKS)/xcheck_netlist/sim.rc
 
 # ------------------------------------------------------------------------------
@@ -48,7 +72,7 @@ xcheck-netlist:
 # ------------------------------------------------------------------------------
 scan-shift:
 	$(SIM_CHECK) prepare scan --out $(CHECKS)/scan --netlist $(CHECK_NETLIST) --chains $(CHAIN_REPORT)
-	$(call simulate,$(CHECKS)/scan,rca_scan_tb,$(GATE_OPTIONS))
+	$(call simulate,$(CHECKS)/scan,rca_scan_tb,$(GATE_OPTIONS) $(TOP_OPTION))
 	$(SIM_CHECK) judge --tag SCAN --log $(CHECKS)/scan/sim.log --rc $(CHECKS)/scan/sim.rc
 
 # ------------------------------------------------------------------------------
@@ -62,10 +86,11 @@ vt-share:
 # ------------------------------------------------------------------------------
 # The workload run of the bench, with a counter bound into every SRAM wrapper
 # and clock gate.
-clock-edges:
-	$(CLOCK_EDGES) prepare --out $(CHECKS)/clock_edges
+clock-edges: $(CHECK_COPY)
+	$(CLOCK_EDGES) prepare --out $(CHECKS)/clock_edges --rtl-list $(CHECK_RTL) --bench-list $(CHECK_BENCH)
 	$(call simulate,$(CHECKS)/clock_edges,rca_tb,+test=workload)
-	$(CLOCK_EDGES) judge --log $(CHECKS)/clock_edges/sim.log --rc $(CHECKS)/clock_edges/sim.rc
+	$(CLOCK_EDGES) judge --log $(CHECKS)/clock_edges/sim.log --rc $(CHECKS)/clock_edges/sim.rc \
+	    --rtl-list $(CHECK_RTL) --top $(LEVEL)
 
 # ------------------------------------------------------------------------------
 #  Clock tree figures
@@ -73,12 +98,12 @@ clock-edges:
 # Any routed DEF: the final one by default, or a change's. Without CLOCK_SPEF
 # the DEF is extracted as sign-off extracts it. Each corner runs in OpenROAD in
 # a session of its own, with its own sessions' files under CLOCK_OUT.
-CLOCK_DEF     ?= $(FINAL)/rca_final.def
+CLOCK_DEF     ?= $(FINAL)/$(LEVEL)_final.def
 CLOCK_SPEF    ?=
 CLOCK_OUT     ?= $(CHECKS)/clock_figures
 CLOCK_CORNERS := SS FF
 CLOCK_RUN      = $(ORFS) run $(OPEN_TIMER) NUM_CORES=1 WORK_HOME=$(abspath $(CLOCK_OUT))/orfs
-CLOCK_PARASITICS = $(or $(CLOCK_SPEF),$(CLOCK_OUT)/rca.spef)
+CLOCK_PARASITICS = $(or $(CLOCK_SPEF),$(CLOCK_OUT)/$(LEVEL).spef)
 
 # $(1) SPEF, $(2) report stem
 define clock_sessions
@@ -94,7 +119,7 @@ clock-figures:
 	test -s $(CLOCK_DEF)
 	mkdir -p $(CLOCK_OUT)
 	$(if $(CLOCK_SPEF),,$(CLOCK_RUN) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract \
-	    EXTRACT_DEF=$(abspath $(CLOCK_DEF)) EXTRACT_SPEF=$(abspath $(CLOCK_OUT))/rca.spef > $(CLOCK_OUT)/extract.log 2>&1 \
+	    EXTRACT_DEF=$(abspath $(CLOCK_DEF)) EXTRACT_SPEF=$(abspath $(CLOCK_OUT))/$(LEVEL).spef > $(CLOCK_OUT)/extract.log 2>&1 \
 	    || { tail -20 $(CLOCK_OUT)/extract.log; exit 1; })
 	grep -q '^\*D_NET' $(CLOCK_PARASITICS)
 	sha256sum $(CLOCK_DEF) $(CLOCK_PARASITICS) > $(CLOCK_OUT)/inputs.sha256
@@ -120,10 +145,10 @@ case-clock-figures:
 # Each check runs on a faulty copy made here and must reject it.
 check-cases: case-xcheck-rtl case-xcheck-netlist case-scan-shift case-vt-share case-clock-edges
 
-case-xcheck-rtl:
-	$(BAD_INPUT) lost-reset-rtl --out $(CHECKS)/cases/lost_reset_rtl
+case-xcheck-rtl: $(CHECK_COPY)
+	$(BAD_INPUT) lost-reset-rtl --out $(CHECKS)/cases/lost_reset_rtl --rtl-list $(CHECK_RTL)
 	$(SIM_CHECK) prepare xcheck-rtl --out $(CHECKS)/cases/xcheck_rtl --rtl-list $(CHECKS)/cases/lost_reset_rtl/files.f
-	$(call simulate,$(CHECKS)/cases/xcheck_rtl,rca_xcheck_tb,)
+	$(call simulate,$(CHECKS)/cases/xcheck_rtl,rca_xcheck_tb,$(TOP_OPTION))
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/cases/xcheck_rtl/sim.log --rc $(CHECKS)/cases/xcheck_rtl/sim.rc \
 	    --expect-fail "dec_mcs is"
 
@@ -131,7 +156,7 @@ case-xcheck-netlist:
 	$(BAD_INPUT) lost-reset-netlist --out $(CHECKS)/cases/lost_reset_netlist --netlist $(CHECK_NETLIST)
 	$(SIM_CHECK) prepare xcheck-netlist --out $(CHECKS)/cases/xcheck_netlist \
 	    --netlist $(CHECKS)/cases/lost_reset_netlist/rca_lost_reset.v
-	$(call simulate,$(CHECKS)/cases/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS))
+	$(call simulate,$(CHECKS)/cases/xcheck_netlist,rca_xcheck_tb,$(GATE_OPTIONS) $(TOP_OPTION))
 	$(SIM_CHECK) judge --tag XCHECK --log $(CHECKS)/cases/xcheck_netlist/sim.log --rc $(CHECKS)/cases/xcheck_netlist/sim.rc \
 	    --expect-fail "dec_mcs is"
 
@@ -139,7 +164,7 @@ case-scan-shift:
 	$(BAD_INPUT) broken-link --out $(CHECKS)/cases/broken_link --netlist $(CHECK_NETLIST) --chains $(CHAIN_REPORT) --chain 3
 	$(SIM_CHECK) prepare scan --out $(CHECKS)/cases/scan --netlist $(CHECKS)/cases/broken_link/rca_broken_chain.v \
 	    --chains $(CHAIN_REPORT)
-	$(call simulate,$(CHECKS)/cases/scan,rca_scan_tb,$(GATE_OPTIONS))
+	$(call simulate,$(CHECKS)/cases/scan,rca_scan_tb,$(GATE_OPTIONS) $(TOP_OPTION))
 	$(SIM_CHECK) judge --tag SCAN --log $(CHECKS)/cases/scan/sim.log --rc $(CHECKS)/cases/scan/sim.rc \
 	    --expect-fail "SCAN ERROR chain 3 "
 
@@ -153,15 +178,16 @@ case-vt-share:
 # in release 1.0.
 EDGES_CASE := $(CHECKS)/cases/clock_edges
 
-case-clock-edges:
+case-clock-edges: $(CHECK_COPY)
 	rm -rf $(EDGES_CASE)
 	mkdir -p $(EDGES_CASE)
-	cp -r rtl $(EDGES_CASE)/rtl
+	cp -r $(CHECK_RTL_DIR) $(EDGES_CASE)/rtl
 	patch -s -d $(EDGES_CASE) -p1 < tests/cases/clock_edges/ungated_banks.patch
-	sed 's|^rtl/|$(EDGES_CASE)/rtl/|' rtl/files.f > $(EDGES_CASE)/rtl.f
-	$(CLOCK_EDGES) prepare --out $(EDGES_CASE) --rtl-list $(EDGES_CASE)/rtl.f
+	sed 's|^$(CHECK_RTL_DIR)/|$(EDGES_CASE)/rtl/|' $(CHECK_RTL) > $(EDGES_CASE)/rtl.f
+	$(CLOCK_EDGES) prepare --out $(EDGES_CASE) --rtl-list $(EDGES_CASE)/rtl.f --bench-list $(CHECK_BENCH)
 	$(call simulate,$(EDGES_CASE),rca_tb,+test=workload)
-	! $(CLOCK_EDGES) judge --log $(EDGES_CASE)/sim.log --rc $(EDGES_CASE)/sim.rc > $(EDGES_CASE)/judge.log
+	! $(CLOCK_EDGES) judge --log $(EDGES_CASE)/sim.log --rc $(EDGES_CASE)/sim.rc --rtl-list $(EDGES_CASE)/rtl.f \
+	    --top $(LEVEL) > $(EDGES_CASE)/judge.log
 	cat $(EDGES_CASE)/judge.log
 	grep -q "^ERROR: store bank u_store.u_bank_0 has [0-9]* edges without an access" $(EDGES_CASE)/judge.log
 	grep -q "^CLOCK EDGES FAIL" $(EDGES_CASE)/judge.log

@@ -35,9 +35,10 @@ LAYOUT_FAIL_PATTERN = \[WARNING STA-03(4[0-9]|5[0-9]|6[0-9])\]|not found
 EQUIV_LIBS = $(sort $(wildcard $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Reference of the RTL, without the scan outputs that the netlist drives.
+# Reference of the level's RTL, without the scan outputs that the netlist
+# drives.
 define equiv_reference
-gatesyn ref --top rca $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(2)
+gatesyn ref --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(2)
 endef
 
 define equiv_job
@@ -45,8 +46,8 @@ printf '%s\n' \
   "input_paths:" \
   "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
   "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-  "verilog_design1_top: 'rca'" \
-  "verilog_design2_top: 'rca'" \
+  "verilog_design1_top: '$(LEVEL)'" \
+  "verilog_design2_top: '$(LEVEL)'" \
   "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
   "mode: replace" \
   "golden_x: free" \
