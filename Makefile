@@ -3,12 +3,6 @@
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-include tools/tools.mk
-include tools/checks.mk
-include flow/handoff.mk
-include tools/trial.mk
-include tools/change.mk
-include flow/chip_trial.mk
 
 # LEVEL names the hard macro. rca builds from rtl/ into build/flow; a
 # derivative builds from its patched copy (flow/derivative.mk) into a folder
@@ -23,6 +17,14 @@ BUILD     := build/$(LEVEL)
 RTL_LIST  ?= build/eco/$(LEVEL)/rtl/files.f
 SYNTH_DIR := build/eco/$(LEVEL)/synth
 endif
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/handoff.mk
+include tools/trial.mk
+include tools/change.mk
+include flow/chip_trial.mk
+
 RTL      := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null)
 RESULTS  := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 LOGS     := $(BUILD)/orfs/logs/asap7/$(LEVEL)/base

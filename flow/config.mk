@@ -34,6 +34,7 @@ export L_UTILIZATION     = 53
 # Each outline is frozen once its RTL is, so that later netlists move only
 # the utilization. A level without an entry is sized from its netlist.
 FROZEN_DIE_HEIGHT_rca    = 154.44
+FROZEN_DIE_HEIGHT_rca6   = 160.38
 export FROZEN_DIE_HEIGHT = $(FROZEN_DIE_HEIGHT_$(LEVEL))
 export CORE_MARGIN       = 1.08
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
