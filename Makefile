@@ -169,12 +169,13 @@ early: $(BUILD)/place/$(LEVEL)_placed.def
 SPARE_DEF    ?= $(BUILD)/place/$(LEVEL)_placed.def
 SPARE_LIBS   := --lib-dir $(PLATFORM_DIR)/lib/NLDM
 SPARE_CHECK  := $(BUILD)/checks/spares
+SPARE_DOCS   := doc/generated/$(if $(filter rca,$(LEVEL)),,$(LEVEL)_)
 
 spare-table: $(BUILD)/place/$(LEVEL)_placed.def
-	python3 scripts/spare_table.py $(SPARE_DEF) doc/generated/spares.rst $(SPARE_LIBS)
+	python3 scripts/spare_table.py $(SPARE_DEF) $(SPARE_DOCS)spares.rst $(SPARE_LIBS)
 
 spare-assignment: $(BUILD)/place/$(LEVEL)_placed.def
-	python3 scripts/spare_assignment.py $(SPARE_DEF) doc/generated/spare_assignment.rst $(SPARE_LIBS)
+	python3 scripts/spare_assignment.py $(SPARE_DEF) $(SPARE_DOCS)spare_assignment.rst $(SPARE_LIBS)
 
 # The trial wiring must fit the bound on the placed design, and fail it once
 # the spares over the decision unit are taken away.

@@ -702,6 +702,29 @@ which stays fixed from the RTL freeze on.
    * - L of the core, with rows
      - 35,030.5 um2
 
+The six-lane derivative ``rca6`` (release 1.3) has an outline of its own,
+sized by the same rule from its first netlist (11,135.1 um2 of cells,
+1,133.8 um2 more after the scan swap of 15,553 flops, and the same
+macros) and frozen from then on. Its lanes stand three on each side of
+the front end, the three eastern ones through the arm, and every other
+place is as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die, the bounding box
+     - 320.76 x 160.38 um (51,443.5 um2)
+   * - North-east quarter, cut out
+     - 160.38 x 80.19 um
+   * - L of the die
+     - 38,582.6 um2
+   * - Core box, 1.08 um inside the die
+     - 318.60 x 158.22 um (50,408.9 um2)
+   * - L of the core, with rows
+     - 37,806.7 um2
+
 8.3 Spare cells
 ---------------
 

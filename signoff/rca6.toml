@@ -3,7 +3,7 @@
 # ==============================================================================
 # The derivative's RTL, model and testbench are the copy that make
 # derivative-copy writes from release 1.2.1's patched copy and eco/rca6/.
-include = ["signoff/rca6.limits.toml", "signoff/rca.design.toml"]
+include = ["signoff/rca6.limits.toml", "signoff/rca6.sources.toml", "signoff/rca.design.toml"]
 name = "rca6"
 design = "build/eco/rca6/design.json"
 
@@ -14,6 +14,26 @@ design = "build/eco/rca6/design.json"
 # derivative-synth)
 [files]
 synth = "build/eco/rca6/synth/rca6.v"
+def = "build/rca6/final/rca6_final.def"
+gds = "build/rca6/final/rca6_final.gds"
+
+# ------------------------------------------------------------------------------
+#  Goals
+# ------------------------------------------------------------------------------
+# The block's power budget and setup margin are release 1.2's.
+[[goal]]
+figure = "power_mw"
+max = 53.1
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# The outline frozen from the derivative's first netlist, 320.76 x 160.38 um
+[[goal]]
+figure = "die_area_um2"
+min = 51443.4
+max = 51443.5
 
 # ------------------------------------------------------------------------------
 #  Faults
