@@ -4,10 +4,11 @@
 # HANDOFF_DIR names the hand-off folder.
 
 read_db $::env(RESULTS_DIR)/6_final.odb
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set die   [$block getDieArea]
-set lef   $::env(HANDOFF_DIR)/rca.lef
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set design [$block getName]
+set die    [$block getDieArea]
+set lef    $::env(HANDOFF_DIR)/$design.lef
 
 # Microns as the tool writes them, without trailing zeros
 proc um {value} {
@@ -291,7 +292,7 @@ set outline [lmap value [list [$die xMin] [$die yMin] $die_x [$die yMin] $die_x 
 set input  [open $lef.raw]
 set output [open $lef w]
 puts $output "# =============================================================================="
-puts $output "#  rca.lef  Abstract of rca, written by make handoff"
+puts $output "#  $design.lef  Abstract of $design, written by make handoff"
 puts $output "# =============================================================================="
 set in_obs 0
 set written 0

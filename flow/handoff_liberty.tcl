@@ -5,11 +5,12 @@
 # without their driving cells, HANDOFF_SPEF the extracted parasitics.
 
 set corner [string toupper $::env(HANDOFF_CORNER)]
-set name   rca_[string tolower $corner]
 set out    $::env(HANDOFF_DIR)
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
 read_db $::env(RESULTS_DIR)/6_final.odb
+set design [[ord::get_db_block] getName]
+set name   ${design}_[string tolower $corner]
 foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
@@ -54,7 +55,7 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
 set input  [open $out/$name.lib.raw]
 set output [open $out/$name.lib w]
 puts $output "/* =============================================================================="
-puts $output "    $name.lib  Functional-mode timing model of rca at $corner, by make handoff"
+puts $output "    $name.lib  Functional-mode timing model of $design at $corner, by make handoff"
 puts $output "   ============================================================================== */"
 set areas 0
 set in_library 0

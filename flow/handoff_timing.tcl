@@ -16,6 +16,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
+set design [[ord::get_db_block] getName]
 read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
@@ -34,12 +35,12 @@ read_spef $::env(HANDOFF_SPEF)
 # arrival.
 # The banner replaces the writer's own header lines.
 if {$corner eq "SS"} {
-    set sdc $::env(HANDOFF_DIR)/sdc/rca_$mode.sdc
+    set sdc $::env(HANDOFF_DIR)/sdc/${design}_$mode.sdc
     write_sdc $sdc.raw
     set input  [open $sdc.raw]
     set output [open $sdc w]
     puts $output "# =============================================================================="
-    puts $output "#  rca_$mode.sdc  Resolved $mode-mode constraints of rca, by make handoff"
+    puts $output "#  ${design}_$mode.sdc  Resolved $mode-mode constraints of $design, by make handoff"
     puts $output "# =============================================================================="
     set header 1
     while {[gets $input line] >= 0} {

@@ -1,9 +1,11 @@
 # ==============================================================================
 #  check_handoff.tcl  Pins of the hand-off views against the netlist
 # ==============================================================================
-# HANDOFF_NETLIST, HANDOFF_LEF and HANDOFF_LIBS (a list) name the views, and
-# HANDOFF_TECH_LEF the technology LEF with the OVERLAP layer.
+# HANDOFF_TOP names the block, HANDOFF_NETLIST, HANDOFF_LEF and HANDOFF_LIBS
+# (a list) its views, and HANDOFF_TECH_LEF the technology LEF with the
+# OVERLAP layer.
 
+set top $::env(HANDOFF_TOP)
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set failures {}
 
@@ -24,7 +26,7 @@ foreach lib {fakeram_256x64 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$lib.lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design rca
+link_design $top
 
 set netlist [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -36,8 +38,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 #  LEF abstract
 # ------------------------------------------------------------------------------
 read_lef $::env(HANDOFF_LEF)
-set master [[ord::get_db] findMaster rca]
-if {$master eq "NULL"} { error "no macro rca in $::env(HANDOFF_LEF)" }
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL"} { error "no macro $top in $::env(HANDOFF_LEF)" }
 
 set lef [dict create]
 set supplies {}
@@ -61,8 +63,8 @@ foreach file $::env(HANDOFF_LIBS) {
     read_liberty $file
     set library [lindex [lmap library [get_libs *] { get_name $library }] end]
     if {$library in $before} { error "$file gives no new library" }
-    set cell [[sta::find_liberty $library] find_liberty_cell rca]
-    if {$cell eq "NULL"} { error "no cell rca in $file" }
+    set cell [[sta::find_liberty $library] find_liberty_cell $top]
+    if {$cell eq "NULL"} { error "no cell $top in $file" }
 
     set pins [dict create]
     set ports [$cell liberty_port_iterator]
