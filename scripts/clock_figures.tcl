@@ -81,19 +81,33 @@ proc net_level {net} {
 }
 set levels [dict create]
 
+# Each net's wire length is read from the file that report_wire_length
+# writes, because its log line stops after 1,000 nets (GRT-0240), which the
+# six-lane tree passes.
 set buffers [dict create]
 set wire 0
 set clock_nets 0
 set unrouted {}
+set wire_file [file rootname $out]_wire.txt
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     incr clock_nets
     if {[$net getWire] ne "NULL"} {
-        sta::with_output_to_variable length [list report_wire_length -net [$net getName] -detailed_route]
-        if {![regexp {detailed route wire length: ([0-9.]+)um} $length -> microns]} {
-            error "unparsed wire length of [$net getName]: $length"
+        file delete $wire_file
+        sta::with_output_to_variable ignored \
+            [list report_wire_length -net [$net getName] -detailed_route -file $wire_file]
+        set lengths {}
+        if {[file exists $wire_file]} {
+            set handle [open $wire_file]
+            foreach line [split [read $handle] "\n"] {
+                if {[regexp {^drt: \S+ (\S+)} $line -> microns]} { lappend lengths $microns }
+            }
+            close $handle
         }
-        set wire [expr {$wire + $microns}]
+        if {[llength $lengths] != 1 || ![string is double -strict [lindex $lengths 0]]} {
+            error "unparsed wire length of [$net getName] in $wire_file"
+        }
+        set wire [expr {$wire + [lindex $lengths 0]}]
     } elseif {[llength [$net getITerms]] > 1} {
         lappend unrouted [$net getName]
     }
