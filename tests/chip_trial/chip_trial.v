@@ -1,5 +1,8 @@
 // =============================================================================
-//  chip_trial.v  Empty top of the chip-level trial
+//  chip_trial.v  Top of the chip-level trial of rca
 // =============================================================================
 module chip_trial ();
+
+    rca u_rca ();
+
 endmodule

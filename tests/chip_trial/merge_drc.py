@@ -1,7 +1,10 @@
 # ==============================================================================
 #  merge_drc.py  Merged GDS of the trial and DRC at the quarter
 # ==============================================================================
-"""Usage: merge_drc.py TRIAL.def TECH.lef ABSTRACT.lef BLOCK.gds OUT_DIR"""
+"""Usage: merge_drc.py TRIAL.def TECH.lef ABSTRACT.lef BLOCK.gds OUT_DIR [ABSTRACT.lef BLOCK.gds ...]
+
+The first block is the one under trial, and the pairs after OUT_DIR are the
+other blocks that the trial holds."""
 
 import os
 import subprocess
@@ -34,12 +37,41 @@ def fail(message):
 # ------------------------------------------------------------------------------
 #  Merge
 # ------------------------------------------------------------------------------
-def merge(trial_def, tech_lef, abstract, block_gds, out_gds):
+def macro_of(abstract):
+    with open(abstract) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                return words[1]
+    fail(f"{abstract} holds no macro")
+
+
+def same_cells(blocks):
+    """Cells that two blocks' GDS files both hold must be the same, or the
+    merge would keep one block's version for both."""
+    layouts = []
+    for abstract, gds in blocks:
+        layout = db.Layout()
+        layout.read(gds)
+        layouts.append((gds, layout))
+    shared = 0
+    for index, (first_gds, first) in enumerate(layouts):
+        for second_gds, second in layouts[index + 1:]:
+            names = {cell.name for cell in first.each_cell()} & {cell.name for cell in second.each_cell()}
+            for name in sorted(names):
+                difference = db.LayoutDiff()
+                if not difference.compare(first.cell(name), second.cell(name), db.LayoutDiff.Silent):
+                    fail(f"cell {name} differs between {first_gds} and {second_gds}")
+            shared += len(names)
+    return shared
+
+
+def merge(trial_def, tech_lef, blocks, out_gds):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.dbu = DBU
     # The reader takes LEF paths relative to the DEF's folder.
-    config.lef_files = [os.path.abspath(path) for path in (tech_lef, CELLS_LEF, abstract)]
+    config.lef_files = [os.path.abspath(path) for path in [tech_lef, CELLS_LEF] + [lef for lef, gds in blocks]]
     config.read_all_layers = False
     config.layer_map = db.LayerMap.from_string("\n".join(f"{name} : {number}/0" for name, number in LAYERS.items()))
     config.produce_obstructions = False
@@ -51,10 +83,10 @@ def merge(trial_def, tech_lef, abstract, block_gds, out_gds):
     layout.read(trial_def, options)
     top = layout.top_cell()
 
-    # The cells and the block take their own GDS in place of their LEF shapes.
+    # The cells and the blocks take their own GDS in place of their LEF shapes.
     replace = db.LoadLayoutOptions()
     replace.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
-    for gds in (CELLS_GDS, block_gds):
+    for gds in [CELLS_GDS] + [gds for lef, gds in blocks]:
         layout.read(gds, replace)
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
@@ -62,8 +94,23 @@ def merge(trial_def, tech_lef, abstract, block_gds, out_gds):
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [top.name]:
         fail(f"the merged layout has top cells {tops}")
-    if layout.cell("rca") is None or layout.cell("rca").bbox().empty():
-        fail("the block's GDS did not replace its abstract")
+
+    # Each block keeps a cell of its own name, with the shapes of its own GDS.
+    for lef, gds in blocks:
+        name = macro_of(lef)
+        own = db.Layout()
+        own.read(gds)
+        if layout.cell(name) is None or layout.cell(name).bbox().empty():
+            fail(f"the GDS of {name} did not replace its abstract")
+        if [cell.name for cell in own.top_cells()] != [name]:
+            fail(f"{gds} has top cells {[cell.name for cell in own.top_cells()]}, not {name}")
+        merged_box = layout.cell(name).dbbox()
+        own_box = own.top_cell().dbbox()
+        if merged_box != own_box:
+            fail(f"{name} spans {merged_box} in the merged layout and {own_box} in {gds}")
+        instances = sum(1 for inst in top.each_inst() if inst.cell.name == name)
+        print(f"block {name}: {instances} instance, {merged_box.width():.3f} x {merged_box.height():.3f} um "
+              f"in the merged GDS as in {os.path.basename(gds)}")
     layout.write(out_gds)
     return layout
 
@@ -158,14 +205,17 @@ def _number(word):
 # ------------------------------------------------------------------------------
 #  Main
 # ------------------------------------------------------------------------------
-def main(trial_def, tech_lef, abstract, block_gds, out_dir):
+def main(trial_def, tech_lef, abstract, block_gds, out_dir, *others):
     os.makedirs(out_dir, exist_ok=True)
+    blocks = [(abstract, block_gds)] + list(zip(others[0::2], others[1::2]))
+    if len(blocks) > 1:
+        print(f"cells: {same_cells(blocks)} cells are held by two blocks' GDS, and each is the same in both")
     (width, height), (quarter_x, quarter_y) = window_of(abstract)
     window = db.DBox(quarter_x - MARGIN, quarter_y - MARGIN, width, height)
     clip = db.DBox(window.left - CLIP, window.bottom - CLIP, width, height)
     print(f"window {window.left:.2f} {window.bottom:.2f} {window.right:.2f} {window.top:.2f} um")
 
-    merged = merge(trial_def, tech_lef, abstract, block_gds, f"{out_dir}/chip_trial.gds")
+    merged = merge(trial_def, tech_lef, blocks, f"{out_dir}/chip_trial.gds")
     block = db.Layout()
     block.read(block_gds)
 
@@ -210,6 +260,6 @@ def main(trial_def, tech_lef, abstract, block_gds, out_dir):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
+    if len(sys.argv) < 6 or len(sys.argv) % 2:
         sys.exit(__doc__)
     main(*sys.argv[1:])

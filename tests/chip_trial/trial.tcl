@@ -1,46 +1,130 @@
 # ==============================================================================
-#  trial.tcl  rca with a stand-in estimator in the quarter
+#  trial.tcl  A block with a stand-in estimator in its quarter
 # ==============================================================================
-# TRIAL_TECH_LEF, TRIAL_ABSTRACT, TRIAL_DIR, TRIAL_THREADS and PLATFORM_DIR are
-# given by the make include. TRIAL_WIRING names a script that defines
+# TRIAL_TOP names the block, TRIAL_ABSTRACT its LEF and TRIAL_NETLIST the
+# chip's netlist, which instantiates it as u_TOP. TRIAL_LEFS and TRIAL_LIBS
+# give the abstracts and Liberty views of every other block that the netlist
+# holds. TRIAL_TECH_LEF, TRIAL_DIR, TRIAL_THREADS and PLATFORM_DIR are given
+# by the make include. TRIAL_WIRING names a script that defines
 # trial_wiring_faults, the layout tool's count of opens.
 
 set platform $::env(PLATFORM_DIR)
 set out      $::env(TRIAL_DIR)
+set top      $::env(TRIAL_TOP)
 set_thread_count $::env(TRIAL_THREADS)
 set failures {}
 
 # ------------------------------------------------------------------------------
-#  Libraries and the empty top
+#  Libraries and the chip's netlist
 # ------------------------------------------------------------------------------
 read_lef $::env(TRIAL_TECH_LEF)
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(TRIAL_ABSTRACT)
-read_verilog tests/chip_trial/chip_trial.v
-link_design chip_trial
+foreach lef $::env(TRIAL_LEFS) {
+    read_lef $lef
+}
+set libraries [dict create]
+foreach file $::env(TRIAL_LIBS) {
+    set before [lmap library [get_libs *] { get_name $library }]
+    read_liberty $file
+    foreach library [get_libs *] {
+        if {[get_name $library] ni $before} { dict set libraries [get_name $library] $file }
+    }
+}
 
 set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set rca   [$db findMaster rca]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
 set site  asap7sc7p5t
-proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc um {value} { format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
 
-# The die is the block's box, and the quarter is what its OVERLAP outline
-# leaves of it.
-set width  [$rca getWidth]
-set height [$rca getHeight]
-initialize_floorplan -die_area [list 0 0 [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] \
-    -core_area [list 1.08 1.08 [expr {double($width) / $dbu - 1.08}] [expr {double($height) / $dbu - 1.08}]] \
-    -site $site
+# A block name that two abstracts define would bind whichever the reader
+# took first, so the trial stops there, as it does on a wrong binding below.
+set masters [dict create]
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "BLOCK"} { dict lappend masters [$master getName] [$lib getName] }
+    }
+}
+dict for {name owners} $masters {
+    if {[llength $owners] > 1} { lappend failures "$name is a macro of [llength $owners] abstracts ([join $owners {, }])" }
+}
+if {[llength $failures]} {
+    foreach failure $failures { puts "FAIL: $failure" }
+    exit 1
+}
+
+read_verilog $::env(TRIAL_NETLIST)
+link_design $::env(TRIAL_DESIGN)
+set block [ord::get_db_block]
+
+# Each block instance must bind the macro of its own name, and the Liberty
+# cell bound to it must give the area of that macro's L.
+set blocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} continue
+    lappend blocks $inst
+    set outline 0
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getType] eq "OVERLAP"} { set outline [expr {$outline + double([$box dx]) * [$box dy]}] }
+    }
+    set outline [expr {$outline / $dbu / $dbu}]
+    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+    if {$cell eq ""} {
+        set liberty "no Liberty cell"
+        if {[dict size $libraries]} { lappend failures "[$inst getName] has no Liberty cell" }
+    } else {
+        set library [get_name [get_property $cell library]]
+        set area [get_property $cell area]
+        set liberty "Liberty cell [get_name $cell] of $library, [format %.1f $area] um2"
+        if {[get_name $cell] ne [$master getName]} {
+            lappend failures "[$inst getName] binds Liberty cell [get_name $cell] for macro [$master getName]"
+        }
+        if {abs($area - $outline) > 0.1} {
+            lappend failures "[$inst getName] binds $library, whose area [format %.1f $area] um2 is not the L of [$master getName] ([format %.1f $outline] um2)"
+        }
+    }
+    puts [format "binding: %s is %s from %s, %s x %s um, L of %.1f um2, %s" [$inst getName] [$master getName] \
+        [[$master getLib] getName] [um [$master getWidth]] [um [$master getHeight]] $outline $liberty]
+}
+if {[llength $failures]} {
+    foreach failure $failures { puts "FAIL: $failure" }
+    exit 1
+}
+
+set macro [$block findInst u_$top]
+if {$macro eq "NULL" || [[$macro getMaster] getName] ne $top} { error "the netlist has no instance u_$top of $top" }
+set abstract [$macro getMaster]
+
+# The die holds the block at its origin and the other blocks in a row east of
+# it, and the quarter is what the block's OVERLAP outline leaves of its box.
+set width  [$abstract getWidth]
+set height [$abstract getHeight]
+set gap    [dbu 10.8]
+set die_x  $width
+set die_y  $height
+set neighbours {}
+foreach inst $blocks {
+    if {$inst eq $macro} continue
+    lappend neighbours $inst [expr {$die_x + $gap}]
+    set die_x [expr {$die_x + $gap + [[$inst getMaster] getWidth]}]
+    set die_y [expr {max($die_y, [[$inst getMaster] getHeight])}]
+}
+# The core is the whole die, since the blocks fill its height. Its rows start
+# four rows below the block's own grid and stay on it.
+initialize_floorplan -die_area [list 0 0 [um $die_x] [um $die_y]] -core_area [list 0 0 [um $die_x] [um $die_y]] -site $site
 source $platform/openRoad/make_tracks.tcl
 
-set macro [odb::dbInst_create $block $rca u_rca]
 $macro setOrigin 0 0
 $macro setPlacementStatus FIRM
+foreach {inst x} $neighbours {
+    $inst setOrigin $x 0
+    $inst setPlacementStatus FIRM
+}
 
 set overlap {}
-foreach box [$rca getObstructions] {
+foreach box [$abstract getObstructions] {
     if {[[$box getTechLayer] getType] eq "OVERLAP"} { lappend overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 if {[llength $overlap] == 0} { lappend failures "the abstract states no OVERLAP outline" }
@@ -53,7 +137,7 @@ foreach rect $overlap {
 }
 # Without an outline the quarter's corner is taken from the store pins.
 if {$quarter_x == 0 || $quarter_y == 0} {
-    foreach mterm [$rca getMTerms] {
+    foreach mterm [$abstract getMTerms] {
         if {![string match store_* [$mterm getName]]} continue
         set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
         if {$layer eq "M4"} { set quarter_x [[$mterm getBBox] xMax] }
@@ -74,7 +158,7 @@ set seeds [dict create]
 set index 0
 set west_top 0
 set south_end 0
-foreach mterm [$rca getMTerms] {
+foreach mterm [$abstract getMTerms] {
     set pin [$mterm getName]
     if {$pin ne "store_wr_valid" && $pin ne "store_ready" && ![string match {store_wr_*\[*\]} $pin]} continue
     set box [$mterm getBBox]
@@ -236,4 +320,4 @@ write_def $out/chip_trial.def
 # ------------------------------------------------------------------------------
 foreach failure $failures { puts "FAIL: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "PASS: [llength $standin] stand-in cells in the quarter, $index store pins routed"
+puts "PASS: [llength $standin] stand-in cells in the quarter of $top, $index store pins routed"
