@@ -22,7 +22,9 @@ interface specification.
 Release 1.2 of the block signed off in run ``whole8`` on the layout of
 run ``route_run27``, and the figures below name the run that produced
 them. Release 1.1 had the layout of run ``route_run22`` and release 1.0.1
-that of ``route_run18``.
+that of ``route_run18``. Release 1.3 adds a second block, ``rca6``, with
+six lanes in place of four, which a chip can hold beside ``rca``
+(section 7).
 
 1.1 What changed for the chip in release 1.2
 --------------------------------------------
@@ -470,7 +472,230 @@ The scan shift simulation of the final netlist of run ``route_run27``
 (``make checks`` in the release run ``clean5``) shifted patterns through
 all 16 chains. No ATPG patterns were generated.
 
-7. Known limits and open items
+7. The six-lane derivative rca6
+===============================
+
+``rca6`` is the hard macro of release 1.3. It has release 1.2.1's
+function with six hypothesis lanes in place of four, so the 11 chain
+subsets take two passes instead of three and the decision comes earlier.
+The clocks, modes, port names, port budgets, SRAMs, top layer and pins by
+edge are those of ``rca``. Every view carries the name ``rca6``: the GDS
+top cell, the LEF macro, the Liberty cell (libraries ``rca6_ss``,
+``rca6_tt`` and ``rca6_ff``) and the netlist module. A chip can therefore
+read both blocks into one library and one GDS, and the trial of section
+7.5 does so.
+
+``make LEVEL=rca6 handoff`` builds the views of section 2 into
+``build/rca6/handoff/``, and the LEF and Liberty files are committed under
+``handoff/rca6/``. The figures of ``rca6`` below come from its layout of
+commit ``5bbd844`` (run ``rca6_run2``, rebuilt once more by the same
+rules, final DEF ``e462b470...``) and from the views written from it at
+commit ``fbf381b``. Those of ``rca`` come from its views of release 1.2
+(``route_run27``, ``handoff/``), which the same commit writes unchanged.
+``rca6`` has not been signed off yet, so its sign-off figures are marked
+as to be filled in from its sign-off run.
+
+7.1 Outline and pins
+--------------------
+
+Both outlines are an L with the north-east quarter of the box cut out,
+and the store write pins lie on the quarter's west and south edges in the
+same order. The table below compares the two abstracts.
+
+========================================  ===================================  ===================================
+Figure                                    ``rca``                              ``rca6``
+========================================  ===================================  ===================================
+Box (um)                                  308.88 x 154.44                      320.76 x 160.38
+Quarter left to the chip (um)             x from 154.44, y from 77.22          x from 160.38, y from 80.19
+Area of the L (um2)                       35,777.6                             38,582.6
+Signal pins on the west edge (M4)         105                                  105
+Signal pins on the south edge (M5)        132                                  132
+Store pins on the quarter's west (M4)     76                                   76
+Store pins on the quarter's south (M5)    64                                   64
+Supply pins (M7 straps)                   30 ``VDD``, 30 ``VSS``               31 ``VDD``, 31 ``VSS``
+Rail on the quarter's south edge          ``VSS`` on M1 and M2,                ``VDD`` on M1 and M2,
+                                          x = 147.474 to 307.800 um            x = 153.414 to 319.680 um
+First chip row in the quarter             y = 77.49 um, FS                     y = 80.46 um, N
+Shapes reaching into the quarter          10,797, each covered                 11,109, each covered
+========================================  ===================================  ===================================
+
+Note that the rail on the cut is ``VDD`` in ``rca6`` and ``VSS`` in
+``rca``, because the cut lies an odd number of rows above the first row
+in ``rca6``. A chip row that abuts the quarter's south edge must
+therefore be of the orientation given in the table for each block. The
+row grid (0.27 um from y = 1.08 um, sites of 0.054 um from x = 1.08 um),
+the 0.1 um band of obstructions in the quarter and the pin openings are
+as in section 2.1 for both blocks.
+
+The table below gives the span of each group of pins, from the pin
+centres of the two abstracts. The pins on the west edge have x = 0.042 um
+and those on the south edge y = 0.042 um.
+
+=================  ===========  =====  ====================================  ====================================
+Interface          Side         Layer  ``rca`` (um)                          ``rca6`` (um)
+=================  ===========  =====  ====================================  ====================================
+Packet strobes     west         M4     y = 12.348 to 18.588                  y = 12.828 to 19.308
+FFT stream         west         M4     y = 19.836 to 142.092                 y = 20.604 to 147.564
+Store write        notch west   M4     x = 154.398, y = 78.204 to 121.404    x = 160.338, y = 81.180 to 124.380
+Store write        notch south  M5     y = 77.178, x = 155.436 to 191.724    y = 80.148, x = 161.388 to 197.676
+AHB-Lite           south        M5     x = 31.788 to 79.596                  x = 31.788 to 79.596
+Clocks and resets  south        M5     x = 80.172 to 154.428                 x = 80.172 to 160.380
+Decision           south        M5     x = 156.444 to 162.204                x = 162.396 to 168.156
+Scan               south        M5     x = 191.484 to 284.172                x = 198.876 to 295.116
+=================  ===========  =====  ====================================  ====================================
+
+7.2 Timing at the ports
+-----------------------
+
+The port budgets of section 3.2 hold for both blocks, and each counts
+from the mean clock arrival at the block's own port registers. The chip
+must therefore balance its tree against each block's own views. The
+insertion delays that the Liberty views give on the clock pins (latest
+clock-tree path, at the smallest input slew) are given in the table
+below, in ps.
+
+=========  ======  =======  ========
+Clock      Corner  ``rca``  ``rca6``
+=========  ======  =======  ========
+``clk``    SS      409.5    397.8
+``clk``    TT      294.9    283.5
+``clk``    FF      229.4    218.4
+``hclk``   SS      262.7    294.9
+``hclk``   TT      187.6    211.9
+``hclk``   FF      145.6    165.2
+=========  ======  =======  ========
+
+The table below gives the largest first entry of each kind of arc in the
+SS views, with its pin, in ps. The ``hclk`` clock-to-output figure of
+``rca6`` is that of ``scan_out[15]``, which has no budget in this mode.
+
+==========================  ==================================  ==================================
+Arc at SS                   ``rca``                             ``rca6``
+==========================  ==================================  ==================================
+Setup, ``clk``              -102.1 (``store_wr_data[101]``)     -106.3 (``scan_in[6]``)
+Setup, ``hclk``             464.0 (``haddr[6]``)                473.8 (``haddr[4]``)
+Hold, ``clk``               336.4 (``store_wr_data[64]``)       318.6 (``store_wr_data[92]``)
+Hold, ``hclk``              193.9 (``haddr[5]``)                217.9 (``hwdata[30]``)
+Clock to output, ``clk``    813.9 (``scan_out[1]``)             848.6 (``scan_out[4]``)
+Clock to output, ``hclk``   538.8 (``hrdata[28]``)              690.9 (``scan_out[15]``)
+==========================  ==================================  ==================================
+
+The timing reports of the views give the slack below in ``func`` mode,
+with the extracted parasitics, in ps.
+
+=================================  ==========================  =======================================
+Slack                              ``rca``                     ``rca6``
+=================================  ==========================  =======================================
+Setup at SS, hand-off report       +26.3                       +27.7
+Hold at FF, hand-off report        +17.2                       +20.5
+Setup at SS, sign-off              +26.296 (``whole8``)        to be filled in from its sign-off run
+Hold at FF, sign-off               +17.218 (``whole8``)        to be filled in from its sign-off run
+=================================  ==========================  =======================================
+
+In the port table of the reports, the setup figure of the AHB-Lite inputs
+(-1,442.2 ps for ``rca``, -1,463.8 ps for ``rca6``) is that of
+``htrans[0]``, which is not read and has no timed path. The worst timed
+AHB-Lite input path has +512.4 ps of setup slack in ``rca`` and
++469.0 ps in ``rca6``.
+
+7.3 Power
+---------
+
+The table below compares the power of the two blocks. The leakage is
+that of the Liberty views. The SRAM figures rest on the typical SRAM
+views, as in section 5.3.
+
+=====================================  ========================  ======================================
+Figure                                 ``rca``                   ``rca6``
+=====================================  ========================  ======================================
+Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975       1.456, 0.974, 0.947
+Power on the workload at TT (mW)       51.93 (``whole8``)        to be filled in from its sign-off run
+Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)   to be filled in from its sign-off run
+=====================================  ========================  ======================================
+
+The workload sends each packet when the last decision is out, so six
+lanes shorten the packet and raise the rate of everything that happens
+once a packet. The plan puts ``rca6`` at 53.5 to 54.5 mW before any
+saving, against the same budget of 53.1 mW, and the run record of its
+sign-off will give the energy per decision of both blocks.
+
+The M7 straps of ``rca6`` stand at other positions than those of
+``rca``, so the chip's M8 straps of section 5.2 move with the block. The
+table below gives them for both blocks, by the rule of section 5.2 (four
+lines a rail, ``VDD`` and ``VSS`` 2 um apart). Those of ``rca6`` are the
+feed points that its sign-off will analyse, written by ``make LEVEL=rca6
+power-sources`` at commit ``1f7e8be``.
+
+=====  ======  ========================================  ============  ===========
+Block  Rail    M8 strap centres, y (um)                  Spacing (um)  Feed points
+=====  ======  ========================================  ============  ===========
+rca    VDD     23.00, 58.48, 93.96, 129.44               35.48         86
+rca    VSS     25.00, 60.48, 95.96, 131.44               35.48         86
+rca6   VDD     23.00, 60.46, 97.92, 135.38               37.46         90
+rca6   VSS     25.00, 62.46, 99.92, 137.38               37.46         90
+=====  ======  ========================================  ============  ===========
+
+7.4 Latency and registers
+-------------------------
+
+Both blocks present the same registers to the firmware, at the same
+addresses and with the same reset values (interface specification,
+section 5). ``rca6`` has release 1.2.1's function, so ``LAST[14:10]``
+holds ``WAKE_CAUSE``, as in release 1.2.1 of ``rca``. The ``ID``
+register reads 0x5243_4101 in both, so the firmware cannot tell the
+blocks apart by it. The table below gives the decision latency, counted
+in ``clk`` cycles from the last training tone.
+
+==============================  =========================  =======================================
+Figure                          ``rca``                    ``rca6``
+==============================  =========================  =======================================
+Lanes and passes                4 lanes, 3 passes          6 lanes, 2 passes
+Latency bound                   3,168 cycles (2.83 us)     2,144 cycles (1.91 us)
+Sustained workload              3,124 cycles (``whole8``)  2,102 cycles (RTL, ``so-rca6-source``);
+                                                           netlist figure to be filled in from its
+                                                           sign-off run
+==============================  =========================  =======================================
+
+7.5 Both blocks in one chip
+---------------------------
+
+``make LEVEL=rca6 chip-trial`` runs the trial of section 2.3 on the
+abstract of ``rca6`` with ``rca``'s committed abstract and Liberty views
+read into the same library. The chip netlist instantiates both blocks
+(``u_rca6`` and ``u_rca``), and ``rca`` stands 10.8 um east of ``rca6``.
+Each instance binds the macro of its own name and a Liberty cell whose
+area is the L of that macro. The GDS of both blocks is merged, and the
+313 cells that both GDS files hold (the kit's cells and the via cells)
+are the same in each. The lines below are the results of the trial of
+commit ``e88584e``.
+
+.. code-block:: text
+
+   binding: u_rca is rca from rca, 308.880 x 154.440 um, L of 35777.6 um2, Liberty cell rca of rca_ss, 35777.6 um2
+   binding: u_rca6 is rca6 from rca6, 320.760 x 160.380 um, L of 38582.6 um2, Liberty cell rca6 of rca6_ss, 38582.6 um2
+   quarter rows from 160.380 80.460 um, first row N: 15 rows of 876 sites on the south edge, 184 rows of 74 sites on the west edge
+   routing violations: 0
+   unrouted nets: 0
+   wiring faults: 0
+   PASS: 280 stand-in cells in the quarter of rca6, 140 store pins routed
+   cells: 313 cells are held by two blocks' GDS, and each is the same in both
+   PASS: the trial adds no DRC marker, and the 188 markers in the window are the block's own
+
+``make LEVEL=rca6 chip-trial-same-name`` gives the trial two bad
+libraries, and the trial stops on each. The first holds the abstract of
+``rca6`` with its macro named ``rca``, as a library would hold it had the
+derivative kept the name of ``rca``. The second holds ``rca``'s SS view
+with its cell named ``rca6``.
+
+.. code-block:: text
+
+   FAIL: rca is a macro of 2 abstracts (rca6_named_rca, rca)
+   FAIL: u_rca6 binds rca_named_rca6, whose area 35777.6 um2 is not the L of rca6 (38582.6 um2)
+
+The abstract of release 1.0 still fails the trial of ``rca`` as before
+(``make chip-trial-release-1-0``).
+
+8. Known limits and open items
 ==============================
 
 The SRAM views are typical only. Paths through the SRAMs are timed with
@@ -492,6 +717,9 @@ the same wire values (129.9 pF of wire capacitance at both corners in run
 
 The following items are open.
 
+- ``rca6`` has not been signed off. Its power, sign-off slack, IR drop
+  and the latency of its netlist on the workload (section 7) are to be
+  filled in from its sign-off run.
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a

@@ -432,6 +432,24 @@ write pins. They are listed below with the abstract that each one read.
      - failed as it must: no ``OVERLAP`` outline, no access point for 420
        pins
      - R08
+   * - ``trial8``
+     - ``rca6`` of release 1.3 beside ``rca``'s committed abstract and
+       Liberty views, ``make LEVEL=rca6 chip-trial``
+     - passed: both blocks bound by their own names, no routing violation,
+       no open, no DRC marker added; 188 markers of the block alone in the
+       window
+     - R18
+   * - ``trial9``
+     - release 1.2, ``make chip-trial`` with the trial of ``trial8``
+     - passed as ``trial7``: no routing violation, no open, no DRC marker
+       added, 552 markers of the block alone in the window
+     - R18
+   * - ``trial10``
+     - release 1.0, ``make chip-trial-release-1-0`` with the trial of
+       ``trial8``
+     - failed as it must: no ``OVERLAP`` outline, routing stopped
+       (``DRT-0073``)
+     - R18
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
