@@ -85,3 +85,25 @@ fails = "bench:run/test=workload"
 name = "wake_cause_swapped"
 build = "patch -s -p4 --forward -d build/eco/rca6 < tests/faults/wake_cause_swapped.patch"
 fails = "bench:run/test=workload"
+
+# The scan shift check runs on the final netlist, in which one clock gate's
+# SE pin is tied low.
+[[fault]]
+name = "gate_test_enable_cut"
+needs = ["build/rca6/orfs/results/asap7/rca6/base/6_final.v"]
+build = "python3 tests/faults/cut_test_enable.py build/rca6/orfs/results/asap7/rca6/base/6_final.v build/rca6/orfs/results/asap7/rca6/base/6_final.v"
+command = "make LEVEL=rca6 scan-shift CHECK_NETLIST=build/rca6/orfs/results/asap7/rca6/base/6_final.v"
+says = "SCAN FAIL"
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# make LEVEL=rca6 handoff writes the LEF abstract and the Liberty models, and
+# the copies committed under handoff/rca6/ must equal them.
+[[rebuilt]]
+committed = "handoff/rca6/rca6.lef"
+built = "build/rca6/handoff/rca6.lef"
+
+[[rebuilt]]
+committed = "handoff/rca6/rca6_*.lib"
+built = "build/rca6/handoff/rca6_*.lib"
