@@ -10,7 +10,7 @@ DERIVATIVE_BASE_DIR := build/eco/$(DERIVATIVE_BASE)
 DERIVATIVE_DIR      := build/eco/$(DERIVATIVE)
 DERIVATIVE_SYNTH    := $(DERIVATIVE_DIR)/synth
 DERIVATIVE_NETLIST  := $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
-DERIVATIVE_PATCHES  := $(foreach part,rtl tb,eco/$(DERIVATIVE)/$(part).patch)
+DERIVATIVE_PATCHES  := $(foreach part,rtl power tb,eco/$(DERIVATIVE)/$(part).patch)
 DERIVATIVE_INPUTS   := $(ECO_SOURCES) $(foreach part,rtl model tb,eco/$(DERIVATIVE_BASE)/$(part).patch) \
                        $(DERIVATIVE_PATCHES) design.json scripts/eco_design.py
 
@@ -147,3 +147,15 @@ derivative-cases: $(DERIVATIVE_NETLIST)
 	    -o $(DERIVATIVE_CASES)/no_abstract/$(DERIVATIVE).v > $(DERIVATIVE_CASES)/no_abstract.log 2>&1
 	grep "^FAIL" $(DERIVATIVE_CASES)/no_abstract.log
 	grep -q "^FAIL: no abstract of DFFHQNx9_ASAP7_75t_R" $(DERIVATIVE_CASES)/no_abstract.log
+
+# ------------------------------------------------------------------------------
+#  Release of the derivative
+# ------------------------------------------------------------------------------
+# The copy and its netlist come first, since the layout's make reads the
+# copy's file list when it starts. SIGNOFF_FLAGS=--release applies the
+# release bars.
+.PHONY: signoff-rca6
+
+signoff-rca6:
+	$(MAKE) --no-print-directory derivative-copy derivative-synth
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) signoff
