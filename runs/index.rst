@@ -432,6 +432,24 @@ write pins. They are listed below with the abstract that each one read.
      - failed as it must: no ``OVERLAP`` outline, no access point for 420
        pins
      - R08
+   * - ``trial8``
+     - ``rca6`` of release 1.3 beside ``rca``'s committed abstract and
+       Liberty views, ``make LEVEL=rca6 chip-trial``
+     - passed: both blocks bound by their own names, no routing violation,
+       no open, no DRC marker added; 188 markers of the block alone in the
+       window
+     - R20
+   * - ``trial9``
+     - release 1.2, ``make chip-trial`` with the trial of ``trial8``
+     - passed as ``trial7``: no routing violation, no open, no DRC marker
+       added, 552 markers of the block alone in the window
+     - R20
+   * - ``trial10``
+     - release 1.0, ``make chip-trial-release-1-0`` with the trial of
+       ``trial8``
+     - failed as it must: no ``OVERLAP`` outline, routing stopped
+       (``DRT-0073``)
+     - R20
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
@@ -677,6 +695,22 @@ each one judged and its verdict.
      - ``SIGNOFF PARTIAL``, exceptions passed, ``excepted_endpoints``
        32,430 from the audit at SS
      - R15
+   * - ``so-rca6-source``
+     - none, the derivative's copy (``signoff/rca6.toml``),
+       ``--only lock,design,bench``
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, all 3 passed, latency 2,102 cycles
+     - R16
+   * - ``so-rca6-size``
+     - the derivative's first synthesis, ``--only size``
+     - size
+     - ``SIGNOFF PARTIAL``, passed, 76,458 cells against 172,500
+     - R16
+   * - ``so-rca6-faults``
+     - the derivative's copy, ``--only faults``
+     - faults
+     - ``SIGNOFF PARTIAL``, 8 of 8 faults caught
+     - R16
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
