@@ -20,14 +20,13 @@ PROOF_MACROS = $(ECO_DIR)/tb/macros/fakeram_256x64.sv $(ECO_DIR)/tb/macros/faker
 # The block is cut down to the configuration path: the register file, the
 # configuration handshake, the sequencer and the stream port. The lanes' and
 # the estimator's results reach the sequencer as free inputs shared by both
-# designs, and the register values enter the handshake as one. Every bit of
-# the configuration then passes through the same control, so bit 0 of the
-# active configuration stands for all of them. It is compared while the core
-# is out of reset.
+# designs, and the register values enter the handshake as one. The active
+# configuration is compared while the core is out of reset, in slices of 64
+# bits, one proof each, since PDR did not close all 487 bits at once.
 M092_MITER = python3 tests/mutants/cut_miter.py --top rca --golden $(ECO_DIR)/rtl --mutant $(PROOFS)/m092/rtl \
     --files $(PROOF_FILES) --model tests/xcheck/icg_model.sv $(addprefix --model ,$(PROOF_MACROS)) \
     --cut estimates_ready --cut last_pass_done --cut deciding --cut config_regs \
-    --compare 'config_active[0]' --compare-when core_reset_n --tie "scan_en=1'b0" \
+    --compare-when core_reset_n --tie "scan_en=1'b0" \
     --probe fft_tready --probe u_ahb.commit_write --probe fabric_reset_n --probe u_cfg_xfer.load \
     --probe config_update --probe core_reset_n \
     --monitor tests/mutants/m092_window.sv --monitor-top m092_window \
@@ -35,15 +34,23 @@ M092_MITER = python3 tests/mutants/cut_miter.py --top rca --golden $(ECO_DIR)/rt
     --connect fft_tready=fft_tready --connect commit_write=u_ahb.commit_write \
     --connect fabric_reset_n=fabric_reset_n --connect load=u_cfg_xfer.load --connect config_update=config_update
 
-# The proof must hold with both windows, and each window, left out, must let
-# the miter find the difference.
+M092_SLICES := 63:0 127:64 191:128 255:192 319:256 383:320 447:384 486:448
+
+# $(1) slice
+define m092_slice
+/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[$(1)]' --out $(PROOFS)/m092/window_$(subst :,_,$(1))
+
+endef
+
+# The proof must hold with both windows on every slice, and each window,
+# left out, must let the miter find the difference.
 mutant-m092-miter: eco-copy
 	$(PROOF_COPY) MUTANT=m092
-	/usr/bin/time -f "%e s" $(M092_MITER) --out $(PROOFS)/m092/window
-	/usr/bin/time -f "%e s" $(M092_MITER) --monitor-param COMMIT=0 --out $(PROOFS)/m092/no_commit; \
-	    test $$? -eq 1
-	/usr/bin/time -f "%e s" $(M092_MITER) --monitor-param FABRIC=0 --out $(PROOFS)/m092/no_fabric; \
-	    test $$? -eq 1
+	$(foreach slice,$(M092_SLICES),$(call m092_slice,$(slice)))
+	/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[63:0]' --monitor-param COMMIT=0 \
+	    --out $(PROOFS)/m092/no_commit; test $$? -eq 1
+	/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[63:0]' --monitor-param FABRIC=0 \
+	    --out $(PROOFS)/m092/no_fabric; test $$? -eq 1
 
 # ------------------------------------------------------------------------------
 #  Mutant 90: completeness sampled at every store read
