@@ -6,11 +6,11 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and requires the testbench to catch 85% and 70% of them.
 The default draw of release 1.2 meets both bars, and a second draw
 (``--seed 2``) fell under the first one. This record answers each survivor
-of the second draw, and mutant 110 of the default draw, on the patched copy
-of release 1.2.1 (the ``WAKE_CAUSE`` change, ``make eco-copy``). A survivor
-that changes a port or a status register gets a check in the patched
-testbench that fails on it. One that changes neither gets a clock-edge
-count or a proof.
+of the second draw, and mutants 92 and 110 of the default draw, on the
+patched copy of release 1.2.1 (the ``WAKE_CAUSE`` change, ``make
+eco-copy``). A survivor that changes a port or a status register gets a
+check in the patched testbench that fails on it. One that changes neither
+gets a clock-edge count or a proof.
 
 1. Runs
 =======
@@ -43,6 +43,12 @@ them.
    * - ``make mutant-eco-miter``, ``mutant-proof``
      - targets of commit ``0757820``, the same copy
      - section 5
+   * - ``make mutant-m092-miter``, ``mutant-m090-cause``
+     - targets of commits ``b927683`` and ``794fddd`` in
+       ``tests/mutants/proofs.mk``, which the Makefile does not include
+       yet, run as ``make -f Makefile -f tests/mutants/proofs.mk``, the
+       same copy
+     - section 6
 
 The release 1.2 draw under ``--seed 2`` gave 18 of 20 in control logic,
 against 17 of 20 in the run of the same name in S04. That run was made
@@ -53,11 +59,11 @@ named here.
 2. Survivors
 ============
 
-The table gives each survivor of ``so-mutants-seed2`` and mutant 110, what
-it changes, and how it is answered. Each is kept as a patch on the patched
-RTL, ``tests/mutants/seed2_mNNN.patch`` and ``m110.patch``. "Port or
-register" means a port of ``rca`` or a register that the AHB-Lite slave
-reads, in some run that the interface allows.
+The table gives each survivor of ``so-mutants-seed2`` and mutants 92 and
+110, what it changes, and how it is answered. Each is kept as a patch on the
+patched RTL, ``tests/mutants/seed2_mNNN.patch``, ``m092.patch`` and
+``m110.patch``. "Port or register" means a port of ``rca`` or a register
+that the AHB-Lite slave reads, in some run that the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +122,22 @@ reads, in some run that the interface allows.
    * - 90
      - ``rca_store.sv:67``, ``sample_pending`` stuck at 1: completeness is
        sampled at every read of the passes, not only the first
-     - no, by the argument in section 5
-     - not answered (section 5)
-     - none
+     - yes, ``LAST.WAKE_CAUSE`` bit 13 when the store completes during the
+       passes (section 6.1)
+     - directed run; no check in the bench yet
+     - ``mutant-m090-cause``: ``LAST.WAKE_CAUSE`` 01101 on the patched
+       copy, 00101 on the mutant
+   * - 92, default draw
+     - ``rca_handshake.sv``, ``!dst_reset_n`` stuck at 1 in the capture
+       gate of ``u_cfg_xfer``: ``config_held`` follows the held word one
+       clk edge after every load
+     - only through a ``pkt_start`` accepted while a transfer is on its
+       way, after a commit or a fabric reset (S02)
+     - proof by an open miter that accepts no ``pkt_start`` in those
+       windows
+     - ``mutant-m092-miter``: proved in eight slices of the configuration,
+       1,049 s, and the difference found in frame 57 or 80 with either
+       window left out
    * - 100
      - ``rca_lane.sv:276``, the reset condition of lane 3's ``sum_done``
        inverted: the flag never rises, and lane 3 feeds no ``lane_done``
@@ -247,25 +266,169 @@ On the bad input ``settle_short`` (the status source live after 8 cycles)
 the same miter ended ``MITER DIFFERS: an output differs in frame 17``.
 
 Mutant 90 changes the store's ``complete`` output, so no unit below the
-block can be proved. ``complete`` feeds only the decision's wake term
-``!store_complete``. It can differ from the original only after a write
-changes ``fill`` between the first and the last read of the passes. Reads
-are issued only in the passes state, and every write accepted in the
-estimate or passes state is counted and sets ``pass_write``, which forces
-the same wake until the next ``pkt_start``, and a ``pkt_start`` during the
-passes abandons the packet. The whole block was given to the equivalence
-tool with both clocks and resets and the SRAM views (``make
-mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after 933 s, with no relation found between the
-registers of the two designs (``tools/mutant_proofs.txt``).
-A scratch miter of the whole block then stood in, with every SRAM macro
-cut out. Each macro's read data became one input shared by both designs,
-and its address, data, enables and clock became outputs compared like the
-ports, so that equal pins give equal reads. PDR reached frame 215 in 900 s
-and ended undecided, and the scratch miter was not kept. Mutant 90
-therefore stays unanswered. The argument above is not a proof, and if it
-holds, no test can catch the mutant.
+block can be proved. In release 1.2's decision unit ``complete`` feeds only
+the wake term ``!store_complete``. It can differ from the original only
+after a write changes ``fill`` between the first and the last read of the
+passes. Reads are issued only in the passes state, and every write accepted
+in the estimate or passes state is counted and sets ``pass_write``, which
+forces the same wake until the next ``pkt_start``, and a ``pkt_start``
+during the passes abandons the packet. The whole block was given to the
+equivalence tool with both clocks and resets and the SRAM views (``make
+mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after
+933 s, with no relation found between the registers of the two designs
+(``tools/mutant_proofs.txt``). A scratch miter of the whole block then stood
+in, with every SRAM macro cut out. Each macro's read data became one input
+shared by both designs, and its address, data, enables and clock became
+outputs compared like the ports, so that equal pins give equal reads. PDR
+reached frame 215 in 900 s and ended undecided, and the scratch miter was
+not kept. The argument above misses the ``WAKE_CAUSE`` change, and section
+6.1 shows mutant 90 at a register of the patched copy.
 
-6. Figures
+6. Mutants 90 and 92
+====================
+
+6.1 Mutant 90
+-------------
+
+The ``WAKE_CAUSE`` change loads ``!store_complete`` into bit 3 of
+``last_cause`` at every decision, and the register file shows it as
+``LAST.WAKE_CAUSE`` bit 13. The pass write forces the wake in both designs,
+but the cause bits differ. The patched copy reports the store incomplete at
+the packet's first store read, as the interface specification, section 5.4,
+requires, and the mutant, which samples completeness again at the last
+read, reports it complete. So neither the invariant of section 5 nor a
+proof of the block can answer mutant 90 on the patched copy, and none was
+run. On release 1.2, where the argument applies, it stays unproved.
+
+The directed run ``tests/mutants/m090_cause_tb.sv`` shows it at the ports.
+Both resets are held low for 20 ``hclk`` cycles, and after the defaults
+arrive one packet of 1,024 beats is sent on all four chains. From beat 600
+a refresh writes rows 0 to 1,023, one row a cycle. The passes start 1,129
+cycles after the reset and the last row is accepted in cycle 1,712, during
+the first pass. After the decision the bench reads ``LAST`` through the
+AHB-Lite port. ``make mutant-m090-cause`` builds the patched copy and the
+mutant in Verilator, runs both (15 s together) and requires bit 13 set on
+the first and clear on the second. The table gives the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Decision
+     - ``LAST.WAKE_CAUSE``
+   * - Patched copy
+     - chains 1111, wake 1
+     - 01101: first decision, pass write, store incomplete
+   * - Mutant 90
+     - chains 1111, wake 1
+     - 00101: first decision, pass write
+
+The patched bench checks ``LAST.WAKE_CAUSE`` on every decision, but none of
+its runs completes the store during the passes, which is why the mutant
+survived. A bench check of that case is still to be written, and until it
+is, the sign-off check counts mutant 90 as a survivor.
+
+6.2 Mutant 92
+-------------
+
+Mutant 92 (``m092.patch``) holds the capture gate of ``u_cfg_xfer`` open, so
+``config_held`` copies the held word at every ``clk`` edge. It reaches the
+ports only through the sequencer's ``config_active``, which takes
+``config_held`` at an accepted ``pkt_start`` and in every cycle of a core
+reset. The open miter ``tests/mutants/cut_miter.py`` reads both designs
+whole from the patched copy and cuts each at the top before flattening.
+``estimates_ready``, ``last_pass_done``, ``deciding`` and ``config_regs``
+become inputs shared by both designs, so the lanes, the front end, the
+store, the decision unit, the estimator's datapath and the configuration
+registers fall away. What remains is the stream port, the sequencer, the
+configuration handshake, the register file's transfer control, the readiness
+synchronizer and both reset synchronizers. The cut signals depend on the
+mutant only through ``config_active``, so equal ``config_active`` gives
+equal ports. The active configuration is compared in eight slices of up to
+64 bits, one proof each, since PDR did not close all 487 bits in one job.
+Clocks and resets are free inputs of one global clock, and both designs
+start from all zeros, as for mutant 6. The table lists what the miter
+assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - In the miter
+   * - Clocks
+     - every ``hclk`` period holds 2 or 3 ``clk`` edges (893 ps against
+       2.5 ns), ``scan_en`` held at 0
+   * - Core reset
+     - ``rst_n`` low for at least 2 ``clk`` edges (the integration notes,
+       section 4.2, ask for 4); ``config_active`` compared while the core
+       is out of reset
+   * - Commit
+     - no ``pkt_start`` accepted within the first 16 ``clk`` edges or the
+       first 7 ``hclk`` edges from the start of a ``COMMIT`` write's data
+       phase, which lies inside the 16 ``clk`` plus 8 ``hclk`` cycles of
+       the interface specification, section 3.3, at any clock periods
+   * - Fabric reset
+     - no ``pkt_start`` accepted from a fabric reset until the first
+       transfer loaded after it has been captured, since section 5.3 gives
+       the defaults no arrival time
+
+``make mutant-m092-miter`` runs the proof on every slice and then the same
+miter on bits 63 to 0 with each window left out, which must find the
+difference. The table gives the runs of commit ``b927683`` and the scratch
+jobs before it. Frames are steps of the global clock, at least two to a
+clock cycle, and for a proof the frame of the invariant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Result
+     - Frames
+     - Time
+   * - Both windows, eight slices (the proof)
+     - each proved, invariants of 3,543 to 8,109 clauses over 375 to 580
+       registers left after merging
+     - 36 to 54
+     - 71 to 178 s each in PDR, 1,049 s for all eight, 18 min 19 s for the
+       target
+   * - Commit window left out
+     - differs
+     - 57
+     - 11.5 s
+   * - Fabric reset window left out
+     - differs
+     - 80
+     - 37.6 s
+   * - Both windows, bit 0 alone (scratch)
+     - proved, 778 clauses over 134 registers
+     - 44
+     - 30.0 s
+   * - Both windows, all 487 bits, registers kept (scratch)
+     - undecided
+     - 53
+     - 1,200 s
+   * - Both windows, all 487 bits, registers cut (scratch)
+     - undecided
+     - 29
+     - 1,800 s
+
+The traces of the bit 0 jobs with a window left out (frames 60 and 86) were
+read back in a simulation of the miter. Without the commit window the
+difference is a ``COMMIT`` held behind a transfer in flight, with a
+``pkt_start`` accepted two ``clk`` edges after the second load, at the 11th
+``clk`` edge and the 4th ``hclk`` edge from the start of the data phase.
+Without the fabric reset window it is the transfer of the defaults after a
+short fabric reset, with a ``pkt_start`` accepted between its load and its
+capture, the third case of S02. The first scratch jobs compared
+``config_active`` in every cycle and found it different in the first cycle
+of a core reset, which led to the comparison outside reset. In that cycle
+the lanes' rate registers and the decision unit's ``above1`` and ``above2``
+load from the differing configuration. They have no reset, but they are read
+only under valid flags that the reset clears and that rise only after they
+have been loaded again, and every other use of the configuration waits for
+such a flag. That step is argued, not proved.
+
+7. Figures
 ==========
 
 The table gives the three draws against the bars of ``signoff/rca.toml``
@@ -294,15 +457,24 @@ and ``signoff/rca_wake_cause.toml``, which are the same.
 The second draw on the patched copy is the same draw as on release 1.2, and
 the bench now catches mutants 1, 19, 26 and 31. The sign-off check still
 counts 0, 6, 24 and 100 as survivors, because their answers lie outside
-the bench, and they meet the bars without them. Survivor 92 of the default
-draw is the configuration capture gate of S02, which shows only inside the
-window that the interface leaves free, and was not taken up again here.
+the bench, and they meet the bars without them. Mutant 90 shows at
+``LAST.WAKE_CAUSE`` on the patched copy and waits for a check in the bench
+(section 6.1). Survivor 92 of the default draw, the configuration capture
+gate of S02, is proved equal at the ports outside the windows that the
+interface leaves free (section 6.2).
 
-7. Not run
+8. Not run
 ==========
 
 The gate-level simulation of the patched bench, coverage and the other
-sign-off checks were not run for this record. The clock-edge test ran on
-the workload with one seed, in the simulator and once in Verilator. The
-proof of mutant 6 rests on the open miter, not on the equivalence tool.
-Mutant 90 has neither a test nor a proof.
+sign-off checks were not run for this record. The clock-edge test ran on the
+workload with one seed, in the simulator and once in Verilator. The proof of
+mutant 6 rests on the open miter, not on the equivalence tool. Mutant 90 is
+shown by the directed run alone, and the patched bench has no check for it
+yet. The proof of mutant 92 covers the functional mode's clock ratio and a
+start from all zeros, and the first cycle of a core reset rests on the
+argument of section 6.2. The specification, section 7.2, says that after a
+fabric reset the core takes the defaults at its next ``pkt_start``, but in
+both designs a ``pkt_start`` accepted before the transfer of the defaults
+is loaded keeps the old configuration, and the interface gives the transfer
+no arrival time.
