@@ -110,7 +110,40 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
  
      // V5: the last tone group is written in the decide window, after the
      // first store read, and the decision is still forced. The next packet
-@@ -1708,6 +1743,9 @@ module rca_tb;
+@@ -1588,6 +1623,32 @@ module rca_tb;
+     stim.ltf_from_channel(channel, 8'hFF);
+     packet(4'b1111);
+     scenario(last_decision.wake == 0, "complete store ends the forced wake");
++
++    // Store completed during the passes
++    core_reset_pulse(5, 0.3);
++    wait_ready();
++    stim.ltf_from_channel(channel, 8'hFF);
++    fork
++      send_packet(4'b1111);
++      refresh(0, 1022);
++    join
++    wait_decision();
++
++    // Row 1,023 is accepted 512 cycles after the latest first read, which
++    // lies in the first pass at any lane count. The store is incomplete at
++    // the first read and complete at the last.
++    stim.ltf_from_channel(channel, 8'hFF);
++    fork
++      send_packet(4'b1111);
++      pass_writes('{READ_START_MAX + 512}, '{1023});
++    join
++    wait_decision();
++    scenario(model.store_complete() && !model.complete_at_read && model.pass_write,
++             "store completed by a write during the passes");
++    scenario(last_decision.wake_cause == 5'b01100, "store completed during the passes gives both wake causes");
++    stim.ltf_from_channel(channel, 8'hFF);
++    packet(4'b1111);
++    scenario(last_decision.wake == 0, "store completed during the passes ends the forced wake");
+     check_status("core reset end");
+   endtask
+ 
+@@ -1708,6 +1769,9 @@ module rca_tb;
        join
        for (int i = 0; i < 6; i++) begin
          ahb_read(ADDR_LAST, value);
@@ -120,7 +153,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
          if (value != 0 && value != last_register())
            fail($sformatf("LAST torn after a fabric reset: 0x%08h", value));
        end
-@@ -1940,6 +1978,7 @@ module rca_tb;
+@@ -1940,6 +2004,7 @@ module rca_tb;
    task automatic expect_wake(bit forced, string where);
      wait_decision();
      expect_equal({"dec_wake of the packet ", where}, held.wake, forced);
@@ -128,7 +161,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
    endtask
  
    // The packet's pkt_start is taken in the last clk cycle that ends before
-@@ -2234,8 +2273,10 @@ module rca_tb;
+@@ -2234,8 +2299,10 @@ module rca_tb;
      packet(4'b1111);
      scenario(model.factor[3][0] >= 105 && model.factor[3][0] <= 129, "10 dB recovery gives a factor near 10");
  
@@ -140,7 +173,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
      wait_ready();
      refresh(1, 1023);
      stim.ltf_from_channel(channel, 8'hFF);
-@@ -2322,6 +2363,12 @@ module rca_tb;
+@@ -2322,6 +2389,12 @@ module rca_tb;
      model.max_exponent = 0;
      factor_case(rows, 4'b1111, 65, 3);
      scenario(model.max_exponent == 1, "full-scale rows at factor 1.0 take exponent 1");
@@ -153,7 +186,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
      cfg.rate_cap = config_defaults().rate_cap;
      program_config(cfg);
  
-@@ -2377,7 +2424,8 @@ module rca_tb;
+@@ -2377,7 +2450,8 @@ module rca_tb;
        stim.rows_from_channel(channel, 4'b1111);
        stim.ltf_from_channel(channel, 8'hFF);
        packet_with_refresh(4'b1111);
@@ -163,7 +196,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
        if (n == 2) scenario(last_decision.subset == 0 && last_decision.mcs == 13, "zero thresholds give MCS 13 on the first pair");
      end
      check_status("extremes end");
-@@ -2435,6 +2483,34 @@ module rca_tb;
+@@ -2435,6 +2509,34 @@ module rca_tb;
      scenario(last_decision.subset == best_pair && last_decision.streams == 0 && last_decision.mcs == 8,
               "tie goes to one stream");
  
@@ -198,7 +231,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
      // Margin sweep
      for (int n = 0; n < 4; n++) begin
        cfg = config_defaults();
-@@ -2447,6 +2523,14 @@ module rca_tb;
+@@ -2447,6 +2549,14 @@ module rca_tb;
          packet_with_refresh(4'b1111);
        end
      end
@@ -213,7 +246,7 @@ diff --git a/tb/rca_tb.sv b/tb/rca_tb.sv
      check_status("decision end");
    endtask
  
-@@ -2670,8 +2754,12 @@ module rca_tb;
+@@ -2670,8 +2780,12 @@ module rca_tb;
    // Watchdog
    initial begin
      int packets;
