@@ -177,6 +177,7 @@ mutant-eco-bench:
 	$(call mutant_case,seed2_m019,extremes,HYP1_1: expected)
 	$(call mutant_case,seed2_m026,decision,CNT_A.FORCED: expected 256)
 	$(call mutant_case,seed2_m031,decision,decision [0-9]*: chains 1011 mcs 8)
+	$(call mutant_case,seed2_m090,core_reset,LAST.WAKE_CAUSE of decision [0-9]*: expected 01100)
 
 mutant-eco-edges:
 	$(call mutant_edges_case,seed2_m000,unit u_estimator has [0-9]* clock edges without work)
