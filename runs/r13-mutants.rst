@@ -15,9 +15,10 @@ gets a clock-edge count or a proof.
 1. Runs
 =======
 
-Every run used 4 threads, pinned. The sign-off runs are ``signoff run
-... --only mutants -j 4`` with the configuration named. The table lists
-them.
+Every run used 4 threads, pinned, except the last three of the table, for
+mutant 90 (section 6.1), which were not pinned. The sign-off runs are
+``signoff run ... --only mutants -j 4`` with the configuration named, and
+the two for mutant 90 used ``-j 3``. The table lists them.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,18 @@ them.
        yet, run as ``make -f Makefile -f tests/mutants/proofs.mk``, the
        same copy
      - section 6
+   * - ``so-m090-bench``
+     - ``signoff/rca_wake_cause.toml --only lock,design,bench``, patched
+       copy of commit ``8d81803``
+     - PASS, 16 of 16 bench items, decision latency 3,124 cycles, 74 s
+   * - ``so-m090-mutants-seed2``
+     - ``signoff/rca_wake_cause.toml --only mutants --seed 2``, the same
+       copy
+     - PASS, 90% and 95%, 476 s
+   * - ``make mutant-eco-bench``
+     - target of commit ``dc4c09e`` on the copy of ``8d81803``, in the
+       simulator
+     - each of the five cases failed as required, 8 s
 
 The release 1.2 draw under ``--seed 2`` gave 18 of 20 in control logic,
 against 17 of 20 in the run of the same name in S04. That run was made
@@ -124,9 +137,10 @@ that the AHB-Lite slave reads, in some run that the interface allows.
        sampled at every read of the passes, not only the first
      - yes, ``LAST.WAKE_CAUSE`` bit 13 when the store completes during the
        passes (section 6.1)
-     - directed run; no check in the bench yet
-     - ``mutant-m090-cause``: ``LAST.WAKE_CAUSE`` 01101 on the patched
-       copy, 00101 on the mutant
+     - core reset run: after a core reset the store is refilled up to row
+       1,022, and row 1,023 is accepted in the first pass
+     - ``core_reset`` fails, ``LAST.WAKE_CAUSE of decision 2: expected
+       01100, got 00100 (LAST[14:10], mask 11111)``
    * - 92, default draw
      - ``rca_handshake.sv``, ``!dst_reset_n`` stuck at 1 in the capture
        gate of ``u_cfg_xfer``: ``config_held`` follows the held word one
@@ -155,8 +169,9 @@ that the AHB-Lite slave reads, in some run that the interface allows.
 3. Testbench checks
 ===================
 
-The four checks are in the patched testbench (``eco/wake_cause/tb.patch``,
-commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
+The five checks are in the patched testbench (``eco/wake_cause/tb.patch``),
+in existing runs, so the bench keeps its twelve runs. The first four came
+with commit ``0ca6e0b`` and the last with commit ``8d81803``.
 
 - Baseline run: after the core reset before the refresh from address 1,
   address 0 is held on the port with new data for the first 8 cycles, in
@@ -174,10 +189,21 @@ commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
 - Decision run: under ``wake_period`` 1 the run sends packets until 257
   decisions are forced. ``CNT_A.FORCED`` and ``LAST.DECISIONS`` are read
   after each decision, so both counters are checked past bit 8.
+- Core reset run, at its end: after a core reset the store is refilled up
+  to row 1,022 alongside one packet. In the next packet row 1,023 is
+  written ``READ_START_MAX`` plus 512 cycles (612) after the ``fft_tlast``
+  beat, which lies after the first store read and inside the first pass
+  at any lane count. The decision is forced, and ``LAST.WAKE_CAUSE`` is
+  checked against the model (01100, pass write and store incomplete), as
+  for every decision. The packet after it must not be forced.
 
-All twelve runs pass on the patched RTL in Verilator and in the simulator.
-The last check costs 256 packets. The table gives the bench's time in
-sign-off's own Verilator runs (``bench0`` of the mutant check).
+All twelve runs passed on the patched RTL of commit ``0ca6e0b`` in Verilator
+and in the simulator. With the fifth check, ``so-m090-bench`` ran all twelve
+in Verilator and passed, with the decision latency at 3,124 cycles as
+before, and the simulator ran the core reset run alone, which passed. The
+fourth check costs 256 packets and the fifth three packets. The table gives
+the bench's time in sign-off's own Verilator runs (``bench0`` of the mutant
+check).
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +349,37 @@ the first and clear on the second. The table gives the run.
      - chains 1111, wake 1
      - 00101: first decision, pass write
 
-The patched bench checks ``LAST.WAKE_CAUSE`` on every decision, but none of
-its runs completes the store during the passes, which is why the mutant
-survived. A bench check of that case is still to be written, and until it
-is, the sign-off check counts mutant 90 as a survivor.
+The patched bench checks ``LAST.WAKE_CAUSE`` on every decision, but up to
+commit ``0ca6e0b`` none of its runs completed the store during the passes,
+which is why the mutant survived. Commit ``8d81803`` adds that case to the
+end of the core reset run (section 3). The store's fill restarts only at a
+core reset, so the run resets the core, refills rows 0 to 1,022 with one
+packet, and writes row 1,023 in the first pass of the next. The write's
+offset from the ``fft_tlast`` beat depends on ``READ_START_MAX`` alone, and
+not on the number of passes, so the case is meant to hold at six lanes as
+well. ``make mutant-eco-bench`` (commit ``dc4c09e``) applies the mutant to a
+copy of the patched RTL and requires the core reset run to fail with this
+check's message. The core reset run in the simulator (seed 1) ended as
+follows on the patched copy and on the mutant. The decision line is printed
+from the model's causes, and the mismatch comes from the register read::
+
+    79944.486 ns: decision 2 chains 1111 mcs 8 streams 1 wake 1 cause 01100 latency 3124
+    83649.543 ns: decision 3 chains 0111 mcs 8 streams 1 wake 0 cause 00000 latency 3124
+    BENCH PASS
+
+    79944.486 ns: decision 2 chains 1111 mcs 8 streams 1 wake 1 cause 01100 latency 3124
+    MISMATCH at 80034.064 ns: LAST.WAKE_CAUSE of decision 2: expected 01100, got 00100 (LAST[14:10], mask 11111)
+    83649.543 ns: decision 3 chains 0111 mcs 8 streams 1 wake 0 cause 00000 latency 3124
+    BENCH FAIL
+
+The mismatch is the run's only one. In Verilator (``so-m090-bench``) the
+same decision read ``cause 01100`` with ``mcs 9`` in place of 8, and each
+run matched the model at every decision.
+
+The sign-off mutant check of the second draw on the same copy
+(``so-m090-mutants-seed2``) now counts mutant 90 as caught::
+
+    90,control,caught,test=core_reset,.../rtl/rca_store.sv:67: u_store.sample_pending stuck at 1
 
 6.2 Mutant 92
 -------------
@@ -431,7 +484,7 @@ such a flag. That step is argued, not proved.
 7. Figures
 ==========
 
-The table gives the three draws against the bars of ``signoff/rca.toml``
+The table gives the draws against the bars of ``signoff/rca.toml``
 and ``signoff/rca_wake_cause.toml``, which are the same.
 
 .. list-table::
@@ -453,15 +506,19 @@ and ``signoff/rca_wake_cause.toml``, which are the same.
      - 90%, 27 of 30 (2 proved equivalent)
      - 90%, 18 of 20
      - 0, 6, 24, 90, 100
+   * - ``so-m090-mutants-seed2``, patched copy of ``8d81803``
+     - 90%, 27 of 30 (2 proved equivalent)
+     - 95%, 19 of 20
+     - 0, 6, 24, 100
 
 The second draw on the patched copy is the same draw as on release 1.2, and
 the bench now catches mutants 1, 19, 26 and 31. The sign-off check still
-counts 0, 6, 24 and 100 as survivors, because their answers lie outside
-the bench, and they meet the bars without them. Mutant 90 shows at
-``LAST.WAKE_CAUSE`` on the patched copy and waits for a check in the bench
-(section 6.1). Survivor 92 of the default draw, the configuration capture
-gate of S02, is proved equal at the ports outside the windows that the
-interface leaves free (section 6.2).
+counts 0, 6, 24 and 100 as survivors, because their answers lie outside the
+bench, and they meet the bars without them. Mutant 90 shows at
+``LAST.WAKE_CAUSE`` on the patched copy, and the core reset run catches it
+since commit ``8d81803`` (section 6.1). Survivor 92 of the default draw, the
+configuration capture gate of S02, is proved equal at the ports outside the
+windows that the interface leaves free (section 6.2).
 
 8. Not run
 ==========
@@ -469,12 +526,13 @@ interface leaves free (section 6.2).
 The gate-level simulation of the patched bench, coverage and the other
 sign-off checks were not run for this record. The clock-edge test ran on the
 workload with one seed, in the simulator and once in Verilator. The proof of
-mutant 6 rests on the open miter, not on the equivalence tool. Mutant 90 is
-shown by the directed run alone, and the patched bench has no check for it
-yet. The proof of mutant 92 covers the functional mode's clock ratio and a
-start from all zeros, and the first cycle of a core reset rests on the
-argument of section 6.2. The specification, section 7.2, says that after a
-fabric reset the core takes the defaults at its next ``pkt_start``, but in
-both designs a ``pkt_start`` accepted before the transfer of the defaults
-is loaded keeps the old configuration, and the interface gives the transfer
-no arrival time.
+mutant 6 rests on the open miter, not on the equivalence tool. The bench
+check of mutant 90 ran at four lanes only. The six-lane derivative's bench,
+which adds its own patch to this one, was not built or run, so the check's
+placement in the first pass at six lanes rests on its offset. The proof of
+mutant 92 covers the functional mode's clock ratio and a start from all
+zeros, and the first cycle of a core reset rests on the argument of section
+6.2. The specification, section 7.2, says that after a fabric reset the core
+takes the defaults at its next ``pkt_start``, but in both designs a
+``pkt_start`` accepted before the transfer of the defaults is loaded keeps
+the old configuration, and the interface gives the transfer no arrival time.
