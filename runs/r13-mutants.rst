@@ -6,18 +6,19 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and requires the testbench to catch 85% and 70% of them.
 The default draw of release 1.2 meets both bars, and a second draw
 (``--seed 2``) fell under the first one. This record answers each survivor
-of the second draw, and mutant 110 of the default draw, on the patched copy
-of release 1.2.1 (the ``WAKE_CAUSE`` change, ``make eco-copy``). A survivor
-that changes a port or a status register gets a check in the patched
-testbench that fails on it. One that changes neither gets a clock-edge
-count or a proof.
+of the second draw, and mutants 92 and 110 of the default draw, on the
+patched copy of release 1.2.1 (the ``WAKE_CAUSE`` change, ``make
+eco-copy``). A survivor that changes a port or a status register gets a
+check in the patched testbench that fails on it. One that changes neither
+gets a clock-edge count or a proof.
 
 1. Runs
 =======
 
-Every run used 4 threads, pinned. The sign-off runs are ``signoff run
-... --only mutants -j 4`` with the configuration named. The table lists
-them.
+Every run used 4 threads, pinned, except the last three of the table, for
+mutant 90 (section 6.1), which were not pinned. The sign-off runs are
+``signoff run ... --only mutants -j 4`` with the configuration named, and
+the two for mutant 90 used ``-j 3``. The table lists them.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +44,24 @@ them.
    * - ``make mutant-eco-miter``, ``mutant-proof``
      - targets of commit ``0757820``, the same copy
      - section 5
+   * - ``make mutant-m092-miter``, ``mutant-m090-cause``
+     - targets of commits ``b927683`` and ``794fddd`` in
+       ``tests/mutants/proofs.mk``, which the Makefile does not include
+       yet, run as ``make -f Makefile -f tests/mutants/proofs.mk``, the
+       same copy
+     - section 6
+   * - ``so-m090-bench``
+     - ``signoff/rca_wake_cause.toml --only lock,design,bench``, patched
+       copy of commit ``8d81803``
+     - PASS, 16 of 16 bench items, decision latency 3,124 cycles, 74 s
+   * - ``so-m090-mutants-seed2``
+     - ``signoff/rca_wake_cause.toml --only mutants --seed 2``, the same
+       copy
+     - PASS, 90% and 95%, 476 s
+   * - ``make mutant-eco-bench``
+     - target of commit ``dc4c09e`` on the copy of ``8d81803``, in the
+       simulator
+     - each of the five cases failed as required, 8 s
 
 The release 1.2 draw under ``--seed 2`` gave 18 of 20 in control logic,
 against 17 of 20 in the run of the same name in S04. That run was made
@@ -53,11 +72,11 @@ named here.
 2. Survivors
 ============
 
-The table gives each survivor of ``so-mutants-seed2`` and mutant 110, what
-it changes, and how it is answered. Each is kept as a patch on the patched
-RTL, ``tests/mutants/seed2_mNNN.patch`` and ``m110.patch``. "Port or
-register" means a port of ``rca`` or a register that the AHB-Lite slave
-reads, in some run that the interface allows.
+The table gives each survivor of ``so-mutants-seed2`` and mutants 92 and
+110, what it changes, and how it is answered. Each is kept as a patch on the
+patched RTL, ``tests/mutants/seed2_mNNN.patch``, ``m092.patch`` and
+``m110.patch``. "Port or register" means a port of ``rca`` or a register
+that the AHB-Lite slave reads, in some run that the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +135,23 @@ reads, in some run that the interface allows.
    * - 90
      - ``rca_store.sv:67``, ``sample_pending`` stuck at 1: completeness is
        sampled at every read of the passes, not only the first
-     - no, by the argument in section 5
-     - not answered (section 5)
-     - none
+     - yes, ``LAST.WAKE_CAUSE`` bit 13 when the store completes during the
+       passes (section 6.1)
+     - core reset run: after a core reset the store is refilled up to row
+       1,022, and row 1,023 is accepted in the first pass
+     - ``core_reset`` fails, ``LAST.WAKE_CAUSE of decision 2: expected
+       01100, got 00100 (LAST[14:10], mask 11111)``
+   * - 92, default draw
+     - ``rca_handshake.sv``, ``!dst_reset_n`` stuck at 1 in the capture
+       gate of ``u_cfg_xfer``: ``config_held`` follows the held word one
+       clk edge after every load
+     - only through a ``pkt_start`` accepted while a transfer is on its
+       way, after a commit or a fabric reset (S02)
+     - proof by an open miter that accepts no ``pkt_start`` in those
+       windows
+     - ``mutant-m092-miter``: proved in eight slices of the configuration,
+       1,049 s, and the difference found in frame 57 or 80 with either
+       window left out
    * - 100
      - ``rca_lane.sv:276``, the reset condition of lane 3's ``sum_done``
        inverted: the flag never rises, and lane 3 feeds no ``lane_done``
@@ -136,8 +169,9 @@ reads, in some run that the interface allows.
 3. Testbench checks
 ===================
 
-The four checks are in the patched testbench (``eco/wake_cause/tb.patch``,
-commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
+The five checks are in the patched testbench (``eco/wake_cause/tb.patch``),
+in existing runs, so the bench keeps its twelve runs. The first four came
+with commit ``0ca6e0b`` and the last with commit ``8d81803``.
 
 - Baseline run: after the core reset before the refresh from address 1,
   address 0 is held on the port with new data for the first 8 cycles, in
@@ -155,10 +189,21 @@ commit ``0ca6e0b``), in existing runs, so the bench keeps its twelve runs.
 - Decision run: under ``wake_period`` 1 the run sends packets until 257
   decisions are forced. ``CNT_A.FORCED`` and ``LAST.DECISIONS`` are read
   after each decision, so both counters are checked past bit 8.
+- Core reset run, at its end: after a core reset the store is refilled up
+  to row 1,022 alongside one packet. In the next packet row 1,023 is
+  written ``READ_START_MAX`` plus 512 cycles (612) after the ``fft_tlast``
+  beat, which lies after the first store read and inside the first pass
+  at any lane count. The decision is forced, and ``LAST.WAKE_CAUSE`` is
+  checked against the model (01100, pass write and store incomplete), as
+  for every decision. The packet after it must not be forced.
 
-All twelve runs pass on the patched RTL in Verilator and in the simulator.
-The last check costs 256 packets. The table gives the bench's time in
-sign-off's own Verilator runs (``bench0`` of the mutant check).
+All twelve runs passed on the patched RTL of commit ``0ca6e0b`` in Verilator
+and in the simulator. With the fifth check, ``so-m090-bench`` ran all twelve
+in Verilator and passed, with the decision latency at 3,124 cycles as
+before, and the simulator ran the core reset run alone, which passed. The
+fourth check costs 256 packets and the fifth three packets. The table gives
+the bench's time in sign-off's own Verilator runs (``bench0`` of the mutant
+check).
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +292,199 @@ On the bad input ``settle_short`` (the status source live after 8 cycles)
 the same miter ended ``MITER DIFFERS: an output differs in frame 17``.
 
 Mutant 90 changes the store's ``complete`` output, so no unit below the
-block can be proved. ``complete`` feeds only the decision's wake term
-``!store_complete``. It can differ from the original only after a write
-changes ``fill`` between the first and the last read of the passes. Reads
-are issued only in the passes state, and every write accepted in the
-estimate or passes state is counted and sets ``pass_write``, which forces
-the same wake until the next ``pkt_start``, and a ``pkt_start`` during the
-passes abandons the packet. The whole block was given to the equivalence
-tool with both clocks and resets and the SRAM views (``make
-mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after 933 s, with no relation found between the
-registers of the two designs (``tools/mutant_proofs.txt``).
-A scratch miter of the whole block then stood in, with every SRAM macro
-cut out. Each macro's read data became one input shared by both designs,
-and its address, data, enables and clock became outputs compared like the
-ports, so that equal pins give equal reads. PDR reached frame 215 in 900 s
-and ended undecided, and the scratch miter was not kept. Mutant 90
-therefore stays unanswered. The argument above is not a proof, and if it
-holds, no test can catch the mutant.
+block can be proved. In release 1.2's decision unit ``complete`` feeds only
+the wake term ``!store_complete``. It can differ from the original only
+after a write changes ``fill`` between the first and the last read of the
+passes. Reads are issued only in the passes state, and every write accepted
+in the estimate or passes state is counted and sets ``pass_write``, which
+forces the same wake until the next ``pkt_start``, and a ``pkt_start``
+during the passes abandons the packet. The whole block was given to the
+equivalence tool with both clocks and resets and the SRAM views (``make
+mutant-eco-proofs``, second job, budget 1,200 s). It ended undecided after
+933 s, with no relation found between the registers of the two designs
+(``tools/mutant_proofs.txt``). A scratch miter of the whole block then stood
+in, with every SRAM macro cut out. Each macro's read data became one input
+shared by both designs, and its address, data, enables and clock became
+outputs compared like the ports, so that equal pins give equal reads. PDR
+reached frame 215 in 900 s and ended undecided, and the scratch miter was
+not kept. The argument above misses the ``WAKE_CAUSE`` change, and section
+6.1 shows mutant 90 at a register of the patched copy.
 
-6. Figures
+6. Mutants 90 and 92
+====================
+
+6.1 Mutant 90
+-------------
+
+The ``WAKE_CAUSE`` change loads ``!store_complete`` into bit 3 of
+``last_cause`` at every decision, and the register file shows it as
+``LAST.WAKE_CAUSE`` bit 13. The pass write forces the wake in both designs,
+but the cause bits differ. The patched copy reports the store incomplete at
+the packet's first store read, as the interface specification, section 5.4,
+requires, and the mutant, which samples completeness again at the last
+read, reports it complete. So neither the invariant of section 5 nor a
+proof of the block can answer mutant 90 on the patched copy, and none was
+run. On release 1.2, where the argument applies, it stays unproved.
+
+The directed run ``tests/mutants/m090_cause_tb.sv`` shows it at the ports.
+Both resets are held low for 20 ``hclk`` cycles, and after the defaults
+arrive one packet of 1,024 beats is sent on all four chains. From beat 600
+a refresh writes rows 0 to 1,023, one row a cycle. The passes start 1,129
+cycles after the reset and the last row is accepted in cycle 1,712, during
+the first pass. After the decision the bench reads ``LAST`` through the
+AHB-Lite port. ``make mutant-m090-cause`` builds the patched copy and the
+mutant in Verilator, runs both (15 s together) and requires bit 13 set on
+the first and clear on the second. The table gives the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Decision
+     - ``LAST.WAKE_CAUSE``
+   * - Patched copy
+     - chains 1111, wake 1
+     - 01101: first decision, pass write, store incomplete
+   * - Mutant 90
+     - chains 1111, wake 1
+     - 00101: first decision, pass write
+
+The patched bench checks ``LAST.WAKE_CAUSE`` on every decision, but up to
+commit ``0ca6e0b`` none of its runs completed the store during the passes,
+which is why the mutant survived. Commit ``8d81803`` adds that case to the
+end of the core reset run (section 3). The store's fill restarts only at a
+core reset, so the run resets the core, refills rows 0 to 1,022 with one
+packet, and writes row 1,023 in the first pass of the next. The write's
+offset from the ``fft_tlast`` beat depends on ``READ_START_MAX`` alone, and
+not on the number of passes, so the case is meant to hold at six lanes as
+well. ``make mutant-eco-bench`` (commit ``dc4c09e``) applies the mutant to a
+copy of the patched RTL and requires the core reset run to fail with this
+check's message. The core reset run in the simulator (seed 1) ended as
+follows on the patched copy and on the mutant. The decision line is printed
+from the model's causes, and the mismatch comes from the register read::
+
+    79944.486 ns: decision 2 chains 1111 mcs 8 streams 1 wake 1 cause 01100 latency 3124
+    83649.543 ns: decision 3 chains 0111 mcs 8 streams 1 wake 0 cause 00000 latency 3124
+    BENCH PASS
+
+    79944.486 ns: decision 2 chains 1111 mcs 8 streams 1 wake 1 cause 01100 latency 3124
+    MISMATCH at 80034.064 ns: LAST.WAKE_CAUSE of decision 2: expected 01100, got 00100 (LAST[14:10], mask 11111)
+    83649.543 ns: decision 3 chains 0111 mcs 8 streams 1 wake 0 cause 00000 latency 3124
+    BENCH FAIL
+
+The mismatch is the run's only one. In Verilator (``so-m090-bench``) the
+same decision read ``cause 01100`` with ``mcs 9`` in place of 8, and each
+run matched the model at every decision.
+
+The sign-off mutant check of the second draw on the same copy
+(``so-m090-mutants-seed2``) now counts mutant 90 as caught::
+
+    90,control,caught,test=core_reset,.../rtl/rca_store.sv:67: u_store.sample_pending stuck at 1
+
+6.2 Mutant 92
+-------------
+
+Mutant 92 (``m092.patch``) holds the capture gate of ``u_cfg_xfer`` open, so
+``config_held`` copies the held word at every ``clk`` edge. It reaches the
+ports only through the sequencer's ``config_active``, which takes
+``config_held`` at an accepted ``pkt_start`` and in every cycle of a core
+reset. The open miter ``tests/mutants/cut_miter.py`` reads both designs
+whole from the patched copy and cuts each at the top before flattening.
+``estimates_ready``, ``last_pass_done``, ``deciding`` and ``config_regs``
+become inputs shared by both designs, so the lanes, the front end, the
+store, the decision unit, the estimator's datapath and the configuration
+registers fall away. What remains is the stream port, the sequencer, the
+configuration handshake, the register file's transfer control, the readiness
+synchronizer and both reset synchronizers. The cut signals depend on the
+mutant only through ``config_active``, so equal ``config_active`` gives
+equal ports. The active configuration is compared in eight slices of up to
+64 bits, one proof each, since PDR did not close all 487 bits in one job.
+Clocks and resets are free inputs of one global clock, and both designs
+start from all zeros, as for mutant 6. The table lists what the miter
+assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - In the miter
+   * - Clocks
+     - every ``hclk`` period holds 2 or 3 ``clk`` edges (893 ps against
+       2.5 ns), ``scan_en`` held at 0
+   * - Core reset
+     - ``rst_n`` low for at least 2 ``clk`` edges (the integration notes,
+       section 4.2, ask for 4); ``config_active`` compared while the core
+       is out of reset
+   * - Commit
+     - no ``pkt_start`` accepted within the first 16 ``clk`` edges or the
+       first 7 ``hclk`` edges from the start of a ``COMMIT`` write's data
+       phase, which lies inside the 16 ``clk`` plus 8 ``hclk`` cycles of
+       the interface specification, section 3.3, at any clock periods
+   * - Fabric reset
+     - no ``pkt_start`` accepted from a fabric reset until the first
+       transfer loaded after it has been captured, since section 5.3 gives
+       the defaults no arrival time
+
+``make mutant-m092-miter`` runs the proof on every slice and then the same
+miter on bits 63 to 0 with each window left out, which must find the
+difference. The table gives the runs of commit ``b927683`` and the scratch
+jobs before it. Frames are steps of the global clock, at least two to a
+clock cycle, and for a proof the frame of the invariant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Result
+     - Frames
+     - Time
+   * - Both windows, eight slices (the proof)
+     - each proved, invariants of 3,543 to 8,109 clauses over 375 to 580
+       registers left after merging
+     - 36 to 54
+     - 71 to 178 s each in PDR, 1,049 s for all eight, 18 min 19 s for the
+       target
+   * - Commit window left out
+     - differs
+     - 57
+     - 11.5 s
+   * - Fabric reset window left out
+     - differs
+     - 80
+     - 37.6 s
+   * - Both windows, bit 0 alone (scratch)
+     - proved, 778 clauses over 134 registers
+     - 44
+     - 30.0 s
+   * - Both windows, all 487 bits, registers kept (scratch)
+     - undecided
+     - 53
+     - 1,200 s
+   * - Both windows, all 487 bits, registers cut (scratch)
+     - undecided
+     - 29
+     - 1,800 s
+
+The traces of the bit 0 jobs with a window left out (frames 60 and 86) were
+read back in a simulation of the miter. Without the commit window the
+difference is a ``COMMIT`` held behind a transfer in flight, with a
+``pkt_start`` accepted two ``clk`` edges after the second load, at the 11th
+``clk`` edge and the 4th ``hclk`` edge from the start of the data phase.
+Without the fabric reset window it is the transfer of the defaults after a
+short fabric reset, with a ``pkt_start`` accepted between its load and its
+capture, the third case of S02. The first scratch jobs compared
+``config_active`` in every cycle and found it different in the first cycle
+of a core reset, which led to the comparison outside reset. In that cycle
+the lanes' rate registers and the decision unit's ``above1`` and ``above2``
+load from the differing configuration. They have no reset, but they are read
+only under valid flags that the reset clears and that rise only after they
+have been loaded again, and every other use of the configuration waits for
+such a flag. That step is argued, not proved.
+
+7. Figures
 ==========
 
-The table gives the three draws against the bars of ``signoff/rca.toml``
+The table gives the draws against the bars of ``signoff/rca.toml``
 and ``signoff/rca_wake_cause.toml``, which are the same.
 
 .. list-table::
@@ -290,19 +506,33 @@ and ``signoff/rca_wake_cause.toml``, which are the same.
      - 90%, 27 of 30 (2 proved equivalent)
      - 90%, 18 of 20
      - 0, 6, 24, 90, 100
+   * - ``so-m090-mutants-seed2``, patched copy of ``8d81803``
+     - 90%, 27 of 30 (2 proved equivalent)
+     - 95%, 19 of 20
+     - 0, 6, 24, 100
 
 The second draw on the patched copy is the same draw as on release 1.2, and
 the bench now catches mutants 1, 19, 26 and 31. The sign-off check still
-counts 0, 6, 24 and 100 as survivors, because their answers lie outside
-the bench, and they meet the bars without them. Survivor 92 of the default
-draw is the configuration capture gate of S02, which shows only inside the
-window that the interface leaves free, and was not taken up again here.
+counts 0, 6, 24 and 100 as survivors, because their answers lie outside the
+bench, and they meet the bars without them. Mutant 90 shows at
+``LAST.WAKE_CAUSE`` on the patched copy, and the core reset run catches it
+since commit ``8d81803`` (section 6.1). Survivor 92 of the default draw, the
+configuration capture gate of S02, is proved equal at the ports outside the
+windows that the interface leaves free (section 6.2).
 
-7. Not run
+8. Not run
 ==========
 
 The gate-level simulation of the patched bench, coverage and the other
-sign-off checks were not run for this record. The clock-edge test ran on
-the workload with one seed, in the simulator and once in Verilator. The
-proof of mutant 6 rests on the open miter, not on the equivalence tool.
-Mutant 90 has neither a test nor a proof.
+sign-off checks were not run for this record. The clock-edge test ran on the
+workload with one seed, in the simulator and once in Verilator. The proof of
+mutant 6 rests on the open miter, not on the equivalence tool. The bench
+check of mutant 90 ran at four lanes only. The six-lane derivative's bench,
+which adds its own patch to this one, was not built or run, so the check's
+placement in the first pass at six lanes rests on its offset. The proof of
+mutant 92 covers the functional mode's clock ratio and a start from all
+zeros, and the first cycle of a core reset rests on the argument of section
+6.2. The specification, section 7.2, says that after a fabric reset the core
+takes the defaults at its next ``pkt_start``, but in both designs a
+``pkt_start`` accepted before the transfer of the defaults is loaded keeps
+the old configuration, and the interface gives the transfer no arrival time.
