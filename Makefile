@@ -356,3 +356,4 @@ include flow/change_picture.mk
 include flow/eco.mk
 include flow/endpoints.mk
 include flow/derivative.mk
+include tests/mutants/proofs.mk
