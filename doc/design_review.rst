@@ -403,5 +403,49 @@ check or run that covers it.
        with the reason in the run record
      - ``so-mutants-seed2`` and its survivors answered one by one in run
        record R13 (four tests, four clock-edge counts, one open-miter
-       proof; mutant 90 unanswered, its proof undecided), and both draws on the patched copy (``so-mutants-eco``
-       100% and 90%, ``so-mutants-eco-seed2`` 90% and 90%)
+       proof; mutant 90 caught by the extended core reset run in
+       ``so-m090-bench``), both draws on the patched copy
+       (``so-mutants-eco`` 100% and 90%, ``so-m090-mutants-seed2`` 90%
+       and 95%), and mutant 92 of the default draw proved equal under the
+       interface's window (``make mutant-m092-miter``)
+   * - R25
+     - The derivative keeps the top ``rca`` with ``LANES`` = 4 by default,
+       and the sign-off bench builds the design with its own parameters,
+       so the bench, coverage and mutants would run four lanes against a
+       six-lane netlist (about 3,124 cycles against the 2,144 goal)
+     - Serious
+     - The derivative's own patch on release 1.2.1's copy renames the top
+       ``rca6`` with ``LANES`` = 6 by default and sets the testbench's
+       ``LANES`` to 6; the model is used as released
+     - ``so-rca6-source`` (run record R16): lock, design and bench passed,
+       2,102 cycles against 2,144, the contention run included; again in
+       the whole runs of ``rca6`` (run record R21)
+   * - R26
+     - Six lanes shorten the workload's packet from about 4,210 to 3,190
+       cycles, so the L-LTF buffer, the estimator and the clocked lanes
+       rise by up to 1.32 times, over the 53.1 mW budget
+     - Serious
+     - The expected power is derived unit by unit from release 1.2's
+       breakdown, and measures for the difference are judged in the same
+       report
+     - R18 (expected 54.7 mW), then ``so-rca6-p1`` and the measures of
+       ``eco/rca6/power.patch`` judged in the power runs of run record
+       R19, and the power goal of ``signoff/rca6.toml``
+   * - R27
+     - The size check holds the synthesized cells to 1.5 times the
+       ``cells`` setting, so ``rca``'s 100,000 allows 150,000, not the
+       100,000 that the README stated
+     - Moderate
+     - The documents name the setting as the planned size and the bar as
+       1.5 times it
+     - The README's target tables, and ``so-rca6-size`` (76,458 cells
+       against 172,500, run record R16)
+   * - R28
+     - With the top named ``rca`` in both blocks, the views of the
+       derivative carry release 1.2's names, so a chip library binds
+       whichever comes first and a GDS merge replaces one with the other
+     - Serious
+     - The derivative's top is ``rca6``, and every view carries that name
+     - ``make LEVEL=rca6 handoff`` and the chip-level trial with both
+       libraries (``trial8`` passes, ``chip-trial-same-name`` fails on
+       both bad libraries, run record R20)
