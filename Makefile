@@ -18,6 +18,12 @@ RTL_LIST  ?= build/eco/$(LEVEL)/rtl/files.f
 SYNTH_DIR := build/eco/$(LEVEL)/synth
 endif
 
+# The layout depends on the thread count. rca's layout of record was made at
+# 8 threads and rca6's at 4.
+THREADS_rca  := 8
+THREADS_rca6 := 4
+THREADS      ?= $(THREADS_$(LEVEL))
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk

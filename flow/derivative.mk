@@ -56,6 +56,8 @@ $(DERIVATIVE_DIR)/design.json: $(ECO_STAMPS)/$(DERIVATIVE)_copy.sum
 #  Synthesis
 # ------------------------------------------------------------------------------
 # Release 1.2's synthesis script and settings on the derivative's copy
+# Synthesis takes the derivative's pinned thread count, as its layout does.
+$(DERIVATIVE_NETLIST): override THREADS := $(THREADS_$(DERIVATIVE))
 $(DERIVATIVE_NETLIST): $(ECO_STAMPS)/$(DERIVATIVE)_synth.sum
 	rm -rf $(DERIVATIVE_SYNTH)
 	mkdir -p $(DERIVATIVE_SYNTH)

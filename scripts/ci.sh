@@ -51,7 +51,7 @@ step flow make ci-flow THREADS="$THREADS"
 # The six-lane derivative: its copy, synthesis and source sign-off, then its
 # layout through placement with the floorplan check
 step rca6-sources bash -c "make derivative-copy derivative-synth THREADS=$THREADS && signoff run signoff/rca6.toml --only lock,design,bench -j $THREADS --out build/ci/signoff-rca6 | tee build/ci/signoff-rca6.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\)' build/ci/signoff-rca6.out && ! grep -q '^FAIL' build/ci/signoff-rca6.out"
-step rca6-flow make LEVEL=rca6 place check-floorplan THREADS="$THREADS"
+step rca6-flow make LEVEL=rca6 place check-floorplan
 
 # Four-state reset, scan shift and SLVT share, each with its bad input
 step own-checks make checks
