@@ -93,9 +93,17 @@ export SPARE_DENSE_UNITS             = u_decision u_decision u_stat_xfer.held u_
 # ------------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/pre_clock_tree.tcl
-export CTS_CLUSTER_SIZE       = 24
-export CTS_CLUSTER_DIAMETER   = 40
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# rca6 clusters more sinks on each leaf buffer, since its clock buffers drew
+# 4.46 mW of the 53.8 mW in run so-rca6-p2 and its setup slack has room.
+CTS_CLUSTER_SIZE_rca          = 24
+CTS_CLUSTER_SIZE_rca6         = 40
+CTS_CLUSTER_DIAMETER_rca      = 40
+CTS_CLUSTER_DIAMETER_rca6     = 60
+CTS_BUF_LIST_rca              = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_BUF_LIST_rca6             = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE       = $(CTS_CLUSTER_SIZE_$(LEVEL))
+export CTS_CLUSTER_DIAMETER   = $(CTS_CLUSTER_DIAMETER_$(LEVEL))
+export CTS_BUF_LIST           = $(CTS_BUF_LIST_$(LEVEL))
 export POST_CTS_TCL           = flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN      = 20
 
