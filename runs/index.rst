@@ -384,6 +384,27 @@ reports, in um2.
      - 0
      - 19,764
      - R15
+   * - ``rca6_run1``
+     - the netlist of R16, flow ``46aa9b1``, outline sized from the netlist
+     - final (``make LEVEL=rca6 gds``), the same figures as ``rca6_run2``
+     - +27.7
+     - not recorded
+     - +20.5
+     - 0
+     - 0
+     - not recorded
+     - R17
+   * - ``rca6_run2``
+     - the same netlist, outline frozen at ``5bbd844``, final DEF
+       ``e462b470``
+     - final (``make LEVEL=rca6 gds``)
+     - +27.7
+     - not recorded
+     - +20.5
+     - 0
+     - 0
+     - not recorded
+     - R17
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -711,7 +732,139 @@ each one judged and its verdict.
      - faults
      - ``SIGNOFF PARTIAL``, 8 of 8 faults caught
      - R16
+   * - ``so-m090-bench``
+     - none, the patched copy of ``8d81803``
+       (``signoff/rca_wake_cause.toml``), ``--only lock,design,bench``
+     - lock, design, bench
+     - PASS, 16 of 16 bench items, decision latency 3,124 cycles
+     - R13
+   * - ``so-m090-mutants-seed2``
+     - the same copy, ``--only mutants --seed 2``
+     - mutants
+     - PASS, 90% and 95%, survivors 0, 6, 24 and 100, mutant 90 caught
+       by the core reset run
+     - R13
+   * - ``so-wc-record``
+     - rebuilt by ``make signoff-wake-cause`` at ``aafddf8``, final DEF
+       ``025bbc8c`` as ``wc3``
+     - the change's sign-off, with ``--record``
+     - ``SIGNOFF PASS``, 31 checks passed, antenna, levels and record not
+       applicable, the change's 14 rows written to ``runs/signoff.csv``
+     - R15
+   * - ``so-rca6-t1``
+     - ``rca6_run2``, final DEF ``e462b470`` (``signoff/rca6.toml``)
+     - slack, electrical, clocks, sdc, constrained, exceptions, corners,
+       parasitics, size, placement, macros, grid, routing, antenna
+     - all 13 checks that ran passed, setup +27.7 ps at SS, hold +20.5 ps
+       at FF
+     - R19
+   * - ``so-rca6-p1``
+     - ``rca6_run2``, final DEF ``e462b470``, no power measure
+     - power, ir
+     - 54.094 mW against the goal of 53.1 mW
+     - R19
+   * - ``so-rca6-src3``
+     - none, the derivative's copy with measure 1
+       (``eco/rca6/power.patch``)
+     - bench
+     - the bench passed, latency 2,102 cycles
+     - R19
+   * - ``so-rca6-p2``
+     - final DEF ``e1cc8969``, measure 1 (L-LTF read once, store port and
+       write stage gated)
+     - power, ir
+     - 53.835 mW
+     - R19
+   * - ``so-rca6-p3``
+     - final DEF ``239b5001``, measures 1 and 2 (32 sinks and 50 um a
+       leaf cluster)
+     - power, ir
+     - 53.552 mW
+     - R19
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
 with it.
+
+The runs of the project's own checks and scripts, and the testbench runs
+that measured activity for power, are listed below with the input and
+command of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Command
+     - Result
+     - Record
+   * - ``ee1``
+     - final DEFs ``49f3bebe`` (``route_run27``) and ``025bbc8c``
+       (``wc3``), scripts of ``0b382cb``
+     - ``make excepted-endpoints``
+     - 32,430 excepted endpoints for release 1.2 and 32,480 for the
+       change, each new one a destination bit's D pin or an SE pin
+     - R15
+   * - ``ee1-cases``
+     - the same scripts, two bad inputs
+     - ``make check-excepted-endpoints``
+     - both failed as they must, on the expected figure 32,481 and on the
+       change's DEF without ``spare_5_2_flop4`` (32,474)
+     - R15
+   * - ``act4``
+     - RTL and testbench of release 1.2, ``9bed168``
+     - workload run (``+test=workload``, seed 1) in the simulator, clock
+       edge counters bound
+     - ``BENCH PASS``, latency 3,124 cycles, 136,102 core cycles for 32
+       decisions
+     - R18
+   * - ``act6``
+     - the derivative's copy of ``8237a46``
+     - the same
+     - ``BENCH PASS``, latency 2,102 cycles against 2,144, 103,406 core
+       cycles for 32 decisions
+     - R18
+   * - ``own6-checks``
+     - ``fe9d785``, final netlist ``fb4e8b08`` and chain report
+       ``4c62ae77`` of ``rca6_run2``, the copy's RTL and bench
+     - ``make LEVEL=rca6 checks``
+     - all five checks passed, SLVT share 6.52%
+     - R19
+   * - ``own6-cases``
+     - as ``own6-checks``
+     - ``make LEVEL=rca6 check-cases``
+     - all five bad inputs rejected
+     - R19
+   * - ``own6-clock``
+     - ``fe9d785``, final DEF ``e462b470``
+     - ``make LEVEL=rca6 clock-figures``
+     - clock figures of ``rca6``, 998 tree cells and 26,719.8 um of clock
+       wire on 1,037 nets
+     - R19
+   * - ``own6-clock-case``
+     - the SPEF of ``own6-clock`` without one leaf net
+     - ``make LEVEL=rca6 case-clock-figures``
+     - stopped as it must
+     - R19
+   * - ``own6-equiv``
+     - ``fe9d785``, placed netlist ``cbdaee64`` without scan outputs, the
+       copy's RTL
+     - ``make LEVEL=rca6 THREADS=4 equiv``, placed DEF held old
+     - equal, with ``scan_en`` held at 0
+     - R19
+   * - ``rca-before``
+     - ``413a984``, rca's placed netlist ``61e56ec5`` and chain report
+       ``113177d1``
+     - ``make checks``, ``make check-cases``
+     - all passed, all bad inputs rejected
+     - R19
+   * - ``rca-after``
+     - ``fe9d785``, the same netlist and chain report
+     - the same
+     - the same as ``rca-before``
+     - R19
+   * - ``cf-rca``
+     - ``fe9d785``, rca's final DEF ``49f3bebe`` (``route_run27``)
+     - ``make clock-figures``
+     - the figures of R14, 24,134.7 um of clock wire included
+     - R19
