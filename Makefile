@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place net-timing check-floorplan spare-table spare-assignment check-spares equiv early picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place net-timing check-floorplan spare-table spare-assignment check-spares equiv early picture congestion-picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -200,14 +200,24 @@ check-spares: $(BUILD)/place/$(LEVEL)_placed.def
 #  Layout picture
 # ------------------------------------------------------------------------------
 # The pictures are generated and committed with these rules and
-# flow/picture.tcl or flow/routed_picture.tcl.
+# flow/picture.tcl, flow/routed_picture.tcl or flow/congestion_picture.tcl.
 picture: doc/figures/$(LEVEL)_placed.png
 
 doc/figures/$(LEVEL)_placed.png: $(BUILD)/place/$(LEVEL)_placed.def flow/picture.tcl
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/place/$(LEVEL)_placed.def \
+	    PICTURE_LANES=$(if $(filter rca6,$(LEVEL)),6,4) \
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 timeout 300 openroad -gui -no_splash flow/picture.tcl \
 	    > $(BUILD)/place/picture.log 2>&1 || (tail -20 $(BUILD)/place/picture.log; exit 1)
+	test -s $@
+
+congestion-picture: doc/figures/$(LEVEL)_congestion.png
+
+doc/figures/$(LEVEL)_congestion.png: $(BUILD)/place/$(LEVEL)_placed.def flow/congestion_picture.tcl
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/place/$(LEVEL)_placed.def \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=600 timeout 300 openroad -gui -no_splash flow/congestion_picture.tcl \
+	    > $(BUILD)/place/congestion_picture.log 2>&1 || (tail -20 $(BUILD)/place/congestion_picture.log; exit 1)
 	test -s $@
 
 routed-picture: doc/figures/$(LEVEL)_routed.png
