@@ -763,12 +763,6 @@ each one judged and its verdict.
      - power, ir
      - 54.094 mW against the goal of 53.1 mW
      - R19
-   * - ``so-rca6-src3``
-     - none, the derivative's copy with measure 1
-       (``eco/rca6/power.patch``)
-     - bench
-     - the bench passed, latency 2,102 cycles
-     - R19
    * - ``so-rca6-p2``
      - final DEF ``e1cc8969``, measure 1 (L-LTF read once, store port and
        write stage gated)

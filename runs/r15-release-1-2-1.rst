@@ -290,7 +290,7 @@ Mutant  Change                                    Answer
 24      lane 1 gate's test enable inverted        clock-edge count
 26      forced counter bit 8 stuck at 0           test in the decision run
 31      bit 3 of pair 4's rate lost               test in the decision run
-90      store completeness sampled at every read  not answered, proof undecided (R13)
+90      store completeness sampled at every read  test in the core reset run (R13)
 100     lane 3's done flag never rises            clock-edge count (work without edges)
 110     decision gate's enable held open          clock-edge count
 ======  ========================================  =====================================

@@ -92,8 +92,9 @@ west half 56%.
 4. Timing before the tree
 =========================
 
-The table gives the worst slack of each stage at SS in ``func``, with
-scan flops, clock gates, 5% derates and the uncertainties in. Placement
+The table gives the worst setup slack of each stage at SS and the worst
+hold slack of the flow's two corners (SS and FF) in ``func``, with scan
+flops, clock gates, 5% derates and the uncertainties in. Placement
 stages have ideal clocks and placement parasitics, the tree and global
 routing propagated clocks, and the final stage the flow's own extraction.
 
