@@ -419,7 +419,8 @@ check or run that covers it.
        ``LANES`` to 6; the model is used as released
      - ``so-rca6-source`` (run record R16): lock, design and bench passed,
        2,102 cycles against 2,144, the contention run included; again in
-       the whole runs of ``rca6`` (run record R21)
+       the whole runs ``clean12`` and ``clean13`` of ``rca6`` (run record
+       R21)
    * - R26
      - Six lanes shorten the workload's packet from about 4,210 to 3,190
        cycles, so the L-LTF buffer, the estimator and the clocked lanes
@@ -430,7 +431,8 @@ check or run that covers it.
        report
      - R18 (expected 54.7 mW), then ``so-rca6-p1`` and the measures of
        ``eco/rca6/power.patch`` judged in the power runs of run record
-       R19, and the power goal of ``signoff/rca6.toml``
+       R19, and the power goal of ``signoff/rca6.toml``: 53.12 mW in
+       ``clean12`` and ``clean13`` (run record R21), open by 0.02 mW
    * - R27
      - The size check holds the synthesized cells to 1.5 times the
        ``cells`` setting, so ``rca``'s 100,000 allows 150,000, not the

@@ -608,16 +608,16 @@ views, as in section 5.3.
 =====================================  ========================  ======================================
 Figure                                 ``rca``                   ``rca6``
 =====================================  ========================  ======================================
-Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975       1.456, 0.974, 0.947
-Power on the workload at TT (mW)       51.93 (``whole8``)        to be filled in from its sign-off run
-Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)   to be filled in from its sign-off run
+Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975       1.702, 1.013, 0.972
+Power on the workload at TT (mW)       51.93 (``whole8``)        53.12 (``clean12``, ``clean13``)
+Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)   1.19, 1.16 (``clean13``)
 =====================================  ========================  ======================================
 
 The workload sends each packet when the last decision is out, so six
 lanes shorten the packet and raise the rate of everything that happens
-once a packet. The plan puts ``rca6`` at 53.5 to 54.5 mW before any
-saving, against the same budget of 53.1 mW, and the run record of its
-sign-off will give the energy per decision of both blocks.
+once a packet. After three measures ``rca6`` reads 53.12 mW, 0.02 mW
+over the budget of 53.1 mW, and spends 153.3 nJ on a decision against
+197.3 nJ for ``rca`` (run record R21).
 
 The M7 straps of ``rca6`` stand at other positions than those of
 ``rca``, so the chip's M8 straps of section 5.2 move with the block. The
@@ -651,9 +651,7 @@ Figure                          ``rca``                    ``rca6``
 ==============================  =========================  =======================================
 Lanes and passes                4 lanes, 3 passes          6 lanes, 2 passes
 Latency bound                   3,168 cycles (2.83 us)     2,144 cycles (1.91 us)
-Sustained workload              3,124 cycles (``whole8``)  2,102 cycles (RTL, ``so-rca6-source``);
-                                                           netlist figure to be filled in from its
-                                                           sign-off run
+Sustained workload              3,124 cycles (``whole8``)  2,102 cycles (``clean13``)
 ==============================  =========================  =======================================
 
 7.5 Both blocks in one chip
@@ -717,9 +715,12 @@ the same wire values (129.9 pF of wire capacitance at both corners in run
 
 The following items are open.
 
-- ``rca6`` has not been signed off. Its power, sign-off slack, IR drop
-  and the latency of its netlist on the workload (section 7) are to be
-  filled in from its sign-off run.
+- ``rca6`` is not signed off under the release bars: its power on the
+  workload is 53.12 mW against 53.1 mW (run record R21). Its setup slack
+  at SS is +42.2 ps and its hold slack +20.3 ps. The chip-level trial of
+  section 7.5 ran on the views of its first layout, whose LEF is the same
+  file as that of the layout of record; the Liberty views differ in their
+  timing, and were committed from the layout of record.
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a

@@ -776,6 +776,50 @@ each one judged and its verdict.
      - 53.552 mW
      - R19
 
+The release runs from clean clones with the locked limits beside them,
+at the pinned thread counts and with an empty HOME, are listed below.
+``clean9`` (``make signoff-wake-cause`` with ``--release`` at
+``d7691a6``) was cut off when its machine shut down and has no result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+     - Record
+   * - ``clean8``
+     - ``c93dcbf``
+     - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca``, 31 passed, final DEF ``49f3bebe``, own checks
+       passed
+     - README
+   * - ``clean10``
+     - ``5778ba2``
+     - ``make signoff-wake-cause SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca-wake-cause``, 32 passed, record compared,
+       final DEF ``025bbc8c``, own checks passed, 88 min
+     - R15
+   * - ``clean11``
+     - ``5778ba2``, the clone of ``clean10``
+     - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca``, 31 passed, final DEF ``49f3bebe``, own checks
+       passed
+     - R15
+   * - ``clean12``
+     - ``90f1718``
+     - ``make signoff-rca6 SIGNOFF_FLAGS="--record -j 4"``
+     - ``SIGNOFF FAIL rca6``, 29 passed, failed ``goals`` on ``power_mw``
+       (53.12 against 53.1), 14 rows written, final DEF ``2413a608``
+     - R21
+   * - ``clean13``
+     - ``fff0297``, the clone of ``clean12``
+     - ``make signoff-rca6 SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF FAIL rca6``, 30 passed, record compared, failed only
+       ``goals`` on ``power_mw``, which is open
+     - R21
+
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
 with it.

@@ -348,6 +348,16 @@ endpoints by flop, and no own check stands in for the item.
 Every other figure of the record (15 of 16) lies within its bound of
 release 1.2's.
 
+Both releases were signed off again from clean clones after the record
+of section 12. ``clean8`` (commit ``c93dcbf``) gave ``SIGNOFF PASS rca``
+with 31 checks passed and the final DEF ``49f3bebe``. ``clean10`` (commit
+``5778ba2``) made the change again with the same final DEF (``025bbc8c``)
+and gave ``SIGNOFF PASS rca-wake-cause`` under ``--release`` with 32
+checks passed, the record among them, nothing open, and the own checks
+passed, in 88 min. ``clean11``, in the same clone, gave ``SIGNOFF PASS
+rca`` under ``--release`` with 31 checks passed and the final DEF
+``49f3bebe``. Release 1.2.1 is signed off by ``clean10``.
+
 11. Excepted endpoints
 ======================
 

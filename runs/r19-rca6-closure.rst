@@ -5,8 +5,8 @@ R19: closure of rca6
 1. Own checks
 =============
 
-The project's own checks ran on the final layout of ``rca6`` built at
-commit ``5bbd844`` (final DEF, SHA-256 ``e462b470``). The checks take the
+The project's own checks ran on the first final layout of ``rca6``, built
+at commit ``5bbd844`` before the power measures of section 3 (final DEF, SHA-256 ``e462b470``). The checks take the
 level from ``LEVEL`` since commits ``7d91fc0`` and ``c61a27e``. With
 ``LEVEL=rca6`` they read the derivative's patched copy under
 ``build/eco/rca6/``, its final netlist and chain report, and write under
@@ -246,3 +246,118 @@ with the define of the top.
 - The lane count's bad input was run by hand and is not a make target.
   ``make LEVEL=rca6 case-clock-figures`` stays outside ``make
   check-cases``, since it needs the SPEF of a routed layout.
+
+2. Timing
+=========
+
+The first layout (``rca6_run2``, final DEF ``e462b470``) met timing at
+every stage without a change of the floorplan or the margins (R17). Run
+``so-rca6-t1`` (``signoff run signoff/rca6.toml --only
+slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,size,placement,macros,grid,routing,antenna
+-j 4``, 27 min) passed all 13 checks that ran::
+
+    figures: synth_cells=76716 ... setup_slack_ns=0.027739 hold_slack_ns=0.020542
+             timed_endpoints=79452 exceptions=11 excepted_endpoints=35664
+
+Setup at SS read +27.7 ps in sign-off, as in the flow's own routed
+timing, and hold at FF +20.5 ps. No violation class needed a burn-down:
+slack, slew, capacitance, clock and port skew were met in the first run,
+and no routing fault or overflow stood after the router's own iterations.
+
+3. Power
+========
+
+Run ``so-rca6-p1`` (``--only power,ir``) on the first layout read 54.094
+mW against the 53.1 mW goal, 0.61 mW under the 54.7 mW that R18 expected.
+Each measure below was judged by the same check on a new layout, from a
+clean build of the flow (``make LEVEL=rca6 gds`` at 4 threads), and the
+table gives the figures of ``make power-breakdown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Measures
+     - Flow slack, setup SS / hold FF (ps)
+     - Power (mW)
+     - Clock buffers (mW, cells)
+     - SRAM views (mW)
+     - Store flops (mW)
+   * - ``e462b470`` (``so-rca6-p1``)
+     - none
+     - +27.7 / +20.5
+     - 54.094
+     - 4.106, 998
+     - 5.822
+     - 0.406
+   * - ``e1cc8969`` (``so-rca6-p2``)
+     - 1: L-LTF read once, store port and write stage gated
+     - +31.0 / +20.6
+     - 53.835
+     - 4.458, 1,028
+     - 5.112
+     - 0.147
+   * - ``239b5001`` (``so-rca6-p3``)
+     - 1, and 2: 32 sinks and 50 um a leaf cluster
+     - +26.4 / +20.3
+     - 53.552
+     - 4.170, 885
+     - 5.112
+     - 0.147
+   * - ``2413a608`` (``clean12``)
+     - 1, and 3: 40 sinks and 60 um a leaf cluster
+     - +42.2 / +20.3
+     - 53.120
+     - 3.734, 994
+     - 5.112
+     - 0.147
+
+Measure 1 is RTL and lies in the derivative's own patch
+(``eco/rca6/power.patch``), with the report lines that called for it. Symbol
+2 read every L-LTF address twice, once for each tone of the pair, so the
+buffer now reads an address at its even tone and holds the read data, with
+its clock stopped, until the odd tone arrives; the L-LTF views fell from
+2.58 to 1.87 mW. The store's port and write-stage registers took a clock
+edge in every cycle for a change rate of 0.6%, and now load through two
+clock gates opened by the beat; the store's flops fell from 0.406 to 0.147
+mW. The two new gates also added branches to the tree, whose buffers rose
+by 0.35 mW, so the layout gained 0.26 mW of the 0.96 mW that the units
+saved. The bench passed on the patched copy with the same 2,102 cycles in
+the whole runs ``clean12`` and ``clean13`` (R21).
+
+Measure 1 here holds measures 1 and 2 of R18, section 5, and measures 2
+and 3 are two values of R18's measure 3 (fewer clock leaves). Measures 2
+and 3 are settings of ``flow/config.mk`` for ``rca6`` alone.
+The tree's leaf clusters are larger, so that fewer leaf buffers drive the
+15,553 flops.
+
+Two further measures were built and rejected at global routing, before any
+power run, since the route gate allows no overflow:
+
+- The stream's data register ``u_estimator.tdata_q`` (0.163 mW, clocked in
+  every cycle) behind a clock gate opened by ``fft_tvalid``. With leaf
+  clusters of 32 global routing left 6 overflowing places, and with the
+  release's clusters of 24 it left 7, all but two at bank 0's west edge
+  under the top of the die, where the estimator's and the store's wires
+  cross. Without this gate the same placements routed clean, so it was
+  dropped.
+- A tree without ``BUFx12f`` (with leaf clusters of 32) left one
+  overflowing place at the corner of lane 2's region and the front end
+  under the store's strip.
+
+The third layout is the layout of record. Its 53.12 mW stay 0.02 mW
+over the goal, which stands open in ``signoff/pending``. A fourth measure,
+the stream data register behind a clock gate opened by ``fft_tvalid``, was
+built once more with leaf clusters of 40 (final DEF ``a2685970``). Its
+bench passed with 2,102 cycles and global routing ended with no overflow,
+but the flow's setup slack fell from +42.2 to +26.1 ps, and no power run
+was made on it, so it is not part of the release.
+
+4. Not run
+==========
+
+- Sign-off's timing checks ran on the first layout only; the later layouts
+  were timed by the flow's own routed views, and the released layout by
+  the whole runs of R21.
+- No power measure was tried on the SRAM estimate of the specification
+  (33.0 mW, fixed by macro), which is 61% of the figure.
