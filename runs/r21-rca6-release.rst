@@ -121,7 +121,20 @@ hclk   registers    1648   295.9, 353.1, 359.8  155.6, 186.6, 191.7
 hclk   clock gates  19     102.0, 237.1, 278.4  52.9, 128.0, 149.2
 =====  ===========  =====  ===================  ===================
 
-5. Not run or open
+5. Chip-level trial
+===================
+
+``make LEVEL=rca6 chip-trial`` (``trial11``, commit ``656b9ce``, 24 min)
+ran the trial of R20 on the views of the layout of record beside
+``rca``'s::
+
+    routing violations: 0
+    unrouted nets: 0
+    PASS: 280 stand-in cells in the quarter of rca6, 140 store pins routed
+    cells: 333 cells are held by two blocks' GDS, and each is the same in both
+    PASS: the trial adds no DRC marker, and the 185 markers in the window are the block's own
+
+6. Not run or open
 ==================
 
 - The power goal is missed by 0.02 mW, so ``rca6`` is not signed off
@@ -132,5 +145,3 @@ hclk   clock gates  19     102.0, 237.1, 278.4  52.9, 128.0, 149.2
   on mutant 90 failed as it must (37,550 edges without work in lane 4),
   but that run is not yet a make target of the project. The proof of
   mutant 92 was not run on ``rca6``'s copy.
-- The chip-level trial was not run again on the layout of record; its
-  LEF is the file that ``trial8`` read (R20).

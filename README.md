@@ -5,8 +5,10 @@ four-antenna Wi-Fi 7 client. On each packet it measures the four receive
 chains over the legacy long training field, corrects a stored 4x2 channel
 with those measurements, predicts the rate of all 11 subsets of two or
 more chains, and tells the RF power controller which chains to keep awake
-for the next packet. It is built as `rca`, a flat ASAP7 hard macro with
-seven SRAM macros, clocked at 1.12 GHz (893 ps) at SS, 0.63 V, 100 C.
+for the next packet. It is built as flat ASAP7 hard macros with seven SRAM
+macros, clocked at 1.12 GHz (893 ps) at SS, 0.63 V, 100 C: `rca`, with
+four hypothesis lanes, and its derivative `rca6`, with six lanes and an
+earlier decision.
 
 ![Placed design](doc/figures/rca_placed.png)
 
@@ -16,7 +18,92 @@ the channel estimator's quarter cut out (hatched), the L-LTF column and
 the store's four banks in the west half with their two pin channels kept
 free of cells, the register file, lanes 0 and 1, the front end and the
 decision unit along the south band, and lanes 2 and 3 in the east arm.
-`doc/figures/rca_routed.png` shows the same run after routing.
+`doc/figures/rca_routed.png` shows the same run after routing, and
+`doc/figures/rca6_placed.png` the placed design of `rca6`.
+
+## The blocks side by side
+
+Both blocks present the same registers to the firmware, have the same
+clocks, modes, port names and budgets, the same seven SRAMs, the same pin
+edges and the notch for the channel estimator. The table gives each
+target against the sign-off figures of the three releases: release 1.2
+of `rca` (run `whole8`, commit `15ff982`), its metal-only change release
+1.2.1 (run `so-wc-record`, commit `aafddf8`) and release 1.3, `rca6`
+(run `clean12`, commit `90f1718`). The record checks of the clean
+release runs `clean11`, `clean10` and `clean13` held each of these figures
+within its bound (section Sign-off runs). SRAM paths, power and IR drop rest on typical-only SRAM
+views and are estimates.
+
+| Target | Specification | `rca` 1.2 | `rca` 1.2.1 | `rca6` 1.3 |
+|---|---|---|---|---|
+| Sign-off under the release bars | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` on the power goal alone, listed open |
+| Power on the sustained workload, TT | at most 53.1 mW | 51.93 mW | 51.94 mW | 53.12 mW, open |
+| Energy per decision | | 197.3 nJ | 197.3 nJ | 153.3 nJ |
+| Setup slack at SS, 5% OCV, routed, 893 ps | at least +20 ps | +26.3 ps | +26.3 ps | +42.2 ps |
+| Hold slack, routed (worst of SS and FF) | met | +17.2 ps | +17.2 ps | +20.3 ps |
+| Decision latency, sustained workload | 3,168 cycles (`rca`), 2,144 (`rca6`) | 3,124 cycles | 3,124 cycles | 2,102 cycles |
+| Lanes, passes | 4 to 6 | 4, 3 | 4, 3 | 6, 2 |
+| Frozen outline (die) | per block | 308.88 x 154.44 um, 47,703.4 um2 | the same | 320.76 x 160.38 um, 51,443.5 um2 |
+| Cells, synthesized (size check's bar) | 1.5 times the planned size | 65,423 (150,000) | 66,039 (150,000) | 77,155 (172,500) |
+| Cells, routed, with spares | | 81,936, 936 spares | 81,936, 85 spares in use | 95,216, 1,032 spares |
+| SLVT share | at most 28% | 13.05% | 13.05% | 8.36% |
+| Static IR drop, VDD, VSS | at most 2% | 1.57%, 1.33% | 1.57%, 1.33% | 1.19%, 1.16% |
+| Coverage, lines and branches | at least 90% | 99.2%, 98.3% | 99.5%, 98.7% | 99.5%, 98.7% |
+| Mutants, default draw, all and control | 85%, 70% | 100%, 90% | 100%, 90% | 100%, 90% |
+| Planted faults caught | all | 8 of 8 | 9 of 9 | 9 of 9 |
+| Routing | signals on M1 to M7, no overflow | M2 to M7, none | M1 to M4 changed, none | M2 to M7, none |
+| DRC and LVS | clean | clean, LVS on the traced wiring | the same | the same |
+
+The energy per decision is the power times the workload's cycles per
+decision (4,253.2 for `rca`, 3,231.4 for `rca6`) times the period (run
+record R18, section 6). `rca6` spends 22% less energy on a decision.
+
+## Release 1.3: rca6
+
+`rca6` is release 1.2.1 with six hypothesis lanes: ceil(11/6) = 2 passes,
+so the decision follows the last training tone within 2 x 1,024 + 96 =
+2,144 cycles (1.91 us) instead of 3,168. It is a level of its own beside
+`rca` (architecture, section 10.5), and `make` alone still builds `rca`.
+
+- Sources: `make derivative-copy` takes release 1.2.1's patched copy and
+  applies the derivative's patches in `eco/rca6/`: the top is renamed
+  `rca6` with `LANES` = 6 and the testbench instantiates it with six lanes
+  (`rtl.patch`, `tb.patch`), and two power measures (`power.patch`, with
+  the report lines that called for them). The reference model is used as
+  released. `make derivative-synth` synthesizes the copy with release
+  1.2's script and settings (run record R16).
+- Outline and floorplan: the specification's rule (section 8.1) gives
+  320.76 x 160.38 um, frozen in `flow/config.mk` and stated in the
+  specification, section 8.2. The floorplan is `rca`'s placed relative to
+  the outline, with lanes 0 to 2 west and 3 to 5 east of the front end
+  (run record R17, with the placed timing, the broadcast and stall nets
+  and the congestion reading; `doc/figures/rca6_congestion.png`).
+- Flow: `make LEVEL=rca6 gds` builds into `build/rca6/` at 4 threads, with
+  release 1.2's margins (setup 25 ps, hold 20 ps at FF), spares on the
+  same grid (`doc/generated/rca6_spares.rst`) and leaf clock clusters of
+  40 sinks within 60 um. The layout of record has the final DEF SHA-256
+  `2413a6087e036f64022352030f17c9b12292eaa6687fbdd54d38e40b94da693e`.
+- Sign-off: `signoff/rca6.toml` includes the locked limits of `rca6`, the
+  copy's sources, the planted faults of release 1.2.1 on the copy, and
+  goals for setup slack (+20 ps), power (53.1 mW) and the die area.
+  `make signoff-rca6` builds the copy, its netlist, the layout and
+  hand-off views, runs the whole sign-off and then the own checks.
+- Power: three measures took the figure from 54.09 to 53.12 mW (run
+  record R19, section 3): the L-LTF buffer read once for each pair of
+  tones with the store's port and write stage gated (53.84 mW), then
+  leaf clock clusters of 32 (53.55 mW) and of 40 sinks (53.12 mW). The
+  figure stays 0.02 mW over the budget and stands in `signoff/pending`.
+  The specification's fixed SRAM estimate is 33.0 mW of it.
+- Hand-off: `make LEVEL=rca6 handoff` writes every view under the name
+  `rca6` into `build/rca6/handoff/`, and the LEF and Liberty views are
+  committed in `handoff/rca6/`. The chip-level trial places both blocks in
+  one chip, each bound by its own name (`make LEVEL=rca6 chip-trial`,
+  run record R20; run `trial11` on the views of the layout of record at commit `656b9ce`: 140 store pins routed, no routing violation, no DRC marker added).
+
+The run records are R16 (sources and synthesis), R17 (outline and
+placement), R18 (expected power), R19 (closure and power measures), R20
+(hand-off views and chip-level trial) and R21 (release runs). The
+integration notes, section 7, give both blocks side by side for the chip.
 
 ## Release 1.2.1
 
@@ -42,20 +129,31 @@ rebuilds its layout with the same final DEF.
   are M1 to M4 and V1 to V3. No cell is added, removed, moved or resized,
   and the 15 new flops join the scan chains of their clocks (chains 7, 8,
   10 and 15 grow to 883, 883, 881 and 826 flops).
-- `signoff/rca_wake_cause.toml` is the change's sign-off configuration:
-  the same locked limits, the patched copy's sources, the resynthesised
-  patch as `files.synth`, a `[frozen]` table against release 1.2's final
-  DEF (base layers, pins, pin order, outline, ports, and V4 to M9), its
-  own goals (setup slack at least 20 ps, power at most 53.1 mW, no cell
-  added, removed, moved or resized) and nine planted faults, one of them
-  in the new field.
+- `signoff/rca_wake_cause.toml` is the change's sign-off configuration,
+  named `rca-wake-cause`, so that its figures stand in `runs/signoff.csv`
+  beside release 1.2's: the same locked limits, the patched copy's
+  sources, the resynthesised patch as `files.synth`, a `[frozen]` table
+  against release 1.2's final DEF (base layers, pins, pin order, outline,
+  ports, and V4 to M9), its own goals (setup slack at least 20 ps, power
+  at most 53.1 mW, no cell added, removed, moved or resized) and nine
+  planted faults, one of them in the new field.
+- The 15 new flops add 50 endpoints under the exceptions (32,480 against
+  release 1.2's 32,430), 25 in each mode, each at setup and hold. Each is
+  listed with its mode, corner and the line of the constraints that
+  covers it in `doc/generated/wake_cause_excepted_endpoints.rst` (`make
+  excepted-endpoints`), and every one lies under the status crossing's
+  exceptions for its held bits. None needed a change of the constraints
+  (run record R15, section 11).
 
 The layout of record is run `wc3`, final DEF SHA-256
-`025bbc8c84de64f3867f7ecdc85869ac6617706acff74ab9c7b8f80d5065840a`,
-which `make change-wake-cause` rebuilt byte for byte in a clean clone. The
-run record is `runs/r15-release-1-2-1.rst`, the answers to the second
-mutant draw are in `runs/r13-mutants.rst`, and the clock figures of both
-layouts on sign-off's extraction in `runs/r14-clock-figures.rst`.
+`025bbc8c84de64f3867f7ecdc85869ac6617706acff74ab9c7b8f80d5065840a`.
+Run `so-wc-record` (`make signoff-wake-cause SIGNOFF_FLAGS="--record -j
+4"`, commit `aafddf8`) made the change again with that final DEF, gave
+`SIGNOFF PASS` with 31 checks passed, and wrote the change's 14 rows; run
+record R15, section 12, compares each with release 1.2's. The run record
+is `runs/r15-release-1-2-1.rst`, the answers to the mutant draws are in
+`runs/r13-mutants.rst`, and the clock figures of both layouts on
+sign-off's extraction in `runs/r14-clock-figures.rst`.
 
 ![Change of release 1.2.1](doc/figures/rca_wake_cause_change.png)
 
@@ -66,46 +164,30 @@ the 85 used spares (15 flops, 52 gates, 18 repeaters) are marked in cyan.
 `doc/figures/rca_wake_cause_change_region.png` shows the region of the new
 flops.
 
-Both releases were built and signed off from clean clones with the
-locked limits beside them, at 4 threads and with an empty HOME. Release
-1.2 (run `clean6`, commit `af3c0d6`): `make gds handoff` rebuilt the same
-final DEF (`49f3bebe`) and hand-off views, and `make signoff
-SIGNOFF_FLAGS="--release -j 4"` gave `SIGNOFF PASS` with 31 checks passed,
-nothing open, and the own checks passed. Release 1.2.1 (run `clean7`, the
-same clone pulled to commit `5bab550`): `make signoff-wake-cause
-SIGNOFF_FLAGS="--release -j 4"` made the change again with the same final
-DEF (`025bbc8c`), its hand-off views and own checks (all passed), and gave
-`SIGNOFF FAIL` with 31 checks passed and one item failed:
-`record:excepted_endpoints`, 32,480 against release 1.2's 32,430, which
-the record check holds to within 0.02. The 15 new flops add those
-endpoints, and the change's configuration must compare with release 1.2's
-`runs/signoff.csv` without rewriting it, so the item stands in
-`signoff/pending` with a reason that starts with `tool:`, and release
-1.2.1 is not signed off under the release bars. No own check stands in
-for it yet. Every other figure of release 1.2 holds on the changed layout.
+The change moved the mean clock arrivals by 0.1 ps or less, and the
+`haddr` setup arcs of the Liberty views by up to 49 ps at SS (integration
+notes, section 1.2).
 
-| Target | Specification | Release 1.2 (`whole8`) | Release 1.2.1 (`so-wc1`) |
-|---|---|---|---|
-| Power on the sustained workload, TT | at most 53.1 mW | 51.93 mW | 51.94 mW |
-| Core clock at SS, 5% OCV, routed | 893 ps, and at least +20 ps of setup slack | +26.296 ps | +26.332 ps |
-| Hold at SS and FF, routed | met | +44.2 ps at SS, +17.2 ps at FF | +43.7 ps at SS, +17.2 ps at FF |
-| Scan shift mode | 100 MHz | setup +4.93 ns, hold +17.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
-| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
-| Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
-| Cells | about 50,000; planned-size setting 100,000, and the size check holds the synthesized cells to 1.5 times it (150,000) | 65,423 synthesized, 81,936 placed | 66,039 synthesized (the patch), 81,936 placed, 85 spares in use |
-| Base layers, pins, outline | unchanged from release 1.2 | | 0 cells added, removed, moved or resized; V4 to M9 unchanged |
-| SLVT share | at most 28% of cells | 13.05% | 13.05% |
-| Static IR drop | at most 2% per rail | VDD 1.57%, VSS 1.33% | VDD 1.57%, VSS 1.33% |
-| DRC and LVS | clean | no violation; LVS on the traced wiring | the same |
-| Coverage | 90% of lines and branches | 99.2%, 98.3% | 99.5%, 98.7% |
-| Mutants, default draw | 85% all, 70% control | 100%, 90% | 100%, 90% |
-| Mutants, second draw (`--seed 2`) | 85% all, 70% control | 76.7%, 90% (`so-mutants-seed2`) | 90%, 90% (`so-mutants-eco-seed2`) |
-| Planted faults | each caught | 8 of 8 | 9 of 9 |
+## Sign-off runs
 
-SRAM paths, power and IR drop rest on typical-only SRAM views and are
-estimates. The change moved the mean clock arrivals by 0.1 ps or less, and
-the `haddr` setup arcs of the Liberty views by up to 49 ps at SS
-(integration notes, section 1.2).
+Each release was built and signed off from a clean clone with the locked
+limits beside it, at the pinned thread counts (8 for `rca`, 4 for `rca6`),
+with an empty HOME and `-j 4` for the sign-off command. The table gives
+the runs of the present releases.
+
+| Run | Commit | Command | Final DEF | Result |
+|---|---|---|---|---|
+| `clean8` | `c93dcbf` | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `49f3bebe` | `SIGNOFF PASS rca`, 31 passed, own checks passed |
+| `clean10` | `5778ba2` | `make signoff-wake-cause SIGNOFF_FLAGS="--release -j 4"` | `025bbc8c` | `SIGNOFF PASS rca-wake-cause`, 32 passed (record compared), nothing open, own checks passed; 88 min |
+| `clean11` | `5778ba2` (the same clone) | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `49f3bebe` | `SIGNOFF PASS rca`, 31 passed, nothing open, record compared, own checks passed |
+| `clean12` | `90f1718` | `make signoff-rca6 SIGNOFF_FLAGS="--record -j 4"` | `2413a608` | `SIGNOFF FAIL rca6`, 29 passed, failed `goals` on `power_mw` (53.12 against 53.1); wrote the 14 rows of `rca6`; own checks passed |
+| `clean13` | `fff0297` (the same clone) | `make signoff-rca6 SIGNOFF_FLAGS="--release -j 4"` | `2413a608` | `SIGNOFF FAIL rca6`, 30 passed (record compared), failed only `goals` on `power_mw` (53.12 against 53.1, open in `signoff/pending`); own checks passed |
+
+Run `clean9` (release 1.2.1 at commit `d7691a6`) was cut off when its
+machine shut down, and `clean10` replaces it. The commits after `5778ba2`
+change `rca6`'s Liberty views and record rows, the picture rules, the
+records and the documents; none of them changes what the layout or the
+sign-off of `rca` or of the change reads.
 
 ## Release 1.2
 
@@ -339,24 +421,42 @@ the port buffers, the scripted `scan_en` tree, the clock figures by
 corner, the M8 strap positions, the list of timing exceptions, seven
 planted faults and the hand-off views (`runs/r07-closure.rst`).
 
+Closed in release 1.3 (`rca6`): the derivative's sources, synthesis,
+outline, floorplan, layout, hand-off views and own checks, and every
+sign-off check but the power goal (`clean13`). Closed in release 1.2.1
+since `clean7`: the record of the change's own figures (`so-wc-record`),
+the 50 new excepted endpoints accounted for one by one, release 1.2.1
+signed off under the release bars (`clean10`), mutant 92 of the default
+draw proved equal under the interface's window (`make mutant-m092-miter`)
+and mutant 90 of the second draw caught by the extended core reset run
+(`runs/r13-mutants.rst`).
+
 Open:
 
-- Release 1.2.1 is not signed off under the release bars: its sign-off
-  (`clean7`) fails only on `record:excepted_endpoints` (32,480 against
-  32,430, section Release 1.2.1), which stands in `signoff/pending` as a
-  `tool:` item. With the pending row the change's run should end `SIGNOFF
-  OPEN`; no whole run was made with it, and no own check stands in for
-  the item.
-- Mutant 92 of the default draw lies in a window that the interface
-  specification, section 3.3, leaves free (`runs/s02-mutants.rst`), and
-  still survives on the patched copy. Mutants 0, 6, 24 and 100 of the
-  second draw stay survivors in the sign-off count, since their answers
-  (clock-edge counts and a proof) lie outside the testbench. Mutant 90 of
-  the second draw (the store's completeness sampled at every read of the
-  passes) is not answered: a test cannot reach it by the argument of
-  `runs/r13-mutants.rst`, section 5, and the equivalence tool ended
-  undecided on the whole block after 933 s, so it stays a survivor
-  without a proof.
+- `rca6`'s power on the workload is 53.12 mW against at most 53.1 mW
+  after three measures, and stands in `signoff/pending`, so `rca6` is not
+  signed off under the release bars (`clean13` ends `SIGNOFF FAIL` on that
+  goal alone). The specification's fixed SRAM estimate is 33.0 mW of it,
+  and the flops of the Gram broadcast, the lanes and the estimator 8.2 mW.
+  A fourth measure, a clock gate on the estimator's stream register
+  (0.163 mW in the breakdown), was built once with the present clock
+  settings: it routed with no overflow, but setup fell to +26.1 ps in the
+  flow, and its power was not measured. It is not part of the release.
+- Mutants 90 and 93 of `rca6`'s default draw survive in the sign-off
+  count. Mutant 90 holds lane 4's clock gate open outside reset; a
+  clock-edge test on it was written and seen to fail as it must (37,550
+  edges without work in lane 4), but it is not yet part of the project's
+  make targets. Mutant 93 holds the configuration capture gate open, the
+  same function as mutant 92 of `rca`, whose proof was not run on
+  `rca6`'s copy.
+- The trial wiring of a change from `rca6`'s spares fails: repeater
+  `spare_5_2_buf3` lies 30.2 um off its net (run record R17). 
+- `rca6`'s congestion was read from the router's report by layer and the
+  wire-density map at placement (`doc/figures/rca6_congestion.png`), not
+  from a map of the global route.
+- Mutants 0, 6, 24 and 100 of `rca`'s second draw stay survivors in the
+  sign-off count, since their answers (clock-edge counts and a proof) lie
+  outside the testbench.
 - The layout tool has no rule check of a routed design short of routing
   it, so the change stage checks the spliced wiring for opens only, and
   its design rules are judged by sign-off (routing and drc passed in
@@ -424,12 +524,13 @@ bench, coverage, mutants), then the flow through placement with the SRAM
 clock check and the floorplan check, the equivalence of the placed
 netlist with the RTL and the early sign-off of the placed design, then
 the project's own checks with their bad inputs, and ends with a line of
-passed and failed steps. A further step makes the patched copy of release
-1.2.1 (`make eco-copy`) and runs the source checks (lock, design, bench)
-of its configuration on it (`make eco-source-checks`).
-On a clean clone of commit `5bab550` with an empty HOME it passed 5 of 5
-steps in 13 min 44 s at 8 threads (release 1.2: `206a58c`, 4 of 4 steps in
-10 min 51 s).
+passed and failed steps. Further steps make the patched copy of release 1.2.1 (`make eco-copy`)
+and run the source checks (lock, design, bench) of its configuration on
+it (`make eco-source-checks`), build `rca6`'s copy and netlist and run its
+source checks (lock, design, bench), and run `rca6`'s flow through global
+placement with the floorplan check. The whole layout, hand-off and
+sign-off of `rca6` run only in `make signoff-rca6`. Run `ciA`, `.ci/run`
+on a clean clone of commit `8f56c24` with an empty HOME, passed 7 of 7 steps in 19 min.
 
 Other targets:
 
@@ -459,10 +560,17 @@ Other targets:
 | `make spare-table`, `make spare-assignment`, `make check-spares` | The spares by region and kind, the trial assignment of the `WAKE_CAUSE` change to them, and that assignment's check with its bad input (generated into `doc/generated/`) |
 | `make change CHANGE=NAME`, `make change-trial`, `make change-trial-signoff` | A metal-only change on the routed layout (`doc/changes.rst`), the trial of one spare buffer, and its own sign-off configuration |
 | `make check-change-guards` | The change stage's guards on two bad changes |
+| `make LEVEL=rca6 ...` | Any target of the flow, the hand-off and the own checks for `rca6`, built under `build/rca6/` |
+| `make derivative-copy`, `make derivative-synth`, `make derivative-cases` | `rca6`'s patched copy, its netlist, and the checks of both on bad inputs |
+| `make signoff-rca6` | `rca6`'s copy, netlist, layout, hand-off views, whole sign-off and own checks |
+| `make net-timing` | Timing of the Gram broadcast and the store-write stall on the placed design |
+| `make congestion-picture` | The wire-density map of the placed design |
+| `make change-picture`, `make excepted-endpoints` | The picture of release 1.2.1's change, and the list of its excepted endpoints |
+| `make mutant-m092-miter`, `make mutant-m090-cause` | The proof of mutant 92 under the interface's window, and the directed run of mutant 90 |
 | `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-The layout depends on the thread count: `THREADS` defaults to 8, which
-made the layout of record.
+The layout depends on the thread count, so `THREADS` is pinned by level:
+8 for `rca` and 4 for `rca6`, the counts that made the layouts of record.
 
 The tools that the project needs are the `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
