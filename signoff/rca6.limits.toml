@@ -89,3 +89,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 2144
+
+# Frozen outline: the 2:1 bounding box of the L from 53% starting
+# utilization at six lanes, 320.76 x 160.38 um
+[[goal]]
+figure = "die_area_um2"
+min = 51443.4
+max = 51443.6

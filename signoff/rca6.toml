@@ -29,12 +29,6 @@ max = 53.1
 figure = "setup_slack_ns"
 min = 0.020
 
-# The outline frozen from the derivative's first netlist, 320.76 x 160.38 um
-[[goal]]
-figure = "die_area_um2"
-min = 51443.4
-max = 51443.5
-
 # ------------------------------------------------------------------------------
 #  Faults
 # ------------------------------------------------------------------------------
