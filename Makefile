@@ -122,7 +122,7 @@ net-timing: $(BUILD)/place/$(LEVEL)_placed.def flow/net_timing.tcl
 # ------------------------------------------------------------------------------
 #  Checks of the placed design
 # ------------------------------------------------------------------------------
-CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = CHECK_LEVEL=$(LEVEL) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/place/$(LEVEL)_placed.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(LEVEL)_floorplan.def $(CHECK_FLOORPLAN)
@@ -256,7 +256,7 @@ ci-flow:
 ROUTE_WNS_LIMIT      ?= 45
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SCRIPTS := flow/pre_clock_tree.tcl flow/scan_en_tree.tcl flow/scan_domains.tcl flow/sram_clocks.tcl flow/clock_tree.tcl flow/stage_def.tcl flow/timing.tcl \
-                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl flow/route_repair.tcl \
+                 flow/route_gate.tcl flow/global_route.tcl flow/post_global_route.tcl flow/route_repair.tcl flow/power_recovery.tcl \
                  flow/extract.tcl flow/routed_timing.tcl
 $(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 

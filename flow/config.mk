@@ -77,7 +77,11 @@ export PRE_DETAIL_PLACE_TCL             = flow/channels_close.tcl
 export EAST_STRIP_TOP_KEEPOUT           = 8
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/channels_open.tcl
 export DONT_BUFFER_PORTS             = 1
-export SPARE_PITCH                   = 30
+# rca6's outline is 320.76 um wide, so it takes a pitch of at most 29.16 um
+# for 12 columns of 26.7 um, square with its 6 rows. rca keeps its 30 um.
+SPARE_PITCH_rca                      = 30
+SPARE_PITCH_rca6                     = 28
+export SPARE_PITCH                   = $(SPARE_PITCH_$(LEVEL))
 export SPARE_TIE_FANOUT              = 16
 export SPARE_DENSITY_LIMIT           = 0.75
 # A second spare group goes over each unit named here, in the grid cell that
@@ -117,3 +121,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 export ROUTED_SETUP_MARGIN   = 25
 export ROUTED_HOLD_MARGIN    = 20
+# rca6 takes higher threshold voltages on cells with slack to spare after
+# the routed repair (flow/power_recovery.tcl), down to ROUTED_SETUP_MARGIN of
+# setup slack. rca's layouts of record were built without it.
+POWER_RECOVERY_rca           = 0
+POWER_RECOVERY_rca6          = 1
+export POWER_RECOVERY        = $(POWER_RECOVERY_$(LEVEL))

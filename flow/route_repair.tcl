@@ -92,3 +92,14 @@ detailed_route {*}$::all_args
 # ------------------------------------------------------------------------------
 extract_routes 5_2_repaired
 routed_summary "after the repair"
+
+# ------------------------------------------------------------------------------
+#  Threshold recovery
+# ------------------------------------------------------------------------------
+# Where POWER_RECOVERY is 1 (rca6), the repaired routes are saved as a stage
+# of their own and cells with slack to spare take a higher threshold.
+if {$::env(POWER_RECOVERY)} {
+    write_db $::env(RESULTS_DIR)/5_2_repaired.odb
+    source $here/power_recovery.tcl
+    routed_summary "after the threshold recovery"
+}

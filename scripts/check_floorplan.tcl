@@ -214,10 +214,19 @@ foreach macro [concat $banks $buffers] {
 set config [open [file join [file dirname [info script]] .. flow config.mk]]
 set settings [read $config]
 close $config
+# A setting of the per-level form, export NAME = $(NAME_$(LEVEL)), takes the
+# line NAME_<level> of the level in CHECK_LEVEL.
 proc setting {settings name} {
     if {![regexp -line "^export $name\\s*=\\s*(\\S+)\\s*\$" $settings -> value]} {
         lappend ::failures "flow/config.mk sets no $name"
         return 0
+    }
+    if {$value eq "\$(${name}_\$(LEVEL))"} {
+        set level $::env(CHECK_LEVEL)
+        if {![regexp -line "^${name}_$level\\s*=\\s*(\\S+)\\s*\$" $settings -> value]} {
+            lappend ::failures "flow/config.mk sets no ${name}_$level"
+            return 0
+        }
     }
     return $value
 }
