@@ -117,13 +117,6 @@ export HOLD_SLACK_MARGIN      = 20
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
-# rca6's estimator packs its multiplexers under a vertical strap at the die's
-# centre, where global routing left one edge a track over the adjusted
-# capacity with free tracks. Keeping back 15% of M3 in place of 20% gave no
-# overflow there.
-GRT_M3_ADJUSTMENT_rca        = 0.20
-GRT_M3_ADJUSTMENT_rca6       = 0.15
-export GRT_M3_ADJUSTMENT     = $(GRT_M3_ADJUSTMENT_$(LEVEL))
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 export ROUTED_SETUP_MARGIN   = 25

@@ -10,4 +10,3 @@
 # detailed routing cleared.
 set_global_routing_layer_adjustment M2-M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
-set_global_routing_layer_adjustment M3 $::env(GRT_M3_ADJUSTMENT)
