@@ -21,7 +21,8 @@ MUTANT_RESET_CYCLES ?= 2
 MUTANT_WALL   ?= 1800
 
 .PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case \
-        mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs mutant-eco-miter
+        mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs mutant-eco-miter \
+        mutant-rca6-cases mutant-rca6-bench
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -213,5 +214,21 @@ mutant-eco-proofs: eco-copy
 	    MUTANT_FILES="rtl/rca_pkg.sv rtl/rca_clock_gate.sv rtl/rca_sync.sv rtl/rca_handshake.sv"
 	$(MUTANT_ECO_PROOF) MUTANT=seed2_m090 MUTANT_UNIT=rca MUTANT_CLOCKS="clk hclk" MUTANT_RESETS="rst_n hresetn" \
 	    MUTANT_RESET_CYCLES=4 MUTANT_MACROS="fakeram_256x64 fakeram_256x128" MUTANT_FILES="$(shell cat rtl/files.f)"
+
+# ------------------------------------------------------------------------------
+#  Bench cases of rca6
+# ------------------------------------------------------------------------------
+# Each case of the derivative's own bench on its bad input, a mutant of the
+# copy that make derivative-copy patches. A status crossing that sends only
+# on a change leaves STATUS and LAST at 0 after a fabric reset with the core
+# idle, and the locked bench reads the status only after a decision.
+MUTANT_RCA6 := build/mutants/rca6
+
+mutant-rca6-cases: derivative-copy
+	$(MAKE) --no-print-directory mutant-rca6-bench MUTANTS=$(MUTANT_RCA6) MUTANT_BASE=build/eco/rca6
+
+mutant-rca6-bench:
+	$(call mutant_case,status_on_change,fabric_reset_idle,LAST after a fabric reset with the core idle)
+	$(call mutant_case,status_on_change,fabric_reset,LAST after a fabric reset with the core idle)
 
 .DEFAULT_GOAL := $(MUTANTS_DEFAULT_GOAL)
