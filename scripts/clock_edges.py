@@ -11,15 +11,17 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BENCH_LIST = "tb/files.f"
 ICG_MODEL = "tests/xcheck/icg_model.sv"
 EDGE_COUNTERS = "tests/edges/rca_clock_edges.sv"
+STREAM_COUNTERS = "tests/edges/rca_stream_edges.sv"
 
 STORE_BANKS = [f"u_store.u_bank_{index}" for index in range(4)]
 LTF_MACROS = [f"u_estimator.u_ltf_ram_{index}" for index in range(3)]
 LTF_GATE = "u_estimator.u_cg_ltf"
+STREAM_GATE = "u_estimator.u_cg_stream"
 
 SRAM_LINE = re.compile(r"^CLOCK EDGES sram rca_tb\.dut\.(\S+)\.u_clock_edges "
                        r"edges (\d+) accesses (\d+) enabled (\d+)$")
 GATE_LINE = re.compile(r"^CLOCK EDGES gate rca_tb\.dut\.(\S+)\.u_gate_opens edges (\d+) opens (\d+)$")
-UNIT_LINE = re.compile(r"^CLOCK EDGES unit rca_tb\.dut\.(\S+?)\.u_gate_work(?:\.u_count)? "
+UNIT_LINE = re.compile(r"^CLOCK EDGES unit rca_tb\.dut\.(\S+?)\.u_(gate|stream)_work(?:\.u_count)? "
                        r"edges (\d+) idle (\d+) busy (\d+)$")
 
 
@@ -42,6 +44,15 @@ def read_list(path):
     return entries
 
 
+def has_stream_gate(rtl_list):
+    instance = re.compile(r"^\s*rca_clock_gate\s+u_cg_stream\b", re.M)
+    for name in read_list(rtl_list):
+        with open(project_path(name)) as handle:
+            if instance.search(handle.read()):
+                return True
+    return False
+
+
 # ------------------------------------------------------------------------------
 #  File list
 # ------------------------------------------------------------------------------
@@ -53,6 +64,8 @@ def prepare(arguments):
         if not entry.startswith("-f "):
             files.append(project_path(entry))
     files += [project_path(ICG_MODEL), project_path(EDGE_COUNTERS)]
+    if has_stream_gate(arguments.rtl_list):
+        files.append(project_path(STREAM_COUNTERS))
     for name in files:
         if not os.path.isfile(name):
             fail(f"missing input {name}")
@@ -73,7 +86,8 @@ def gated_units(rtl_list, top):
             match = header.search(handle.read())
         if match:
             lanes = int(match.group(1))
-            return ["u_estimator", "u_decision"] + [f"g_lane[{index}].u_lane" for index in range(lanes)]
+            units = ["u_estimator", "u_decision"] + [f"g_lane[{index}].u_lane" for index in range(lanes)]
+            return units + [STREAM_GATE] if has_stream_gate(rtl_list) else units
     fail(f"no file of {rtl_list} declares the top {top} with a default LANES")
 
 
@@ -86,9 +100,15 @@ def read_counts(log):
         if not match:
             fail(f"unparsed line '{line}'")
         table = tables[match.re]
-        if match.group(1) in table:
-            fail(f"{match.group(1)} reported twice")
-        table[match.group(1)] = tuple(int(count) for count in match.groups()[1:])
+        path = match.group(1)
+        counts = match.groups()[1:]
+        # The stream counter is bound into the estimator and named by its gate
+        if match.re is UNIT_LINE:
+            path = path if counts[0] == "gate" else f"{path}.u_cg_stream"
+            counts = counts[1:]
+        if path in table:
+            fail(f"{path} reported twice")
+        table[path] = tuple(int(count) for count in counts)
     return tables[SRAM_LINE], tables[GATE_LINE], tables[UNIT_LINE]
 
 
