@@ -174,23 +174,33 @@ case-vt-share:
 	cat $(CHECKS)/cases/slvt_over/vt_share.log
 	grep -q "VT SHARE FAIL" $(CHECKS)/cases/slvt_over/vt_share.log
 
-# The bad input puts the four store banks back on the free-running clock, as
-# in release 1.0.
+# Each bad input is a patch of the level's RTL that the test must reject
+# with the given message. The first puts the four store banks back on the
+# free-running clock, as in release 1.0. A level that gates its stream data
+# register (rca6) also gets that gate held open.
 EDGES_CASE := $(CHECKS)/cases/clock_edges
 
+# $(1) folder, $(2) patch in tests/cases/clock_edges, $(3) message
+define edges_case
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(CHECK_RTL_DIR) $(1)/rtl
+patch -s -d $(1) -p1 < tests/cases/clock_edges/$(2).patch
+sed 's|^$(CHECK_RTL_DIR)/|$(1)/rtl/|' $(CHECK_RTL) > $(1)/rtl.f
+$(CLOCK_EDGES) prepare --out $(1) --rtl-list $(1)/rtl.f --bench-list $(CHECK_BENCH)
+$(call simulate,$(1),rca_tb,+test=workload)
+! $(CLOCK_EDGES) judge --log $(1)/sim.log --rc $(1)/sim.rc --rtl-list $(1)/rtl.f \
+    --top $(LEVEL) > $(1)/judge.log
+cat $(1)/judge.log
+grep -q "^ERROR: $(3)" $(1)/judge.log
+grep -q "^CLOCK EDGES FAIL" $(1)/judge.log
+endef
+
 case-clock-edges: $(CHECK_COPY)
-	rm -rf $(EDGES_CASE)
-	mkdir -p $(EDGES_CASE)
-	cp -r $(CHECK_RTL_DIR) $(EDGES_CASE)/rtl
-	patch -s -d $(EDGES_CASE) -p1 < tests/cases/clock_edges/ungated_banks.patch
-	sed 's|^$(CHECK_RTL_DIR)/|$(EDGES_CASE)/rtl/|' $(CHECK_RTL) > $(EDGES_CASE)/rtl.f
-	$(CLOCK_EDGES) prepare --out $(EDGES_CASE) --rtl-list $(EDGES_CASE)/rtl.f --bench-list $(CHECK_BENCH)
-	$(call simulate,$(EDGES_CASE),rca_tb,+test=workload)
-	! $(CLOCK_EDGES) judge --log $(EDGES_CASE)/sim.log --rc $(EDGES_CASE)/sim.rc --rtl-list $(EDGES_CASE)/rtl.f \
-	    --top $(LEVEL) > $(EDGES_CASE)/judge.log
-	cat $(EDGES_CASE)/judge.log
-	grep -q "^ERROR: store bank u_store.u_bank_0 has [0-9]* edges without an access" $(EDGES_CASE)/judge.log
-	grep -q "^CLOCK EDGES FAIL" $(EDGES_CASE)/judge.log
+	$(call edges_case,$(EDGES_CASE),ungated_banks,store bank u_store.u_bank_0 has [0-9]* edges without an access)
+ifneq ($(LEVEL),rca)
+	$(call edges_case,$(EDGES_CASE)_stream,stream_gate_open,unit u_estimator.u_cg_stream has [0-9]* clock edges without work)
+endif
 
 include tools/mutants.mk
 
