@@ -378,6 +378,21 @@ def report(rows, activity, instances, figures, estimates, register_count):
     output.append(simple_table(["Kind", "Cells", "Internal", "Switching", "Leakage", "Total"], body,
                                "Power by kind of cell (mW)"))
 
+    # Clock tree by buffer size
+    tree = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, cell, internal, switching, leakage, total in rows:
+        if kind_of(name, cell, clock_cells) == "clock buffer":
+            entry = tree[cell]
+            entry[0] += 1
+            for index, value in enumerate((internal, switching, leakage, total), start=1):
+                entry[index] += value
+    body = [[cell, count, mw(internal), mw(switching), mw(leakage), mw(total)]
+            for cell, (count, internal, switching, leakage, total) in sorted(tree.items(), key=lambda item: -item[1][4])]
+    totals = [sum(entry[index] for entry in tree.values()) for index in range(5)]
+    body.append(["Total", totals[0]] + [mw(value) for value in totals[1:]])
+    output.append(simple_table(["Clock cell", "Cells", "Internal", "Switching", "Leakage", "Total"], body,
+                               "Clock tree by buffer size (mW)"))
+
     # Spare cells
     spares = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, cell, internal, switching, leakage, total in rows:
