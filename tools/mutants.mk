@@ -8,9 +8,11 @@ MUTANTS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # A mutant is a patch in tests/mutants, applied to a copy of rtl/ in the build
 # folder. MUTANT names the patch without its suffix. MUTANT_BASE is the tree
 # whose rtl/ and file lists the copy takes: the release's sources, or a
-# change's patched copy.
+# change's patched copy. MUTANT_TOP is the copy's top, whose lanes the
+# clock-edge test expects.
 MUTANTS       ?= build/mutants
 MUTANT_BASE   ?= .
+MUTANT_TOP    ?= rca
 MUTANT        ?= m110
 MUTANT_TEST   ?= config
 MUTANT_UNIT   ?= rca_decision
@@ -22,7 +24,7 @@ MUTANT_WALL   ?= 1800
 
 .PHONY: mutant-copy mutant-bench mutant-bench-cases mutant-edges mutant-edges-cases mutant-proof mutant-proof-case \
         mutant-eco-cases mutant-eco-bench mutant-eco-edges mutant-eco-proofs mutant-eco-miter \
-        mutant-rca6-cases mutant-rca6-bench
+        mutant-rca6-cases mutant-rca6-bench mutant-rca6-edges mutant-rca6-edges-cases
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -85,7 +87,8 @@ endef
 
 mutant-edges:
 	$(call mutant_edges,$(MUTANT))
-	$(CLOCK_EDGES) judge --log $(MUTANTS)/$(MUTANT)/edges/sim.log --rc $(MUTANTS)/$(MUTANT)/edges/sim.rc
+	$(CLOCK_EDGES) judge --log $(MUTANTS)/$(MUTANT)/edges/sim.log --rc $(MUTANTS)/$(MUTANT)/edges/sim.rc \
+	    --rtl-list $(MUTANTS)/$(MUTANT)/rtl.f --top $(MUTANT_TOP)
 
 # A mutant that holds an SRAM's clock gate open passes the bench, so the
 # workload must pass and the clock-edge test must fail with the given message.
@@ -93,7 +96,7 @@ mutant-edges:
 define mutant_edges_case
 $(call mutant_edges,$(1))
 ! $(CLOCK_EDGES) judge --log $(MUTANTS)/$(1)/edges/sim.log --rc $(MUTANTS)/$(1)/edges/sim.rc \
-    > $(MUTANTS)/$(1)/edges/judge.log
+    --rtl-list $(MUTANTS)/$(1)/rtl.f --top $(MUTANT_TOP) > $(MUTANTS)/$(1)/edges/judge.log
 cat $(MUTANTS)/$(1)/edges/judge.log
 ! grep -q '^ERROR: the workload run' $(MUTANTS)/$(1)/edges/judge.log
 grep -q '^ERROR: $(2)' $(MUTANTS)/$(1)/edges/judge.log
@@ -216,12 +219,15 @@ mutant-eco-proofs: eco-copy
 	    MUTANT_RESET_CYCLES=4 MUTANT_MACROS="fakeram_256x64 fakeram_256x128" MUTANT_FILES="$(shell cat rtl/files.f)"
 
 # ------------------------------------------------------------------------------
-#  Bench cases of rca6
+#  Mutants of rca6
 # ------------------------------------------------------------------------------
-# Each case of the derivative's own bench on its bad input, a mutant of the
-# copy that make derivative-copy patches. A status crossing that sends only
-# on a change leaves STATUS and LAST at 0 after a fabric reset with the core
-# idle, and the locked bench reads the status only after a decision.
+# Bench cases and survivors of rca6's default draw, on the copy that make
+# derivative-copy patches. A status crossing that sends only on a change
+# leaves STATUS and LAST at 0 after a fabric reset with the core idle, and
+# the locked bench reads the status only after a decision. The clock-edge
+# test reads the copy's own top, so that all six lanes are counted. Mutant 93
+# holds the configuration capture gate open and is proved by make
+# mutant-rca6-m093-miter (tests/mutants/proofs.mk).
 MUTANT_RCA6 := build/mutants/rca6
 
 mutant-rca6-cases: derivative-copy
@@ -230,5 +236,12 @@ mutant-rca6-cases: derivative-copy
 mutant-rca6-bench:
 	$(call mutant_case,status_on_change,fabric_reset_idle,LAST after a fabric reset with the core idle)
 	$(call mutant_case,status_on_change,fabric_reset,LAST after a fabric reset with the core idle)
+
+mutant-rca6-edges: derivative-copy
+	$(MAKE) --no-print-directory mutant-rca6-edges-cases MUTANTS=$(MUTANT_RCA6) MUTANT_BASE=$(DERIVATIVE_DIR) \
+	    MUTANT_TOP=$(DERIVATIVE)
+
+mutant-rca6-edges-cases:
+	$(call mutant_edges_case,rca6_m090,unit g_lane.4..u_lane has [0-9]* clock edges without work)
 
 .DEFAULT_GOAL := $(MUTANTS_DEFAULT_GOAL)
