@@ -1,18 +1,21 @@
 # ==============================================================================
-#  proofs.mk  Open miter and directed run of mutants 90 and 92
+#  proofs.mk  Window proofs and directed run of mutants
 # ==============================================================================
 
 # The include comes after the Makefile's own targets, which keep the default.
 PROOFS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-# Both mutants are answered on the patched copy of release 1.2.1 that make
-# eco-copy writes, as the rest of R13.
-PROOFS      := build/mutants/proofs
-PROOF_COPY   = $(MAKE) --no-print-directory mutant-copy MUTANTS=$(PROOFS) MUTANT_BASE=$(ECO_DIR)
-PROOF_FILES  = $(notdir $(shell sed -e 's|//.*||' -e 's|#.*||' $(ECO_DIR)/rtl/files.f))
-PROOF_MACROS = $(ECO_DIR)/tb/macros/fakeram_256x64.sv $(ECO_DIR)/tb/macros/fakeram_256x128.sv
+# Both mutants of rca are answered on the patched copy of release 1.2.1 that
+# make eco-copy writes, as the rest of R13. rca6's capture gate mutant is
+# answered on the copy that make derivative-copy writes.
+PROOFS := build/mutants/proofs
 
-.PHONY: mutant-m092-miter mutant-m090-cause
+# $(1) copy
+proof_copy   = $(MAKE) --no-print-directory mutant-copy MUTANTS=$(PROOFS) MUTANT_BASE=$(1)
+proof_files  = $(notdir $(shell sed -e 's|//.*||' -e 's|#.*||' $(1)/rtl/files.f))
+proof_macros = $(1)/tb/macros/fakeram_256x64.sv $(1)/tb/macros/fakeram_256x128.sv
+
+.PHONY: mutant-m092-miter mutant-rca6-m093-miter mutant-m090-cause
 
 # ------------------------------------------------------------------------------
 #  Mutant 92: configuration capture gate held open
@@ -23,8 +26,9 @@ PROOF_MACROS = $(ECO_DIR)/tb/macros/fakeram_256x64.sv $(ECO_DIR)/tb/macros/faker
 # designs, and the register values enter the handshake as one. The active
 # configuration is compared while the core is out of reset, in slices of 64
 # bits, one proof each, since PDR did not close all 487 bits at once.
-M092_MITER = python3 tests/mutants/cut_miter.py --top rca --golden $(ECO_DIR)/rtl --mutant $(PROOFS)/m092/rtl \
-    --files $(PROOF_FILES) --model tests/xcheck/icg_model.sv $(addprefix --model ,$(PROOF_MACROS)) \
+# $(1) copy, $(2) top, $(3) mutant
+window_miter = python3 tests/mutants/cut_miter.py --top $(2) --golden $(1)/rtl --mutant $(PROOFS)/$(3)/rtl \
+    --files $(call proof_files,$(1)) --model tests/xcheck/icg_model.sv $(addprefix --model ,$(call proof_macros,$(1))) \
     --cut estimates_ready --cut last_pass_done --cut deciding --cut config_regs \
     --compare-when core_reset_n --tie "scan_en=1'b0" \
     --probe fft_tready --probe u_ahb.commit_write --probe fabric_reset_n --probe u_cfg_xfer.load \
@@ -34,23 +38,33 @@ M092_MITER = python3 tests/mutants/cut_miter.py --top rca --golden $(ECO_DIR)/rt
     --connect fft_tready=fft_tready --connect commit_write=u_ahb.commit_write \
     --connect fabric_reset_n=fabric_reset_n --connect load=u_cfg_xfer.load --connect config_update=config_update
 
-M092_SLICES := 63:0 127:64 191:128 255:192 319:256 383:320 447:384 486:448
+WINDOW_SLICES := 63:0 127:64 191:128 255:192 319:256 383:320 447:384 486:448
 
-# $(1) slice
-define m092_slice
-/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[$(1)]' --out $(PROOFS)/m092/window_$(subst :,_,$(1))
+# $(1) copy, $(2) top, $(3) mutant, $(4) slice
+define window_slice
+/usr/bin/time -f "%e s" $(call window_miter,$(1),$(2),$(3)) --compare 'config_active[$(4)]' --out $(PROOFS)/$(3)/window_$(subst :,_,$(4))
 
 endef
 
 # The proof must hold with both windows on every slice, and each window,
 # left out, must let the miter find the difference.
+# $(1) copy, $(2) top, $(3) mutant
+define window_proof
+$(call proof_copy,$(1)) MUTANT=$(3)
+$(foreach slice,$(WINDOW_SLICES),$(call window_slice,$(1),$(2),$(3),$(slice)))
+/usr/bin/time -f "%e s" $(call window_miter,$(1),$(2),$(3)) --compare 'config_active[63:0]' --monitor-param COMMIT=0 \
+    --out $(PROOFS)/$(3)/no_commit; test $$? -eq 1
+/usr/bin/time -f "%e s" $(call window_miter,$(1),$(2),$(3)) --compare 'config_active[63:0]' --monitor-param FABRIC=0 \
+    --out $(PROOFS)/$(3)/no_fabric; test $$? -eq 1
+endef
+
 mutant-m092-miter: eco-copy
-	$(PROOF_COPY) MUTANT=m092
-	$(foreach slice,$(M092_SLICES),$(call m092_slice,$(slice)))
-	/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[63:0]' --monitor-param COMMIT=0 \
-	    --out $(PROOFS)/m092/no_commit; test $$? -eq 1
-	/usr/bin/time -f "%e s" $(M092_MITER) --compare 'config_active[63:0]' --monitor-param FABRIC=0 \
-	    --out $(PROOFS)/m092/no_fabric; test $$? -eq 1
+	$(call window_proof,$(ECO_DIR),rca,m092)
+
+# Mutant 93 of rca6's default draw is the same function on the derivative's
+# top, whose six lanes the cut leaves out as it does rca's four.
+mutant-rca6-m093-miter: derivative-copy
+	$(call window_proof,$(DERIVATIVE_DIR),$(DERIVATIVE),rca6_m093)
 
 # ------------------------------------------------------------------------------
 #  Mutant 90: completeness sampled at every store read
@@ -64,15 +78,15 @@ M090_RUN = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --to
 define m090_run
 rm -rf $(PROOFS)/m090/$(1)
 mkdir -p $(PROOFS)/m090/$(1)
-$(M090_RUN) --Mdir $(PROOFS)/m090/$(1)/obj $(addprefix $(2)/,$(PROOF_FILES)) tests/xcheck/icg_model.sv \
-    $(PROOF_MACROS) tests/mutants/m090_cause_tb.sv > $(PROOFS)/m090/$(1)/build.log 2>&1 \
+$(M090_RUN) --Mdir $(PROOFS)/m090/$(1)/obj $(addprefix $(2)/,$(call proof_files,$(ECO_DIR))) tests/xcheck/icg_model.sv \
+    $(call proof_macros,$(ECO_DIR)) tests/mutants/m090_cause_tb.sv > $(PROOFS)/m090/$(1)/build.log 2>&1 \
     || (tail -20 $(PROOFS)/m090/$(1)/build.log; exit 1)
 $(PROOFS)/m090/$(1)/obj/Vm090_cause_tb > $(PROOFS)/m090/$(1)/run.log 2>&1
 sed -n 's/^/$(1): /p' $(PROOFS)/m090/$(1)/run.log | grep -v 'Verilator\|finish'
 endef
 
 mutant-m090-cause: eco-copy
-	$(PROOF_COPY) MUTANT=seed2_m090
+	$(call proof_copy,$(ECO_DIR)) MUTANT=seed2_m090
 	$(call m090_run,golden,$(ECO_DIR)/rtl)
 	$(call m090_run,mutant,$(PROOFS)/seed2_m090/rtl)
 	grep -q '^LAST.WAKE_CAUSE .1...$$' $(PROOFS)/m090/golden/run.log
