@@ -775,6 +775,16 @@ each one judged and its verdict.
      - power, ir
      - 53.552 mW
      - R19
+   * - ``so-mut6``
+     - none, the derivative's copy at ``03859a4``, ``--only mutants``
+     - mutants
+     - PASS, 100% and 90%, survivors 90 and 93, the draw of ``clean13``
+     - R25
+   * - ``so-mut6b``
+     - none, the derivative's copy at ``f08a404``, ``--only mutants``
+     - mutants
+     - PASS, the same draw and verdicts as ``so-mut6``
+     - R25
 
 The release runs from clean clones with the locked limits beside them,
 at the pinned thread counts and with an empty HOME, are listed below.
@@ -906,3 +916,15 @@ command of each.
      - ``make clock-figures``
      - the figures of R14, 24,134.7 um of clock wire included
      - R19
+   * - ``edges6``, ``edges6-m090``
+     - ``f08a404``, the derivative's copy and its mutant 90
+     - ``make LEVEL=rca6 clock-edges``, ``make mutant-rca6-edges``
+     - the copy passed, the mutant failed with 37,550 edges without work
+       in lane 4
+     - R25
+   * - ``m093-miter``, ``m092-miter``
+     - ``f08a404``, the derivative's copy and release 1.2.1's copy
+     - ``make mutant-rca6-m093-miter``, ``make mutant-m092-miter``
+     - eight slices proved in each, each window left out found the
+       difference
+     - R25

@@ -442,13 +442,13 @@ Open:
   (0.163 mW in the breakdown), was built once with the present clock
   settings: it routed with no overflow, but setup fell to +26.1 ps in the
   flow, and its power was not measured. It is not part of the release.
-- Mutants 90 and 93 of `rca6`'s default draw survive in the sign-off
-  count. Mutant 90 holds lane 4's clock gate open outside reset; a
-  clock-edge test on it was written and seen to fail as it must (37,550
-  edges without work in lane 4), but it is not yet part of the project's
-  make targets. Mutant 93 holds the configuration capture gate open, the
-  same function as mutant 92 of `rca`, whose proof was not run on
-  `rca6`'s copy.
+- Mutants 90 and 93 of `rca6`'s default draw, which the stream gate of
+  release 1.3.1 left as it was, stay survivors in the sign-off count,
+  since their answers lie outside the testbench. Mutant 90 holds lane 4's
+  clock gate open outside reset and fails `make mutant-rca6-edges` (37,550
+  edges without work in lane 4). Mutant 93 holds the configuration capture
+  gate open, as mutant 92 of `rca` does, and `make mutant-rca6-m093-miter`
+  proves it equal under the interface's window (`runs/r25-rca6-mutants.rst`).
 - The trial wiring of a change from `rca6`'s spares fails: repeater
   `spare_5_2_buf3` lies 30.2 um off its net (run record R17). 
 - `rca6`'s congestion was read from the router's report by layer and the
@@ -567,6 +567,7 @@ Other targets:
 | `make congestion-picture` | The wire-density map of the placed design |
 | `make change-picture`, `make excepted-endpoints` | The picture of release 1.2.1's change, and the list of its excepted endpoints |
 | `make mutant-m092-miter`, `make mutant-m090-cause` | The proof of mutant 92 under the interface's window, and the directed run of mutant 90 |
+| `make mutant-rca6-edges`, `make mutant-rca6-m093-miter` | The clock-edge test on mutant 90 of `rca6`, and the proof of its mutant 93 under the interface's window |
 | `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 The layout depends on the thread count, so `THREADS` is pinned by level:
