@@ -20,6 +20,9 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # ------------------------------------------------------------------------------
 LAYOUT_TOOL = OPENROAD_EXE=$(shell command -v laypnr)
 
+# Scripts that read the layout tool's databases, which OpenROAD can't read
+DATABASE_TOOL = laypnr -exit -no_splash -threads 1
+
 # Timing repair on the routed design: without these the repair moves cells
 # along late paths and may place a crowded die again, which would reroute far
 # more than the repaired nets.
