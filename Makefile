@@ -200,7 +200,8 @@ check-spares: $(BUILD)/place/$(LEVEL)_placed.def
 #  Layout picture
 # ------------------------------------------------------------------------------
 # The pictures are generated and committed with these rules and
-# flow/picture.tcl, flow/routed_picture.tcl or flow/congestion_picture.tcl.
+# flow/picture.tcl, flow/routed_picture.tcl or flow/congestion_picture.tcl,
+# and the global route's map with flow/route_congestion.mk.
 picture: doc/figures/$(LEVEL)_placed.png
 
 doc/figures/$(LEVEL)_placed.png: $(BUILD)/place/$(LEVEL)_placed.def flow/picture.tcl
@@ -376,6 +377,7 @@ clean:
 
 include flow/change.mk
 include flow/change_picture.mk
+include flow/route_congestion.mk
 include flow/eco.mk
 include flow/endpoints.mk
 include flow/derivative.mk
