@@ -565,6 +565,7 @@ Other targets:
 | `make signoff-rca6` | `rca6`'s copy, netlist, layout, hand-off views, whole sign-off and own checks |
 | `make net-timing` | Timing of the Gram broadcast and the store-write stall on the placed design |
 | `make congestion-picture` | The wire-density map of the placed design |
+| `make route-congestion-picture`, `make route-congestion-case` | The map of the global route's usage over capacity by gcell (run record R26), and its check on a missing database and a truncated data file |
 | `make change-picture`, `make excepted-endpoints` | The picture of release 1.2.1's change, and the list of its excepted endpoints |
 | `make mutant-m092-miter`, `make mutant-m090-cause` | The proof of mutant 92 under the interface's window, and the directed run of mutant 90 |
 | `make signoff` | GDS and hand-off views from a clean checkout, the whole sign-off, and the own checks on the final netlist; `SIGNOFF_FLAGS=--release` applies the release bars |
