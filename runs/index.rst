@@ -405,6 +405,49 @@ reports, in um2.
      - 0
      - not recorded
      - R17
+   * - ``rca6_p6a``
+     - ``f4810c8`` (stream gate), flow ``d640a60`` (spare grid of 12 by 6,
+       threshold recovery)
+     - global routing, stopped at the route gate (limit 0)
+     - +11.6
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R22
+   * - ``rca6_p6b``
+     - ``f4810c8``, flow ``03859a4`` (15% of M3 kept back)
+     - global routing, stopped at the route gate (limit 0)
+     - +10.9
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R22
+   * - ``rca6_p6``
+     - ``f4810c8``, flow ``d57f073`` (route gate limit 1 for ``rca6``),
+       final DEF ``3731f7ab``
+     - final (``make LEVEL=rca6 gds``)
+     - +25.3
+     - 0.0
+     - +20.0
+     - 1
+     - 0
+     - not recorded
+     - R22
+   * - ``rca6_p6n``
+     - as ``rca6_p6``, with ``POWER_RECOVERY_rca6=0``, final DEF
+       ``15df8919``
+     - final (``make LEVEL=rca6 gds``)
+     - +25.3
+     - 0.0
+     - +20.0
+     - 1
+     - 0
+     - not recorded
+     - R22
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -775,6 +818,21 @@ each one judged and its verdict.
      - power, ir
      - 53.552 mW
      - R19
+   * - ``so-rca6-p6n``
+     - ``rca6_p6n``, final DEF ``15df8919``, stream gate and spare grid
+     - power, ir
+     - 52.828 mW
+     - R22
+   * - ``so-rca6-p6``
+     - ``rca6_p6``, final DEF ``3731f7ab``, and the threshold recovery
+     - power, ir
+     - 52.584 mW, IR drop 1.19% and 1.15%
+     - R22
+   * - ``so-rca6-t6``
+     - ``rca6_p6``, final DEF ``3731f7ab``
+     - slack, electrical, clocks
+     - all passed, setup +25.3 ps at SS, hold +20.0 ps at FF
+     - R22
 
 The release runs from clean clones with the locked limits beside them,
 at the pinned thread counts and with an empty HOME, are listed below.
