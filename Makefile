@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL) \
        DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_LIST *= *//p' flow/config.mk)"
 
-.PHONY: ci all synth floorplan place net-timing check-floorplan spare-table spare-assignment check-spares equiv early picture congestion-picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown signoff clean FORCE
+.PHONY: ci all synth floorplan place net-timing check-floorplan spare-table spare-assignment check-spares equiv early picture congestion-picture routed-picture check-flow-defects check-sram-clock-case ci-flow cts route gds power-sources power-breakdown case-power-breakdown worst-paths buffer-count case-buffer-count signoff clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -349,6 +349,64 @@ case-power-breakdown:
 	! python3 scripts/power_breakdown.py $(POWER_CASE) > $(POWER_CASE)/breakdown.log
 	cat $(POWER_CASE)/breakdown.log
 	grep -q "POWER BREAKDOWN FAIL" $(POWER_CASE)/breakdown.log
+
+# ------------------------------------------------------------------------------
+#  Buffers
+# ------------------------------------------------------------------------------
+# Top-level buffers outside the clock tree by the step that named them, and
+# the hold buffers by the pin that they drive, on any routed DEF.
+BUFFER_DEF  ?= $(FINAL)/$(LEVEL)_final.def
+BUFFER_OUT  ?= $(BUILD)/buffers
+BUFFER_CASE := $(BUFFER_OUT)/cases
+BUFFER_LIBS := --lib-dir $(PLATFORM_DIR)/lib/NLDM --lef-dir $(PLATFORM_DIR)/lef
+
+buffer-count:
+	test -s $(BUFFER_DEF)
+	mkdir -p $(BUFFER_OUT)
+	python3 scripts/buffer_count.py $(BUFFER_DEF) $(BUFFER_LIBS) --out $(BUFFER_OUT)/buffer_count.txt
+
+# The count must stop on a buffer that no step of the flow named and on a DEF
+# without its nets.
+case-buffer-count:
+	mkdir -p $(BUFFER_CASE)
+	python3 tests/cases/buffer_kinds/make_case.py unnamed $(BUFFER_DEF) $(BUFFER_CASE)/unnamed.def
+	! python3 scripts/buffer_count.py $(BUFFER_CASE)/unnamed.def $(BUFFER_LIBS) > $(BUFFER_CASE)/unnamed.log
+	cat $(BUFFER_CASE)/unnamed.log
+	grep -q "^BUFFER COUNT FAIL: buffer extra[0-9]* (.*) has no kind by its name" $(BUFFER_CASE)/unnamed.log
+	python3 tests/cases/buffer_kinds/make_case.py no-nets $(BUFFER_DEF) $(BUFFER_CASE)/no_nets.def
+	! python3 scripts/buffer_count.py $(BUFFER_CASE)/no_nets.def $(BUFFER_LIBS) > $(BUFFER_CASE)/no_nets.log
+	cat $(BUFFER_CASE)/no_nets.log
+	grep -q "^BUFFER COUNT FAIL: .* no NETS section" $(BUFFER_CASE)/no_nets.log
+	rm $(BUFFER_CASE)/unnamed.def $(BUFFER_CASE)/no_nets.def
+
+# ------------------------------------------------------------------------------
+#  Worst setup paths
+# ------------------------------------------------------------------------------
+# The worst setup paths of a routed DEF in func at SS, with their launch and
+# capture clock arrivals. Without WORST_SPEF the DEF is extracted as the
+# routed views extract it.
+WORST_DEF   ?= $(FINAL)/$(LEVEL)_final.def
+WORST_SPEF  ?=
+WORST_OUT   ?= $(BUILD)/worst_paths
+WORST_COUNT ?= 10
+WORST_TO    ?=
+WORST_RUN    = $(ORFS) run $(OPEN_TIMER) NUM_CORES=1 WORK_HOME=$(abspath $(WORST_OUT))/orfs
+WORST_PARASITICS = $(or $(WORST_SPEF),$(WORST_OUT)/$(LEVEL).spef)
+
+worst-paths:
+	test -s $(WORST_DEF)
+	mkdir -p $(WORST_OUT)
+	$(if $(WORST_SPEF),,$(WORST_RUN) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=extract \
+	    EXTRACT_DEF=$(abspath $(WORST_DEF)) EXTRACT_SPEF=$(abspath $(WORST_OUT))/$(LEVEL).spef > $(WORST_OUT)/extract.log 2>&1 \
+	    || { tail -20 $(WORST_OUT)/extract.log; exit 1; })
+	grep -q '^\*D_NET' $(WORST_PARASITICS)
+	sha256sum $(WORST_DEF) $(WORST_PARASITICS) > $(WORST_OUT)/inputs.sha256
+	$(WORST_RUN) RUN_SCRIPT=scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths TIMING_MODE=func TIMING_CORNER=SS \
+	    TIMING_DEF=$(abspath $(WORST_DEF)) TIMING_SPEF=$(abspath $(WORST_PARASITICS)) \
+	    TIMING_OUT=$(abspath $(WORST_OUT))/func_SS WORST_COUNT=$(WORST_COUNT) $(if $(WORST_TO),WORST_TO=$(abspath $(WORST_TO))) \
+	    > $(WORST_OUT)/func_SS.log 2>&1 \
+	    || { tail -20 $(WORST_OUT)/func_SS.log; exit 1; }
+	cat $(WORST_OUT)/func_SS.paths.txt
 
 # The hand-off views, the whole sign-off, which compares the committed views
 # with them, then the project's own checks on the final netlist. Every step
