@@ -405,6 +405,17 @@ reports, in um2.
      - 0
      - not recorded
      - R17
+   * - ``r23-third``
+     - the copy of ``f657b66`` with leaf clusters of 32 within 50 um on
+       make's command line, final DEF ``239b5001``
+     - final (``make LEVEL=rca6 gds``), the layout of ``so-rca6-p3``
+     - +26.4
+     - 0.0
+     - +20.3
+     - 0
+     - 0
+     - not recorded
+     - R23
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -906,3 +917,31 @@ command of each.
      - ``make clock-figures``
      - the figures of R14, 24,134.7 um of clock wire included
      - R19
+   * - ``wp-record``, ``wp-third``, ``wp-new``
+     - final DEFs ``2413a608``, ``239b5001`` and ``3731f7ab`` with the SPEF
+       of each one's flow run, ``df98200``
+     - ``make LEVEL=rca6 worst-paths``
+     - ten worst setup paths at SS with clock arrivals, +42.2, +26.4 and
+       +25.3 ps
+     - R23
+   * - ``wp-same-record``, ``wp-same-third``
+     - ``2413a608`` and ``239b5001``, the 20 endpoints of both tables
+     - ``make LEVEL=rca6 worst-paths WORST_TO=...``
+     - the same endpoints on both layouts
+     - R23
+   * - ``bc-rca``, ``bc-record``, ``bc-new``, ``bc-third``
+     - final DEFs ``49f3bebe``, ``2413a608``, ``3731f7ab`` and ``239b5001``,
+       ``df98200``
+     - ``make [LEVEL=rca6] buffer-count``
+     - 16,411, 18,483, 17,341 and 19,057 top-level buffers
+     - R23
+   * - ``bc-cases``
+     - ``2413a608``, two bad inputs
+     - ``make LEVEL=rca6 case-buffer-count``
+     - both failed as they must
+     - R23
+   * - ``si-hold``
+     - ``2413a608``, its SPEF, the 6,247 SI pins behind hold buffers
+     - hold paths in ``shift`` at FF
+     - 5,976 links meet hold without their buffers (estimate)
+     - R23
