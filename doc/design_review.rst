@@ -432,7 +432,9 @@ check or run that covers it.
      - R18 (expected 54.7 mW), then ``so-rca6-p1`` and the measures of
        ``eco/rca6/power.patch`` judged in the power runs of run record
        R19, and the power goal of ``signoff/rca6.toml``: 53.12 mW in
-       ``clean12`` and ``clean13`` (run record R21), open by 0.02 mW
+       ``clean12`` and ``clean13`` (run record R21), then 52.584 mW after
+       the stream gate and the threshold recovery (``so-rca6-p6``, run
+       record R22) and in the release runs ``clean16`` and ``clean17``
    * - R27
      - The size check holds the synthesized cells to 1.5 times the
        ``cells`` setting, so ``rca``'s 100,000 allows 150,000, not the
@@ -451,3 +453,40 @@ check or run that covers it.
      - ``make LEVEL=rca6 handoff`` and the chip-level trial with both
        libraries (``trial8`` passes, ``chip-trial-same-name`` fails on
        both bad libraries, run record R20)
+   * - R29
+     - Status sent only when it changes: after a fabric reset with the core
+       idle the core's status still equals its held word, so nothing is
+       sent and ``STATUS`` and ``LAST`` read 0 until the next decision,
+       where ``rca`` resends within about 8 ``clk`` and 12 ``hclk``
+       cycles. The locked testbench reads status only after a decision
+     - Serious
+     - No power measure changes what a register reads, and status-on-change
+       is dropped
+     - The derivative's bench case ``fabric_reset_idle``, also run at the
+       end of the ``fabric_reset`` run: passes on ``rca6``'s copy and fails
+       on the status-on-change mutant, which the previous bench passed
+       (``make mutant-rca6-cases``, run record R24); the four-state check on
+       the final netlist in the release runs ``clean16`` and ``clean17``
+   * - R30
+     - Two leaf cluster sizes on one RTL moved the tree by 0.44 mW, more
+       than any remaining measure saves, so a layout rebuilt for each
+       measure passes or fails on the tree's make-up
+     - Serious
+     - The RTL measure and the spare grid in one rebuild, the threshold
+       recovery on that routed design, each judged on its rows of ``make
+       power-breakdown`` with the tree by buffer size
+     - ``so-rca6-p6n`` and ``so-rca6-p6`` (52.828 and 52.584 mW, run record
+       R22), and the release run ``clean17`` from a clean clone
+   * - R31
+     - The spare grid takes its columns from one pitch shared by both
+       levels, so a pitch that gives ``rca6`` 12 columns also moves
+       ``rca``'s spares and its final DEFs, and the hold margin and a
+       post-route stage are shared too
+     - Serious
+     - ``SPARE_PITCH``, ``POWER_RECOVERY`` and ``ROUTE_OVERFLOW_LIMIT`` take
+       the per-level form of the clock cluster settings, and the hold
+       margins are unchanged
+     - Clean-clone rebuilds of ``rca`` and its change with the final DEFs
+       ``49f3bebe`` and ``025bbc8c`` (``clean14`` and ``clean15``), and
+       ``make LEVEL=rca6 spare-assignment`` on the new placement (farthest
+       repeater 26.4 um against 30 um, run record R22)
