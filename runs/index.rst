@@ -405,6 +405,60 @@ reports, in um2.
      - 0
      - not recorded
      - R17
+   * - ``rca6_p6a``
+     - ``f4810c8`` (stream gate), flow ``d640a60`` (spare grid of 12 by 6,
+       threshold recovery)
+     - global routing, stopped at the route gate (limit 0)
+     - +11.6
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R22
+   * - ``rca6_p6b``
+     - ``f4810c8``, flow ``03859a4`` (15% of M3 kept back)
+     - global routing, stopped at the route gate (limit 0)
+     - +10.9
+     - 0.0
+     - not recorded
+     - 1
+     - not routed
+     - not recorded
+     - R22
+   * - ``rca6_p6``
+     - ``f4810c8``, flow ``d57f073`` (route gate limit 1 for ``rca6``),
+       final DEF ``3731f7ab``
+     - final (``make LEVEL=rca6 gds``)
+     - +25.3
+     - 0.0
+     - +20.0
+     - 1
+     - 0
+     - not recorded
+     - R22
+   * - ``rca6_p6n``
+     - as ``rca6_p6``, with ``POWER_RECOVERY_rca6=0``, final DEF
+       ``15df8919``
+     - final (``make LEVEL=rca6 gds``)
+     - +25.3
+     - 0.0
+     - +20.0
+     - 1
+     - 0
+     - not recorded
+     - R22
+   * - ``r23-third``
+     - the copy of ``f657b66`` with leaf clusters of 32 within 50 um on
+       make's command line, final DEF ``239b5001``
+     - final (``make LEVEL=rca6 gds``), the layout of ``so-rca6-p3``
+     - +26.4
+     - 0.0
+     - +20.3
+     - 0
+     - 0
+     - not recorded
+     - R23
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -775,6 +829,21 @@ each one judged and its verdict.
      - power, ir
      - 53.552 mW
      - R19
+   * - ``so-rca6-p6n``
+     - ``rca6_p6n``, final DEF ``15df8919``, stream gate and spare grid
+     - power, ir
+     - 52.828 mW
+     - R22
+   * - ``so-rca6-p6``
+     - ``rca6_p6``, final DEF ``3731f7ab``, and the threshold recovery
+     - power, ir
+     - 52.584 mW, IR drop 1.19% and 1.15%
+     - R22
+   * - ``so-rca6-t6``
+     - ``rca6_p6``, final DEF ``3731f7ab``
+     - slack, electrical, clocks
+     - all passed, setup +25.3 ps at SS, hold +20.0 ps at FF
+     - R22
    * - ``so-mut6``
      - none, the derivative's copy at ``03859a4``, ``--only mutants``
      - mutants
@@ -916,6 +985,34 @@ command of each.
      - ``make clock-figures``
      - the figures of R14, 24,134.7 um of clock wire included
      - R19
+   * - ``wp-record``, ``wp-third``, ``wp-new``
+     - final DEFs ``2413a608``, ``239b5001`` and ``3731f7ab`` with the SPEF
+       of each one's flow run, ``df98200``
+     - ``make LEVEL=rca6 worst-paths``
+     - ten worst setup paths at SS with clock arrivals, +42.2, +26.4 and
+       +25.3 ps
+     - R23
+   * - ``wp-same-record``, ``wp-same-third``
+     - ``2413a608`` and ``239b5001``, the 20 endpoints of both tables
+     - ``make LEVEL=rca6 worst-paths WORST_TO=...``
+     - the same endpoints on both layouts
+     - R23
+   * - ``bc-rca``, ``bc-record``, ``bc-new``, ``bc-third``
+     - final DEFs ``49f3bebe``, ``2413a608``, ``3731f7ab`` and ``239b5001``,
+       ``df98200``
+     - ``make [LEVEL=rca6] buffer-count``
+     - 16,411, 18,483, 17,341 and 19,057 top-level buffers
+     - R23
+   * - ``bc-cases``
+     - ``2413a608``, two bad inputs
+     - ``make LEVEL=rca6 case-buffer-count``
+     - both failed as they must
+     - R23
+   * - ``si-hold``
+     - ``2413a608``, its SPEF, the 6,247 SI pins behind hold buffers
+     - hold paths in ``shift`` at FF
+     - 5,976 links meet hold without their buffers (estimate)
+     - R23
    * - ``edges6``, ``edges6-m090``
      - ``f08a404``, the derivative's copy and its mutant 90
      - ``make LEVEL=rca6 clock-edges``, ``make mutant-rca6-edges``
