@@ -74,8 +74,8 @@ picture was not committed.
 ==========
 
 The script's summary of each layout is given in the following table, with
-the flow's final congestion report and the router's tightest area of the
-last global route (GRT-9011) beside it. The densest window is the densest
+the flow's final congestion report and the tightest area that the router
+reports for the last global route beside it. The densest window is the densest
 4 by 4 gcells (2.3 um) with no blocked layer, the size of the router's
 tightest area.
 
@@ -89,7 +89,7 @@ Over capacity                   none                            1, M5, (160.17, 
 Final congestion report         empty                           1 place, vertical, capacity 8,
                                                                 usage 9, (160.17, 79.80) to
                                                                 (160.74, 80.37) um
-Tightest area (GRT-9011)        (90.1, 79.8) (92.3, 82.1) um,   (77.5, 150.5) (79.8, 152.8) um,
+Tightest area of the router     (90.1, 79.8) (92.3, 82.1) um,   (77.5, 150.5) (79.8, 152.8) um,
                                 121%                            119%
 Densest open window             (54.7, 58.7) (57.0, 61.0) um,   (157.9, 78.1) (160.2, 80.4) um,
                                 92.9%                           92.0%
