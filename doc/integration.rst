@@ -23,8 +23,9 @@ Release 1.2 of the block signed off in run ``whole8`` on the layout of
 run ``route_run27``, and the figures below name the run that produced
 them. Release 1.1 had the layout of run ``route_run22`` and release 1.0.1
 that of ``route_run18``. Release 1.3 adds a second block, ``rca6``, with
-six lanes in place of four, which a chip can hold beside ``rca``
-(section 7).
+six lanes in place of four, which a chip can hold beside ``rca``, and
+release 1.3.1 gives ``rca6`` a new layout and new Liberty views with the
+same abstract (section 7).
 
 1.1 What changed for the chip in release 1.2
 --------------------------------------------
@@ -475,25 +476,31 @@ all 16 chains. No ATPG patterns were generated.
 7. The six-lane derivative rca6
 ===============================
 
-``rca6`` is the hard macro of release 1.3. It has release 1.2.1's
-function with six hypothesis lanes in place of four, so the 11 chain
-subsets take two passes instead of three and the decision comes earlier.
-The clocks, modes, port names, port budgets, SRAMs, top layer and pins by
-edge are those of ``rca``. Every view carries the name ``rca6``: the GDS
-top cell, the LEF macro, the Liberty cell (libraries ``rca6_ss``,
-``rca6_tt`` and ``rca6_ff``) and the netlist module. A chip can therefore
-read both blocks into one library and one GDS, and the trial of section
-7.5 does so.
+``rca6`` is the hard macro of releases 1.3 and 1.3.1. It has release
+1.2.1's function with six hypothesis lanes in place of four, so the 11
+chain subsets take two passes instead of three and the decision comes
+earlier. The clocks, modes, port names, port budgets, SRAMs, top layer
+and pins by edge are those of ``rca``. Every view carries the name
+``rca6``: the GDS top cell, the LEF macro, the Liberty cell (libraries
+``rca6_ss``, ``rca6_tt`` and ``rca6_ff``) and the netlist module. A chip
+can therefore read both blocks into one library and one GDS, and the
+trial of section 7.5 does so.
 
 ``make LEVEL=rca6 handoff`` builds the views of section 2 into
 ``build/rca6/handoff/``, and the LEF and Liberty files are committed under
-``handoff/rca6/``. The figures of ``rca6`` below come from its layout of
-commit ``5bbd844`` (run ``rca6_run2``, rebuilt once more by the same
-rules, final DEF ``e462b470...``) and from the views written from it at
-commit ``fbf381b``. Those of ``rca`` come from its views of release 1.2
-(``route_run27``, ``handoff/``), which the same commit writes unchanged.
-``rca6`` has not been signed off yet, so its sign-off figures are marked
-as to be filled in from its sign-off run.
+``handoff/rca6/``. Release 1.3.1 gives ``rca6`` a new layout (run
+``rca6_p6``, final DEF ``3731f7ab...``), with the stream data register
+behind a clock gate, a spare grid of 12 by 6 and a threshold recovery
+after routing. The figures of ``rca6`` below come from that layout and
+from the views written from it and committed at commit ``80ad879``. The
+LEF is the same file as in release 1.3, and the three Liberty views are
+new. The sign-off figures come from runs ``so-rca6-t6`` (slack,
+electrical and clock checks) and ``so-rca6-p6`` (power and IR drop) on
+the same final DEF. Where the chip must act on a change, the views of
+release 1.3 (final DEF ``2413a608...``, Liberty views of commit
+``90f1718``) are given beside them. The figures of ``rca`` come from its
+views of release 1.2 (``route_run27``, ``handoff/``), which stay as they
+are.
 
 7.1 Outline and pins
 --------------------
@@ -516,7 +523,7 @@ Supply pins (M7 straps)                   30 ``VDD``, 30 ``VSS``               3
 Rail on the quarter's south edge          ``VSS`` on M1 and M2,                ``VDD`` on M1 and M2,
                                           x = 147.474 to 307.800 um            x = 153.414 to 319.680 um
 First chip row in the quarter             y = 77.49 um, FS                     y = 80.46 um, N
-Shapes reaching into the quarter          10,797, each covered                 11,109, each covered
+Shapes reaching into the quarter          10,797, each covered                 11,126, each covered
 ========================================  ===================================  ===================================
 
 Note that the rail on the cut is ``VDD`` in ``rca6`` and ``VSS`` in
@@ -550,53 +557,99 @@ Scan               south        M5     x = 191.484 to 284.172                x =
 The port budgets of section 3.2 hold for both blocks, and each counts
 from the mean clock arrival at the block's own port registers. The chip
 must therefore balance its tree against each block's own views. The
-insertion delays that the Liberty views give on the clock pins (latest
-clock-tree path, at the smallest input slew) are given in the table
-below, in ps.
+table below gives the insertion delays that the Liberty views give on the
+clock pins, in ps. Each is the first entry of the rising table of the
+pin's latest clock-tree path (``max_clock_tree_path``), which is the
+entry at the smallest input slew.
 
-=========  ======  =======  ========
-Clock      Corner  ``rca``  ``rca6``
-=========  ======  =======  ========
-``clk``    SS      409.5    397.8
-``clk``    TT      294.9    283.5
-``clk``    FF      229.4    218.4
-``hclk``   SS      262.7    294.9
-``hclk``   TT      187.6    211.9
-``hclk``   FF      145.6    165.2
-=========  ======  =======  ========
+=========  ======  =======  ==================  ====================
+Clock      Corner  ``rca``  ``rca6``, 1.3.1     ``rca6``, 1.3
+=========  ======  =======  ==================  ====================
+``clk``    SS      409.5    379.7               401.6
+``clk``    TT      294.9    270.5               286.8
+``clk``    FF      229.4    208.9               221.5
+``hclk``   SS      262.7    251.1               295.4
+``hclk``   TT      187.6    180.3               210.3
+``hclk``   FF      145.6    140.9               163.7
+=========  ======  =======  ==================  ====================
 
-The table below gives the largest first entry of each kind of arc in the
-SS views, with its pin, in ps. The ``hclk`` clock-to-output figure of
-``rca6`` is that of ``scan_out[15]``, which has no budget in this mode.
+The insertion delays of ``rca6`` fell by 21.9 ps on ``clk`` and 44.3 ps
+on ``hclk`` at SS from release 1.3, so a chip tree balanced against the
+views of release 1.3 must be balanced again. Run ``so-rca6-t6`` puts the
+mean arrival at the port registers of ``rca6`` at 401.6, 280.0 and
+212.3 ps on ``clk`` and at 279.9, 195.6 and 148.6 ps on ``hclk``, at SS,
+TT and FF.
 
-==========================  ==================================  ==================================
-Arc at SS                   ``rca``                             ``rca6``
-==========================  ==================================  ==================================
-Setup, ``clk``              -102.1 (``store_wr_data[101]``)     -106.3 (``scan_in[6]``)
-Setup, ``hclk``             464.0 (``haddr[6]``)                473.8 (``haddr[4]``)
-Hold, ``clk``               336.4 (``store_wr_data[64]``)       318.6 (``store_wr_data[92]``)
-Hold, ``hclk``              193.9 (``haddr[5]``)                217.9 (``hwdata[30]``)
-Clock to output, ``clk``    813.9 (``scan_out[1]``)             848.6 (``scan_out[4]``)
-Clock to output, ``hclk``   538.8 (``hrdata[28]``)              690.9 (``scan_out[15]``)
-==========================  ==================================  ==================================
+The summaries of the Liberty views give two figures for each kind of arc,
+and the table below gives them for the SS views, with the pin of each, in
+ps. The first entry is the table entry at the smallest slews and load,
+and the column of ``rca`` and the first column of ``rca6`` give the
+largest first entry of that kind over all pins. The last column gives
+the largest entry of any table of that kind. The ``hclk``
+clock-to-output figures of ``rca6`` are those of ``scan_out[15]``, which
+has no budget in this mode.
 
-The timing reports of the views give the slack below in ``func`` mode,
-with the extracted parasitics, in ps.
+==========================  ==================================  ==================================  ==================================
+Arc at SS                   ``rca``, first entry                ``rca6``, first entry               ``rca6``, largest entry
+==========================  ==================================  ==================================  ==================================
+Setup, ``clk``              -102.1 (``store_wr_data[101]``)     40.2 (``store_wr_valid``)           88.3 (``store_wr_valid``)
+Setup, ``hclk``             464.0 (``haddr[6]``)                658.6 (``haddr[8]``)                735.7 (``haddr[8]``)
+Hold, ``clk``               336.4 (``store_wr_data[64]``)       312.9 (``store_wr_data[127]``)      371.6 (``store_wr_data[127]``)
+Hold, ``hclk``              193.9 (``haddr[5]``)                191.2 (``hwdata[28]``)              251.7 (``hwdata[28]``)
+Clock to output, ``clk``    813.9 (``scan_out[1]``)             790.2 (``scan_out[4]``)             1,478.4 (``scan_out[1]``)
+Clock to output, ``hclk``   538.8 (``hrdata[28]``)              562.8 (``scan_out[15]``)            1,281.5 (``scan_out[15]``)
+==========================  ==================================  ==================================  ==================================
 
-=================================  ==========================  =======================================
+The timing reports of the views and the sign-off runs give the slack
+below in ``func`` mode, with the extracted parasitics, in ps.
+
+=================================  ==========================  ==============================
 Slack                              ``rca``                     ``rca6``
-=================================  ==========================  =======================================
-Setup at SS, hand-off report       +26.3                       +27.7
-Hold at FF, hand-off report        +17.2                       +20.5
-Setup at SS, sign-off              +26.296 (``whole8``)        to be filled in from its sign-off run
-Hold at FF, sign-off               +17.218 (``whole8``)        to be filled in from its sign-off run
-=================================  ==========================  =======================================
+=================================  ==========================  ==============================
+Setup at SS, hand-off report       +26.3                       +25.3
+Hold at FF, hand-off report        +17.2                       +20.0
+Setup at SS, sign-off              +26.296 (``whole8``)        +25.306 (``so-rca6-t6``)
+Hold at FF, sign-off               +17.218 (``whole8``)        +19.951 (``so-rca6-t6``)
+=================================  ==========================  ==============================
 
-In the port table of the reports, the setup figure of the AHB-Lite inputs
-(-1,442.2 ps for ``rca``, -1,463.8 ps for ``rca6``) is that of
-``htrans[0]``, which is not read and has no timed path. The worst timed
-AHB-Lite input path has +512.4 ps of setup slack in ``rca`` and
-+469.0 ps in ``rca6``.
+In run ``so-rca6-t6`` the worst setup path of ``rca6`` at SS lies inside
+lane 2 (it ends at ``g_lane[2].u_lane.cross_q[23]``), and the worst hold
+path at FF ends at a scan input in the estimator. In the port table of
+the reports, the setup figure of the AHB-Lite inputs (-1,442.2 ps for
+``rca``, -1,428.6 ps for ``rca6``) is that of ``htrans[0]``, which is
+not read and has no timed path. The worst timed AHB-Lite input path has
++512.4 ps of setup slack in ``rca`` and +319.2 ps in ``rca6``
+(``haddr[8]``).
+
+The setup slack of ``rca6`` at SS is +25.3 ps against +42.2 ps in
+release 1.3 (``clean12``), and the figures at its ports moved with it.
+The table below gives those that changed most, from the port tables of
+the ``func`` timing reports at SS and from the summaries of the SS
+views, for the views of release 1.3 and those of release 1.3.1, in ps.
+The causes of these changes were not traced.
+
+==================================================  ===========  ===========  ======
+Figure at SS                                        1.3          1.3.1        Change
+==================================================  ===========  ===========  ======
+Setup slack, worst timed AHB-Lite input path        +477.1       +319.2       -157.9
+Setup slack, store write output (``store_ready``)   +251.8       +110.3       -141.5
+Setup slack, FFT stream output (``fft_tready``)     +202.4       +118.4       -84.0
+Setup slack, packet strobes                         +127.3       +57.5        -69.8
+Setup slack, store write inputs                     +87.9        +46.3        -41.6
+Setup slack, FFT stream inputs                      +65.4        +25.4        -40.0
+Setup arc of ``haddr[8]``, first entry              461.3        658.6        +197.3
+Setup arc of ``store_wr_valid``, first entry        -9.4         40.2         +49.6
+Largest ``hclk`` hold arc, first entry              225.2        191.2        -34.0
+==================================================  ===========  ===========  ======
+
+In both views the worst AHB-Lite input path starts at ``haddr[8]``, and
+the worst store write input path runs from ``store_wr_valid`` to the
+store port's clock gate. The FFT stream inputs now have +25.4 ps, within
+0.1 ps of the worst path of the block. The decision and AHB-Lite outputs
+moved by less than 10 ps, and the hold slack at FF of every port group
+stayed the same or rose. A chip that timed its AHB-Lite address, store
+write or FFT stream paths against the views of release 1.3 must time
+them again against those of commit ``80ad879``.
 
 7.3 Power
 ---------
@@ -605,26 +658,30 @@ The table below compares the power of the two blocks. The leakage is
 that of the Liberty views. The SRAM figures rest on the typical SRAM
 views, as in section 5.3.
 
-=====================================  ========================  ======================================
-Figure                                 ``rca``                   ``rca6``
-=====================================  ========================  ======================================
-Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975       1.702, 1.013, 0.972
-Power on the workload at TT (mW)       51.93 (``whole8``)        53.12 (``clean12``, ``clean13``)
-Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)   1.19, 1.16 (``clean13``)
-=====================================  ========================  ======================================
+=====================================  ============================  ==============================
+Figure                                 ``rca``                       ``rca6``
+=====================================  ============================  ==============================
+Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975           1.316, 0.954, 0.935
+Power on the workload at TT (mW)       51.93 (``whole8``)            52.58 (``so-rca6-p6``)
+Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)       1.19, 1.15 (``so-rca6-p6``)
+Energy per decision (nJ)               197.3 (``so-wc-record``)      151.7 (``so-rca6-p6``)
+=====================================  ============================  ==============================
 
 The workload sends each packet when the last decision is out, so six
 lanes shorten the packet and raise the rate of everything that happens
-once a packet. After three measures ``rca6`` reads 53.12 mW, 0.02 mW
-over the budget of 53.1 mW, and spends 153.3 nJ on a decision against
-197.3 nJ for ``rca`` (run record R21).
+once a packet. ``rca6`` reads 52.58 mW, 0.52 mW under the budget of
+53.1 mW, against 53.12 mW in release 1.3. The energy per decision is
+that of run records R21 (release 1.2.1 of ``rca``) and R22. The views of
+release 1.3 gave a leakage of 1.702, 1.013 and 0.972 mW. The worst drop
+of both rails lies at store bank 2 (``u_store.u_bank_2.u_macro``), with
+8.31 mV on ``VDD`` and 8.08 mV on ``VSS``.
 
 The M7 straps of ``rca6`` stand at other positions than those of
 ``rca``, so the chip's M8 straps of section 5.2 move with the block. The
 table below gives them for both blocks, by the rule of section 5.2 (four
-lines a rail, ``VDD`` and ``VSS`` 2 um apart). Those of ``rca6`` are the
-feed points that its sign-off will analyse, written by ``make LEVEL=rca6
-power-sources`` at commit ``1f7e8be``.
+lines a rail, ``VDD`` and ``VSS`` 2 um apart). Those of ``rca6`` were
+written by ``make LEVEL=rca6 power-sources`` at commit ``1f7e8be``, and
+their 90 feed points a rail are those that ``so-rca6-p6`` analysed.
 
 =====  ======  ========================================  ============  ===========
 Block  Rail    M8 strap centres, y (um)                  Spacing (um)  Feed points
@@ -651,7 +708,7 @@ Figure                          ``rca``                    ``rca6``
 ==============================  =========================  =======================================
 Lanes and passes                4 lanes, 3 passes          6 lanes, 2 passes
 Latency bound                   3,168 cycles (2.83 us)     2,144 cycles (1.91 us)
-Sustained workload              3,124 cycles (``whole8``)  2,102 cycles (``clean13``)
+Sustained workload              3,124 cycles (``whole8``)  2,102 cycles (``so-tb-bench``)
 ==============================  =========================  =======================================
 
 7.5 Both blocks in one chip
@@ -663,27 +720,27 @@ read into the same library. The chip netlist instantiates both blocks
 (``u_rca6`` and ``u_rca``), and ``rca`` stands 10.8 um east of ``rca6``.
 Each instance binds the macro of its own name and a Liberty cell whose
 area is the L of that macro. The GDS of both blocks is merged, and the
-313 cells that both GDS files hold (the kit's cells and the via cells)
-are the same in each. The lines below are the results of the trial of
-commit ``e88584e``.
+merge fails when a cell that both GDS files hold differs between them.
+
+The trial on the views of release 1.3.1 is run ``trial12``, whose
+result has not been read, since the run had not ended (section 8). The
+lines below are those of ``trial11`` (run record R21, commit
+``656b9ce``) on the views of release 1.3, whose LEF is the same file.
 
 .. code-block:: text
 
-   binding: u_rca is rca from rca, 308.880 x 154.440 um, L of 35777.6 um2, Liberty cell rca of rca_ss, 35777.6 um2
-   binding: u_rca6 is rca6 from rca6, 320.760 x 160.380 um, L of 38582.6 um2, Liberty cell rca6 of rca6_ss, 38582.6 um2
-   quarter rows from 160.380 80.460 um, first row N: 15 rows of 876 sites on the south edge, 184 rows of 74 sites on the west edge
    routing violations: 0
    unrouted nets: 0
-   wiring faults: 0
    PASS: 280 stand-in cells in the quarter of rca6, 140 store pins routed
-   cells: 313 cells are held by two blocks' GDS, and each is the same in both
-   PASS: the trial adds no DRC marker, and the 188 markers in the window are the block's own
+   cells: 333 cells are held by two blocks' GDS, and each is the same in both
+   PASS: the trial adds no DRC marker, and the 185 markers in the window are the block's own
 
 ``make LEVEL=rca6 chip-trial-same-name`` gives the trial two bad
 libraries, and the trial stops on each. The first holds the abstract of
 ``rca6`` with its macro named ``rca``, as a library would hold it had the
 derivative kept the name of ``rca``. The second holds ``rca``'s SS view
-with its cell named ``rca6``.
+with its cell named ``rca6``. The lines below are those of run record
+R20.
 
 .. code-block:: text
 
@@ -715,17 +772,20 @@ the same wire values (129.9 pF of wire capacitance at both corners in run
 
 The following items are open.
 
-- ``rca6`` is not signed off under the release bars: its power on the
-  workload is 53.12 mW against 53.1 mW (run record R21). Its setup slack
-  at SS is +42.2 ps and its hold slack +20.3 ps. The chip-level trial of
-  section 7.5 ran on the views of its first layout, whose LEF is the same
-  file as that of the layout of record; the Liberty views differ in their
-  timing, and were committed from the layout of record.
+- The whole release runs of ``rca6`` are ``clean16`` (``--record``) and
+  ``clean17`` (``--release``), from a clean clone of the release commit,
+  and the README gives their verdicts. The sign-off figures of section 7
+  come from the partial runs ``so-rca6-t6`` and ``so-rca6-p6`` on the same
+  final DEF.
+- The chip-level trial on the views of release 1.3.1 (``trial12``) had
+  not ended, and its result was not read. The last trial read is
+  ``trial11`` on the views of release 1.3.
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a
   stand-in estimator (section 2.3), but no flat timing of the block inside
   the chip was run. The worst hold slack of the block alone is +17.2 ps
-  at FF (run ``whole8``; +16.2 ps in release 1.1, +5.9 ps in 1.0), which leaves more than
-  the 4 to 6 ps by which hold inside a chip was seen to read worse than
-  in the block alone.
+  at FF (run ``whole8``; +16.2 ps in release 1.1, +5.9 ps in 1.0), and
+  that of ``rca6`` +20.0 ps (``so-rca6-t6``). Both leave more than the 4
+  to 6 ps by which hold inside a chip was seen to read worse than in the
+  block alone.
