@@ -487,6 +487,6 @@ check or run that covers it.
        the per-level form of the clock cluster settings, and the hold
        margins are unchanged
      - Clean-clone rebuilds of ``rca`` and its change with the final DEFs
-       ``49f3bebe`` and ``025bbc8c`` (``clean14`` and ``clean15``), and
-       ``make LEVEL=rca6 spare-assignment`` on the new placement (farthest
-       repeater 26.4 um against 30 um, run record R22)
+       ``49f3bebe`` and ``025bbc8c`` (``clean14`` and ``clean15``, run
+       record R27), and ``make LEVEL=rca6 spare-assignment`` on the new
+       placement (farthest repeater 26.4 um against 30 um, run record R22)

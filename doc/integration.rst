@@ -722,18 +722,22 @@ Each instance binds the macro of its own name and a Liberty cell whose
 area is the L of that macro. The GDS of both blocks is merged, and the
 merge fails when a cell that both GDS files hold differs between them.
 
-The trial on the views of release 1.3.1 is run ``trial12``, whose
-result has not been read, since the run had not ended (section 8). The
-lines below are those of ``trial11`` (run record R21, commit
-``656b9ce``) on the views of release 1.3, whose LEF is the same file.
+The lines below are those of run ``trial12`` on the views of release
+1.3.1 (run record R27, commit ``092be83``), which passed.
 
 .. code-block:: text
 
+   binding: u_rca is rca from rca, 308.880 x 154.440 um, L of 35777.6 um2, Liberty cell rca of rca_ss, 35777.6 um2
+   binding: u_rca6 is rca6 from rca6, 320.760 x 160.380 um, L of 38582.6 um2, Liberty cell rca6 of rca6_ss, 38582.6 um2
    routing violations: 0
    unrouted nets: 0
+   wiring faults: 0
    PASS: 280 stand-in cells in the quarter of rca6, 140 store pins routed
-   cells: 333 cells are held by two blocks' GDS, and each is the same in both
-   PASS: the trial adds no DRC marker, and the 185 markers in the window are the block's own
+   cells: 324 cells are held by two blocks' GDS, and each is the same in both
+   PASS: the trial adds no DRC marker, and the 184 markers in the window are the block's own
+
+The trial of release 1.3 (``trial11``, run record R21) gave 333 shared
+cells and 185 markers of the block's own.
 
 ``make LEVEL=rca6 chip-trial-same-name`` gives the trial two bad
 libraries, and the trial stops on each. The first holds the abstract of
@@ -772,14 +776,10 @@ the same wire values (129.9 pF of wire capacitance at both corners in run
 
 The following items are open.
 
-- The whole release runs of ``rca6`` are ``clean16`` (``--record``) and
-  ``clean17`` (``--release``), from a clean clone of the release commit,
-  and the README gives their verdicts. The sign-off figures of section 7
-  come from the partial runs ``so-rca6-t6`` and ``so-rca6-p6`` on the same
-  final DEF.
-- The chip-level trial on the views of release 1.3.1 (``trial12``) had
-  not ended, and its result was not read. The last trial read is
-  ``trial11`` on the views of release 1.3.
+- The sign-off figures of ``rca6`` in section 7 come from the partial
+  runs ``so-rca6-t6`` and ``so-rca6-p6``. The whole release runs
+  ``clean16`` (``--record``) and ``clean17`` (``--release``) judged the
+  same final DEF and gave the same slack and power (run record R27).
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a

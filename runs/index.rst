@@ -525,6 +525,13 @@ write pins. They are listed below with the abstract that each one read.
      - failed as it must: no ``OVERLAP`` outline, routing stopped
        (``DRT-0073``)
      - R20
+   * - ``trial12``
+     - release 1.3.1 of ``rca6`` beside ``rca``, ``make LEVEL=rca6
+       chip-trial`` at ``092be83`` on the builds of ``clean16`` and
+       ``clean14``
+     - passed: no routing violation, no open, no DRC marker added, 184
+       markers of the block alone in the window
+     - R27
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
@@ -898,6 +905,30 @@ at the pinned thread counts and with an empty HOME, are listed below.
      - ``SIGNOFF FAIL rca6``, 30 passed, record compared, failed only
        ``goals`` on ``power_mw``, which is open
      - R21
+   * - ``clean14``
+     - ``2c81224``
+     - ``make signoff-wake-cause SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca-wake-cause``, 32 passed, record compared, final
+       DEF ``025bbc8c``, own checks passed, 99 min
+     - R27
+   * - ``clean15``
+     - ``2c81224``, the clone of ``clean14``
+     - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca``, 31 passed, record compared, final DEF
+       ``49f3bebe``, own checks passed, 63 min
+     - R27
+   * - ``clean16``
+     - ``2c81224``
+     - ``make signoff-rca6 SIGNOFF_FLAGS="--record -j 4"``
+     - ``SIGNOFF PASS rca6``, 30 passed, 14 rows written, final DEF
+       ``3731f7ab``, own checks passed, 103 min
+     - R27
+   * - ``clean17``
+     - ``092be83``, the clone of ``clean16``
+     - ``make signoff-rca6 SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca6``, 31 passed, record compared, nothing pending,
+       own checks passed, 69 min
+     - R27
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
