@@ -157,6 +157,13 @@ run record R17 shows the placed picture of release 1.3.
 5. Not run
 ==========
 
+- The floorplan check (``make LEVEL=rca6 check-floorplan``) was not run
+  on the new placement before the release runs, and sign-off does not run
+  it. Run ``ciB`` (``.ci/run`` on a clean clone of ``04bd545``) found that
+  it fails on one rule: legalization put ``spare_9_0_flop2`` 3.19 um from
+  the rest of its group at the south edge, against 3 um. The placed DEF of
+  ``ciB`` has the same SHA-256 as that of ``clean16``. The miss is listed
+  in the README, and ``scripts/ci.sh`` requires exactly that failure.
 - The record of ``rca``'s levels was not written again. ``clean14`` and
   ``clean15`` compared their runs with the rows of release 1.2.1.
 - ``trial12`` used build folders copied from ``clean16`` and ``clean14``

@@ -98,7 +98,8 @@ final DEFs and their rows in `runs/signoff.csv`.
   planned change from them passes, farthest repeater 26.4 um against
   30 um (`doc/generated/rca6_spare_assignment.rst`). Every setting that
   differs for `rca6` takes the per-level form, and `rca`'s final DEFs were
-  rebuilt byte for byte (`clean14`, `clean15`).
+  rebuilt byte for byte (`clean14`, `clean15`). One spare flop misses the
+  floorplan check's group rule by 0.19 um (section Closed and open).
 - Route gate: the global route of `rca6` ends with one gcell one track
   over the adjusted capacity at the inner corner of the L, with no edge
   short of tracks, and `ROUTE_OVERFLOW_LIMIT_rca6` is 1. Detailed routing
@@ -537,6 +538,16 @@ and mutant 90 of the second draw caught by the extended core reset run
 
 Open:
 
+- The floorplan check fails on `rca6`'s placed design of release 1.3.1
+  (`make LEVEL=rca6 check-floorplan`): legalization put the spare flop
+  `spare_9_0_flop2` about 1.6 um below the rest of its group at the south
+  edge, 3.19 um from its nearest neighbour against the rule's 3 um. No
+  other rule of the check fails. The spares' use is judged by the trial
+  wiring of the planned change, which passes (farthest repeater 26.4 um),
+  but the miss stays until a layout places that group within the rule.
+  It was found by `ciB` after the release runs, since the check was not
+  run on the new placement before them, and `make ci` requires exactly
+  this miss (`scripts/ci.sh`).
 - `rca6`'s global route ends with one gcell one track over the adjusted
   capacity at the inner corner of the L (on M5), so its
   route gate allows one overflowing place (`ROUTE_OVERFLOW_LIMIT_rca6` =
@@ -629,10 +640,14 @@ the project's own checks with their bad inputs, and ends with a line of
 passed and failed steps. Further steps make the patched copy of release 1.2.1 (`make eco-copy`)
 and run the source checks (lock, design, bench) of its configuration on
 it (`make eco-source-checks`), build `rca6`'s copy and netlist and run its
-source checks (lock, design, bench), and run `rca6`'s flow through global
-placement with the floorplan check. The whole layout, hand-off and
-sign-off of `rca6` run only in `make signoff-rca6`. Run `ciA`, `.ci/run`
-on a clean clone of commit `8f56c24` with an empty HOME, passed 7 of 7 steps in 19 min.
+source checks (lock, design, bench), and run `rca6`'s flow through
+placement with the floorplan check. That check fails on `rca6`'s placed
+design of release 1.3.1 with one listed miss (section Closed and open),
+and the step requires exactly that failure. The whole layout, hand-off
+and sign-off of `rca6` run only in `make signoff-rca6`. Run `ciB`,
+`.ci/run` on a clean clone of commit `04bd545` with an empty HOME, failed
+the `rca6` step on that miss, which it then did not yet expect, and passed
+the other 6 steps in 17 min. Run `ciC` on commit @@ciC.
 
 Other targets:
 
