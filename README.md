@@ -272,8 +272,9 @@ machine shut down, and `clean10` replaces it. The rows of `clean12` and
 `clean13` are release 1.3's, which `clean16` and `clean17` replace for
 `rca6`. `clean17` ran in the clone of `clean16` after the rows that
 `clean16` wrote were committed there (`092be83`). The commits after
-`092be83` change only the run records, the documents and the routed
-picture of `rca6`, none of which the layout or the sign-off reads. The
+`092be83` change only the run records, the documents, the routed
+picture of `rca6` and the CI script, none of which the layout or the
+sign-off reads. The
 release runs of 1.3.1 and the chip-level trial `trial12` are in run
 record R27.
 
@@ -647,7 +648,8 @@ and the step requires exactly that failure. The whole layout, hand-off
 and sign-off of `rca6` run only in `make signoff-rca6`. Run `ciB`,
 `.ci/run` on a clean clone of commit `04bd545` with an empty HOME, failed
 the `rca6` step on that miss, which it then did not yet expect, and passed
-the other 6 steps in 17 min. Run `ciC` on commit @@ciC.
+the other 6 steps in 17 min. Run `ciC`, the same on commit `16d1147`
+with the step that requires the miss, passed 7 of 7 steps in 17 min.
 
 Other targets:
 
