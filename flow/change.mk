@@ -95,7 +95,8 @@ change:
 	$(call change_timing,$(CHANGE_BASE_DEF),$(CHANGE_BASE_SPEF),$(CHANGES)/$(CHANGE)/timing/base)
 	cat $(CHANGES)/$(CHANGE)/timing/base.txt $(CHANGES)/$(CHANGE)/timing/after.txt
 
-change-wake-cause: $(FINAL)/rca_final.gds
+change-wake-cause:
+	@$(call eco_retired,wake_cause)
 	$(MAKE) --no-print-directory change CHANGE=wake_cause
 
 # Own checks of the change: the scan shift through every chain with the new

@@ -2,17 +2,17 @@
 #  derivative.mk  Sources and synthesis of the six-lane derivative rca6
 # ==============================================================================
 
-# The derivative is release 1.2.1's patched copy with a patch of its own on
-# top, so its sources follow both, and rtl/, model/ and tb/ stay as released.
+# The derivative is rca's rtl/, model/ and tb/ with patches of its own on
+# top, applied to a copy in the build folder, so rca's sources stay as they
+# are.
 DERIVATIVE          := rca6
-DERIVATIVE_BASE     := wake_cause
-DERIVATIVE_BASE_DIR := build/eco/$(DERIVATIVE_BASE)
 DERIVATIVE_DIR      := build/eco/$(DERIVATIVE)
+DERIVATIVE_STAMPS   := build/eco/stamps
 DERIVATIVE_SYNTH    := $(DERIVATIVE_DIR)/synth
 DERIVATIVE_NETLIST  := $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
 DERIVATIVE_PATCHES  := $(foreach part,rtl power tb,eco/$(DERIVATIVE)/$(part).patch)
-DERIVATIVE_INPUTS   := $(ECO_SOURCES) $(foreach part,rtl model tb,eco/$(DERIVATIVE_BASE)/$(part).patch) \
-                       $(DERIVATIVE_PATCHES) design.json scripts/eco_design.py
+DERIVATIVE_SOURCES  := $(shell find rtl model tb -type f | LC_ALL=C sort)
+DERIVATIVE_INPUTS   := $(DERIVATIVE_SOURCES) $(DERIVATIVE_PATCHES) design.json scripts/eco_design.py
 
 include tools/derivative.mk
 
@@ -22,8 +22,8 @@ include tools/derivative.mk
 #  Content stamps
 # ------------------------------------------------------------------------------
 define derivative_stamp
-$(ECO_STAMPS)/$(DERIVATIVE)_$(1).sum: $(2) FORCE
-	@mkdir -p $(ECO_STAMPS)
+$(DERIVATIVE_STAMPS)/$(DERIVATIVE)_$(1).sum: $(2) FORCE
+	@mkdir -p $(DERIVATIVE_STAMPS)
 	@sha256sum $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -35,21 +35,21 @@ $(eval $(call derivative_stamp,synth,$(DERIVATIVE_DIR)/design.json,$(DERIVATIVE_
 # ------------------------------------------------------------------------------
 #  Sources
 # ------------------------------------------------------------------------------
-# The base's copy is made first, whatever ECO names. The file lists then move
-# from the base's folder into the derivative's, and the design description
-# takes the new top.
+# The patches apply in the order of DERIVATIVE_PATCHES, each with patch -p1
+# in the copy. The file lists then name the copy's files, and the design
+# description takes the new top.
 derivative-copy: $(DERIVATIVE_DIR)/design.json
 
-$(DERIVATIVE_DIR)/design.json: $(ECO_STAMPS)/$(DERIVATIVE)_copy.sum
-	$(MAKE) --no-print-directory eco-copy ECO=$(DERIVATIVE_BASE)
+$(DERIVATIVE_DIR)/design.json: $(DERIVATIVE_STAMPS)/$(DERIVATIVE)_copy.sum
 	rm -rf $@ $(DERIVATIVE_DIR)/rtl $(DERIVATIVE_DIR)/model $(DERIVATIVE_DIR)/tb
 	mkdir -p $(DERIVATIVE_DIR)
-	cp -r $(DERIVATIVE_BASE_DIR)/rtl $(DERIVATIVE_BASE_DIR)/model $(DERIVATIVE_BASE_DIR)/tb $(DERIVATIVE_DIR)/
+	cp -r rtl model tb $(DERIVATIVE_DIR)/
 	for patch in $(DERIVATIVE_PATCHES); do \
 	    patch -p1 -d $(DERIVATIVE_DIR) --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	sed -i 's|^\(-f \)\{0,1\}$(DERIVATIVE_BASE_DIR)/|\1$(DERIVATIVE_DIR)/|' $(DERIVATIVE_DIR)/rtl/files.f $(DERIVATIVE_DIR)/tb/files.f
-	! grep -n '$(DERIVATIVE_BASE_DIR)/' $(DERIVATIVE_DIR)/rtl/files.f $(DERIVATIVE_DIR)/tb/files.f
+	sed -i 's|^rtl/|$(DERIVATIVE_DIR)/rtl/|' $(DERIVATIVE_DIR)/rtl/files.f
+	sed -i -e 's|^-f rtl/|-f $(DERIVATIVE_DIR)/rtl/|' -e 's#^\(rtl\|model\|tb\)/#$(DERIVATIVE_DIR)/\1/#' $(DERIVATIVE_DIR)/tb/files.f
+	! grep -n '^\(-f \)\{0,1\}\(rtl\|model\|tb\)/' $(DERIVATIVE_DIR)/rtl/files.f $(DERIVATIVE_DIR)/tb/files.f
 	python3 scripts/eco_design.py design.json $(DERIVATIVE_DIR) $@ --top $(DERIVATIVE)
 
 # ------------------------------------------------------------------------------
@@ -58,7 +58,7 @@ $(DERIVATIVE_DIR)/design.json: $(ECO_STAMPS)/$(DERIVATIVE)_copy.sum
 # Release 1.2's synthesis script and settings on the derivative's copy
 # Synthesis takes the derivative's pinned thread count, as its layout does.
 $(DERIVATIVE_NETLIST): override THREADS := $(THREADS_$(DERIVATIVE))
-$(DERIVATIVE_NETLIST): $(ECO_STAMPS)/$(DERIVATIVE)_synth.sum
+$(DERIVATIVE_NETLIST): $(DERIVATIVE_STAMPS)/$(DERIVATIVE)_synth.sum
 	rm -rf $(DERIVATIVE_SYNTH)
 	mkdir -p $(DERIVATIVE_SYNTH)
 	$(SYNTHESIZE) $(DERIVATIVE_DIR)/rtl/files.f $(DERIVATIVE_SYNTH) $(DERIVATIVE) \
@@ -68,11 +68,10 @@ $(DERIVATIVE_NETLIST): $(ECO_STAMPS)/$(DERIVATIVE)_synth.sum
 # ------------------------------------------------------------------------------
 #  Figures against rca
 # ------------------------------------------------------------------------------
-# Cells by unit of release 1.2 (the release's synthesis), release 1.2.1 (the
-# base's copy) and the derivative, then each one's totals. The units of each
-# must add up to the cell count of its own report. The areas are those of the
-# abstracts, which the outline script counts, with every flop swapped for its
-# scan twin.
+# Cells by unit of rca (its own synthesis) and of the derivative, then each
+# one's totals. The units of each must add up to the cell count of its own
+# report. The areas are those of the abstracts, which the outline script
+# counts, with every flop swapped for its scan twin.
 DERIVATIVE_COMPARE := $(DERIVATIVE_SYNTH)/compare
 DERIVATIVE_LEFS     = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                       $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -88,17 +87,15 @@ define derivative_figures
 endef
 
 derivative-synth: $(DERIVATIVE_NETLIST) $(BUILD)/synth/rca.v
-	@$(MAKE) -s --no-print-directory $(DERIVATIVE_BASE_DIR)/synth/rca.v ECO=$(DERIVATIVE_BASE)
 	@mkdir -p $(DERIVATIVE_COMPARE)
-	$(call derivative_figures,release_1_2,$(BUILD)/synth,rca)
-	$(call derivative_figures,release_1_2_1,$(DERIVATIVE_BASE_DIR)/synth,rca)
+	$(call derivative_figures,rca,$(BUILD)/synth,rca)
 	$(call derivative_figures,$(DERIVATIVE),$(DERIVATIVE_SYNTH),$(DERIVATIVE))
-	@LC_ALL=C join -a 1 -a 2 -e 0 -o auto $(DERIVATIVE_COMPARE)/units_release_1_2.txt $(DERIVATIVE_COMPARE)/units_release_1_2_1.txt \
-	    | LC_ALL=C join -a 1 -a 2 -e 0 -o auto - $(DERIVATIVE_COMPARE)/units_$(DERIVATIVE).txt > $(DERIVATIVE_COMPARE)/units.txt
-	@printf '%-20s %12s %14s %10s %11s\n' unit "release 1.2" "release 1.2.1" $(DERIVATIVE) difference
-	@awk '{printf "%-20s %12d %14d %10d %+11d\n", $$1, $$2, $$3, $$4, $$4 - $$3}' $(DERIVATIVE_COMPARE)/units.txt
-	@paste -d ' ' $(foreach column,release_1_2 release_1_2_1 $(DERIVATIVE),$(DERIVATIVE_COMPARE)/totals_$(column).txt) \
-	    | awk '{printf "%-20s %12s %14s %10s " ($$1 == "area" ? "%+11.1f" : "%+11d") "\n", $$1, $$2, $$4, $$6, $$6 - $$4}'
+	@LC_ALL=C join -a 1 -a 2 -e 0 -o auto $(DERIVATIVE_COMPARE)/units_rca.txt $(DERIVATIVE_COMPARE)/units_$(DERIVATIVE).txt \
+	    > $(DERIVATIVE_COMPARE)/units.txt
+	@printf '%-20s %10s %10s %11s\n' unit rca $(DERIVATIVE) difference
+	@awk '{printf "%-20s %10d %10d %+11d\n", $$1, $$2, $$3, $$3 - $$2}' $(DERIVATIVE_COMPARE)/units.txt
+	@paste -d ' ' $(foreach column,rca $(DERIVATIVE),$(DERIVATIVE_COMPARE)/totals_$(column).txt) \
+	    | awk '{printf "%-20s %10s %10s " ($$1 == "area" ? "%+11.1f" : "%+11d") "\n", $$1, $$2, $$4, $$4 - $$2}'
 	@awk 'function area(cell) { \
 	         if (!(cell in size)) {print "FAIL: no abstract of " cell; failed = 1; exit 1} \
 	         return size[cell] \

@@ -19,6 +19,14 @@ include tools/eco.mk
 
 .PHONY: eco-copy eco-synth eco-source-checks
 
+# Release 1.2.1's change, WAKE_CAUSE, is part of rtl/, model/ and tb/ since
+# release 1.4, so its patches no longer apply to them. Its copy, its
+# metal-only change on release 1.2's layout and its own sign-off run at
+# commit 5baa2b7, and stop here with that message.
+ECO_RETIRED := wake_cause
+eco_retired = if [ -n "$(filter $(1),$(ECO_RETIRED))" ]; then \
+    echo "FAIL: the change $(1) is part of rtl/, model/ and tb/; its patches and stages run at commit 5baa2b7"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 #  Content stamps
 # ------------------------------------------------------------------------------
@@ -43,6 +51,7 @@ $(eval $(call eco_stamp,synth,$(ECO_DIR)/design.json,$(ECO_DIR)/rtl/files.f \
 eco-copy: $(ECO_DIR)/design.json
 
 $(ECO_DIR)/design.json: $(ECO_STAMPS)/$(ECO)_copy.sum
+	@$(call eco_retired,$(ECO))
 	rm -rf $@ $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r rtl model tb $(ECO_DIR)/

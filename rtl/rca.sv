@@ -223,6 +223,7 @@ module rca #(
   logic [3:0]               last_mcs;
   logic                     last_streams;
   logic                     last_wake;
+  logic [4:0]               last_cause;
   logic [15:0]              decisions;
   logic [15:0]              forced;
   logic [SUBSETS-1:0][21:0] hyp1;
@@ -257,6 +258,7 @@ module rca #(
     .last_mcs       (last_mcs),
     .last_streams   (last_streams),
     .last_wake      (last_wake),
+    .last_cause     (last_cause),
     .decisions      (decisions),
     .forced         (forced),
     .hyp1           (hyp1),
@@ -321,6 +323,7 @@ module rca #(
   status_t status_fabric;
   logic    status_update;
 
+  assign status_core.wake_cause   = last_cause;
   assign status_core.hyp2         = hyp2;
   assign status_core.hyp1         = hyp1;
   assign status_core.framing      = framing;

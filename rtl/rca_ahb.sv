@@ -208,7 +208,7 @@ module rca_ahb (
         stored_value = {16'd0, decide};
         field_mask   = 32'h0000_ffff;
       end
-      ADDR_LAST:   stored_value = {status.decisions, 6'd0, status.last_wake, status.last_streams,
+      ADDR_LAST:   stored_value = {status.decisions, 1'd0, status.wake_cause, status.last_wake, status.last_streams,
                                    status.last_mcs, status.last_chains};
       ADDR_CNT_A:  stored_value = {status.forced, status.abandoned};
       ADDR_CNT_B:  stored_value = {status.stalls, status.pass_writes};

@@ -32,6 +32,7 @@ module rca_decision #(
   output logic [3:0]                          last_mcs,
   output logic                                last_streams,
   output logic                                last_wake,
+  output logic [4:0]                          last_cause,
   output logic [15:0]                         decisions,
   output logic [15:0]                         forced,
   output logic [rca_pkg::SUBSETS-1:0][21:0]   hyp1,
@@ -302,10 +303,12 @@ module rca_decision #(
   logic [7:0] packet_count;
   logic       expired;
   logic       wake;
+  logic [4:0] cause;
   logic [3:0] chains;
 
   assign expired = (wake_period != 8'd0)
                  & ({1'b0, packet_count} + 9'd1 >= {1'b0, wake_period});
+  assign cause   = {best_rate_all == 8'd0, !store_complete, pass_write, expired, first};
   assign wake    = first | expired | pass_write | !store_complete | (best_rate_all == 8'd0);
   assign chains  = wake ? 4'b1111 : subset_mask(best_index);
 
@@ -344,6 +347,7 @@ module rca_decision #(
       last_mcs      <= '0;
       last_streams  <= 1'b0;
       last_wake     <= 1'b0;
+      last_cause    <= '0;
     end else begin
       dec_valid <= deciding;
       decided   <= deciding;
@@ -356,6 +360,7 @@ module rca_decision #(
         last_mcs      <= decided_mcs;
         last_streams  <= decided_streams;
         last_wake     <= wake;
+        last_cause    <= cause;
       end
     end
   end

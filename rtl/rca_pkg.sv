@@ -34,6 +34,7 @@ package rca_pkg;
   } config_t;
 
   typedef struct packed {
+    logic [4:0]               wake_cause;
     logic [SUBSETS-1:0][21:0] hyp2;
     logic [SUBSETS-1:0][21:0] hyp1;
     logic [15:0]              framing;
@@ -52,8 +53,8 @@ package rca_pkg;
   // 2 x 14 x 16 threshold bits + 8 + 8 + 11 + 12
   localparam int CONFIG_WIDTH = 487;
 
-  // 2 x 11 x 22 sum bits + 7 x 16 counter bits + 1 + 1 + 4 + 4
-  localparam int STATUS_WIDTH = 606;
+  // 5 cause bits + 2 x 11 x 22 sum bits + 7 x 16 counter bits + 1 + 1 + 4 + 4
+  localparam int STATUS_WIDTH = 611;
 
   // Register defaults
   localparam logic [11:0] MEAS_DEFAULT        = 12'h040;

@@ -58,10 +58,6 @@ export -f rca6_floorplan_miss
 # Sign-off of the sources: lock, design, bench and mutants
 step signoff-function bash -c "signoff run signoff/rca.toml --only lock,design,bench,coverage,mutants -j $THREADS --out build/ci/signoff-function | tee build/ci/signoff-function.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\|OPEN\\)' build/ci/signoff-function.out"
 
-# Patched copy of the change and its own sign-off of the sources: lock,
-# design and bench
-step eco-source-checks make eco-copy eco-source-checks
-
 # Layout through placement, floorplan check, equivalence and early sign-off
 step flow make ci-flow THREADS="$THREADS"
 

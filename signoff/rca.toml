@@ -38,14 +38,16 @@ name = "lane_ignores_stall"
 patch = "tests/faults/lane_ignores_stall.patch"
 fails = "bench:run/test=contention"
 
+# The cause line stands between the wake line and the leading context of
+# these two patches (fuzz 3).
 [[fault]]
 name = "fill_wake_removed"
-patch = "tests/faults/fill_wake_removed.patch"
+build = "patch -s -p1 --forward --fuzz=3 < tests/faults/fill_wake_removed.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
 name = "first_wake_removed"
-patch = "tests/faults/first_wake_removed.patch"
+build = "patch -s -p1 --forward --fuzz=3 < tests/faults/first_wake_removed.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
@@ -63,6 +65,10 @@ name = "bank_gate_early"
 patch = "tests/faults/bank_gate_early.patch"
 fails = "bench:run/test=workload"
 
+[[fault]]
+name = "wake_cause_swapped"
+patch = "tests/faults/wake_cause_swapped.patch"
+fails = "bench:run/test=workload"
 # The scan shift check runs on the final netlist, in which one clock gate's
 # SE pin is tied low.
 [[fault]]

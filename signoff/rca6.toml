@@ -2,7 +2,7 @@
 #  rca6.toml  Sign-off configuration of the six-lane derivative rca6
 # ==============================================================================
 # The derivative's RTL, model and testbench are the copy that make
-# derivative-copy writes from release 1.2.1's patched copy and eco/rca6/.
+# derivative-copy writes from rca's rtl/, model/ and tb/ and eco/rca6/.
 include = ["signoff/rca6.limits.toml", "signoff/rca6.sources.toml", "signoff/rca.design.toml"]
 name = "rca6"
 design = "build/eco/rca6/design.json"
@@ -10,7 +10,7 @@ design = "build/eco/rca6/design.json"
 # ------------------------------------------------------------------------------
 #  Built files
 # ------------------------------------------------------------------------------
-# The copy synthesized with release 1.2's script and settings (make
+# The copy synthesized with rca's script and settings (make
 # derivative-synth)
 [files]
 synth = "build/eco/rca6/synth/rca6.v"
@@ -32,7 +32,7 @@ min = 0.020
 # ------------------------------------------------------------------------------
 #  Faults
 # ------------------------------------------------------------------------------
-# The faults of release 1.2.1 are planted on the derivative's copy, which the
+# rca's faults are planted on the derivative's copy, which the
 # bench of this configuration reads. Each patch applies there as it stands.
 [[fault]]
 name = "det_clamp_removed"
@@ -46,7 +46,7 @@ name = "lane_ignores_stall"
 build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/lane_ignores_stall.patch"
 fails = "bench:run/test=contention"
 
-# As on release 1.2.1's copy, the cause line stands between the wake line and
+# As in rtl/, the cause line stands between the wake line and
 # the leading context of these two patches (fuzz 3).
 [[fault]]
 name = "fill_wake_removed"
@@ -73,11 +73,9 @@ name = "bank_gate_early"
 build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/bank_gate_early.patch"
 fails = "bench:run/test=workload"
 
-# The patch names its file under release 1.2.1's copy, so four parts of the
-# path are stripped to plant it in this one.
 [[fault]]
 name = "wake_cause_swapped"
-build = "patch -s -p4 --forward -d build/eco/rca6 < tests/faults/wake_cause_swapped.patch"
+build = "patch -s -p1 --forward -d build/eco/rca6 < tests/faults/wake_cause_swapped.patch"
 fails = "bench:run/test=workload"
 
 # The scan shift check runs on the final netlist, in which one clock gate's
