@@ -2729,6 +2729,49 @@ module rca_tb;
   endtask
 
   // ==========================================================================
+  // Run: two-stream rates at the rate cap
+  // ==========================================================================
+
+  // Full-scale rows on chains 0 and 1 at factor code 129 give det about
+  // 1.09e12, so L(det) = 2,559 with la = 1,280 and lb = 1,279. Both MMSE
+  // streams then reach every cap up to 1,279. An L(det) held at 2,047 would
+  // leave ld - la = 767, below the default cap.
+  task automatic run_rate_cap();
+    logic [31:0]  rows [CHAINS];
+    int           caps [3];
+    int           rate2;
+    logic [31:0]  hyp2;
+    rca_config_t  cfg;
+    caps = '{768, 895, 2047};
+    reset_all();
+    rows = '{32'h8080_807F, 32'h8080_7F80, 32'h0, 32'h0};
+    stim.rows_constant(rows);
+    refresh();
+
+    // Baseline packet and its refresh
+    stim.ltf_noisy('{16, 16, 0, 0}, 8.0);
+    packet(4'b0011);
+    refresh();
+
+    // Packets 15.6 dB stronger, one per cap
+    foreach (caps[i]) begin
+      cfg = config_defaults();
+      cfg.rate_cap = 11'(caps[i]);
+      program_config(cfg);
+      stim.ltf_noisy('{96, 96, 0, 0}, 8.0);
+      packet(4'b0011);
+      scenario(factors_all(4'b0011, 129), "chains 0 and 1 at factor code 129");
+      rate2 = ((caps[i] < 1280) ? caps[i] : 1280) + ((caps[i] < 1279) ? caps[i] : 1279);
+      wait_checks();
+      ahb_read(ADDR_HYP2, hyp2);
+      expect_equal($sformatf("HYP2_0 at rate_cap %0d", caps[i]), hyp2, GROUPS * rate2);
+      expect_equal($sformatf("chains, MCS, streams and wake at rate_cap %0d", caps[i]),
+                   {dec_chains, dec_mcs, dec_streams, dec_wake}, {4'b0011, 4'd13, 1'b1, 1'b0});
+    end
+    check_status("rate cap end");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2767,6 +2810,7 @@ module rca_tb;
       "extremes":     run_extremes();
       "decision":     run_decision();
       "ahb":          run_ahb();
+      "rate_cap":     run_rate_cap();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_checks();

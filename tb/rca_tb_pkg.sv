@@ -190,6 +190,21 @@ package rca_tb_pkg;
       end
     endfunction
 
+    // BPSK on I at a set amplitude per chain, with Gaussian noise of the given
+    // deviation on I and Q of both symbols
+    function void ltf_noisy(int amplitude [CHAINS], real deviation);
+      int sign;
+      for (int t = 0; t < TONES; t++) begin
+        sign = rng.chance(50) ? 1 : -1;
+        for (int c = 0; c < CHAINS; c++) begin
+          ltf[t][24*c +: 24] = sample(saturate(sign * amplitude[c] + deviation * rng.gauss(), -2048, 2047),
+                                      saturate(deviation * rng.gauss(), -2048, 2047));
+          ltf[TONES + t][24*c +: 24] = sample(saturate(sign * amplitude[c] + deviation * rng.gauss(), -2048, 2047),
+                                              saturate(deviation * rng.gauss(), -2048, 2047));
+        end
+      end
+    endfunction
+
     function void ltf_uniform(int amplitude, int noise);
       int a [CHAINS][SUBCHANNELS];
       int n [CHAINS][SUBCHANNELS];
