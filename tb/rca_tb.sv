@@ -260,6 +260,17 @@ module rca_tb;
   bit            decide_write;
   int            pass_writes_free;
 
+  // Store writes from the fft_tlast beat to 31 cycles after it, whose count
+  // as pass writes is free, and a second model for a refresh start among
+  // them, which may act before the packet's factors are formed
+  int            window_writes;
+  int            window_free;
+  longint        window_cycles [$];
+  rca_model      model_early;
+  string         window_outcome;
+  int            early_matches;
+  int            late_matches;
+
   // Register file and pending transfer
   rca_config_t   reg_cfg;
   rca_config_t   pend_cfg;
@@ -279,6 +290,10 @@ module rca_tb;
     int          stray;
     int          framing;
     realtime     time_valid;
+    bit          either;
+    decision_t   early;
+    bit          window_open;
+    bit          window_counted;
   } expect_t;
 
   expect_t       check_queue [$];
@@ -316,7 +331,16 @@ module rca_tb;
       if (!passes || fft_tready || starts) bench_fault("store write outside the decide window or starting a refresh");
       pass_writes_free++;
       model.store_write(addr, data, 0);
+      if (model_early != null) model_early.store_write(addr, data, 0);
       return;
+    end
+    if (window_writes > 0) begin
+      window_writes--;
+      window_cycles.push_back(cycle);
+      if ((passes && offset < 32) || (model.state == STATE_SYMBOLS && delayed_fft_tvalid && fft_tready && delayed_fft_tlast)) begin
+        window_write(addr, data, passes, starts, offset);
+        return;
+      end
     end
     if (passes && offset < 32) bench_fault($sformatf("store write %0d cycles after the fft_tlast beat", offset));
     if (starts) refresh_start_cycle = cycle;
@@ -325,6 +349,24 @@ module rca_tb;
       predict_stall(addr, offset);
     end
     model.store_write(addr, data, passes);
+    if (model_early != null) model_early.store_write(addr, data, passes);
+  endfunction
+
+  // The early model is the packet's commit done again after the refresh
+  // start, which equals a refresh start applied before the commit.
+  function automatic void window_write(int addr, logic [127:0] data, bit passes, bit starts, longint offset);
+    if (starts) begin
+      if (!passes) bench_fault("refresh start in the cycle of the fft_tlast beat");
+      refresh_start_cycle = cycle;
+      model_early = new model;
+      model_early.refresh_start();
+      model_early.commit();
+    end
+    if (passes) predict_stall(addr, offset);
+    window_free++;
+    pass_writes_free++;
+    model.store_write(addr, data, 0);
+    if (model_early != null) model_early.store_write(addr, data, 0);
   endfunction
 
   // Stall of the front end
@@ -346,9 +388,17 @@ module rca_tb;
     if (addr / 256 == first_index / 256) stalls_expected++;
   endfunction
 
+  function automatic bit port_shows(decision_t dec);
+    return dec_chains === dec.chains && dec_wake === dec.wake &&
+           (dec.mixed || (dec_mcs === dec.mcs && dec_streams === dec.streams));
+  endfunction
+
   function automatic void note_decision();
     string      rates;
     decision_t  dec;
+    decision_t  early;
+    bit         either;
+    bit         window_open;
     expect_t    e;
     longint     latency;
     if (model.state != STATE_PASSES) begin
@@ -361,14 +411,28 @@ module rca_tb;
     if (refresh_start_cycle >= cycle - 1)
       bench_fault("refresh start in the cycle of dec_valid or the one before");
     latency = cycle - tlast_cycle;
-    dec = model.decide();
-    if (dec_chains !== dec.chains || dec_wake !== dec.wake ||
-        (!dec.mixed && (dec_mcs !== dec.mcs || dec_streams !== dec.streams))) begin
+
+    // Writes just after the fft_tlast beat force the wake only if the design
+    // counted one of them, which its CNT_B must then show
+    window_open = window_free > 0 && !model.pass_write;
+    if (window_open && dec_wake === 1'b1) begin
+      model.pass_write = 1;
+      if (model_early != null) model_early.pass_write = 1;
+    end
+    dec    = model.decide();
+    early  = dec;
+    either = model_early != null;
+    if (either) early = model_early.decide();
+    model_early = null;
+    if (!port_shows(dec) && !(either && port_shows(early))) begin
       rates = "";
       foreach (dec.rate[k]) rates = {rates, $sformatf(" %0d", dec.rate[k])};
       fail($sformatf("decision %0d: chains %b mcs %0d streams %0d wake %0d, expected chains %b mcs %0d streams %0d wake %0d (subset rates%s, margin %0d)",
                      model.decisions, dec_chains, dec_mcs, dec_streams, dec_wake,
                      dec.chains, dec.mcs, dec.streams, dec.wake, rates, model.pkt_cfg.margin));
+      if (either)
+        fail($sformatf("decision %0d: the new baselines give chains %b mcs %0d streams %0d wake %0d",
+                       model.decisions, early.chains, early.mcs, early.streams, early.wake));
     end
     if (fft_tready) fail("fft_tready high in the cycle of dec_valid");
     held          = dec;
@@ -390,7 +454,12 @@ module rca_tb;
     e.stray            = model.stray;
     e.framing          = model.framing;
     e.time_valid       = $realtime;
+    e.either           = either;
+    e.early            = early;
+    e.window_open      = window_open;
+    e.window_counted   = dec_wake === 1'b1;
     pass_writes_free   = 0;
+    window_free        = 0;
     check_queue.push_back(e);
     packet_decisions++;
     $display("%0.3f ns: decision %0d chains %b mcs %0d streams %0d wake %0d cause %05b latency %0d",
@@ -408,6 +477,8 @@ module rca_tb;
   function automatic void note_pkt_start(logic [3:0] chains);
     if (pend_valid && pend_cfg != model.core_cfg) bench_fault("pkt_start inside a configuration transfer window");
     model.pkt_start(chains);
+    model_early     = null;
+    window_free     = 0;
     stalls_expected = 0;
     stalls_known    = 1;
   endfunction
@@ -881,6 +952,7 @@ module rca_tb;
     int          pass_writes;
     logic [4:0]  cause;
     logic [4:0]  cause_mask;
+    decision_t   chosen;
     poll_decisions(e.decisions, e.time_valid);
     addrs.push_back(ADDR_LAST);
     for (int k = 0; k < SUBSETS; k++) addrs.push_back(ADDR_HYP1 + 10'(4 * k));
@@ -890,14 +962,15 @@ module rca_tb;
     addrs.push_back(ADDR_LAST);
     addrs.push_back(ADDR_CNT_C);
     ahb_read_burst(addrs, values);
-    expect_equal("LAST.chains", values[0][3:0], e.dec.chains);
-    expect_equal("LAST.wake", values[0][9], e.dec.wake);
+    chosen = e.either ? window_alternative(e, values) : e.dec;
+    expect_equal("LAST.chains", values[0][3:0], chosen.chains);
+    expect_equal("LAST.wake", values[0][9], chosen.wake);
     if (!e.dec.mixed) begin
-      expect_equal("LAST.MCS", values[0][7:4], e.dec.mcs);
-      expect_equal("LAST.streams", values[0][8], e.dec.streams);
+      expect_equal("LAST.MCS", values[0][7:4], chosen.mcs);
+      expect_equal("LAST.streams", values[0][8], chosen.streams);
       for (int k = 0; k < SUBSETS; k++) begin
-        expect_equal($sformatf("HYP1_%0d", k), values[1 + k], e.dec.hyp1[k]);
-        expect_equal($sformatf("HYP2_%0d", k), values[1 + SUBSETS + k], e.dec.hyp2[k]);
+        expect_equal($sformatf("HYP1_%0d", k), values[1 + k], chosen.hyp1[k]);
+        expect_equal($sformatf("HYP2_%0d", k), values[1 + SUBSETS + k], chosen.hyp2[k]);
       end
     end
     expect_equal("CNT_A.FORCED", values[2 * SUBSETS + 1][31:16], 16'(e.forced));
@@ -908,6 +981,11 @@ module rca_tb;
       model.pass_writes += pass_writes - e.pass_writes;
     end else begin
       expect_equal("CNT_B.PASS_WRITES", pass_writes, 16'(e.pass_writes));
+    end
+    if (e.window_open) begin
+      if (e.window_counted) expect_between("CNT_B.PASS_WRITES of a wake after writes near the fft_tlast beat",
+                                           pass_writes, e.pass_writes + 1, e.pass_writes + e.pass_writes_free);
+      else expect_equal("CNT_B.PASS_WRITES of no wake after writes near the fft_tlast beat", pass_writes, e.pass_writes);
     end
     stalls = int'(values[2 * SUBSETS + 2][31:16]);
     if (e.stalls_known) expect_equal("CNT_B.STALLS", stalls, e.stalls);
@@ -934,6 +1012,45 @@ module rca_tb;
       fail($sformatf("decision latency %0d less %0d stalls exceeds %0d", e.latency, stalls, LATENCY_BOUND));
     if (latency_figure && e.latency - stalls > latency_worst) latency_worst = int'(e.latency - stalls);
   endtask
+
+  function automatic bit status_shows(decision_t dec, logic [31:0] values [$]);
+    if (values[0][3:0] != dec.chains || values[0][9] != dec.wake || values[0][7:4] != dec.mcs || values[0][8] != dec.streams)
+      return 0;
+    for (int k = 0; k < SUBSETS; k++) begin
+      if (values[1 + k] != dec.hyp1[k] || values[1 + SUBSETS + k] != dec.hyp2[k]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A packet whose refresh start may come before or after its factors must
+  // show one set of baselines whole, in its sums and in its decision.
+  function automatic decision_t window_alternative(expect_t e, logic [31:0] values [$]);
+    string  subsets;
+    bit     late;
+    bit     early;
+    scenario(e.dec.hyp1 != e.early.hyp1 || e.dec.hyp2 != e.early.hyp2, "old and new baselines give different sums");
+    if (status_shows(e.dec, values)) begin
+      late_matches++;
+      window_outcome = "old baselines";
+      return e.dec;
+    end
+    if (status_shows(e.early, values)) begin
+      early_matches++;
+      window_outcome = "new baselines";
+      if (e.decisions == model.decisions) model.last = e.early;
+      return e.early;
+    end
+    window_outcome = "neither set of baselines";
+    subsets = "";
+    for (int k = 0; k < SUBSETS; k++) begin
+      late  = values[1 + k] == e.dec.hyp1[k] && values[1 + SUBSETS + k] == e.dec.hyp2[k];
+      early = values[1 + k] == e.early.hyp1[k] && values[1 + SUBSETS + k] == e.early.hyp2[k];
+      subsets = {subsets, $sformatf(" %0d:%s", k, late ? "old" : early ? "new" : "none")};
+    end
+    fail($sformatf("decision %0d follows neither set of baselines, sums by subset%s; LAST mcs %0d streams %0d, old %0d %0d, new %0d %0d",
+                   e.decisions, subsets, values[0][7:4], values[0][8], e.dec.mcs, e.dec.streams, e.early.mcs, e.early.streams));
+    return e.dec;
+  endfunction
 
   function automatic logic [31:0] last_register();
     return {16'(model.decisions), 1'b0, model.last.wake_cause, model.last.wake, model.last.streams, model.last.mcs,
@@ -2772,6 +2889,81 @@ module rca_tb;
   endtask
 
   // ==========================================================================
+  // Run: refresh start while the factors form
+  // ==========================================================================
+
+  // Writes of address 1,023 and then 800, accepted x - 1 and x cycles after
+  // the next fft_tlast beat. The driver raises fft_tlast one cycle before
+  // that beat is accepted.
+  task automatic window_pair(int x);
+    @(posedge fft_tlast);
+    repeat (x - 1) @(posedge clk);
+    window_writes = 2;
+    store_write(1023, model.store[1023]);
+    store_write(800, model.store[800]);
+  endtask
+
+  // Packet B is 6 to 9 dB stronger than the packet before it and C is 6 to
+  // 9 dB weaker than B. The write to 800 after C's fft_tlast beat starts a
+  // refresh, which moves the baselines from the packet before B to B.
+  task automatic run_refresh_window();
+    rca_config_t  cfg;
+    real          level [CHAINS];
+    real          drop;
+    int           required;
+    int           first_offset;
+    int           last_offset;
+    first_offset = 1;
+    last_offset  = 40;
+    required     = 0;
+    reset_all();
+    cfg = config_defaults();
+    cfg.wake_period = 0;
+    program_config(cfg);
+    channel = new();
+    channel.randomize_channel(rng, 12.0, 20.0);
+    level = channel.snr_db;
+    stim.rows_from_channel(channel, 4'b1111);
+    refresh();
+    stim.ltf_from_channel(channel, 8'hFF);
+    packet(4'b1111);
+
+    for (int x = first_offset; x <= last_offset; x++) begin
+      // Refresh, then packet B
+      refresh();
+      for (int c = 0; c < CHAINS; c++) channel.snr_db[c] += 6.0 + 3.0 * rng.uniform();
+      stim.ltf_from_channel(channel, 8'hFF);
+      packet(4'b1111);
+
+      // Packet C and the writes after its fft_tlast beat
+      for (int c = 0; c < CHAINS; c++) begin
+        drop = channel.snr_db[c] - level[c] + 3.0 * rng.uniform() - 1.5;
+        channel.snr_db[c] -= (drop < 6.0) ? 6.0 : (drop > 9.0) ? 9.0 : drop;
+      end
+      stim.ltf_from_channel(channel, 8'hFF);
+      window_outcome = "";
+      window_cycles  = {};
+      fork
+        send_packet(4'b1111);
+        window_pair(x);
+      join
+      wait_decision();
+      wait_checks();
+      scenario(window_cycles.size() == 2 && window_cycles[0] == tlast_cycle + x - 1 && window_cycles[1] == tlast_cycle + x,
+               $sformatf("writes accepted %0d and %0d cycles after the fft_tlast beat", x - 1, x));
+      scenario((last_decision.wake_cause & 5'b11011) == 0, "the writes are the only wake cause");
+      if (window_outcome == "") begin
+        required++;
+        window_outcome = "old baselines, as required";
+      end
+      $display("refresh start %0d cycles after the fft_tlast beat: %s, wake %0d", x, window_outcome, held.wake);
+    end
+    $display("refresh starts after the fft_tlast beat: %0d on the new baselines, %0d on the old, %0d on the old as required",
+             early_matches, late_matches, required);
+    check_status("refresh window end");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2811,6 +3003,7 @@ module rca_tb;
       "decision":     run_decision();
       "ahb":          run_ahb();
       "rate_cap":     run_rate_cap();
+      "refresh_window": run_refresh_window();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_checks();
@@ -2830,6 +3023,8 @@ module rca_tb;
     void'($value$plusargs("test=%s", name));
     // 257 forced wakes in the decision run
     if (name == "decision") packets += 300;
+    // two packets and a refresh for each of 40 offsets
+    if (name == "refresh_window") packets += 60;
     #(200.0e3 + 4.0e3 * packets);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
