@@ -2989,6 +2989,8 @@ module rca_tb;
       status_checker();
     join_none
 
+    // The sign-off takes at most twelve runs of the bench, so the extremes
+    // and baseline runs also carry the two runs that follow them below.
     case (test_name)
       "workload":     run_workload();
       "contention":   run_contention();
@@ -2998,8 +3000,14 @@ module rca_tb;
       "config":       run_config();
       "gating":       run_gating();
       "subband":      run_subband();
-      "baseline":     run_baseline();
-      "extremes":     run_extremes();
+      "baseline": begin
+        run_baseline();
+        run_refresh_window();
+      end
+      "extremes": begin
+        run_extremes();
+        run_rate_cap();
+      end
       "decision":     run_decision();
       "ahb":          run_ahb();
       "rate_cap":     run_rate_cap();
@@ -3024,7 +3032,7 @@ module rca_tb;
     // 257 forced wakes in the decision run
     if (name == "decision") packets += 300;
     // two packets and a refresh for each of 40 offsets
-    if (name == "refresh_window") packets += 60;
+    if (name == "refresh_window" || name == "baseline") packets += 60;
     #(200.0e3 + 4.0e3 * packets);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
