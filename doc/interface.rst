@@ -336,7 +336,7 @@ The factors of a packet are formed after its ``fft_tlast`` beat from the
 baselines of that time. A refresh start accepted before the ``fft_tlast``
 beat changes that packet's factors, one accepted 32 or more cycles after
 it changes only later packets' factors, and one in between may do
-either.
+either. All factors of one packet come from one set of baselines.
 
 The channel estimator is expected to write each refresh from address 0 to
 1,023 in rising order. For every chain and subchannel whose saved kind is

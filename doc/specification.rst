@@ -135,15 +135,14 @@ stated width are not narrowed.
 4.2 log2
 --------
 
-``rca_log2`` maps an unsigned integer x to L(x), unsigned Q5.6 (11 bits,
-0 to 2047, that is 0 to 31.984).
+``rca_log2`` maps an unsigned integer x to L(x), unsigned Q5.6.
 
 - L(0) = L(1) = 0.
 - Otherwise let k be the index of the leading one of x.
 - For k <= 6 the fraction is exact: f = (x - 2^k) * 2^(6-k).
 - For k > 6, f = rshr(x - 2^k, k - 6). When f = 64, k becomes k + 1 and
   f becomes 0.
-- L(x) = min(2047, 64 k + T[f]).
+- L(x) = 64 k + T[f].
 
 The table T holds T[f] = floor(64 log2(1 + f/64) + 1/2). Its 64 entries,
 for f = 0 to 63, are::
@@ -152,6 +151,29 @@ for f = 0 to 63, are::
    21 22 23 24 25 26 27 28 29 30 31 32 34 35 35 36
    37 38 39 40 41 42 43 44 45 46 47 47 48 49 50 51
    52 52 53 54 55 56 56 57 58 59 60 60 61 62 63 63
+
+The table below gives the width of each log2 unit and the largest L that
+its inputs reach. No unit saturates for any legal input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Input
+     - Result
+     - Largest L
+   * - Estimator, L(P) and L(N)
+     - 32 bits, at most 2^31
+     - 11 bits
+     - 1,984
+   * - Lane, la and lb
+     - 23 bits, below 2^23
+     - 11 bits
+     - 1,472
+   * - Lane, ld
+     - 47 bits, below 2^46 + 2^25
+     - 12 bits
+     - 2,944
 
 4.3 Estimator
 -------------
@@ -224,7 +246,10 @@ refresh every baseline is updated from its saved record:
   rows of that chain and subchannel unchanged from the store.
 
 The saved kind then returns to none, so that a second refresh without a
-new decision leaves the baselines alone. This rule attaches the baseline
+new decision leaves the baselines alone. A refresh that starts while a
+packet's factor codes are being formed updates the baselines once every
+code is formed, so that all factors of one packet rest on one set of
+baselines. This rule attaches the baseline
 of the packet that the refresh was computed from, even when the refresh
 spans a later packet's decision. A core reset clears the current kind,
 the saved kind and every baseline valid bit.
@@ -329,7 +354,7 @@ D = sum of gim (signed 18 bits). With the tone group's exponent E it then
 forms:
 
 - det = 1 + 2^E (A + B) + 2^(2E) max(0, A B - C^2 - D^2) (unsigned,
-  47 bits). The clamp is needed because the Gram terms are rounded one by
+  47 bits, below 2^46 + 2^25). The clamp is needed because the Gram terms are rounded one by
   one, so a rank-one channel can give a slightly negative A B - C^2 - D^2.
 - la = L(1 + 2^E A), lb = L(1 + 2^E B), ld = L(det).
 - r1 = min(la, ``rate_cap``), the one-stream rate.
@@ -337,10 +362,11 @@ forms:
   r2b = min(max(0, ld - la), ``rate_cap``), the rates of the two MMSE
   streams.
 
-L saturates at 2,047 for inputs of 2^32 - 2^25 and more, so the input to
-each log2 may be limited to 2^32 - 1 first without changing a result.
-With ``rate_cap`` at or below 895 (14.0 bits) no capped rate depends on
-that saturation; larger caps are allowed and follow the same arithmetic.
+Because no log saturates (section 4.2), ld - lb is the log2 of
+det / (1 + 2^E B) and ld - la the log2 of det / (1 + 2^E A), which are
+1 + SINR of the two streams, to the rounding of the two logs. Every capped
+rate is therefore the capped log2(1 + SINR) for every ``rate_cap`` from 0
+to 2,047.
 
 Over the 1,024 tone groups of the pass the lane accumulates
 sum1 = sum of r1 and sum2 = sum of (r2a + r2b), each 22 bits unsigned.

@@ -144,7 +144,8 @@ package rca_model_pkg;
     return (value + (longint'(1) <<< (shift - 1))) >>> shift;
   endfunction
 
-  function automatic int log2q(longint unsigned x);
+  // L without saturation, for any value below 2^63
+  function automatic int log2q_wide(longint unsigned x);
     int           k;
     longint       fraction;
     int           result;
@@ -159,6 +160,13 @@ package rca_model_pkg;
     end
     assert (fraction >= 0 && fraction < 64) else $error("model: log2 fraction %0d", fraction);
     result = 64 * k + LOG2_TABLE[fraction];
+    return result;
+  endfunction
+
+  // L as the estimator's 32-bit log2 unit forms it, saturated at 2,047
+  function automatic int log2q(longint unsigned x);
+    int result;
+    result = log2q_wide(x);
     return (result > 2047) ? 2047 : result;
   endfunction
 
@@ -254,9 +262,12 @@ package rca_model_pkg;
     clamped    = cross_term < 0;
     det        = 1 + ((a + b) <<< exponent) + ((clamped ? 0 : cross_term) <<< (2 * exponent));
     assert (det < (longint'(1) << 47)) else $error("model: det %0d exceeds 47 bits", det);
-    la  = log2q(1 + (a <<< exponent));
-    lb  = log2q(1 + (b <<< exponent));
-    ld  = log2q(det);
+    // No L of a lane saturates: 1 + 2^E A and 1 + 2^E B stay below 2^23 and
+    // det below 2^47, so ld is at most 2,944, and each difference is the
+    // difference of the two logs.
+    la  = log2q_wide(1 + (a <<< exponent));
+    lb  = log2q_wide(1 + (b <<< exponent));
+    ld  = log2q_wide(det);
     r1  = (la < cap) ? la : cap;
     r2a = (ld - lb > 0) ? ld - lb : 0;
     r2b = (ld - la > 0) ? ld - la : 0;

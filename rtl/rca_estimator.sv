@@ -372,9 +372,13 @@ module rca_estimator (
   // ---------------------------------------------------------------------------
 
   // The records are saved at the edge that ends the cycle of dec_valid. A
-  // refresh start applied at that same edge still takes the previous
-  // decision's saved records, so the save is applied last.
+  // refresh applied at that same edge still takes the previous decision's
+  // saved records, so the save is applied last. A refresh start while the
+  // factor codes form (below) is held until they are formed, so that every
+  // code of a packet reads one set of baselines.
   logic                     save;
+  logic                     refresh_held;
+  logic                     refresh;
   logic                     factor_busy;
   logic [2:0]               factor_subchannel;
   logic                     record_clk;
@@ -387,11 +391,20 @@ module rca_estimator (
   logic [RECORDS-1:0]       baseline_valid;
   logic [RECORDS-1:0][11:0] baseline_estimate;
 
-  assign save = decided;
+  assign save    = decided;
+  assign refresh = (refresh_start | refresh_held) & !factor_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refresh_held <= 1'b0;
+    end else begin
+      refresh_held <= (refresh_start | refresh_held) & factor_busy;
+    end
+  end
 
   rca_clock_gate u_cg_records (
     .clk       (clk),
-    .enable    (results_step | commit | factor_busy | save | refresh_start | !reset_n),
+    .enable    (results_step | commit | factor_busy | save | refresh | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
@@ -419,12 +432,12 @@ module rca_estimator (
         end
         if (save) begin
           saved_kind[record] <= packet_kind[record];
-        end else if (refresh_start) begin
+        end else if (refresh) begin
           saved_kind[record] <= KIND_NONE;
         end
-        if (refresh_start & (saved_kind[record] == KIND_MEASURED)) begin
+        if (refresh & (saved_kind[record] == KIND_MEASURED)) begin
           baseline_valid[record] <= 1'b1;
-        end else if (refresh_start & (saved_kind[record] == KIND_FADED)) begin
+        end else if (refresh & (saved_kind[record] == KIND_FADED)) begin
           baseline_valid[record] <= 1'b0;
         end
       end
@@ -439,7 +452,7 @@ module rca_estimator (
       if (save) begin
         saved_estimate[record] <= current_estimate[record];
       end
-      if (refresh_start & (saved_kind[record] == KIND_MEASURED)) begin
+      if (refresh & (saved_kind[record] == KIND_MEASURED)) begin
         baseline_estimate[record] <= saved_estimate[record];
       end
     end
@@ -451,7 +464,7 @@ module rca_estimator (
 
   // The codes are formed one subchannel a cycle after the commit, in the
   // order that the first pass reads them, and are then held for the packet,
-  // so a later refresh start does not change the passes in progress.
+  // so a later refresh does not change the passes in progress.
   function automatic logic [7:0] factor_code(input logic [1:0]  kind,
                                              input logic [11:0] value,
                                              input logic        valid,

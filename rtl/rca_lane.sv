@@ -173,18 +173,19 @@ module rca_lane #(
   // ---------------------------------------------------------------------------
 
   // Rounded Gram terms can leave a rank-one channel slightly negative, so
-  // the cross term is clamped at zero. L saturates for every input from
-  // 2^32 - 2^25 on, so the determinant is limited to 32 bits.
+  // the cross term is clamped at zero. With E at most 5 the determinant
+  // stays below 2^46 + 2^25, so it is kept whole in 47 bits, and its log
+  // is taken without saturation.
   logic [36:0] cross_clamped;
   logic [47:0] det_full;
-  logic [31:0] det_q;
+  logic [46:0] det_q;
 
   assign cross_clamped = cross_q[37] ? 37'd0 : cross_q[36:0];
   assign det_full      = 48'd1 + (48'(ab_sum_q3) << exponent_q3)
                        + (48'(cross_clamped) << {exponent_q3, 1'b0});
 
   always_ff @(posedge lane_clk) begin
-    det_q <= (|det_full[47:32]) ? 32'hffff_ffff : det_full[31:0];
+    det_q <= det_full[46:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -195,10 +196,12 @@ module rca_lane #(
   logic [22:0]      scaled_b;
   logic [10:0]      log_a;
   logic [10:0]      log_b;
-  logic [10:0]      log_det;
+  logic [11:0]      log_det;
   logic [2:0][10:0] log_a_pipe;
   logic [2:0][10:0] log_b_pipe;
 
+  // 1 + 2^E A and 1 + 2^E B stay below 2^23 and det below 2^47, so no log
+  // saturates, and each rate below is a difference of two whole logs.
   assign scaled_a = 23'd1 + (23'(a_q) << exponent_q1);
   assign scaled_b = 23'd1 + (23'(b_q) << exponent_q1);
 
@@ -214,7 +217,7 @@ module rca_lane #(
     .result (log_b)
   );
 
-  rca_log2 #(.WIDTH(32)) u_log_det (
+  rca_log2 #(.WIDTH(47), .RESULT(12)) u_log_det (
     .clk    (lane_clk),
     .value  (det_q),
     .result (log_det)
@@ -231,28 +234,28 @@ module rca_lane #(
 
   logic [10:0]        log_a_aligned;
   logic [10:0]        log_b_aligned;
-  logic signed [11:0] stream_a;
-  logic signed [11:0] stream_b;
+  logic signed [12:0] stream_a;
+  logic signed [12:0] stream_b;
   logic [10:0]        rate1_q;
   logic [10:0]        rate2a_q;
   logic [10:0]        rate2b_q;
 
   assign log_a_aligned = log_a_pipe[2];
   assign log_b_aligned = log_b_pipe[2];
-  assign stream_a      = signed'({1'b0, log_det}) - signed'({1'b0, log_b_aligned});
-  assign stream_b      = signed'({1'b0, log_det}) - signed'({1'b0, log_a_aligned});
+  assign stream_a      = signed'({1'b0, log_det}) - signed'({2'b0, log_b_aligned});
+  assign stream_b      = signed'({1'b0, log_det}) - signed'({2'b0, log_a_aligned});
 
   always_ff @(posedge lane_clk) begin
     rate1_q <= (log_a_aligned > rate_cap) ? rate_cap : log_a_aligned;
-    if (stream_a[11]) begin
+    if (stream_a[12]) begin
       rate2a_q <= 11'd0;
     end else begin
-      rate2a_q <= (stream_a[10:0] > rate_cap) ? rate_cap : stream_a[10:0];
+      rate2a_q <= (stream_a[11:0] > {1'b0, rate_cap}) ? rate_cap : stream_a[10:0];
     end
-    if (stream_b[11]) begin
+    if (stream_b[12]) begin
       rate2b_q <= 11'd0;
     end else begin
-      rate2b_q <= (stream_b[10:0] > rate_cap) ? rate_cap : stream_b[10:0];
+      rate2b_q <= (stream_b[11:0] > {1'b0, rate_cap}) ? rate_cap : stream_b[10:0];
     end
   end
 

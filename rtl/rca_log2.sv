@@ -3,12 +3,16 @@
 // Unsigned log2 in Q5.6, three stages
 // =============================================================================
 
+// RESULT bits of result, saturated at 2^RESULT - 1. With WIDTH up to 32 an
+// 11-bit result saturates at 2,047 from 2^32 - 2^25 on; a 12-bit result
+// never saturates for WIDTH up to 63.
 module rca_log2 #(
-  parameter int WIDTH = 32
+  parameter int WIDTH  = 32,
+  parameter int RESULT = 11
 ) (
-  input  logic             clk,
-  input  logic [WIDTH-1:0] value,
-  output logic [10:0]      result
+  input  logic              clk,
+  input  logic [WIDTH-1:0]  value,
+  output logic [RESULT-1:0] result
 );
 
   import rca_pkg::*;
@@ -54,6 +58,8 @@ module rca_log2 #(
   // Stage 3: table, exponent and saturation
   // ---------------------------------------------------------------------------
 
+  localparam logic [12:0] LIMIT = 13'((1 << RESULT) - 1);
+
   logic [6:0]  index;
   logic [12:0] sum;
 
@@ -63,7 +69,7 @@ module rca_log2 #(
   assign sum   = {1'b0, exponent_q, 6'b0} + {6'b0, log2_table(index)};
 
   always_ff @(posedge clk) begin
-    result <= (sum > 13'd2047) ? 11'd2047 : sum[10:0];
+    result <= (sum > LIMIT) ? RESULT'(LIMIT) : sum[RESULT-1:0];
   end
 
 endmodule
