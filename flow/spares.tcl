@@ -399,7 +399,9 @@ namespace eval spares {
     }
 
     # Inputs are tied in the order of the cells. The flops stay free of
-    # dont_touch, which would stop the clock tree builder.
+    # dont_touch, which would stop the clock tree builder. Every spare is
+    # FIRM, since legalization moved a free flop of rca6 3.19 um from the
+    # rest of its group.
     proc make_group {column row box masters} {
         variable block
         variable regions
@@ -425,7 +427,7 @@ namespace eval spares {
             set y [expr {$y0 + $y * $row_height}]
             $inst setOrient [row_orient $x0 $x1 $y]
             $inst setLocation [expr {$x0 + $x}] $y
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
             if {$kind ne "flop"} { lappend held $inst }
             if {$group ne ""} { $group addInst $inst }
             if {$kind eq "tie"} {
