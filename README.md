@@ -335,18 +335,18 @@ The table gives each target against the figures of release 1.1 (run
 on `route_run27`, commit `15ff982`). SRAM paths, power and IR drop rest on
 typical-only SRAM views and are estimates.
 
-| Target | Specification | `rca` 1.2 | `rca` 1.2.1 | `rca6` 1.3.1 |
+| Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Power on the sustained workload, TT | at most 53.1 mW | 51.6 mW | 52.58 mW |
+| Power on the sustained workload, TT | at most 53.1 mW | 51.6 mW | 51.9 mW |
 | Core clock at SS, 5% OCV, routed | 893 ps, and at least +20 ps of setup slack (release 1.2) | setup slack +6.8 ps | setup slack +26.3 ps |
 | Hold at SS and FF, routed | met | +35.7 ps at SS, +16.2 ps at FF | +44.2 ps at SS, +17.2 ps at FF |
 | Fabric clock | 2.5 ns | met in the same slack figures | met in the same slack figures |
 | Scan shift mode | 100 MHz | setup +4.97 ns, hold +16.2 ps at FF | setup +4.93 ns, hold +17.2 ps at FF |
-| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 2,102 cycles |
+| Decision latency, sustained workload | at most 3,168 cycles | 3,124 cycles | 3,124 cycles |
 | Frozen outline | die 47,703.3 to 47,703.5 um2 | 47,703.4 um2 | 47,703.4 um2 |
 | Cells | about 50,000; planned-size setting 100,000, and the size check holds the synthesized cells to 1.5 times it (150,000) | 65,423 synthesized, 78,667 routed | 65,423 synthesized, 81,936 routed (936 of them spares) |
-| SLVT share | at most 28% of cells | 3.56% routed | 3.68% |
-| Static IR drop | at most 2% per rail | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) | 1.19%, 1.15% |
+| SLVT share | at most 28% of cells | 3.56% routed | 13.05% routed |
+| Static IR drop | at most 2% per rail | VDD 1.73% (12.1 mV), VSS 1.55% (10.9 mV) | VDD 1.57% (11.0 mV), VSS 1.33% (9.3 mV) |
 | Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
 | Global routing overflow | none (the flow's gate) | none | none |
 | DRC and LVS | clean | no DRC violation; LVS passed on the traced wiring | the same |
@@ -653,7 +653,7 @@ with the step that requires the miss, passed 7 of 7 steps in 17 min.
 
 Other targets:
 
-| Target | Specification | `rca` 1.2 | `rca` 1.2.1 | `rca6` 1.3.1 |
+| Target | What it builds or runs |
 |---|---|
 | `make synth` | The synthesized netlist |
 | `make place` | Floorplan, power grid, scan stitch and placement |
