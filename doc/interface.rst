@@ -197,6 +197,11 @@ configuration. ``fft_tready`` and ``store_ready`` are low while the core
 is not ready. ``store_ready`` is otherwise high. ``fft_tready`` is
 otherwise high except in the decide window, which begins at most 64
 cycles before ``dec_valid`` and ends with the cycle of ``dec_valid``.
+A strobe accepted in the cycle before the decide window begins abandons
+the packet, and ``fft_tready`` is then low for two cycles with no
+``dec_valid``. ``fft_tready`` and ``store_ready`` rise at most 35 ``clk``
+plus 23 ``hclk`` cycles after ``rst_n`` rises, with the fabric out of
+reset.
 
 The table below states what is accepted in each cycle.
 
@@ -259,7 +264,7 @@ state. Both strobes in one cycle act as ``pkt_start`` alone.
 ``pkt_chains`` is sampled with ``pkt_start``. The beat accepted in the
 cycle of ``pkt_start`` is beat 0 of the packet, and if none is, the next
 accepted beat is. A beat accepted in the cycle of ``pkt_abort`` is dropped
-and not counted. Beats accepted after the ``fft_tlast`` beat and before
+and not counted, in every state. Beats accepted after the ``fft_tlast`` beat and before
 the next ``pkt_start``, or in idle, are stray: they are counted in
 ``CNT_C.STRAY`` and the packet in progress is kept.
 
@@ -319,7 +324,9 @@ the store already holds.
 Writes accepted from 32 cycles after the ``fft_tlast`` beat up to 64
 cycles before ``dec_valid`` always count as during the passes; writes
 accepted before the ``fft_tlast`` beat or after ``dec_valid`` never do.
-Each counted write adds one to ``CNT_B.PASS_WRITES``.
+Each counted write adds one to ``CNT_B.PASS_WRITES``. A packet abandoned
+after its ``fft_tlast`` beat counts its writes as a decided one would, up
+to and including the cycle of the strobe that abandons it.
 
 4.3 Refreshes and baselines
 ---------------------------
@@ -506,7 +513,8 @@ MCS, and one more for two streams.
 
 The status registers from ``LAST`` on are copies of the core's status
 word. They read zero after a fabric reset until the first status transfer
-arrives, and they keep their values through a core reset until the next
+arrives, at most 27 ``clk`` plus 16 ``hclk`` cycles after the later of
+``hresetn`` and ``rst_n`` rising, and they keep their values through a core reset until the next
 transfer, which then shows the cleared counters. The counters wrap at
 2^16 and count since the core reset, as the table below gives.
 
@@ -537,12 +545,19 @@ transfer, which then shows the cleared counters. The counters wrap at
 The configuration registers (``MEAS``, ``CAP``, ``DECIDE``, ``THR1_i``,
 ``THR2_i``) take effect in the core only through a transfer. A write of
 ``CTRL.COMMIT`` while a transfer is in flight is held and sent when that
-transfer ends, with the register values of that time. A fabric reset
-sends the defaults. A core that holds no configuration, after its own
-reset, gets the current register values. ``STATUS.CORE_READY`` follows
-the core's readiness within 3 ``hclk`` cycles. The status registers show a
-change of the core's status at most 8 ``clk`` plus 12 ``hclk`` cycles
-after it.
+transfer ends, with the register values of that time. A ``COMMIT`` with
+no transfer in flight sends the register values as they stand at the end
+of its data phase. A fabric reset sends the defaults. A core that holds
+no configuration, after its own reset, gets the current register values.
+A read of ``STATUS`` shows in ``CORE_READY`` the core's readiness of at
+most 3 ``hclk`` cycles before its address phase, and ``store_ready``
+shows that readiness one ``clk`` cycle later. The status registers show
+a change of the core's status at most 8 ``clk`` plus 12 ``hclk`` cycles
+after it, counted from the ``clk`` edge at which the accepted beat,
+strobe or store write, or ``dec_valid``, that changes the status is
+sampled. A change less than 8 ``clk`` plus 12 ``hclk`` cycles before a
+core reset may never be shown, and the first status transfer after a
+fabric reset may show a word one transfer old.
 
 5.4 Wake causes
 ---------------

@@ -450,7 +450,10 @@ saturating at 255. A core reset clears it.
 The store is complete once all 1,024 tone groups have been written in
 ascending order since the core reset. Completeness is sampled at the
 packet's first store read, so a store completed later in the passes
-still forces the wake (a write during the passes forces it anyway). The store keeps a fill count that a
+still forces the wake (a write during the passes forces it anyway). A
+write that completes the store counts for a packet when it is accepted
+before the packet's ``fft_tlast`` beat, not when it is accepted 32 or more
+cycles after it, and either in between. The store keeps a fill count that a
 core reset clears; an accepted write whose address equals the fill count
 raises it by one, and the store is complete when it reaches 1,024. A
 refresh that starts at address 0 and runs to 1,023 completes it. Until
@@ -507,8 +510,8 @@ and decide. An accepted ``pkt_start`` begins symbol 1 from any state but
 decide; in every state but idle and decide it first abandons the packet
 in progress. ``pkt_abort`` abandons the packet in progress and returns to
 idle. An abandoned packet makes no decision and is counted. A framing
-error (section 6.2) also abandons the packet and is counted both as a
-framing error and as abandoned.
+error (section 6.2) also abandons the packet, returns to idle, and is
+counted both as a framing error and as abandoned.
 
 The estimates are committed at the end of the estimate state, all at
 once. A packet abandoned before that leaves every record unchanged; one
@@ -560,8 +563,9 @@ below shares out the 96 cycles.
      - 26
 
 The latency is measured from the cycle in which the ``fft_tlast`` beat is
-accepted to the cycle in which ``dec_valid`` is high. A write that takes
-the bank being read adds one cycle each. These cycles are counted in the
+accepted to the cycle in which ``dec_valid`` is high. Without write
+contention every packet has the same latency. A write that takes the bank
+being read adds one cycle each. These cycles are counted in the
 status register ``CNT_B``, and the figure reported by the testbench
 subtracts them.
 
@@ -606,7 +610,8 @@ domain is running out of reset.
 A core reset alone returns the clk domain to idle, clears the estimates,
 valid bits, packet counter, fill count and status counters, marks the
 next decision as the first, and asks for a fresh configuration transfer
-when it ends. The core is ready once it is out of reset and holds a
+when it ends. A store write accepted in the cycles before the core reset
+takes hold may not reach its bank. The core is ready once it is out of reset and holds a
 configuration. Until then ``fft_tready`` and ``store_ready`` are low, and
 beats, strobes and store writes are not accepted.
 
