@@ -399,9 +399,7 @@ namespace eval spares {
     }
 
     # Inputs are tied in the order of the cells. The flops stay free of
-    # dont_touch, which would stop the clock tree builder. Every spare is
-    # FIRM, since legalization moved a free flop of rca6 3.19 um from the
-    # rest of its group.
+    # dont_touch, which would stop the clock tree builder.
     proc make_group {column row box masters} {
         variable block
         variable regions
@@ -427,7 +425,7 @@ namespace eval spares {
             set y [expr {$y0 + $y * $row_height}]
             $inst setOrient [row_orient $x0 $x1 $y]
             $inst setLocation [expr {$x0 + $x}] $y
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus PLACED
             if {$kind ne "flop"} { lappend held $inst }
             if {$group ne ""} { $group addInst $inst }
             if {$kind eq "tie"} {
