@@ -164,17 +164,17 @@ mutant-proof-case:
 	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 1
 
 # ------------------------------------------------------------------------------
-#  Mutants of release 1.2.1
+#  Mutants of rca's second draw
 # ------------------------------------------------------------------------------
-# The survivors of the second draw (--seed 2) and mutant 110, answered on the
-# copy that make eco-copy patches. A mutant that a port or a register shows
+# The survivors of the second draw (--seed 2) on release 1.2.1's sources and
+# mutant 110, answered on rtl/, which holds those sources. A mutant that a port or a register shows
 # must fail its run of the bench with that check's message. One that only
 # holds a gate open, or shuts it a cycle early, must pass the workload and
 # fail the clock-edge test. One that changes neither needs a proof.
 MUTANT_ECO := build/mutants/eco
 
-mutant-eco-cases: eco-copy
-	$(MAKE) --no-print-directory mutant-eco-bench mutant-eco-edges MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+mutant-eco-cases:
+	$(MAKE) --no-print-directory mutant-eco-bench mutant-eco-edges MUTANTS=$(MUTANT_ECO) MUTANT_BASE=.
 
 mutant-eco-bench:
 	$(call mutant_case,seed2_m001,baseline,HYP1_0: expected)
@@ -192,25 +192,25 @@ mutant-eco-edges:
 # Mutant 6 lies in u_stat_xfer, so the handshake is proved with its
 # parameters. Mutant 90 shows at the store's own ports, so only the whole
 # block can be proved.
-MUTANT_ECO_PROOF = $(MAKE) --no-print-directory mutant-proof MUTANTS=$(MUTANT_ECO) MUTANT_BASE=$(ECO_DIR)
+MUTANT_ECO_PROOF = $(MAKE) --no-print-directory mutant-proof MUTANTS=$(MUTANT_ECO) MUTANT_BASE=.
 
 # The equivalence tool ends undecided on mutant 6, whose count runs through
 # other codes to the same end, so an open miter and PDR stand in for it. The
 # miter must find the difference of a handshake that goes live early.
 MUTANT_MITER = python3 tests/mutants/miter_proof.py --top rca_handshake \
     --param WIDTH=611 --param CLEAR=1 --param SETTLE=16 --model tests/xcheck/icg_model.sv \
-    --files rca_pkg.sv rca_clock_gate.sv rca_sync.sv rca_handshake.sv --golden $(ECO_DIR)/rtl
+    --files rca_pkg.sv rca_clock_gate.sv rca_sync.sv rca_handshake.sv --golden rtl
 
 MUTANT_MITERS := $(MUTANT_ECO)/miter
 
-mutant-eco-miter: eco-copy
-	$(MAKE) --no-print-directory mutant-copy MUTANT=seed2_m006 MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=$(ECO_DIR)
+mutant-eco-miter:
+	$(MAKE) --no-print-directory mutant-copy MUTANT=seed2_m006 MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=.
 	$(MUTANT_MITER) --mutant $(MUTANT_MITERS)/seed2_m006/rtl --out $(MUTANT_MITERS)/seed2_m006/miter
-	$(MAKE) --no-print-directory mutant-copy MUTANT=settle_short MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=$(ECO_DIR)
+	$(MAKE) --no-print-directory mutant-copy MUTANT=settle_short MUTANTS=$(MUTANT_MITERS) MUTANT_BASE=.
 	$(MUTANT_MITER) --mutant $(MUTANT_MITERS)/settle_short/rtl --out $(MUTANT_MITERS)/settle_short/miter; \
 	    test $$? -eq 1
 
-mutant-eco-proofs: eco-copy
+mutant-eco-proofs:
 	$(MUTANT_ECO_PROOF) MUTANT=seed2_m006 MUTANT_UNIT=rca_handshake \
 	    MUTANT_PARAMS="-G WIDTH=611 -G CLEAR=1 -G SETTLE=16" MUTANT_CLOCKS="src_clk dst_clk" \
 	    MUTANT_RESETS="src_reset_n dst_reset_n" \
