@@ -5,9 +5,9 @@
 # The include comes after the Makefile's own targets, which keep the default.
 PROOFS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-# Both mutants of rca are answered on the patched copy of release 1.2.1 that
-# make eco-copy writes, as the rest of R13. rca6's capture gate mutant is
-# answered on the copy that make derivative-copy writes.
+# Both mutants of rca are answered on rtl/, as the rest of R13. rca6's
+# capture gate mutant is answered on the copy that make derivative-copy
+# writes.
 PROOFS := build/mutants/proofs
 
 # $(1) copy
@@ -58,8 +58,8 @@ $(foreach slice,$(WINDOW_SLICES),$(call window_slice,$(1),$(2),$(3),$(slice)))
     --out $(PROOFS)/$(3)/no_fabric; test $$? -eq 1
 endef
 
-mutant-m092-miter: eco-copy
-	$(call window_proof,$(ECO_DIR),rca,m092)
+mutant-m092-miter:
+	$(call window_proof,.,rca,m092)
 
 # Mutant 93 of rca6's default draw is the same function on the derivative's
 # top, whose six lanes the cut leaves out as it does rca's four.
@@ -69,7 +69,7 @@ mutant-rca6-m093-miter: derivative-copy
 # ------------------------------------------------------------------------------
 #  Mutant 90: completeness sampled at every store read
 # ------------------------------------------------------------------------------
-# A directed run completes the store during the passes. The patched copy
+# A directed run completes the store during the passes. The RTL
 # must report the store incomplete at the first read (LAST.WAKE_CAUSE bit 13),
 # and the mutant must not.
 M090_RUN = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module m090_cause_tb
@@ -78,16 +78,16 @@ M090_RUN = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --to
 define m090_run
 rm -rf $(PROOFS)/m090/$(1)
 mkdir -p $(PROOFS)/m090/$(1)
-$(M090_RUN) --Mdir $(PROOFS)/m090/$(1)/obj $(addprefix $(2)/,$(call proof_files,$(ECO_DIR))) tests/xcheck/icg_model.sv \
-    $(call proof_macros,$(ECO_DIR)) tests/mutants/m090_cause_tb.sv > $(PROOFS)/m090/$(1)/build.log 2>&1 \
+$(M090_RUN) --Mdir $(PROOFS)/m090/$(1)/obj $(addprefix $(2)/,$(call proof_files,.)) tests/xcheck/icg_model.sv \
+    $(call proof_macros,.) tests/mutants/m090_cause_tb.sv > $(PROOFS)/m090/$(1)/build.log 2>&1 \
     || (tail -20 $(PROOFS)/m090/$(1)/build.log; exit 1)
 $(PROOFS)/m090/$(1)/obj/Vm090_cause_tb > $(PROOFS)/m090/$(1)/run.log 2>&1
 sed -n 's/^/$(1): /p' $(PROOFS)/m090/$(1)/run.log | grep -v 'Verilator\|finish'
 endef
 
-mutant-m090-cause: eco-copy
-	$(call proof_copy,$(ECO_DIR)) MUTANT=seed2_m090
-	$(call m090_run,golden,$(ECO_DIR)/rtl)
+mutant-m090-cause:
+	$(call proof_copy,.) MUTANT=seed2_m090
+	$(call m090_run,golden,rtl)
 	$(call m090_run,mutant,$(PROOFS)/seed2_m090/rtl)
 	grep -q '^LAST.WAKE_CAUSE .1...$$' $(PROOFS)/m090/golden/run.log
 	grep -q '^LAST.WAKE_CAUSE .0...$$' $(PROOFS)/m090/mutant/run.log
