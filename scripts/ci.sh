@@ -38,22 +38,6 @@ step() {
 
 mkdir -p build/ci
 
-# rca6's placed design of release 1.3.1 fails the floorplan check on one
-# spare flop that legalization put 0.19 um beyond the group rule, a listed
-# miss (README, Open). The step requires exactly that failure, so that any
-# other fault, and the fix, both stop it.
-RCA6_FLOORPLAN_MISS='FAIL: a spare of grid cell 9,0 at 251.61 11.21 um lies 3.19 um from the rest of its group'
-rca6_floorplan_miss() {
-  local log=build/ci/rca6-check-floorplan.log
-  if make LEVEL=rca6 check-floorplan > "$log" 2>&1; then
-    echo "rca6's floorplan check passed: the listed miss is gone, so take it out of ci.sh and the README"
-    return 1
-  fi
-  cat "$log"
-  grep -qxF "$RCA6_FLOORPLAN_MISS" "$log" && grep -qx 'check_floorplan: 1 violations in build/rca6/place/rca6_placed.def' "$log"
-}
-export RCA6_FLOORPLAN_MISS
-export -f rca6_floorplan_miss
 
 # Sign-off of the sources: lock, design, bench and mutants
 step signoff-function bash -c "signoff run signoff/rca.toml --only lock,design,bench,coverage,mutants -j $THREADS --out build/ci/signoff-function | tee build/ci/signoff-function.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\|OPEN\\)' build/ci/signoff-function.out"
@@ -64,7 +48,7 @@ step flow make ci-flow THREADS="$THREADS"
 # The six-lane derivative: its copy, synthesis and source sign-off, then its
 # layout through placement with the floorplan check
 step rca6-sources bash -c "make derivative-copy derivative-synth THREADS=$THREADS && signoff run signoff/rca6.toml --only lock,design,bench -j $THREADS --out build/ci/signoff-rca6 | tee build/ci/signoff-rca6.out; grep -q '^SIGNOFF \\(PASS\\|PARTIAL\\)' build/ci/signoff-rca6.out && ! grep -q '^FAIL' build/ci/signoff-rca6.out"
-step rca6-flow bash -c "make LEVEL=rca6 place && rca6_floorplan_miss"
+step rca6-flow make LEVEL=rca6 place check-floorplan
 
 # Four-state reset, scan shift and SLVT share, each with its bad input
 step own-checks make checks
