@@ -127,3 +127,10 @@ export ROUTED_HOLD_MARGIN    = 20
 POWER_RECOVERY_rca           = 0
 POWER_RECOVERY_rca6          = 1
 export POWER_RECOVERY        = $(POWER_RECOVERY_$(LEVEL))
+# rca repairs slews on the extracted routes before the timing repair, to 5%
+# inside the limit. rca6's layout of record meets sign-off's slew limit
+# without it.
+ROUTED_SLEW_REPAIR_rca       = 1
+ROUTED_SLEW_REPAIR_rca6      = 0
+export ROUTED_SLEW_REPAIR    = $(ROUTED_SLEW_REPAIR_$(LEVEL))
+export ROUTED_SLEW_MARGIN    = 5

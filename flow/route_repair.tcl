@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Where ROUTED_SLEW_REPAIR is 1 (rca), slews and loads are repaired on the
+# extracted routes first. On run rca_14c ten pins missed sign-off's 320 ps
+# slew limit at SS by up to 37 ps (a store write input buffer and two nets of
+# the estimator) that the estimates of the earlier stages had met.
+if {$::env(ROUTED_SLEW_REPAIR)} {
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -verbose
+}
+
 # Pin swaps and removed buffers would change nets without moving a cell, so
 # they are left out. ROUTED_REPAIR_OPTIONS holds the layout tool's own options
 # that keep the other cells in place.
