@@ -54,15 +54,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# Where ROUTED_SLEW_REPAIR is 1 (rca), slews and loads are repaired on the
-# extracted routes first. On run rca_14c ten pins missed sign-off's 320 ps
-# slew limit at SS by up to 37 ps (a store write input buffer and two nets of
-# the estimator) that the estimates of the earlier stages had met.
-if {$::env(ROUTED_SLEW_REPAIR)} {
-    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -verbose
-}
-
 # Pin swaps and removed buffers would change nets without moving a cell, so
 # they are left out. ROUTED_REPAIR_OPTIONS holds the layout tool's own options
 # that keep the other cells in place.
@@ -70,6 +61,15 @@ set options [expr {[info exists ::env(ROUTED_REPAIR_OPTIONS)] ? $::env(ROUTED_RE
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
     -skip_buffer_removal {*}$options -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$options -verbose
+
+# Where ROUTED_SLEW_REPAIR is 1 (rca), slews and loads are repaired last, on
+# the extracted routes. On run rca_14c ten pins missed sign-off's 320 ps slew
+# limit at SS by up to 37 ps, two estimator nets and a store write port
+# buffer that the hold repair had made a delay cell (HB1xp67) driving a long
+# net, so the repair must follow the hold repair.
+if {$::env(ROUTED_SLEW_REPAIR)} {
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -verbose
+}
 detailed_placement
 check_placement
 
