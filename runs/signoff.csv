@@ -28,16 +28,16 @@ rca-wake-cause,synth_cells,66039
 rca-wake-cause,timed_endpoints,71520
 rca-wake-cause,wire_length_um,763530
 rca6,bench_decision_latency_cycles,2102
-rca6,cell_area_um2,13497.1
+rca6,cell_area_um2,13607.8
 rca6,core_area_um2,50408.9
 rca6,die_area_um2,51443.5
-rca6,excepted_endpoints,35670
+rca6,excepted_endpoints,36044
 rca6,exceptions,11
-rca6,hold_slack_ns,0.019951
+rca6,hold_slack_ns,0.020172
 rca6,max_delays_ns,10.893
 rca6,period_ns,0.893
-rca6,power_mw,52.5839
-rca6,setup_slack_ns,0.025306
-rca6,synth_cells,75848
-rca6,timed_endpoints,79461
-rca6,wire_length_um,811038
+rca6,power_mw,52.7614
+rca6,setup_slack_ns,0.025148
+rca6,synth_cells,76531
+rca6,timed_endpoints,80408
+rca6,wire_length_um,823679
