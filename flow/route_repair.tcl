@@ -49,10 +49,40 @@ routed_summary "detailed routes"
 # ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# A repair works on the extracted routes. The nets of each new, resized or
+# moved cell are then routed again, and the routes extracted.
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
 }
 
+proc route_changed_cells {before label} {
+    set changed {}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        incr cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [dict values $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "$label: [dict size $changed] nets of $cells new, resized or moved cells routed again"
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+}
+
+# Timing
+set before [cell_places]
 global_route -start_incremental
 # Pin swaps and removed buffers would change nets without moving a cell, so
 # they are left out. ROUTED_REPAIR_OPTIONS holds the layout tool's own options
@@ -61,46 +91,27 @@ set options [expr {[info exists ::env(ROUTED_REPAIR_OPTIONS)] ? $::env(ROUTED_RE
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
     -skip_buffer_removal {*}$options -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$options -verbose
-
-# Where ROUTED_SLEW_REPAIR is 1 (rca), slews and loads are repaired last, on
-# the extracted routes. On run rca_14c ten pins missed sign-off's 320 ps slew
-# limit at SS by up to 37 ps, two estimator nets and a store write port
-# buffer that the hold repair had made a delay cell (HB1xp67) driving a long
-# net, so the repair must follow the hold repair.
-if {$::env(ROUTED_SLEW_REPAIR)} {
-    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -verbose
-}
 detailed_placement
 check_placement
-
-# ------------------------------------------------------------------------------
-#  Routing of the changed nets
-# ------------------------------------------------------------------------------
-set changed {}
-set cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] $net }
-    }
-}
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "route repair: [dict size $changed] nets of $cells new, resized or moved cells routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
-
-# ------------------------------------------------------------------------------
-#  Extraction after the repair
-# ------------------------------------------------------------------------------
+route_changed_cells $before "route repair"
 extract_routes 5_2_repaired
 routed_summary "after the repair"
+
+# Slews and loads, where ROUTED_SLEW_REPAIR is 1 (rca). On run rca_14c ten
+# pins missed sign-off's 320 ps slew limit at SS by up to 37 ps, and one of
+# them, a store write port buffer that the hold repair had made a delay cell
+# (HB1xp67), drove a net that the hold repair had unrouted, so only the
+# extraction after its new route shows the miss.
+if {$::env(ROUTED_SLEW_REPAIR)} {
+    set before [cell_places]
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -verbose
+    detailed_placement
+    check_placement
+    route_changed_cells $before "slew repair"
+    extract_routes 5_2_slew
+    routed_summary "after the slew repair"
+}
 
 # ------------------------------------------------------------------------------
 #  Threshold recovery
