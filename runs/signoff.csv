@@ -1,18 +1,18 @@
 name,figure,value
 rca,bench_decision_latency_cycles,3124
-rca,cell_area_um2,11875.7
+rca,cell_area_um2,11747.8
 rca,core_area_um2,46707.3
 rca,die_area_um2,47703.4
-rca,excepted_endpoints,32430
+rca,excepted_endpoints,32730
 rca,exceptions,11
-rca,hold_slack_ns,0.017218
+rca,hold_slack_ns,0.019637
 rca,max_delays_ns,10.893
 rca,period_ns,0.893
-rca,power_mw,51.9338
-rca,setup_slack_ns,0.026296
-rca,synth_cells,65423
-rca,timed_endpoints,71445
-rca,wire_length_um,761465
+rca,power_mw,51.6367
+rca,setup_slack_ns,0.026239
+rca,synth_cells,65142
+rca,timed_endpoints,72153
+rca,wire_length_um,736338
 rca-wake-cause,bench_decision_latency_cycles,3124
 rca-wake-cause,cell_area_um2,11875.7
 rca-wake-cause,core_area_um2,46707.3
