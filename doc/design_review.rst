@@ -490,3 +490,31 @@ check or run that covers it.
        ``49f3bebe`` and ``025bbc8c`` (``clean14`` and ``clean15``, run
        record R27), and ``make LEVEL=rca6 spare-assignment`` on the new
        placement (farthest repeater 26.4 um against 30 um, run record R22)
+   * - R32
+     - Strong rows (E = 4, A = 65,536, B = 65,026, C = 256, D = 0, factor
+       code 129) give det near 1.09e12, so L(det) saturates at 2,047 while
+       lb = 1,279 is exact, and r2a = 768, r2b = 767 at cap 768 where each
+       stream's SINR of about 2^20 is due the cap: HYP2_0 reads 1,571,840
+       and the decision MCS 12 in place of 1,572,864 and MCS 13. Any cap
+       is hit once 2^E A or 2^E B passes 2^18
+     - Serious
+     - det is kept whole in 47 bits and its log in 12 bits, so no lane
+       log saturates (specification, sections 4.2 and 4.6)
+     - ``rate_cap``, run at the end of ``extremes`` (caps 768, 895 and
+       2,047, rows of the failing case), at four and six lanes; it fails
+       on the lanes of release 1.2.1 and 1.3.1 (run record R28)
+   * - R33
+     - A refresh start accepted 17 to 23 cycles after a packet's
+       ``fft_tlast`` beat falls in the eight cycles in which the factor
+       codes are formed, one subchannel a cycle, so subchannels 0 to k-1
+       take the old baselines and k to 7 the new, and the sums and the
+       decision match neither set
+     - Serious
+     - A refresh start that comes while the codes form is held until they
+       are formed (specification, section 4.4; interface specification,
+       section 4.3)
+     - ``refresh_window``, run at the end of ``baseline``: a refresh start
+       1 to 40 cycles after the beat, the packet's sums and decision
+       checked against both sets of baselines, at four and six lanes; it
+       fails for x = 17 to 23 on the estimator of releases 1.2.1 and
+       1.3.1 (run record R28)

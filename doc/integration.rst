@@ -25,7 +25,11 @@ them. Release 1.1 had the layout of run ``route_run22`` and release 1.0.1
 that of ``route_run18``. Release 1.3 adds a second block, ``rca6``, with
 six lanes in place of four, which a chip can hold beside ``rca``, and
 release 1.3.1 gives ``rca6`` a new layout and new Liberty views with the
-same abstract (section 7).
+same abstract (section 7). Release 1.4 mends two faults of the function
+in both blocks and gives each a new layout with the same abstract
+(section 1.3). Figures of sections 2 to 7 that name an earlier run or
+view were not taken again from the layouts of release 1.4, except where
+section 1.3 gives them.
 
 1.1 What changed for the chip in release 1.2
 --------------------------------------------
@@ -71,6 +75,47 @@ under ``handoff/wake_cause/``.
 - Clock: the 15 new flops hang on existing leaves of the clock trees. The
   mean arrivals at the registers move by 0.1 ps or less (run record R15,
   section 5).
+
+1.3 What changed for the chip in release 1.4
+--------------------------------------------
+
+Release 1.4 repairs the function of both blocks and lays each out again
+(runs ``rca_14c`` and ``rca6_14c``, final DEFs ``76ac6a45...`` and
+``4acec196...``). The views are written by the rules of section 2 and
+committed under ``handoff/`` and ``handoff/rca6/``.
+
+- Firmware: no register or field changes, and ``LAST.WAKE_CAUSE`` is as
+  in release 1.2.1. Two results change. The two-stream sums of strong
+  subsets (``HYP2_k``) are no longer held down by the saturation of the
+  determinant's log, so such a subset can reach a higher MCS, and a
+  refresh start 17 to 23 cycles after a packet's ``fft_tlast`` beat no
+  longer splits the packet's factors between two baselines (interface
+  specification, section 4.3).
+- Abstract: unchanged. Both LEF files are the same files as before.
+- Liberty: rebuilt from the new layouts. The table below gives the first
+  entry of the worst arc of each kind at SS, in ps, against the views of
+  release 1.2.1 (``handoff/wake_cause/``) and 1.3.1. The chip's timing
+  and clock balance must be checked again against the new views. The
+  largest clock-to-output arcs are those of ``scan_out``, which has no
+  budget in ``func``.
+
+=========================  ==========  ==========  ==========  ==========
+Arc at SS, first entry     ``rca``     ``rca``     ``rca6``    ``rca6``
+                           1.2.1       1.4         1.3.1       1.4
+=========================  ==========  ==========  ==========  ==========
+Setup, ``clk``             -102.1      -39.8       40.2        47.7
+Setup, ``hclk``            513.4       543.7       658.6       700.9
+Hold, ``clk``              336.3       306.6       312.9       340.7
+Hold, ``hclk``             193.9       206.6       191.2       182.8
+Clock to output, ``clk``   813.9       819.4       790.2       969.9
+Clock to output, ``hclk``  539.0       656.9       562.8       559.4
+Leakage at SS (mW)         1.703       1.473       1.316       1.313
+=========================  ==========  ==========  ==========  ==========
+
+- Power and IR drop on the workload at TT: ``rca`` 51.64 mW (51.94 mW
+  in release 1.2.1), ``rca6`` 52.76 mW (52.58 mW in release 1.3.1).
+  Static drop 1.47% on ``VDD`` and 1.33% on ``VSS`` for ``rca``, 1.19% and
+  1.16% for ``rca6`` (runs ``so-rca-14f`` and ``so-rca6-14``).
 
 2. Views
 ========
@@ -488,19 +533,15 @@ trial of section 7.5 does so.
 
 ``make LEVEL=rca6 handoff`` builds the views of section 2 into
 ``build/rca6/handoff/``, and the LEF and Liberty files are committed under
-``handoff/rca6/``. Release 1.3.1 gives ``rca6`` a new layout (run
-``rca6_p6``, final DEF ``3731f7ab...``), with the stream data register
-behind a clock gate, a spare grid of 12 by 6 and a threshold recovery
-after routing. The figures of ``rca6`` below come from that layout and
-from the views written from it and committed at commit ``80ad879``. The
-LEF is the same file as in release 1.3, and the three Liberty views are
-new. The sign-off figures come from runs ``so-rca6-t6`` (slack,
-electrical and clock checks) and ``so-rca6-p6`` (power and IR drop) on
-the same final DEF. Where the chip must act on a change, the views of
-release 1.3 (final DEF ``2413a608...``, Liberty views of commit
-``90f1718``) are given beside them. The figures of ``rca`` come from its
-views of release 1.2 (``route_run27``, ``handoff/``), which stay as they
-are.
+``handoff/rca6/``. Release 1.4 gives ``rca6`` a new layout (run
+``rca6_14c``, final DEF ``4acec196...``) with the mended RTL, the stream
+data register behind a clock gate, a spare grid of 12 by 6 and a
+threshold recovery after routing, and ``rca`` one as well (run
+``rca_14f``, final DEF ``7e69563c...``). Sections 7.2 and 7.3 give the
+figures of both layouts and of the views written from them, and of the
+sign-off runs ``so-rca-14f`` and ``so-rca6-14``. The LEF files are those of
+releases 1.2 and 1.3, and the Liberty views are new. Sections 7.1, 7.4
+and 7.5 rest on the abstracts, which did not change.
 
 7.1 Outline and pins
 --------------------
@@ -557,99 +598,57 @@ Scan               south        M5     x = 191.484 to 284.172                x =
 The port budgets of section 3.2 hold for both blocks, and each counts
 from the mean clock arrival at the block's own port registers. The chip
 must therefore balance its tree against each block's own views. The
-table below gives the insertion delays that the Liberty views give on the
-clock pins, in ps. Each is the first entry of the rising table of the
-pin's latest clock-tree path (``max_clock_tree_path``), which is the
-entry at the smallest input slew.
+table below gives the insertion delays that the Liberty views of release
+1.4 give on the clock pins, in ps. Each is the first entry of the rising
+table of the pin's latest clock-tree path (``max_clock_tree_path``),
+which is the entry at the smallest input slew.
 
-=========  ======  =======  ==================  ====================
-Clock      Corner  ``rca``  ``rca6``, 1.3.1     ``rca6``, 1.3
-=========  ======  =======  ==================  ====================
-``clk``    SS      409.5    379.7               401.6
-``clk``    TT      294.9    270.5               286.8
-``clk``    FF      229.4    208.9               221.5
-``hclk``   SS      262.7    251.1               295.4
-``hclk``   TT      187.6    180.3               210.3
-``hclk``   FF      145.6    140.9               163.7
-=========  ======  =======  ==================  ====================
+=========  ======  =======  ========
+Clock      Corner  ``rca``  ``rca6``
+=========  ======  =======  ========
+``clk``    SS      390.6    406.7
+``clk``    TT      279.2    289.7
+``clk``    FF      215.5    224.2
+``hclk``   SS      266.9    250.8
+``hclk``   TT      189.1    181.3
+``hclk``   FF      144.6    142.3
+=========  ======  =======  ========
 
-The insertion delays of ``rca6`` fell by 21.9 ps on ``clk`` and 44.3 ps
-on ``hclk`` at SS from release 1.3, so a chip tree balanced against the
-views of release 1.3 must be balanced again. Run ``so-rca6-t6`` puts the
-mean arrival at the port registers of ``rca6`` at 401.6, 280.0 and
-212.3 ps on ``clk`` and at 279.9, 195.6 and 148.6 ps on ``hclk``, at SS,
-TT and FF.
+Against the views of releases 1.2.1 and 1.3.1, the ``clk`` insertion
+delay at SS fell by 18.8 ps in ``rca`` (409.5 ps) and rose by 26.9 ps in
+``rca6`` (379.7 ps), and ``hclk`` moved by less than 1 ps in both. A chip
+tree balanced against the earlier views must be balanced again.
 
-The summaries of the Liberty views give two figures for each kind of arc,
-and the table below gives them for the SS views, with the pin of each, in
-ps. The first entry is the table entry at the smallest slews and load,
-and the column of ``rca`` and the first column of ``rca6`` give the
-largest first entry of that kind over all pins. The last column gives
-the largest entry of any table of that kind. The ``hclk``
-clock-to-output figures of ``rca6`` are those of ``scan_out[15]``, which
-has no budget in this mode.
-
-==========================  ==================================  ==================================  ==================================
-Arc at SS                   ``rca``, first entry                ``rca6``, first entry               ``rca6``, largest entry
-==========================  ==================================  ==================================  ==================================
-Setup, ``clk``              -102.1 (``store_wr_data[101]``)     40.2 (``store_wr_valid``)           88.3 (``store_wr_valid``)
-Setup, ``hclk``             464.0 (``haddr[6]``)                658.6 (``haddr[8]``)                735.7 (``haddr[8]``)
-Hold, ``clk``               336.4 (``store_wr_data[64]``)       312.9 (``store_wr_data[127]``)      371.6 (``store_wr_data[127]``)
-Hold, ``hclk``              193.9 (``haddr[5]``)                191.2 (``hwdata[28]``)              251.7 (``hwdata[28]``)
-Clock to output, ``clk``    813.9 (``scan_out[1]``)             790.2 (``scan_out[4]``)             1,478.4 (``scan_out[1]``)
-Clock to output, ``hclk``   538.8 (``hrdata[28]``)              562.8 (``scan_out[15]``)            1,281.5 (``scan_out[15]``)
-==========================  ==================================  ==================================  ==================================
-
-The timing reports of the views and the sign-off runs give the slack
-below in ``func`` mode, with the extracted parasitics, in ps.
+The summaries of the SS views give, for each kind of arc, the largest
+first entry over all pins (section 1.3). The timing reports of the views
+and the sign-off runs give the slack below in ``func`` mode, with the
+extracted parasitics, in ps.
 
 =================================  ==========================  ==============================
 Slack                              ``rca``                     ``rca6``
 =================================  ==========================  ==============================
-Setup at SS, hand-off report       +26.3                       +25.3
-Hold at FF, hand-off report        +17.2                       +20.0
-Setup at SS, sign-off              +26.296 (``whole8``)        +25.306 (``so-rca6-t6``)
-Hold at FF, sign-off               +17.218 (``whole8``)        +19.951 (``so-rca6-t6``)
+Setup at SS, hand-off report       +26.2                       +25.1
+Hold at FF, hand-off report        +19.6                       +20.2
+Setup at SS, sign-off              +26.239 (``so-rca-14f``)    +25.148 (``so-rca6-14``)
+Hold at FF, sign-off               +19.637 (``so-rca-14f``)    +20.172 (``so-rca6-14``)
 =================================  ==========================  ==============================
 
-In run ``so-rca6-t6`` the worst setup path of ``rca6`` at SS lies inside
-lane 2 (it ends at ``g_lane[2].u_lane.cross_q[23]``), and the worst hold
-path at FF ends at a scan input in the estimator. In the port table of
-the reports, the setup figure of the AHB-Lite inputs (-1,442.2 ps for
-``rca``, -1,428.6 ps for ``rca6``) is that of ``htrans[0]``, which is
-not read and has no timed path. The worst timed AHB-Lite input path has
-+512.4 ps of setup slack in ``rca`` and +319.2 ps in ``rca6``
-(``haddr[8]``).
+The port tables of the ``func`` timing reports at SS give the setup and
+hold slack of each group of ports below, in ps. The setup figure of the
+AHB-Lite inputs is that of ``htrans[0]``, which is not read and has no
+timed path.
 
-The setup slack of ``rca6`` at SS is +25.3 ps against +42.2 ps in
-release 1.3 (``clean12``), and the figures at its ports moved with it.
-The table below gives those that changed most, from the port tables of
-the ``func`` timing reports at SS and from the summaries of the SS
-views, for the views of release 1.3 and those of release 1.3.1, in ps.
-The causes of these changes were not traced.
-
-==================================================  ===========  ===========  ======
-Figure at SS                                        1.3          1.3.1        Change
-==================================================  ===========  ===========  ======
-Setup slack, worst timed AHB-Lite input path        +477.1       +319.2       -157.9
-Setup slack, store write output (``store_ready``)   +251.8       +110.3       -141.5
-Setup slack, FFT stream output (``fft_tready``)     +202.4       +118.4       -84.0
-Setup slack, packet strobes                         +127.3       +57.5        -69.8
-Setup slack, store write inputs                     +87.9        +46.3        -41.6
-Setup slack, FFT stream inputs                      +65.4        +25.4        -40.0
-Setup arc of ``haddr[8]``, first entry              461.3        658.6        +197.3
-Setup arc of ``store_wr_valid``, first entry        -9.4         40.2         +49.6
-Largest ``hclk`` hold arc, first entry              225.2        191.2        -34.0
-==================================================  ===========  ===========  ======
-
-In both views the worst AHB-Lite input path starts at ``haddr[8]``, and
-the worst store write input path runs from ``store_wr_valid`` to the
-store port's clock gate. The FFT stream inputs now have +25.4 ps, within
-0.1 ps of the worst path of the block. The decision and AHB-Lite outputs
-moved by less than 10 ps, and the hold slack at FF of every port group
-stayed the same or rose. A chip that timed its AHB-Lite address, store
-write or FFT stream paths against the views of release 1.3 must time
-them again against those of commit ``80ad879``.
+=================  ==================  ==================
+Ports              ``rca``             ``rca6``
+=================  ==================  ==================
+FFT stream in      +65.7, +90.3        +36.4, +77.1
+FFT stream out     +221.9, +125.9      +186.6, +146.0
+Packet strobes     +114.9, +92.2       +127.1, +93.6
+Store write in     +135.9, +63.4       +43.4, +59.0
+Store write out    +259.3, +245.7      +145.6, +352.6
+Decision           +108.8, +163.8      +74.9, +186.7
+AHB-Lite out       +981.1, +156.5      +953.4, +170.7
+=================  ==================  ==================
 
 7.3 Power
 ---------
@@ -661,27 +660,27 @@ views, as in section 5.3.
 =====================================  ============================  ==============================
 Figure                                 ``rca``                       ``rca6``
 =====================================  ============================  ==============================
-Leakage at SS, TT, FF (mW)             1.703, 1.018, 0.975           1.316, 0.954, 0.935
-Power on the workload at TT (mW)       51.93 (``whole8``)            52.58 (``so-rca6-p6``)
-Worst static IR drop, VDD, VSS (%)     1.57, 1.33 (``whole8``)       1.19, 1.15 (``so-rca6-p6``)
-Energy per decision (nJ)               197.3 (``so-wc-record``)      151.7 (``so-rca6-p6``)
+Leakage at SS, TT, FF (mW)             1.473, 0.980, 0.951           1.313, 0.954, 0.936
+Power on the workload at TT (mW)       51.64 (``so-rca-14f``)        52.76 (``so-rca6-14``)
+Worst static IR drop, VDD, VSS (%)     1.47, 1.33 (``so-rca-14f``)   1.19, 1.16 (``so-rca6-14``)
+Energy per decision (nJ)               196.1                         152.3
 =====================================  ============================  ==============================
 
 The workload sends each packet when the last decision is out, so six
 lanes shorten the packet and raise the rate of everything that happens
-once a packet. ``rca6`` reads 52.58 mW, 0.52 mW under the budget of
-53.1 mW, against 53.12 mW in release 1.3. The energy per decision is
-that of run records R21 (release 1.2.1 of ``rca``) and R22. The views of
-release 1.3 gave a leakage of 1.702, 1.013 and 0.972 mW. The worst drop
-of both rails lies at store bank 2 (``u_store.u_bank_2.u_macro``), with
-8.31 mV on ``VDD`` and 8.08 mV on ``VSS``.
+once a packet. ``rca6`` reads 52.76 mW, 0.34 mW under the budget of
+53.1 mW. The energy per decision is the power times the workload's
+cycles per decision (4,253.2 for ``rca``, 3,231.4 for ``rca6``) times the
+period. The worst drop of both rails of ``rca6`` lies at store bank 2
+(``u_store.u_bank_2.u_macro``), with 8.32 mV on ``VDD`` and 8.09 mV on
+``VSS``.
 
 The M7 straps of ``rca6`` stand at other positions than those of
 ``rca``, so the chip's M8 straps of section 5.2 move with the block. The
 table below gives them for both blocks, by the rule of section 5.2 (four
 lines a rail, ``VDD`` and ``VSS`` 2 um apart). Those of ``rca6`` were
 written by ``make LEVEL=rca6 power-sources`` at commit ``1f7e8be``, and
-their 90 feed points a rail are those that ``so-rca6-p6`` analysed.
+their 90 feed points a rail are those that ``so-rca6-14`` analysed.
 
 =====  ======  ========================================  ============  ===========
 Block  Rail    M8 strap centres, y (um)                  Spacing (um)  Feed points
@@ -722,8 +721,8 @@ Each instance binds the macro of its own name and a Liberty cell whose
 area is the L of that macro. The GDS of both blocks is merged, and the
 merge fails when a cell that both GDS files hold differs between them.
 
-The lines below are those of run ``trial12`` on the views of release
-1.3.1 (run record R27, commit ``092be83``), which passed.
+The lines below are those of run ``trial14`` on the views of release
+1.4 of both blocks (run record R28, commit ``b43a61d``), which passed.
 
 .. code-block:: text
 
@@ -733,11 +732,12 @@ The lines below are those of run ``trial12`` on the views of release
    unrouted nets: 0
    wiring faults: 0
    PASS: 280 stand-in cells in the quarter of rca6, 140 store pins routed
-   cells: 324 cells are held by two blocks' GDS, and each is the same in both
-   PASS: the trial adds no DRC marker, and the 184 markers in the window are the block's own
+   cells: 308 cells are held by two blocks' GDS, and each is the same in both
+   PASS: the trial adds no DRC marker, and the 126 markers in the window are the block's own
 
-The trial of release 1.3 (``trial11``, run record R21) gave 333 shared
-cells and 185 markers of the block's own.
+The trials of releases 1.3 and 1.3.1 (``trial11`` and ``trial12``, run
+records R21 and R27) gave 333 and 324 shared cells and 185 and 184
+markers of the block's own.
 
 ``make LEVEL=rca6 chip-trial-same-name`` gives the trial two bad
 libraries, and the trial stops on each. The first holds the abstract of
@@ -776,16 +776,16 @@ the same wire values (129.9 pF of wire capacitance at both corners in run
 
 The following items are open.
 
-- The sign-off figures of ``rca6`` in section 7 come from the partial
-  runs ``so-rca6-t6`` and ``so-rca6-p6``. The whole release runs
-  ``clean16`` (``--record``) and ``clean17`` (``--release``) judged the
-  same final DEF and gave the same slack and power (run record R27).
+- The sign-off figures of section 7 come from the recording runs
+  ``so-rca-14f`` and ``so-rca6-14``, and the release runs ``clean18``
+  and ``clean19`` rebuilt the same final DEFs from clean clones (run
+  record R28).
 - The pin tables come from the final DEF and have not been compared with
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a
   stand-in estimator (section 2.3), but no flat timing of the block inside
   the chip was run. The worst hold slack of the block alone is +17.2 ps
-  at FF (run ``whole8``; +16.2 ps in release 1.1, +5.9 ps in 1.0), and
-  that of ``rca6`` +20.0 ps (``so-rca6-t6``). Both leave more than the 4
+  at FF in release 1.4 (+19.637 ps in ``so-rca-14f``), and that of ``rca6`` +20.2 ps
+  (``so-rca6-14``). Both leave more than the 4
   to 6 ps by which hold inside a chip was seen to read worse than in the
   block alone.

@@ -459,6 +459,103 @@ reports, in um2.
      - 0
      - not recorded
      - R23
+   * - ``rca_14a``
+     - ``f403040`` (whole lane logs, held refresh), flow ``1a038f1``
+       (spares FIRM)
+     - placement, stopped in detailed placement (``DPL-0033``, 20
+       overlapping cells)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - R28
+   * - ``rca6_14a``
+     - the copy of ``f403040``, flow ``1a038f1``
+     - global placement, stopped by hand after ``rca_14a`` failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - R28
+   * - ``rca_14b``
+     - ``f403040``, flow ``b96abbb`` (spares PLACED again)
+     - global routing, stopped at the route gate (limit 0)
+     - +10.2
+     - 0.0
+     - +16.5
+     - 1
+     - not routed
+     - not recorded
+     - R28
+   * - ``rca6_14b``
+     - the copy of ``f403040``, flow ``b96abbb``
+     - global routing, stopped at the route gate (limit 1)
+     - +16.4
+     - 0.0
+     - +16.8
+     - 3
+     - not routed
+     - not recorded
+     - R28
+   * - ``rca_14c``
+     - ``f403040``, flow ``ef1dca9`` (route gate limit 1), final DEF
+       ``76ac6a45``
+     - final (``make gds``)
+     - +26.1
+     - 0.0
+     - +19.6
+     - 1
+     - 0
+     - 19,636
+     - R28
+   * - ``rca6_14c``
+     - the copy of ``f403040``, flow ``ef1dca9`` (route gate limit 3),
+       final DEF ``4acec196``
+     - final (``make LEVEL=rca6 gds``)
+     - +25.0
+     - 0.0
+     - +20.2
+     - 3
+     - 0
+     - 21,505
+     - R28
+   * - ``rca_14d``
+     - ``f403040``, flow ``38aa393`` (design repair ahead of the routed
+       timing repair), final DEF ``49ccd984``
+     - final (``make gds``), in a second clone
+     - +26.1
+     - 0.0
+     - +19.8
+     - 1
+     - 0
+     - not recorded
+     - R28
+   * - ``rca_14e``
+     - ``f403040``, flow ``4df5d5e`` (design repair after the hold repair),
+       final DEF ``49ccd984``
+     - final (``make gds``), the same DEF as ``rca_14d``
+     - +26.1
+     - 0.0
+     - +19.8
+     - 1
+     - 0
+     - not recorded
+     - R28
+   * - ``rca_14f``
+     - ``f403040``, flow ``88f31c8`` (slew repair on the final routes),
+       final DEF ``7e69563c``
+     - final (``make gds``)
+     - +26.1
+     - 0.0
+     - +19.7
+     - 1
+     - 0
+     - 19,636
+     - R28
 
 The chip-level trials of the hand-off abstract place a stand-in for the
 channel estimator in the north-east quarter and route it to the store
@@ -532,6 +629,20 @@ write pins. They are listed below with the abstract that each one read.
      - passed: no routing violation, no open, no DRC marker added, 184
        markers of the block alone in the window
      - R27
+   * - ``trial13``
+     - ``rca6`` of release 1.4 (``rca6_14c``) beside ``rca``'s views and
+       GDS of ``rca_14c``, ``make LEVEL=rca6 chip-trial`` in the working
+       tree at ``ff289ee``
+     - passed: no routing violation, no open, no DRC marker added, 126
+       markers of the block alone in the window
+     - R28
+   * - ``trial14``
+     - ``rca6`` of ``clean19`` beside ``rca``'s views and GDS of
+       ``clean18``, ``make LEVEL=rca6 chip-trial`` in a third clone at
+       ``b43a61d``
+     - passed: no routing violation, no open, no DRC marker added, 126
+       markers of the block alone in the window
+     - R28
 
 The runs of the sign-off command are listed below with the layout that
 each one judged and its verdict.
@@ -861,6 +972,40 @@ each one judged and its verdict.
      - mutants
      - PASS, the same draw and verdicts as ``so-mut6``
      - R25
+   * - ``so-fold``, ``so-fix``
+     - none (``2edf736``, then the mended sources)
+     - lock, design, bench
+     - ``SIGNOFF PARTIAL``, 3 passed, bench 16 of 16 in each
+     - R28
+   * - ``so-mut``
+     - none (``f403040``)
+     - mutants
+     - ``SIGNOFF PARTIAL``, 100% and 90%, survivors 92 and 110
+     - R28
+   * - ``so-rca-14c``
+     - ``rca_14c``
+     - whole, ``--record``
+     - ``SIGNOFF FAIL``: electrical (ten pins over the slew limit); its
+       rows were not kept
+     - R28
+   * - ``so-rca6-14``
+     - ``rca6_14c``
+     - whole, ``--record``
+     - ``SIGNOFF PASS``, 30 passed, 52.761 mW, setup +25.148 ps, hold
+       +20.172 ps
+     - R28
+   * - ``so-elec``, ``so-elec3``
+     - ``rca_14d``, ``rca_14f``
+     - electrical, slack
+     - ``so-elec`` failed on two pins (357 ps against 320 ps);
+       ``so-elec3`` passed both, setup +26.239 ps, hold +19.637 ps
+     - R28
+   * - ``so-rca-14f``
+     - ``rca_14f``
+     - whole, ``--record``
+     - ``SIGNOFF PASS``, 30 passed, 51.637 mW, setup +26.239 ps, hold
+       +19.637 ps
+     - R28
 
 The release runs from clean clones with the locked limits beside them,
 at the pinned thread counts and with an empty HOME, are listed below.
@@ -929,6 +1074,22 @@ at the pinned thread counts and with an empty HOME, are listed below.
      - ``SIGNOFF PASS rca6``, 31 passed, record compared, nothing pending,
        own checks passed, 69 min
      - R27
+   * - ``clean19``
+     - ``88f31c8``
+     - ``make signoff-rca6 SIGNOFF_FLAGS="--release -j 4"``
+     - ``SIGNOFF PASS rca6``, 31 passed, record compared, nothing pending,
+       final DEF ``4acec196``, own checks passed, 165 min
+     - R28
+   * - ``clean18``
+     - ``b43a61d`` (layout built at ``9ef8536``)
+     - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
+     - not ended when this was written
+     - R28
+   * - ``ciD``
+     - ``9ef8536``
+     - ``.ci/run`` on a clean clone, empty HOME
+     - 6 of 6 steps passed, 29 min beside two sign-off runs
+     - R28
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The
 sign-off command writes it with ``--record`` and compares later whole runs
@@ -1056,3 +1217,21 @@ command of each.
      - eight slices proved in each, each window left out found the
        difference
      - R25
+   * - ``ans-rca``
+     - ``ff289ee``, ``rtl/``
+     - ``make mutant-eco-cases mutant-m092-miter mutant-m090-cause
+       mutant-eco-miter``
+     - every answer of R13 holds on the new sources
+     - R28
+   * - ``ans-rca6``
+     - ``ff289ee``, the derivative's copy
+     - ``make mutant-rca6-cases mutant-rca6-edges mutant-rca6-m093-miter``
+     - every answer of R25 holds on the new copy
+     - R28
+   * - ``so-bench``, ``so-bench6``, ``so-bench-fault2``
+     - the bench of ``ff289ee`` on the mended RTL at four and six lanes,
+       and on the RTL of ``2edf736``
+     - ``signoff run ... --only lock,design,bench -j 4``
+     - PASS on the mended RTL (16 of 16, 3,124 and 2,102 cycles); FAIL on
+       ``2edf736`` in ``extremes`` and ``baseline``
+     - R28
