@@ -1083,12 +1083,18 @@ at the pinned thread counts and with an empty HOME, are listed below.
    * - ``clean18``
      - ``b43a61d`` (layout built at ``9ef8536``)
      - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
-     - not ended when this was written
+     - ``SIGNOFF PASS rca``, 31 passed, record compared, nothing pending,
+       final DEF ``7e69563c``, own checks passed, 106 min
      - R28
    * - ``ciD``
      - ``9ef8536``
      - ``.ci/run`` on a clean clone, empty HOME
      - 6 of 6 steps passed, 29 min beside two sign-off runs
+     - R28
+   * - ``ciE``
+     - ``a71cb16``
+     - ``.ci/run`` on a clean clone, empty HOME
+     - 6 of 6 steps passed, 28 min beside a sign-off run
      - R28
 
 ``runs/signoff.csv`` holds the main figures of the last whole run. The

@@ -258,8 +258,9 @@ HOME and ``-j 4``. The table gives the runs.
    * - ``clean18``
      - ``b43a61d``, clean clone (built at ``9ef8536``)
      - ``make signoff SIGNOFF_FLAGS="--release -j 4"``
-     - not ended when this was written; ``make gds handoff`` in the clone
-       rebuilt the final DEF byte for byte
+     - ``SIGNOFF PASS rca``: 31 passed, record compared, nothing
+       pending, final DEF ``7e69563c``, own checks passed, 106 min for
+       the sign-off
 
 ``clean19`` rebuilt ``rca6``'s final DEF ``4acec196`` byte for byte at
 ``88f31c8``, whose reroute procedure in the routed repair runs the same
@@ -331,6 +332,10 @@ marker added (126 markers of the block's own in the window). ``trial14`` ran the
 of ``clean19`` and ``clean18``, that is on the views of both layouts of
 record, with the same result: 308 shared cells, each the same in both
 GDS files, and no DRC marker added.
+
+CI ran twice on clean clones with an empty HOME: ``ciD`` at ``9ef8536``
+and ``ciE`` at ``a71cb16`` each passed 6 of 6 steps, in 29 and 28 min
+beside sign-off runs.
 
 9. Not run or open
 ==================

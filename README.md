@@ -38,7 +38,7 @@ views and are estimates.
 
 | Target | Specification | `rca` 1.2.1 | `rca` 1.4 | `rca6` 1.3.1 | `rca6` 1.4 |
 |---|---|---|---|---|---|
-| Sign-off under the release bars | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (recording run) | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Sign-off under the release bars | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | Power on the sustained workload, TT | at most 53.1 mW | 51.94 mW | 51.64 mW | 52.58 mW | 52.76 mW |
 | Energy per decision | | 197.3 nJ | 196.1 nJ | 151.7 nJ | 152.3 nJ |
 | Setup slack at SS, 5% OCV, routed, 893 ps | at least +20 ps | +26.3 ps | +26.2 ps | +25.3 ps | +25.1 ps |
@@ -64,10 +64,9 @@ record R18, section 6). `rca6` spends 23% less energy on a decision.
 
 Release 1.4 mends two faults of the function that `rca` and `rca6`
 share, and gives both blocks new layouts in the outlines, pins and
-abstracts of releases 1.2 and 1.3.1. `rca6` gives `SIGNOFF PASS` under the release bars from a clean
-clone with nothing pending (`clean19`), and `rca` gives `SIGNOFF PASS` in
-its recording run (`so-rca-14f`); its release run `clean18` had not ended
-when this was written.
+abstracts of releases 1.2 and 1.3.1. Both give `SIGNOFF PASS` under the release bars from clean clones with
+nothing pending (`clean18` for `rca`, `clean19` for `rca6`), and each
+rebuilt its final DEF byte for byte.
 
 - Two-stream rates: a lane limited the determinant to 32 bits and its
   log saturated at 2,047 while the logs of 1 + 2^E A and 1 + 2^E B did
@@ -316,7 +315,7 @@ release run, and below them those of the releases that it replaces.
 | `so-rca6-14` | `ff289ee`, working tree | `make signoff-rca6 SIGNOFF_FLAGS="--record -j 4"` | `4acec196` | `SIGNOFF PASS rca6`, 30 passed, wrote the 14 rows of `rca6`; own checks passed |
 | `clean19` | `88f31c8` | `make signoff-rca6 SIGNOFF_FLAGS="--release -j 4"` | `4acec196` | `SIGNOFF PASS rca6`, 31 passed (record compared), nothing pending, own checks passed; 165 min with the layout |
 | `so-rca-14f` | `9ef8536`, a second clone | `make signoff SIGNOFF_FLAGS="--record -j 4"` | `7e69563c` | `SIGNOFF PASS rca`, 30 passed, wrote the 14 rows of `rca`; own checks passed |
-| `clean18` | `b43a61d` (layout built at `9ef8536`) | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `7e69563c` | not ended when this was written; the layout was rebuilt byte for byte |
+| `clean18` | `b43a61d` (layout built at `9ef8536`) | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `7e69563c` | `SIGNOFF PASS rca`, 31 passed (record compared), nothing pending, own checks passed; 106 min for the sign-off |
 | `clean8` | `c93dcbf` | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `49f3bebe` | `SIGNOFF PASS rca`, 31 passed, own checks passed |
 | `clean10` | `5778ba2` | `make signoff-wake-cause SIGNOFF_FLAGS="--release -j 4"` | `025bbc8c` | `SIGNOFF PASS rca-wake-cause`, 32 passed (record compared), nothing open, own checks passed; 88 min |
 | `clean11` | `5778ba2` (the same clone) | `make signoff SIGNOFF_FLAGS="--release -j 4"` | `49f3bebe` | `SIGNOFF PASS rca`, 31 passed, nothing open, record compared, own checks passed |
@@ -545,7 +544,7 @@ Closed in release 1.4 (both blocks):
   review R32 and R33, run record R28), each with a test that fails
   before the mend and passes after it, at four and six lanes.
 - Both blocks laid out again from the mended RTL, with `rca`'s slews
-  repaired on the final routes, and signed off (`so-rca-14f`, `so-rca6-14`, `clean19`).
+  repaired on the final routes, and signed off (`clean18`, `clean19`).
 - `rca6`'s placement passes the floorplan check, so release 1.3.1's
   listed miss of `spare_9_0_flop2` is gone, and CI requires the check to
   pass.
@@ -722,7 +721,9 @@ passed and failed steps. Further steps build `rca6`'s copy and netlist
 and run its source checks (lock, design, bench), and run `rca6`'s flow
 through placement with the floorplan check. The whole layout, hand-off
 and sign-off of each block run only in `make signoff` and `make
-signoff-rca6`.
+signoff-rca6`. Run `ciE`, `.ci/run` on a clean clone of commit
+`a71cb16` with an empty HOME, passed 6 of 6 steps in 28 min beside a
+sign-off run; the later commits change only documents and run records.
 
 Other targets:
 
