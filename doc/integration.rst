@@ -80,7 +80,7 @@ under ``handoff/wake_cause/``.
 --------------------------------------------
 
 Release 1.4 repairs the function of both blocks and lays each out again
-(runs ``rca_14c`` and ``rca6_14c``, final DEFs ``76ac6a45...`` and
+(runs ``rca_14f`` and ``rca6_14c``, final DEFs ``7e69563c...`` and
 ``4acec196...``). The views are written by the rules of section 2 and
 committed under ``handoff/`` and ``handoff/rca6/``.
 
@@ -521,8 +521,8 @@ all 16 chains. No ATPG patterns were generated.
 7. The six-lane derivative rca6
 ===============================
 
-``rca6`` is the hard macro of releases 1.3 and 1.3.1. It has release
-1.2.1's function with six hypothesis lanes in place of four, so the 11
+``rca6`` is the hard macro of releases 1.3, 1.3.1 and 1.4. It has
+``rca``'s function with six hypothesis lanes in place of four, so the 11
 chain subsets take two passes instead of three and the decision comes
 earlier. The clocks, modes, port names, port budgets, SRAMs, top layer
 and pins by edge are those of ``rca``. Every view carries the name
@@ -696,8 +696,8 @@ rca6   VSS     25.00, 62.46, 99.92, 137.38               37.46         90
 
 Both blocks present the same registers to the firmware, at the same
 addresses and with the same reset values (interface specification,
-section 5). ``rca6`` has release 1.2.1's function, so ``LAST[14:10]``
-holds ``WAKE_CAUSE``, as in release 1.2.1 of ``rca``. The ``ID``
+section 5). ``rca6`` has ``rca``'s function, so ``LAST[14:10]``
+holds ``WAKE_CAUSE``, as ``rca`` does. The ``ID``
 register reads 0x5243_4101 in both, so the firmware cannot tell the
 blocks apart by it. The table below gives the decision latency, counted
 in ``clk`` cycles from the last training tone.
