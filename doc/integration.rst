@@ -564,8 +564,13 @@ Supply pins (M7 straps)                   30 ``VDD``, 30 ``VSS``               3
 Rail on the quarter's south edge          ``VSS`` on M1 and M2,                ``VDD`` on M1 and M2,
                                           x = 147.474 to 307.800 um            x = 153.414 to 319.680 um
 First chip row in the quarter             y = 77.49 um, FS                     y = 80.46 um, N
-Shapes reaching into the quarter          10,797, each covered                 11,126, each covered
+Shapes reaching into the quarter          10,797 (``route_run27``), covered    11,151, each covered
 ========================================  ===================================  ===================================
+
+The count of ``rca6`` is that of its layout of record, ``rca6_14c``. That
+of ``rca`` is the one of ``route_run27`` (section 2.3). On ``rca_14f`` the
+check of the hand-off views passed, since ``make handoff`` stops when a
+shape lies outside the cover, but its count is in no committed file.
 
 Note that the rail on the cut is ``VDD`` in ``rca6`` and ``VSS`` in
 ``rca``, because the cut lies an odd number of rows above the first row
@@ -784,8 +789,7 @@ The following items are open.
   the LEF of ``make handoff``.
 - The abstract was tried in a chip-level placement and routing of a
   stand-in estimator (section 2.3), but no flat timing of the block inside
-  the chip was run. The worst hold slack of the block alone is +17.2 ps
-  at FF in release 1.4 (+19.637 ps in ``so-rca-14f``), and that of ``rca6`` +20.2 ps
-  (``so-rca6-14``). Both leave more than the 4
-  to 6 ps by which hold inside a chip was seen to read worse than in the
-  block alone.
+  the chip was run. The worst hold slack of the block alone is +19.6 ps
+  at FF for ``rca`` (``so-rca-14f``) and +20.2 ps for ``rca6``
+  (``so-rca6-14``). Both leave more than the 4 to 6 ps by which hold
+  inside a chip was seen to read worse than in the block alone.
